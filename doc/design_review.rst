@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed twice by working concrete cases through it. Each row below gives the failing case,
+its severity, the fix taken into the design or the reason for none, and the testbench run (named by its
+``+test=`` plusarg) or layout run that covers it. The derivations behind the numbers are in the
+Bellis-GMP specification.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - 
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 1
+     - One Gray pointer per PHY steps by up to four a clock. Between 4 and 8 two bits change, a sample in
+       mid-change reads 11, and the reader takes three stale entries from the previous lap.
+     - high
+     - One Gray write and one Gray read row pointer per macro. A macro takes at most one write per
+       receive cycle and one read per core cycle, so each pointer steps by at most one.
+     - ``+test=workload`` with 77 slots over all PHYs and a random receive phase per seed, checking every
+       block
+   * - 2
+     - A toggle handshake across independent resets keeps a stale setting when the toggle happens to
+       equal its reset value, so a PHY keeps the reset ``oh_spacing`` and never relocks. Status stays at
+       reset values after a core reset.
+     - high
+     - Each side sees its peer's reset as a synchronized level. After either side leaves reset the sender
+       sends every setting and status again, and the receiver holds its copy invalid until then.
+     - ``+test=resets``, each domain alone after an odd and an even number of earlier transfers, with an
+       access in the first cycle after the reset ends
+   * - 3
+     - At start-up nothing is measured, Cm is 0 for two frames, the elastic buffer fills in 134 cycles at
+       77 slots, and a full PHY's deskew buffer overflows before the first nonzero Cm.
+     - high
+     - A start sequence: align, discard whole rounds in step, commit ``Cm_ff`` from ``E`` and the measured
+       frame, and release the reader so that the fill reaches its target as the first data frame
+       begins.
+     - ``+test=start`` at power-up, after a core reset and after a relock, at 77 slots and the largest
+       tolerated skew
+   * - 4
+     - A late PHY with no equipped slot writes only marks. The reader runs ahead on the others and then
+       waits at every mark long enough to drain the elastic buffer.
+     - high
+     - A Gray round counter per receive unit. The reader starts a round only when every PHY has written
+       it, so the latest PHY paces the reader with or without data.
+     - ``+test=late_phy``, with one unequipped PHY late by the tolerated skew, and a switch that first
+       equips it
+   * - 5
+     - 512 entries cannot hold 512 blocks of skew, since the early PHY also holds the write batch, mark,
+       synchronizer and issue latency when the late mark arrives.
+     - medium
+     - The tolerated skew is derived from the peak occupancy and an overflow is always flagged. The
+       figure is now 448 blocks (second review, case 5).
+     - ``+test=skew`` at the limit and beyond it
+   * - 6
+     - With three or two lanes the lane count binds. At 40 slots, two lanes and +100 ppm the full PHYs'
+       buffers overflow within about 3 ms.
+     - medium
+     - Marks never take a lane. The cap per ``LANES`` value (77, 60, 40) is derived with the overhead and
+       alignment-marker gaps at +100 ppm, and the config unit flags a calendar above it.
+     - ``+test=ppm`` at the cap of the built ``LANES`` value at +100 ppm, and above the cap for the flag
+   * - 7
+     - A switch from 73 to 77 slots raises the fill by 49 words. Fill feedback can drain only about 1.5
+       words a frame, holds Cm at 476 for about 32 frames and pushes the excess into the deskew buffers.
+     - medium
+     - Feed-forward of the new ``E`` at the next commit, and a dead band of +/-40 words wider than the
+       switch excursion, with at most one word a frame of correction inside it. The largest switch is
+       now 3 slots at the highest framer rate (second review, case 1).
+     - ``+test=switch`` at +3 and -3 slots, at the top and bottom of the range and at both ppm extremes
+   * - 8
+     - The register-to-register budget assumed 45 ps clock to output. The ASAP7 scan flop at SS gives 77
+       ps in LVT, so loops sized for 530 ps miss by 25 to 60 ps.
+     - high
+     - Budgets restated for LVT flops (about 475 ps of logic at nominal delay) and for the east and north
+       outputs. SLVT is kept for logic.
+     - placed timing run in runs/, with the SLVT share measured on the same run
+   * - 9
+     - Bumps fed at one point each, scaled to the deskew macros' 2.2 W/mm2, give about 3.7% static drop,
+       past the 3% limit.
+     - medium
+     - Each bump is modelled as a 16 um pad with several source points on the M9 straps beneath it. The
+       deskew pairs are spread with logic between them, and the M8 and M9 straps are sized from the drop
+       map.
+     - sign-off IR run, with the drop map in its run record
+   * - 10
+     - Pair channels of 10 um were meant to hold the pairs' registers, while a minimum row length and
+       soft blockages in channels would keep the registers out.
+     - medium
+     - No minimum row length for ASAP7, whose rows end in tap cells. Channels are placement regions, and
+       soft blockages go only where a channel mouth overflows.
+     - floorplan check in CI and the early sign-off tap rule
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - 
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 1
+     - A 20-slot switch at the highest framer rate moves the fill by 246 words, and at low framer rates a
+       single slot is worth 47.6 words a frame.
+     - medium
+     - The change of ``E`` in one switch is limited to ``floor(3103 / (2L + 60))`` slots for a frame of
+       ``L`` core cycles (3 at ``L`` = 478, none from ``L`` = 1,522). A larger switch, with advance notice
+       from CR and a Cm weighted for the switching frame, is not built. Open.
+     - ``+test=switch`` at the limit for the framer rate of the run
+   * - 2
+     - The reader pairs marks of different overhead frames when a reset is released between the PHYs'
+       marks.
+     - high
+     - Head marks that wait longer than 448 core cycles are discarded, the four marks' frame index is
+       checked at alignment, and any overflow forces realignment.
+     - ``+test=marks``, and ``+test=resets`` with the release placed between the PHYs' marks
+   * - 3
+     - Gaps of 20 blocks left by removed alignment markers were in neither the skew budget nor the fill
+       band.
+     - medium
+     - Both now include a 20-block gap on the latest PHY. The fill target of 72 keeps a 3-slot downward
+       switch and a gap above empty.
+     - ``+test=skew`` and ``+test=switch``, with the testbench driving the gaps
+   * - 4
+     - A CRC error on one PHY in the overhead frame that switches the calendar leaves the marks
+       disagreeing on C.
+     - medium
+     - The reader flags ``mark_mismatch``, stops delivering and realigns at the first marks that all
+       agree.
+     - ``+test=marks``
+   * - 5
+     - At a skew of 496 blocks the deskew buffer overflows once round pacing, a marker gap, the write
+       batch and the synchronizer delays in both directions are counted.
+     - high
+     - The tolerated skew is derived from the peak occupancy as 448 blocks (286.7 ns). Pacing stays per
+       round.
+     - ``+test=skew`` at 447 core periods (aligns) and at 450 (skew alarm)

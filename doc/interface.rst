@@ -1,0 +1,586 @@
+Bellis-GMP interface specification
+==================================
+
+This document gives what ``bellis_gmp`` shows at its ports and in its registers, fully enough to check
+the block from outside. The PCS delivers four PHYs on the west edge, the ODU framer asks for payload words
+on the east edge, and configuration packets arrive and leave on the north edge. The function behind the
+ports, and the derivation of the numbers used here, are in the Bellis-GMP specification.
+
+Ports
+-----
+
+Every input port drives one register with no logic before it, and every output port comes straight
+from a register. A transfer on a valid/ready pair happens in a cycle in which both are high.
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1.5625 GHz (640 ps)
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``clk_rx0`` to ``clk_rx3``
+     - in
+     - 1
+     -
+     - receive clock of PHY N, 390.625 MHz +/-100 ppm
+   * - ``rst_rx0_n`` to ``rst_rx3_n``
+     - in
+     - 1
+     - async
+     - receive reset of PHY N, active low
+   * - ``clk_test``
+     - in
+     - 1
+     -
+     - scan shift clock, 200 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan: the clock muxes select ``clk_test`` and the reset synchronizers are bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - static in ``func``
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk_test``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk_test``
+     - scan chain outputs, tied to 0 in the RTL and driven by the chains once stitched
+   * - ``pcsN_data`` (N = 0 to 3)
+     - in
+     - 264
+     - ``clk_rxN``
+     - four 66b blocks of PHY N
+   * - ``pcsN_valid``
+     - in
+     - 1
+     - ``clk_rxN``
+     - ``pcsN_data`` holds four blocks this cycle; low in the gaps left by removed alignment markers
+   * - ``odu_req``
+     - in
+     - 1
+     - ``clk_core``
+     - the framer asks for one payload word this cycle
+   * - ``odu_pos``
+     - in
+     - 9
+     - ``clk_core``
+     - payload word number of that request, 0 to 475
+   * - ``odu_data``
+     - out
+     - 256
+     - ``clk_core``
+     - the answer: a data word or a stuff word (all zeros)
+   * - ``odu_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - high in exactly the cycle that carries the answer to a request
+   * - ``odu_jc``
+     - out
+     - 48
+     - ``clk_core``
+     - JC1 to JC6 of the current frame, JC1 in bits 47 to 40
+   * - ``cfg_in_data``
+     - in
+     - 32
+     - ``clk_core``
+     - configuration packet word
+   * - ``cfg_in_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - ``cfg_in_data`` is offered
+   * - ``cfg_in_last``
+     - in
+     - 1
+     - ``clk_core``
+     - last word of the packet
+   * - ``cfg_in_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - the unit takes the offered word; low while the core is in reset
+   * - ``cfg_out_data``
+     - out
+     - 32
+     - ``clk_core``
+     - response packet word
+   * - ``cfg_out_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - ``cfg_out_data`` is offered
+   * - ``cfg_out_last``
+     - out
+     - 1
+     - ``clk_core``
+     - last word of the response
+   * - ``cfg_out_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - the ring takes the offered word
+
+A word offered with valid high stays offered, unchanged, until it is taken. The block does this on
+``cfg_out_*`` and expects the ring to do it on ``cfg_in_*``.
+
+Port timing
+-----------
+
+.. list-table:: Port budgets (``func``)
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - input delay
+     - output delay
+   * - ``pcsN_data``, ``pcsN_valid``
+     - west
+     - ``clk_rxN``
+     - 1.15 ns (45%)
+     -
+   * - ``odu_req``, ``odu_pos`` / ``odu_data``, ``odu_valid``, ``odu_jc``
+     - east
+     - ``clk_core``
+     - 290 ps (45%)
+     - 320 ps (50%)
+   * - ``cfg_in_*`` / ``cfg_out_*``
+     - north
+     - ``clk_core``
+     - 350 ps (55%)
+     - 350 ps (55%)
+   * - ``scan_in`` / ``scan_out``, in ``shift``
+     - north
+     - ``clk_test``
+     - 2.0 ns
+     - 2.0 ns
+
+The budgets count from the mean clock arrival at the port registers. Each port is driven by a
+``BUFx2_ASAP7_75t_R`` and each output loaded with 5 fF. The minimum input and output delays are 0. The
+time left inside the block for each port path is derived in the specification (section Budgets).
+
+Receive ports
+-------------
+
+PCS word
+~~~~~~~~
+
+Block ``k`` (0 to 3) of ``pcsN_data`` occupies bits ``66k+65`` to ``66k``, and block 0 is first in time.
+Within a block the sync header is in the low two bits, bit 0 transmitted first: ``2'b01`` is a data
+block and ``2'b10`` a control block. The 64 bits above the header are the block's payload, so payload bit
+``i`` is block bit ``i+2``. The PCS has already removed the alignment markers, which leave cycles with
+``pcsN_valid`` low (five cycles, 20 blocks, in every 16,384 x 20 blocks). Such a cycle carries no block
+and holds every count.
+
+Overhead block
+~~~~~~~~~~~~~~
+
+An overhead block is a control block with these payload fields:
+
+.. list-table:: Overhead block
+   :header-rows: 1
+
+   * - payload bits
+     - field
+   * - 7:0
+     - block type, 0x4B
+   * - 11:8
+     - O code, 0x5
+   * - 12
+     - C, the calendar in use for the blocks that follow (0 = A, 1 = B)
+   * - 13
+     - OMF, 1 in the first overhead frame of a multiframe
+   * - 14
+     - CR, calendar switch request (carried to status only)
+   * - 15
+     - reserved, 0
+   * - 23:16
+     - PHY number
+   * - 28:24
+     - calendar A, equipped bits of slots ``5i`` to ``5i+4`` (bit 24 for slot ``5i``), ``i`` the frame index
+   * - 33:29
+     - calendar B, equipped bits of slots ``5i`` to ``5i+4``
+   * - 47:34
+     - reserved, 0
+   * - 63:48
+     - CRC-16 over payload bits 47:0
+
+The CRC-16 has the generator ``x^16 + x^12 + x^5 + 1`` (0x1021), initial value 0, no reflection and no
+final inversion. The message is fed from payload bit 47 down to bit 0, and the 16-bit remainder is stored
+with its bit 15 in payload bit 63. For example, the fields 0x1F00254B (calendar A, OMF, PHY 0, calendar A
+bits 0x1F) give the CRC 0xCFF5 and the block 0x33FD400007C00952E. Only the type and O code are matched
+when searching. A block with a bad CRC is still a hit, but its fields are ignored.
+
+Frame and multiframe
+~~~~~~~~~~~~~~~~~~~~
+
+Each PHY carries one overhead block every ``oh_spacing`` blocks (reset value 20,461). The overhead is
+followed by ``(oh_spacing - 1) / 20`` calendar rounds of 20 slots, slot 0 first, so the block after the
+overhead is slot 0 of round 0. Four overhead frames form a multiframe. The frame index counts 0 to 3 from
+the overhead with OMF set, and calendars A and B are each built from the four frames' five-bit fields. A
+slot is equipped when its calendar bit is 1. Calendar C of a good overhead governs that frame's blocks.
+
+A PHY locks after three consecutive overheads at the expected spacing and unlocks after three
+consecutive misses. It is ready once it has seen four consecutive good overheads since lock with the frame
+index known. A PHY's blocks reach the group only while it is ready.
+
+The inactive calendar must stay unchanged for a multiframe before a switch to it, and the active
+calendar must not change. A change of calendar C may change the group's equipped count ``E`` by at most
+``floor(3103 / (2L + 60))`` slots, where ``L`` is the framer's frame length in core cycles (3 slots at the
+highest framer rate, ``L`` = 478, and none from ``L`` = 1,522). A larger switch is not supported.
+
+Skew
+~~~~
+
+The skew between two PHYs is the time between the rising receive-clock edges that sample the overhead
+blocks of one frame, in core periods of 640 ps. Alignment-marker gaps are part of it. The reader waits at
+most 448 core cycles for the last mark of a set, and its wait differs from this skew by less than one
+cycle. A skew of up to 447 core periods (286.1 ns) between the earliest and the latest PHY therefore
+always aligns, and a skew of 450 core periods (288.0 ns) or more always raises ``skew_alarm`` and never
+aligns. Between these the outcome depends on clock phase. Every accepted set fits the deskew buffers.
+
+Mark entry
+~~~~~~~~~~
+
+The receive unit writes every overhead block into its deskew buffer as a mark entry. The entry is
+internal, but its layout is given because the reader's checks depend on it.
+
+.. list-table:: Mark entry
+   :header-rows: 1
+
+   * - field
+     - content
+   * - sync header field
+     - ``{1'b0, C}``
+   * - mark bit
+     - 1 (0 in data entries)
+   * - payload bit 0
+     - C
+   * - payload bits 5:4
+     - frame index
+   * - payload bits 23:16
+     - round count at the mark (rounds written before it, mod 256)
+   * - payload bits 31:24
+     - PHY number
+   * - other payload bits
+     - 0
+
+C in the mark is the calendar in use for the blocks that follow it. For an overhead with a bad CRC this
+is the C of the last good overhead. A data entry holds the block as received: its sync header in the
+header field and payload bits 63:0.
+
+Framer port
+-----------
+
+Requests and answers
+~~~~~~~~~~~~~~~~~~~~
+
+If ``odu_req`` is high in cycle ``c`` (sampled at the rising edge of ``clk_core`` that ends cycle ``c``),
+its answer is presented during cycle ``c+6`` and sampled by the framer at the edge that ends cycle
+``c+6``. In that cycle ``odu_valid`` is high and ``odu_data`` holds the word. ``odu_valid`` is high in no
+other cycle. Requests may come in every cycle or with any gaps. When ``odu_valid`` is low, ``odu_data`` is
+to be ignored.
+
+A frame starts with the request of position 0. Within a frame the requests carry increasing positions,
+each exactly once. A request whose ``odu_pos`` is not the expected one sets the sequence error event. A
+request of position 0 always starts a frame. Any other unexpected request is answered as the expected
+position would be, and the request after position 475 starts a frame whatever its position. After a core
+reset the expected position is 0, so the first request starts a frame.
+
+Data and stuff
+~~~~~~~~~~~~~~
+
+Payload word ``j`` is ``odu_pos + 1`` (1 to 476). For the frame's Cm, word ``j`` is data when
+``(j x Cm) mod 476 < Cm`` and stuff (all zeros) otherwise. A frame therefore carries exactly Cm data
+words. The decision is equal to a sigma-delta accumulator that starts at 0 with the position-0 request
+and adds Cm modulo 476 at each request, with data when the new value is below Cm.
+
+Data words carry the group's equipped blocks in group calendar order. For each frame and round, the
+order is slot position ``p`` from 0 to 19 and, within it, place ``k`` from 0 to 3 with port
+``phy_map[k]``, taking the block wherever slot ``p`` of that port is equipped in the calendar in use.
+The blocks form one bit stream, each block's bit 0 (sync header bit 0) first. Data word ``w`` holds
+stream bits ``256w`` to ``256w+255`` with stream bit ``256w`` in word bit 0. Overhead blocks and
+unequipped slots never appear. The delivered stream restarts at a calendar round after every start.
+After a core reset the first data word begins with bit 0 of the first block of a round. After a
+realignment the gearbox keeps the bits it held (fewer than 256), so the first data word begins with
+them, followed by the first block of a round. A testbench therefore finds the round start by searching
+the first data word.
+
+JC bytes
+~~~~~~~~
+
+``odu_jc`` is ``{JC1, JC2, JC3, JC4, JC5, JC6}``. During frame ``t`` it carries Cm and the sum of Cn
+for frame ``t+1``. It changes in the cycle that carries the answer to the position-0 request of a
+frame and then holds for that frame. It is zero while the core is in reset and until the first commit.
+
+.. list-table:: JC bytes
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - JC1
+     - Cm bits 13:6
+   * - JC2
+     - Cm bits 5:0 in bits 7:2, II in bit 1, DI in bit 0
+   * - JC3
+     - CRC-8 over JC1 then JC2
+   * - JC4
+     - sum of Cn bits 9:2
+   * - JC5
+     - sum of Cn bits 1:0 in bits 7:6, 0 in bit 5, CRC-5 of the sum of Cn in bits 4:0
+   * - JC6
+     - 0x00
+
+II is set when Cm for frame ``t+1`` is one more than for frame ``t``, and DI when it is one less. Both
+are set for any other change and both are clear when Cm is unchanged. The CRC-8 has the generator
+``x^8 + x^3 + x^2 + 1`` (0x0D) over the 16 bits of JC1 and JC2, most significant bit first, initial
+value 0. The CRC-5 has the generator ``x^5 + x + 1`` (0x03) over the 10 bits of the sum of Cn, most
+significant bit first, initial value 0. For example, Cm going from 474 to 475 with a sum of 17 gives
+``odu_jc`` = 0x076E06045000.
+
+The sum of Cn is the number of whole bytes held in the packer's gearbox when Cm is committed (gearbox
+bits divided by 8, rounded down, 0 to 63). It depends on the internal phase of the gearbox, so a
+testbench checks its CRC and range rather than its value.
+
+Cm
+~~
+
+Cm for frame ``t+1`` is committed at the position-0 request of frame ``t``. It is computed during
+frame ``t-1``, from the request of position 384 on, and again from the cycle in which the reader passes
+switching marks:
+
+#. ``L`` is the number of core cycles between the last two position-0 requests at that point (the
+   length of frame ``t-2``, 16 bits, saturating), and ``E`` the group's equipped count in the calendar
+   in use at that point.
+#. ``Cm_ff = floor((L x E x 33 + residual) / 2560)``, and the remainder becomes the next residual.
+#. ``err = fill - target``, with the elastic buffer's fill sampled at that point and ``target`` the
+   ``fill_target`` register (reset 72).
+#. If ``|err| > 40``, the correction is ``floor(|err| / 8)`` with the sign of ``err``. Otherwise it is
+   +1 for ``err > 2``, -1 for ``err < -2`` and 0 else.
+#. Cm is ``Cm_ff`` plus the correction, clamped to 0 to 476.
+
+While the reader is not running, Cm is 0 and the residual is 0. The first commit of a start uses
+``Cm_ff`` alone. A switch of calendar C enters at the next commit, or one commit later when the reader
+passes the switching marks less than 60 cycles before the frame ends. For ``E`` = 77 and ``L`` = 478 the commits give 474, 474, 475 (residuals 1,158, 2,316, 914).
+
+A testbench can check at the port that every frame carries exactly the Cm sent in the previous frame's
+JC bytes, in the data positions given above, that II and DI follow the sent values, and that with the
+fill inside its band Cm lies within one of ``L x E x 33 / 2560`` rounded either way.
+
+Start and realignment
+~~~~~~~~~~~~~~~~~~~~~
+
+After power-up, a core reset or a realignment, the block answers stuff words while it aligns and
+measures one frame. It then commits ``Cm_ff`` at a frame start ``t`` and delivers data from frame
+``t+1`` on. At a realignment the elastic buffer is emptied. Data positions of frames
+whose Cm was already sent are then answered with zero words and set the underflow event, and the next
+commit sends Cm = 0. The gearbox is not emptied (section Data and stuff).
+
+Configuration port
+------------------
+
+Packets
+~~~~~~~
+
+Every word is 32 bits. A packet begins with a header word:
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - opcode: 1 write, 2 read
+   * - 27:24
+     - 0 (ignored)
+   * - 23:16
+     - tag, returned in the response
+   * - 15:8
+     - first register address
+   * - 7:0
+     - count N, 1 to 16
+
+A write is the header followed by exactly N data words, with ``cfg_in_last`` on the last data word.
+Registers ``address`` to ``address + N - 1`` are written in order. A read is the header alone, with
+``cfg_in_last`` on it. The range does not wrap.
+
+Responses
+~~~~~~~~~
+
+Every packet gets one response, in packet order. It begins with a status word:
+
+.. list-table:: Status word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - 0x8 OR the opcode (0x9 write, 0xA read), or 0xF for an unknown opcode
+   * - 27:24
+     - status
+   * - 23:16
+     - tag
+   * - 15:8
+     - address, as in the header
+   * - 7:0
+     - N, as in the header
+
+A read with status 0 is followed by N data words with ``cfg_out_last`` on the last. Every other
+response is the status word alone, with ``cfg_out_last`` on it.
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - status
+     - meaning
+   * - 0
+     - done
+   * - 1
+     - unknown opcode
+   * - 2
+     - bad address: a register of the range is undefined, a write names a read-only register, or an
+       ``oh_spacing`` value is not ``20R + 1`` with ``R`` from 4 to 2,047
+   * - 3
+     - length error: N is 0 or above 16, or ``cfg_in_last`` comes before or after the word where it
+       belongs
+
+The checks are made in the order of the table, and the first that fails gives the status. A packet with
+an error changes no register. A packet is always consumed up to and including the word with
+``cfg_in_last``. The unit may hold ``cfg_in_ready`` low while a response waits for the ring, but for no
+other reason outside reset.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits. Bits outside a register's fields read as 0 and are ignored on write.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 8 18 10 64
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x00
+     - ``id``
+     - RO
+     - 0xBE110000 + ``LANES``
+   * - 0x01
+     - ``oh_spacing``
+     - RW
+     - 15:0 overhead spacing in blocks, reset 20,461; must be ``20R + 1`` with ``R`` from 4 to 2,047
+       (81 to 40,941)
+   * - 0x02
+     - ``phy_map``
+     - RW
+     - 7:0 port of places 3 to 0, two bits each, place 0 in bits 1:0; reset 0xE4
+   * - 0x03
+     - ``phy_number``
+     - RW
+     - 31:0 expected PHY number of places 3 to 0, eight bits each, place 0 in bits 7:0; reset
+       0x03020100
+   * - 0x04
+     - ``fill_target``
+     - RW
+     - 7:0 elastic buffer fill target in words, reset 72
+   * - 0x08
+     - ``phy_status``
+     - RO
+     - 3:0 locked per port, 7:4 ready, 11:8 calendar in use, 15:12 PHY number differs from the expected
+       number of its place, 19:16 deskew overflow seen
+   * - 0x09
+     - ``crc_errors``
+     - RO
+     - overhead CRC error count of ports 3 to 0, eight bits each, port 0 in bits 7:0, saturating
+   * - 0x0A to 0x0D
+     - ``calendar_port0`` to ``calendar_port3``
+     - RO
+     - 19:0 calendar A, 31:20 calendar B slots 0 to 11
+   * - 0x0E
+     - ``calendar_b_high``
+     - RO
+     - calendar B slots 12 to 19 of ports 3 to 0, eight bits each, port 0 in bits 7:0
+   * - 0x10
+     - ``group_status``
+     - RO
+     - 0 aligned, 7:1 equipped ``E``, 16:8 Cm, 24:17 elastic buffer fill
+   * - 0x11
+     - ``events``
+     - W1C
+     - sticky: 0 skew alarm, 1 mark mismatch, 2 realignment, 3 elastic buffer overflow, 4 elastic buffer
+       underflow, 5 framer sequence error, 6 calendar above the cap, 7 PHY number mismatch
+
+Every other address is undefined. Bit ``s`` of a calendar field is slot ``s``, 1 for equipped. A
+port's fields in ``phy_status``, ``crc_errors`` and the calendar registers read 0 while the core holds
+no valid status from that port. Event 6 is set when ``E`` exceeds the cap of the built ``LANES`` value:
+77, 60 and 40 for 4, 3 and 2 lanes.
+
+Writing ``oh_spacing`` while the PHYs are locked makes them unlock and relock at the new spacing.
+``fill_target`` takes effect at the next commit. ``phy_map`` and ``phy_number`` are meant to be written
+before the group is brought up, and the data delivered around a change of ``phy_map`` while aligned is
+undefined.
+
+Resets at the ports
+-------------------
+
+Every reset is held low for at least 41 ns (16 receive cycles). While the core is in reset,
+``cfg_in_ready``, ``cfg_out_valid`` and ``odu_valid`` are low and ``odu_data`` and ``odu_jc`` are zero, and
+requests and packet words are not taken. While receive domain N is in reset, ``pcsN_data`` and
+``pcsN_valid`` are ignored.
+
+A reset ends inside the block two or three rising edges after its pin rises, the third when the release
+meets the first edge closely. From the fourth rising edge of ``clk_core`` after ``rst_core_n`` rises,
+every request is answered and ``cfg_in_ready`` rises as soon as the unit can take a word. Requests at the
+first three edges may be dropped without an answer. The same holds for the PCS words after a receive
+reset. After a core reset every register holds its reset value.
+
+Where requests meet
+-------------------
+
+.. list-table:: Outcomes
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - a macro read and a write of one row at the same instant
+     - Never issued by the design. The macro model returns unknown data and reports an error.
+   * - a configuration write and a read of one register
+     - Packets are handled strictly in order, so a read after a write returns the written value and a
+       read before it the old value.
+   * - a write to ``events`` and a new event of the same bit in one cycle
+     - The event wins and the bit stays set, so no event is lost.
+   * - an access in the first cycle after a reset ends
+     - ``cfg_in_ready`` rises only when the unit can take the word, and a word offered earlier waits.
+       Framer requests during reset get no answer (``odu_valid`` stays low). From the fourth edge after
+       the pin rises every request is answered.
+   * - a calendar switch inside one reader cycle
+     - Lanes before the switching marks follow the old calendar and lanes after them the new one. The
+       marks take no lane.
+   * - marks of one set that disagree on C or frame index
+     - ``mark_mismatch`` is flagged, delivery stops and the reader realigns at the first set that agrees.
+   * - a status change and its read through ``phy_status``
+     - The order is free within the crossing delay (a few receive cycles). A read returns either value.

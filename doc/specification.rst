@@ -1,0 +1,698 @@
+Bellis-GMP specification
+========================
+
+Bellis-GMP maps one 400G FlexE group into an ODUflex by the generic mapping procedure (GMP). It takes the
+four 100GBASE-R PHYs of the group from the PCS, locks each to its FlexE overhead, drops the blocks of
+unequipped calendar slots, aligns the four PHYs, crunches the equipped 66b blocks into one stream, packs
+the stream into 256-bit payload words and hands them to the ODU framer on request. The justification
+control (Cm and the sum of Cn) travels in the JC bytes. The block is flat, in ASAP7, clocked at
+1.5625 GHz, with an estimated 80,000 cells and 20 SRAM macros. The chip carries four instances, one per
+FlexE group.
+
+The targets are those of the Bellis-GMP block implementation specification (sections Targets and
+Clocks and modes). What is seen at the ports and in the registers is given in the interface
+specification, to the bit. This document gives the function unit by unit, the clocking, the physical
+plan and the sizes and margins that follow from them.
+
+The top module is ``bellis_gmp`` with one parameter, ``LANES``, the number of packer lanes. It is
+planned at 4 and accepted from 2 to 4.
+
+Function
+--------
+
+Data flow
+~~~~~~~~~
+
+Each PHY delivers four 66b blocks per receive cycle (390.625 MHz), which is one block per core cycle
+(1.5625 GHz). The group therefore offers four blocks per core cycle, of which the equipped slots carry
+``E/20``. The path through the block is:
+
+#. a receive unit per PHY, on that PHY's receive clock, which keeps the equipped blocks and the
+   overhead marks,
+#. a deskew buffer per PHY, written on the receive clock and read on the core clock,
+#. the deskew reader, which aligns the four PHYs and reads their blocks in group calendar order,
+#. the packer, which gears the blocks into 256-bit words,
+#. the elastic buffer of 128 words,
+#. the GMP mapper, which answers the framer's word requests and sets Cm once a frame.
+
+The config unit sits beside this path on the core clock and holds the settings and the status.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 18 14 50
+
+   * - unit
+     - module (instance)
+     - clock
+     - function
+   * - receive, one per PHY
+     - ``rx_unit`` (``gen_phy[N].u_rx_unit``)
+     - ``clk_rxN``
+     - Lock to the overhead, CRC check, calendars, slot numbering, drop of unequipped slots, compaction.
+   * - deskew buffer, one per PHY
+     - ``deskew_buffer`` (``gen_phy[N].u_deskew_buffer``)
+     - write ``clk_rxN``, read ``clk_core``
+     - 512 entries in four macros, sync headers and mark bits in flops, Gray row pointers.
+   * - deskew reader
+     - ``deskew_reader`` (``u_deskew_reader``)
+     - ``clk_core``
+     - Alignment on the marks, round pacing, calendar order, up to ``LANES`` blocks a cycle.
+   * - packer
+     - ``packer`` (``u_packer``)
+     - ``clk_core``
+     - Gearbox from ``LANES`` x 66 bits to 256-bit words.
+   * - elastic buffer
+     - ``elastic_buffer`` (``u_elastic_buffer``)
+     - ``clk_core``
+     - 128 words of 256 bits in four macros, fill count.
+   * - GMP mapper
+     - ``gmp_mapper`` (``u_gmp_mapper``)
+     - ``clk_core``
+     - Cm and the sum of Cn once a frame, data and stuff decision per request, JC bytes, start sequence.
+   * - config unit
+     - ``config_unit`` (``u_config_unit``)
+     - ``clk_core``
+     - Configuration packets, registers, settings out and status in through the crossings.
+
+Receive unit
+~~~~~~~~~~~~
+
+The receive unit registers the PCS word and its valid bit at the port and processes valid cycles only.
+A cycle with ``pcsN_valid`` low (the gap left by a removed alignment marker) holds every block count.
+
+In search, the first block that matches the overhead pattern (control sync header, block type 0x4B,
+O code 0x5) is taken as a candidate, and the next overhead is expected ``oh_spacing`` blocks later. Three
+consecutive hits lock the unit, and in lock three consecutive misses at the expected position return it
+to search. The CRC plays no part in lock. An overhead block with a bad CRC-16 still counts as a hit, but
+its fields are ignored and the unit's CRC error counter steps (saturating at 255).
+
+The frame index counts the overhead frames of the multiframe. It is set to 0 at a good overhead with OMF
+set and steps modulo 4 at every other overhead. The calendars A and B are collected five slots a frame.
+They become valid once four consecutive good overhead frames have been seen since lock with the frame
+index known, and loss of lock clears them. The PHY is ready when it is locked, its calendars are valid and
+its frame index is known.
+
+The block after an overhead is slot 0 of round 0, and each round holds 20 slots. A block (data or
+control) in a slot that is equipped in the calendar in use, which is the C of the last good overhead, is
+kept, and every other block is dropped. The overhead block itself becomes a mark entry that carries the
+calendar in use for the blocks that follow, the frame index, the round count and the PHY number. The unit
+starts writing at a mark while it is ready, and stops after the last block before an overhead as soon as
+it is no longer ready. Up to four kept entries a cycle go to the deskew buffer in their order.
+
+A round counter (8 bits) counts the calendar rounds written since the unit started writing. It steps
+after slot 19 of each round, and the step is published at least one receive cycle after the round's last
+entry was written, so that the write pointers seen in the core already hold the whole round when the new
+count arrives.
+
+Deskew buffer
+~~~~~~~~~~~~~
+
+Entry ``j`` (modulo 512) of a PHY lies in macro ``j mod 4`` at row ``(j / 4) mod 128``. Consecutive
+entries are therefore in different macros, so a PHY can supply four entries a cycle without asking one
+macro twice. The write side rotates its up to four lanes onto the macros by its entry pointer. The two
+sync-header bits and the mark bit of every entry (512 x 3 flops per PHY) are held beside the macros and
+written on the receive clock through one clock gate per row. The core side reads them at any time,
+qualified by the write pointers.
+
+Each macro has its own Gray write row pointer (8 bits, into the core) and Gray read row pointer (into
+the receive domain). A macro takes at most one write per receive cycle and one read per core cycle, so
+each pointer steps by at most one per clock of its own domain. A macro is full when it holds 128 unread
+rows. The write side then raises ``write_overflow``, writes nothing more until the next mark that finds
+room, and clears the flag when that mark is written. The overflow is seen in the core as
+``overflow_seen`` and always makes the reader realign.
+
+Deskew reader
+~~~~~~~~~~~~~
+
+In search, the reader discards every PHY's entries up to its next mark. When all four heads are marks it
+reads the four marks and checks that their calendar select and frame index agree. If they agree, the
+group is aligned, and each PHY's base round is the round count in its mark. If they do not agree, the
+reader flags ``mark_mismatch``, discards the four heads and searches again. If some heads are marks and
+the others are not after 448 core cycles, the reader flags ``skew_alarm``, discards the marks that
+waited and searches again.
+
+Once aligned, round ``r`` of the frame is readable on PHY ``k`` when that PHY's synchronized round count
+less its base round exceeds ``r``. The reader starts a round only when it is readable on every PHY, so
+the latest PHY paces the reader whether or not it carries data. Within a round the reader walks position
+``p`` from 0 to 19 and, for each, place ``k`` from 0 to 3, with port ``phy_map[k]``, and takes a block
+wherever slot ``p`` of that port is equipped in the calendar named by the marks. It takes up to
+``LANES`` blocks a cycle and may run on into the next round if that round is readable. In one cycle it
+takes at most four entries of one PHY and at most one of each macro.
+
+After ``oh_rounds`` rounds the head of every PHY is a mark. The reader compares the four marks'
+calendar selects from the flop store without reading the macros. A mark never takes a lane, but its row
+release counts as that macro's one step for the cycle. If the selects disagree the reader flags
+``mark_mismatch`` and realigns. If the select changed, the reader follows the new calendar from the next
+block on and pulses ``calendar_switch`` with the new ``E``. The equipped lists of both calendars are held
+in flops and rebuilt whenever the calendars or the PHY map change.
+
+The reader realigns on ``overflow_seen``, on a receive reset, when any PHY stops being ready and on a
+mark mismatch. It issues nothing while the elastic buffer holds 116 words or more. When the mapper holds
+it (``reader_run`` low), the aligned reader discards whole rounds on every PHY in step.
+
+Packer and elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packer treats the blocks as one bit stream, each block's bit 0 first and the blocks in lane order.
+Word ``w`` holds stream bits ``256w`` to ``256w+255``, stream bit ``256w`` in word bit 0, and is written to
+the elastic buffer as soon as it is complete. The reader keeps its own copy of the gearbox bit count
+``g``, which after each cycle's word is below 256. It may issue ``k`` blocks only when ``g + 66k < 512``,
+so the gearbox never holds more than 511 bits. This limit costs no throughput, because it cuts four lanes
+to three only for ``g`` of 248 or more, and then a word is still written in that cycle.
+
+The elastic buffer is four macros side by side (bank ``M`` holds word bits ``64M+63`` to ``64M``), 128
+words, with a read latency of two cycles. A write into a full buffer drops the word and flags
+``eb_overflow``. A read of an empty buffer answers zero and flags ``eb_underflow``. The buffer is held
+empty whenever the reader is not running, which covers the start sequence and every realignment. The
+gearbox is not emptied then, so its remainder of fewer than 256 bits leads the first word after a
+realignment.
+
+GMP mapper
+~~~~~~~~~~
+
+The framer asks for the 476 payload words of an ODU frame one at a time, position 0 first, and every
+answer leaves the block exactly six cycles after its request. For a frame with justification count Cm,
+payload word ``j`` (1 to 476) is data when ``(j x Cm) mod 476 < Cm`` and stuff otherwise. A
+sigma-delta accumulator makes this decision in one cycle per request. Each data word is read from the
+elastic buffer in order, and a stuff word is all zeros.
+
+Cm for frame ``t+1`` is committed at the start of frame ``t`` and sent in frame ``t``'s JC bytes, with
+the sum of Cn, which is the number of whole bytes held in the gearbox at the commit. The commit adds two
+parts. The feed-forward part is the number of words that ``E`` slots deliver in ``L`` core cycles, where
+``L`` is the length of the last complete frame, with the remainder carried to the next frame so that the
+long-run average is exact:
+
+    Cm_ff = floor((L x E x 33 + residual) / 2560)
+
+The fill part moves the elastic buffer towards its target of 72 words. Outside a dead band of +/-40 words
+it is one eighth of the error, and inside the band it is at most one word a frame. The sum is clamped to
+0 to 476. While the reader is not running, Cm is 0. The exact rules, with rounding, are in the interface
+specification (section Cm).
+
+The multiply and divide are sequential, never one long path, and take up to 60 cycles. The result must
+be ready at the position-0 request, so the arithmetic for the commit at the start of frame ``t`` runs
+during frame ``t-1``. It starts at the request of position 384, with ``L`` the last complete frame
+(``t-2``) and ``E`` and the fill sampled then, and starts again when the reader passes switching marks.
+At least 92 requests follow position 384, so the result is ready in time. A restart that cannot finish
+before the frame ends is dropped, and the switch then enters one commit later.
+
+Config unit
+~~~~~~~~~~~
+
+The config unit takes configuration packets on a 32-bit valid/ready stream from the control ring,
+handles them strictly in order, and answers each with one response packet. It holds the settings
+(``oh_spacing``, the PHY map, the expected PHY numbers and the fill target) and reads the status of
+every unit. Settings reach the receive domains, and status returns from them, through toggle handshakes.
+It flags a calendar whose group ``E`` exceeds the cap for the built ``LANES`` value.
+
+Rates and the slot cap
+----------------------
+
+With ``E`` equipped slots the packer must take ``E/20`` blocks, or ``3.3 E`` bits, per core cycle. The
+reader is limited by its lanes (``LANES`` blocks a cycle) and the elastic buffer by its write width (256
+bits a cycle). The offered rate is lower than ``E/20`` by two gaps that the reader never spends a lane on:
+
+* the FlexE overhead, one block in 20,461 (48.9 ppm), which is a mark,
+* the alignment markers that the PCS removes, 20 blocks in every 16,384 x 20 (61.0 ppm), which leave
+  cycles with ``pcsN_valid`` low.
+
+Against the core clock the group can run up to 100 ppm fast. The offered rate at the worst case is
+therefore ``E/20 x (1 + 100e-6) x (1 - 61.0e-6) x (1 - 48.9e-6) = E/20 x (1 - 9.9e-6)``.
+
+.. list-table:: Slot cap at +100 ppm
+   :header-rows: 1
+
+   * - ``LANES``
+     - binding limit
+     - cap
+     - margin at the cap
+   * - 4
+     - 256 bits a cycle: ``E <= 256 x 20 / 66 = 77.6``
+     - 77
+     - 0.75% (254.1 bits a cycle)
+   * - 3
+     - 3 blocks a cycle: ``E <= 60.0006``
+     - 60
+     - 9.9 ppm
+   * - 2
+     - 2 blocks a cycle: ``E <= 40.0004``
+     - 40
+     - 9.9 ppm
+
+With three or two lanes the margin exists only because a mark takes no lane. If the four marks of each
+overhead frame took a lane each, the caps of 60 and 40 would fail at +100 ppm by 55 and 88 ppm. The
+config unit flags a calendar above the cap in the events register, and the block is not required to
+carry it.
+
+Deskew and the tolerated skew
+-----------------------------
+
+The tolerated skew is the largest difference in arrival between the earliest and the latest PHY's
+marks of one frame that the buffers hold without overflow. It follows from the peak occupancy of the
+earliest PHY's buffer, taken when that PHY is fully equipped (one entry per block). Besides the skew, the
+buffer holds:
+
+.. list-table:: Deskew buffer budget
+   :header-rows: 1
+
+   * - term
+     - entries
+   * - the earliest PHY's mark
+     - 1
+   * - round pacing: the reader waits for a whole round of the latest PHY
+     - 20
+   * - an alignment-marker gap on the latest PHY, during which the others keep writing
+     - 20
+   * - write batch of one receive cycle
+     - 4
+   * - round step published one receive cycle after the round's last entry
+     - 4
+   * - round count and write pointers into the core (register and two flops)
+     - 3
+   * - read row pointers back into the receive domain (register and two flops, in receive cycles)
+     - 12
+   * - total
+     - 64
+
+The tolerated skew is therefore 512 - 64 = 448 blocks, or 286.7 ns, against the 327.7 ns that the raw
+512 entries would suggest. The shortfall of 64 entries (41 ns) is a known limit of the block. The pacing
+stays per round, and the buffer is not enlarged.
+
+The reader measures the skew as the wait, in core cycles, between the first and the last head mark
+becoming visible, and gives up after 448. A mark becomes visible with the receive cycle that writes it
+and one core cycle of synchronizer uncertainty, so the wait differs from the skew at the ports by up to
+four cycles either way. Every set of marks that the reader accepts fits the budget above, and a skew
+beyond it is flagged, never lost silently. The limits that a testbench can rely on are in the interface
+specification (section Skew).
+
+Marks of different frames never pair. The skew is far less than the 20,461-block spacing of the marks,
+the reader gives up on a mark that waits longer than 448 cycles, and it compares the frame index of the
+four marks at alignment. This covers a reset released between the PHYs' marks of one frame, where the
+PHYs start writing one frame apart.
+
+Elastic buffer fill
+-------------------
+
+The elastic buffer holds 128 words. Its fill is kept near a target of 72 words with a dead band of
++/-40 and a high mark of 116. The numbers follow from three excursions:
+
+* A calendar switch is read with stale Cm for two frames and up to 60 cycles, which moves the fill by up
+  to 39.3 words for the largest allowed switch of 3 slots at the highest framer rate (37 words without
+  the late-switch term, section Calendar switch). The band is set to 40 words, just above it, so that the
+  fill term does not fight the feed-forward recovery.
+* An alignment-marker gap on the latest PHY stops the reader for 20 cycles while the mapper drains up
+  to one word a cycle, which lowers the fill by up to 20 words.
+* Words already in flight when the reader stops at the high mark: up to eight cycles of issue at 264
+  bits and the gearbox remainder of up to 255 bits, at most 9 words.
+
+A downward switch that meets a gap leaves ``72 - 40 - 20 = 12`` words in the buffer. An upward switch
+reaches at most ``72 + 40 = 112``, below the high mark, so the reader is not held back in normal
+operation. Above the high mark, the 12 words to the top hold the 9 in flight. The fill part of Cm then
+recentres the fill at one word a frame. A full 40-word excursion takes about 40 frames, 19,120 core
+cycles at the highest framer rate and 61,000 at the longest frame that still allows a switch (1,521
+cycles). Both are inside the 81,844 block times of a multiframe that separate two switches.
+
+Near 77 slots Cm runs at about 474.5 against its ceiling of 476, so the mapper has about 1.5 words a
+frame of headroom. The fill term inside the band (one word a frame) fits inside that headroom, and the
+one-eighth term outside the band acts only after a fault.
+
+``Cm_ff`` counts every block time as a slot block and so runs 10 to 210 ppm above the real rate (the
+overhead and marker gaps, and the group's offset against the core). That is at most 0.1 words a frame,
+which the fill part absorbs.
+
+Calendar switch
+---------------
+
+The far end switches the calendar with the C bit of the overhead, and the switch reaches the reader at
+the marks. ``E`` takes its new value when the reader passes the switching marks, and the mapper uses it
+at the next commit. Because Cm for frame ``t+1`` is committed at the start of frame ``t``, a switch in
+frame ``t`` is read with stale Cm for up to two frames, and for up to 60 cycles more when it comes too
+late in a frame for the arithmetic (section GMP mapper). One slot fills ``L x 33 / 2560`` words of a
+frame of ``L`` core cycles (6.16 words at the highest framer rate, ``L`` = 478), so the fill moves by
+
+    D = (2 + 60 / L) x (L x 33 / 2560) x dE = (2L + 60) x 33 / 2560 x dE
+
+With two frames alone this is ``D = 2 x 6.16 x 3 = 37`` words for 3 slots at the highest framer rate,
+and 39.3 words with the late-switch term. A switch is allowed when ``D`` stays within the 40-word dead
+band:
+
+    dE_max(L) = floor(40 x 2560 / (33 x (2L + 60))) = floor(3103 / (2L + 60))
+
+.. list-table:: Largest change of E in one switch
+   :header-rows: 1
+
+   * - frame length ``L`` (core cycles)
+     - words per slot per frame
+     - largest ``dE``
+     - ``D`` at that ``dE`` (words)
+   * - 478 (highest framer rate)
+     - 6.16
+     - 3
+     - 39.3
+   * - 479 to 487
+     - 6.17 to 6.28
+     - 3
+     - up to 40
+   * - 488 to 745
+     - 6.29 to 9.60
+     - 2
+     - up to 40
+   * - 746 to 1,521
+     - 9.62 to 19.6
+     - 1
+     - up to 40
+   * - 1,522 and above
+     - 19.6 and more
+     - none
+     - a single slot exceeds the band
+
+At low framer rates one slot is worth many words (47.6 words a frame for an ODUflex sized for about ten
+slots, ``L`` near 3,693), and a single-slot switch already moves the fill by 96 words. A larger switch
+would need advance notice from the overhead's CR bit and a Cm weighted for the frame that holds the
+switch. Neither is built, and the case stays open (section Known limits). The CR bit is carried to
+status only.
+
+The new calendar must be stable for a multiframe before the switch, as FlexE's calendar protocol
+provides, so that its equipped list is rebuilt in time.
+
+Start sequence
+--------------
+
+After power-up, a core reset or a realignment the mapper has measured nothing. The block therefore starts
+in steps:
+
+#. The reader aligns and then discards whole calendar rounds on every PHY in step.
+#. Once ``L`` is known (one complete frame of requests), the mapper commits ``Cm_ff`` without the fill
+   part at a frame start ``t``, with the residual at 0.
+#. The mapper releases the reader in frame ``t`` when the cycles left to the frame's end equal the time
+   to put the target into the buffer, ``ceil(72 x 2560 / (33 x E))`` cycles (73 at 77 slots). With ``E``
+   of 0 it releases the reader at once.
+#. Every word requested before frame ``t+1`` is stuff. Frame ``t+1`` is the first data frame, and its
+   fill starts near the target.
+
+Error handling
+--------------
+
+A CRC error on one PHY in the overhead frame that switches the calendar leaves that PHY on the old
+calendar for the frame. Its mark carries the old select while the others carry the new one. The reader
+flags ``mark_mismatch``, stops delivering and realigns at the first set of marks that all agree, which
+is the next frame if its overhead arrives intact. The start sequence then runs again. A CRC error in any
+other frame changes nothing but the PHY's error count, because its fields are ignored.
+
+Every buffer error is flagged and sticky in the events register: deskew overflow (per PHY, in the PHY
+status), skew alarm, mark mismatch, realignment, elastic buffer overflow and underflow, framer sequence
+error, a calendar above the cap, and a PHY number that differs from the expected one for its place.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - domain
+   * - ``clk_core``
+     - 0.640 ns (1.5625 GHz)
+     - 20 / 8 ps
+     - deskew read sides, reader, packer, elastic buffer, mapper, config unit
+   * - ``clk_rx0`` to ``clk_rx3``
+     - 2.5597 ns (390.625 MHz at +100 ppm)
+     - 75 / 8 ps
+     - receive unit N and the write side of its deskew buffer
+   * - ``clk_test``
+     - 5.0 ns (200 MHz)
+     - 75 / 8 ps
+     - every register in scan shift
+
+The receive clocks are recovered per PHY by the PCS and are asynchronous to the core and to each
+other. The PHYs of one group are frequency-locked at the far end, so their average rates are equal and
+only phase and wander differ. Against the core the group may lie anywhere within +/-100 ppm.
+
+The modes are functional (``func``) and scan shift (``shift``). In ``func``, ``test_mode`` and ``scan_en``
+are held at 0. In ``shift`` both are 1, and a clock mux at the root of each of the five trees selects
+``clk_test``. Every clock gate is an ICG whose test enable is ``scan_en``. Every register except the ten
+reset synchronizer flops has a synchronous reset, so the ASAP7 scan flop, which has no reset, serves
+everywhere. The 16 scan chains are stitched after placement. Chains 0 to 7 hold the core domain, and
+chains 8 to 15 hold two per receive domain, so that no chain crosses a tree. The reset synchronizer flops
+stay off the chains, and ``test_mode`` bypasses them.
+
+Resets
+------
+
+There is one reset per domain, ``rst_core_n`` and ``rst_rx0_n`` to ``rst_rx3_n``. Each is active low,
+asserted asynchronously and released through a two-flop synchronizer in its own domain. No port accepts a
+transfer while the logic behind it is in reset.
+
+A reset of receive domain N alone clears receive unit N and the write side of deskew buffer N. The PHY
+loses lock and its input is ignored. The core sees the reset level, clears the read side of buffer N and
+holds that PHY's status copy invalid, and the reader realigns. The other PHYs keep their lock. The group
+delivers no data until PHY N has relocked and the start sequence has run.
+
+A core reset alone clears the deskew read sides, the reader, the packer, the elastic buffer, the mapper
+and the config unit, whose registers return to their reset values. Each receive unit sees the reset
+level, clears the write side of its buffer and writes nothing until its next mark after the core leaves
+reset. Lock, calendars and CRC counts in the receive units are kept. ``cfg_in_ready``, ``cfg_out_valid``
+and ``odu_valid`` are low, and ``odu_data`` and ``odu_jc`` are zero, while the core is in reset.
+
+Resets together clear everything, and their order of release does not matter. Each side of every
+crossing waits until both sides are out of reset. After either side of a toggle handshake leaves reset,
+the sender waits 16 of its cycles, sends every setting or status again, and the receiver holds its copy
+invalid until that refresh arrives. The outcome therefore never depends on the number of earlier
+transfers.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must last until every domain that it reaches has seen it and cleared its side, because a pulse
+that a peer misses would leave that peer with stale pointers. The longest chain is a core reset seen by a
+receive domain:
+
+.. list-table:: Core reset seen by a receive domain
+   :header-rows: 1
+
+   * - step
+     - time
+   * - core registers clear (asynchronous assert, first core edge)
+     - 1 core cycle
+   * - level sampled in the receive domain (up to one cycle) and through two flops
+     - 3 receive cycles
+   * - receive side clears its pointers, handshake toggle and settle count
+     - 1 receive cycle
+   * - total
+     - 4 receive cycles and 1 core cycle, 10.9 ns
+
+A receive reset seen by the core takes 4 core cycles and 1 receive cycle (5.1 ns). Every reset is
+therefore held low for at least 16 cycles of the slowest clock in its reach, the receive clock: 16 x
+2.56 ns = 40.96 ns, about 41 ns or 64 core cycles. That is nearly four times the chain, which leaves room
+for a synchronizer that takes an extra cycle to resolve at each crossing and for the receive clock at
+its slow end. The testbench applies every reset at this length, alone and together.
+
+Crossings
+---------
+
+Every path between a receive domain and the core uses one of four forms:
+
+.. list-table:: Crossing forms
+   :header-rows: 1
+
+   * - form
+     - where it is used
+   * - Gray-coded count through a two-flop synchronizer, stepping by at most one per clock of its own
+       domain
+     - the write row pointer of each deskew macro (into the core), the read row pointer of each deskew
+       macro (into the receive domain), the round counter of each receive unit (into the core)
+   * - held data qualified by such a count
+     - deskew macro words, and the sync-header and mark flops, read in the core only after the write
+       pointer shows them written
+   * - toggle handshake for quasi-static words
+     - ``oh_spacing`` into each receive domain, and the 51-bit status of each receive unit into the core
+       (lock, ready, calendar in use, PHY number, CRC count, calendars A and B)
+   * - single-bit level through a two-flop synchronizer
+     - the core reset level into each receive domain, each receive reset level into the core, and each
+       deskew buffer's write overflow flag into the core
+
+A count is never used to signal a reset. Every crossing path is constrained with
+``set_max_delay -ignore_clock_latency`` of one core period and ``set_false_path -hold``, and no clock
+groups are used.
+
+Memories
+--------
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - use
+     - count
+     - macro
+     - ports
+     - clocks
+   * - deskew buffers, four per PHY
+     - 16
+     - ``fakeregfile_128x64``
+     - 1 write, 1 read
+     - write ``clk_rxN``, read ``clk_core``
+   * - elastic buffer
+     - 4
+     - ``fakeregfile_128x64``
+     - 1 write, 1 read
+     - both ``clk_core``
+
+Each macro is 8.36 x 33.6 um with all its pins on the left edge on M4, and sits behind the wrapper
+``sram_128x64`` with its write mask tied to all ones. Read data is valid after the read clock edge that
+samples the address and is registered in the next cycle. The platform's Liberty for this macro is
+typical only (clock to output 218 ps, setup and hold 50 ps), and sign-off derates it by 10%. Timing
+figures that rest on it are estimates. The project's own behavioural model of the macro returns unknown
+data and reports an error when a read meets a write of the same row at the same instant. The design never
+does this.
+
+Floorplan
+---------
+
+The cells are estimated at 12,000 um2: about 20,000 scan flops at 0.36 um2 (7,200 um2, of which 6,144
+flops are the sync-header and mark stores) and 60,000 other cells at 0.075 um2 (4,500 um2), rounded up.
+The 20 macros take 20 x 8.36 x 33.6 = 5,618 um2. At 66% utilization the core needs
+``(12,000 + 5,618) / 0.66 = 26,700 um2``, and with an outline 1.3 times as tall as it is wide that gives a
+core of about 143 x 187 um. The trial uses this outline. At RTL freeze the outline is fixed from the
+placed design at 66%, and the die area joins the limits.
+
+From west to east the block follows the data:
+
+* The four receive units lie in four bands along the west edge, PHY 0 in the north band, each beside its
+  PCS pins. A band is about 47 um tall.
+* Each band holds its PHY's four deskew macros as two facing pairs, one macro of each pair mirrored, so
+  that the pin edges of a pair face a channel about 10 um wide. The channel holds that pair's write
+  registers (receive clock) and read registers (core clock) and is a placement region for them. A pair is
+  about 27 um wide. The two pairs of a band are spread with logic between them.
+* The deskew reader, crossbar and gearbox take the middle of the block.
+* The four elastic buffer macros stand in a column east of the packer, pins facing west towards it.
+* The mapper and the output registers lie between that column and the east pins.
+* The config unit, the clock muxes and the reset synchronizers lie under the north pins.
+
+Soft blockages are placed only where the congestion map shows a channel mouth overflowing. ASAP7 rows end
+in tap cells, so the short rows beside macros are tapped, and the 30 um tap distance is checked on the
+placed design. Macros sit on the placement grid.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``pcs0_*`` to ``pcs3_*``, in PHY order from the north
+   * - east
+     - ``odu_*``
+   * - north
+     - ``cfg_*``; ``clk_rx0`` to ``clk_rx3`` and ``rst_rx0_n`` to ``rst_rx3_n`` at the west end;
+       ``clk_core``, ``rst_core_n``, ``clk_test``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` in the
+       middle
+
+Signals route on M1 to M7. The floorplan, macro placement and pin placement are a Python generator and
+Tcl scripts that find objects by query, never by fixed instance lists. The pin placement script writes
+the pin order given to the PCS and framer owners.
+
+Clock trees and skew schedule
+-----------------------------
+
+Each tree is built from its mux at the north edge. The core tree spans the block, and each receive tree
+covers its own band. Insertion delay stays at or below 380 ps on every clock, scheduled offsets
+included, and skew stays within 60 ps per domain outside the scheduled offsets.
+
+Every SRAM clock pin is scheduled about 70 ps ahead of its domain's nominal latency, within a limit of
++/-100 ps. The early clock gives the read path 70 ps more than a cycle for the 240 ps derated access. At
+the write, address and enable pins it gives the 55 ps derated macro hold from the clock alone, since the
+data leaves a register 70 ps plus a clock-to-output after the macro's edge, so hold buffers stay within
+6% of cell area. The macro clock pins are taken off the tree before clock tree synthesis and hung on an
+earlier tap after it, by script. Registers on port paths take no offset.
+
+The skew schedule lists every offset, the SRAM or loop path that it serves, its setup and hold slack at
+SS and FF, and its reason, as for a timing exception.
+
+Power grid
+----------
+
+The standard cells are fed by M1 and M2 rails. M5 and M7 carry vertical straps and M6 horizontal straps,
+and M8 and M9 carry the chip's grid over the block. M5 straps cross every macro's M4 supply pins. The
+static IR drop limit is 3% per rail. The block is one level, so the whole 3% is its own share, measured
+from the bump sources.
+
+Sign-off feeds each rail at the chip's bump sites on M9, not over every strap, and counts 1.8 mW per
+macro. Each bump is modelled as its pad footprint, 16 um square and 50 um apart on each rail, with
+several source points on the M9 straps under it. The deskew macros alone draw 7.2 mW per band, about
+2.2 W/mm2 over the western half of the band (about 70 x 47 um). The pairs are therefore spread with logic
+between them, and the M8 and M9 straps are sized from the drop map.
+
+Budgets
+-------
+
+All figures are at SS with 5% OCV. Port budgets count from the mean clock arrival at the port registers.
+The scan flop's clock to output is 77 ps in LVT at SS, 81 ps derated.
+
+.. list-table:: Timing budgets
+   :header-rows: 1
+
+   * - path
+     - terms
+     - left for logic and wire
+   * - core register to register
+     - 640 less 20 uncertainty, 81 clock to output, 25 setup, 15 clock OCV
+     - 499 ps derated, about 475 ps at nominal delay
+   * - macro read to register
+     - 640 + 70 offset less 240 access, 20 uncertainty, 25 setup, 15 clock OCV
+     - about 410 ps
+   * - register to macro write
+     - 640 - 70 offset less 81 clock to output, 55 macro setup, 20 uncertainty
+     - about 414 ps
+   * - west input
+     - 2,560 less 1,150 outside, 75 uncertainty, 25 setup, 15 clock OCV
+     - about 1,295 ps
+   * - east input
+     - 640 less 290 outside, 20 uncertainty, 25 setup, 15 clock OCV
+     - 290 ps
+   * - east output
+     - 640 less 320 outside, 20 uncertainty, 81 clock to output, 15 clock OCV
+     - 204 ps
+   * - north input
+     - 640 less 350 outside, 20 uncertainty, 25 setup, 15 clock OCV
+     - 230 ps
+   * - north output
+     - 640 less 350 outside, 20 uncertainty, 81 clock to output, 15 clock OCV
+     - 174 ps
+
+Flops are LVT. RVT would leave about 440 ps between core registers, and SLVT is kept for logic on the
+worst paths, since 20,000 SLVT flops would use the whole 25% share alone. Every macro output is
+registered in its channel, and the crossbar is a stage of its own. Every input port drives one register
+next to its pin, and every output comes from one.
+
+The single-cycle loops are the sigma-delta accumulator, the elastic buffer read pointer and fill count,
+the gearbox fill and the reader's calendar position and read pointers. They are kept narrow and placed
+together. Everything else is pipelined until placed slack at SS, with scan, clock gates, OCV and
+uncertainty, is within 5% of the period. The request-to-word path is six cycles against a limit of seven.
+SLVT stays at or below 25% of cells, hold buffers at or below 6% of cell area, and static IR drop within
+3% on each rail.
+
+Size
+----
+
+The cell count, area and utilization for each ``LANES`` value are to be measured. They are recorded from
+the first synthesis in the runs table, and the placed figures from the first placement. The requirements
+estimate that two lanes take about a third off the size. Until a run produces them, this document gives
+no size figure other than the floorplan estimate above.
+
+Timing results
+--------------
+
+Slack, skew, insertion delay, hold-buffer area, SLVT share and IR drop are to be measured and are
+recorded in the runs table with the run that made them.
+
+Known limits
+------------
+
+* Calendar switches larger than ``dE_max(L)`` are not supported (section Calendar switch). This is open.
+  Advance notice from the CR bit and a Cm weighted for the switching frame would lift it.
+* The tolerated skew is 448 blocks (286.7 ns), 64 entries short of the raw buffer.
+* ``Cm_ff`` rests on the frame before last and on the fill at position 384, not at the commit. A framer
+  whose frame length changes from frame to frame is followed one frame late, and the fill part absorbs
+  the difference.
+* ``phy_map`` may not be changed while the group is aligned.

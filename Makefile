@@ -1,0 +1,83 @@
+TOP = bellis_gmp
+LANES ?= 4
+BUILD = build
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC = constraints/func.sdc
+LINT_DIR = $(BUILD)/lint
+
+SIGNOFF = signoff
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_DIR = $(BUILD)/signoff
+
+# layout stages in order, and the layouts that later steps read
+FLOW_STAGES ?= flow-floorplan flow-place flow-cts flow-route flow-final
+FLOW_PLACED_DEF ?= $(BUILD)/flow/$(TOP)_place.def
+FLOW_FINAL_DEF ?= $(BUILD)/flow/$(TOP)_final.def
+FLOW_GDS ?= $(BUILD)/flow/$(TOP).gds
+LAYOUT_VARS = -D layout_def=$(FLOW_FINAL_DEF) -D layout_gds=$(FLOW_GDS)
+
+# the last netlist of the flow is the placed one with its scan chains stitched
+FLOW_NETLIST ?= $(BUILD)/dft/$(TOP)_scan.v
+EQCHECK_NETLIST = $(FLOW_NETLIST)
+
+include tools/tools.mk
+
+# mutants join the bench checks once the testbench passes (make ci MUTANTS=1)
+MUTANTS ?= 0
+BENCH_CHECKS = lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+
+CI_STEPS = bench synth flow early flow-check eqcheck
+
+.PHONY: all synth lint bench flow early early-synth eqcheck ci signoff clean
+
+all: synth
+
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cell_count.txt
+
+lint: lint-rtl
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/ci_bench
+
+# stops at the first stage that fails, so CI shows how far the layout goes
+flow: synth
+	@for stage in $(FLOW_STAGES); do \
+		echo "flow: $$stage"; \
+		$(MAKE) --no-print-directory $$stage || { echo "flow: stopped at $$stage"; exit 1; }; \
+	done
+
+# constraints and taps on the placed layout
+early:
+	test -f $(FLOW_PLACED_DEF) || { echo "no placed layout at $(FLOW_PLACED_DEF)"; exit 1; }
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) --early $(FLOW_PLACED_DEF) --out $(SIGNOFF_DIR)/early
+
+# the same checks on the synthesized netlist, before any layout
+early-synth: synth
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) --early $(SYNTH_NETLIST) --out $(SIGNOFF_DIR)/early_synth
+
+eqcheck: equivalence
+
+ci: tools-present
+	@start=$$(date +%s); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "ci: $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+		fi; \
+	done; \
+	echo "ci: $$(( ($$(date +%s) - start) / 60 )) min"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the whole sign-off run, outside CI
+signoff: flow
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) --out $(SIGNOFF_DIR)/$(TOP)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIGNOFF_DIR) $(BUILD)/eqcheck

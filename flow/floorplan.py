@@ -11,8 +11,9 @@ ROW_HEIGHT = 0.27
 # M4 pitch, so macro rows step by the common multiple of 0.27 and 0.048
 MACRO_Y_STEP = 2.16
 
-# planned areas in um2
-CELL_AREA = 12000.0
+# areas in um2; the cell area is that of the full-size trial placement (scan flops, taps and
+# repair included), which replaced the plan's estimate of 12,000
+CELL_AREA = 15585.0
 MACRO_WIDTH = 8.36
 MACRO_HEIGHT = 33.6
 MACRO_COUNT = 20

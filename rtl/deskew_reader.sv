@@ -35,6 +35,7 @@ module deskew_reader #(
 
   localparam int TOLERATED_SKEW = 448;
   localparam logic [7:0] HIGH_MARK = 8'd116;
+  localparam int IN_FLIGHT_CYCLES = 12;
   localparam logic [2:0] DRAIN_CYCLES = 3'd4;
   localparam logic [2:0] MAX_ISSUE = 3'(LANES);
   localparam logic [2:0] MARK_ISSUE = (LANES > 3) ? 3'd3 : 3'(LANES);
@@ -88,6 +89,8 @@ module deskew_reader #(
   logic                 oh_rounds_one;
   logic                 oh_stable;
   logic                 fill_high;
+  logic [7:0]           fill_limit;
+  logic [3:0]           in_flight;
   logic                 run_q;
 
   always_ff @(posedge clk) begin
@@ -102,6 +105,7 @@ module deskew_reader #(
       oh_rounds_one <= 1'b0;
       oh_stable <= 1'b0;
       fill_high <= 1'b0;
+      fill_limit <= HIGH_MARK;
       run_q <= 1'b0;
     end else begin
       written_q <= written_rows;
@@ -113,7 +117,8 @@ module deskew_reader #(
       oh_rounds_less <= oh_rounds - 11'd1;
       oh_rounds_one <= (oh_rounds == 11'd1);
       oh_stable <= (oh_rounds == oh_rounds_q);
-      fill_high <= (fill >= HIGH_MARK);
+      fill_high <= (fill >= fill_limit);
+      fill_limit <= HIGH_MARK - 8'(in_flight);
       run_q <= reader_run;
     end
   end
@@ -125,6 +130,11 @@ module deskew_reader #(
   assign flush = ~ready_q | overflow_q | reset_q;
 
   // per phy pointers and search
+  logic            searching;
+  logic [3:0]      skip;
+  logic [3:0]      skip_far;
+  logic [3:0]      skip_now;
+  logic [3:0][7:0] head_distance;
   logic [3:0][9:0] head;
   logic [3:0][9:0] probe;
   logic [3:0][9:0] round_start;
@@ -157,6 +167,18 @@ module deskew_reader #(
     for (int k = 0; k < 4; k++) begin
       probe_distance[k] = written_q[k][probe[k][1:0]] - probe[k][9:2];
       probe_exists[k] = (probe_distance[k] != 8'd0) && (!probe_distance[k][7] || (probe_distance[k][6:0] == 7'd0));
+    end
+  end
+
+  // after a reset, a realignment, a mark that waited in vain or a set of marks that cannot be
+  // sorted by frame, the search first skips a row of
+  // every macro a cycle until the head is near the writer, because one peek a cycle never
+  // catches up with a backlog of whole frames. the distance is one cycle old, so it is taken
+  // with a row to spare
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      head_distance[k] = written_q[k][head[k][1:0]] - head[k][9:2];
+      skip_now[k] = searching && skip[k] && !at_mark[k] && skip_far[k] && !reset_q[k];
     end
   end
 
@@ -193,7 +215,6 @@ module deskew_reader #(
   end
 
   // search decisions
-  logic            searching;
   logic            all_marks;
   logic [3:0]      result_valid;
   logic [3:0]      take_mark;
@@ -222,7 +243,6 @@ module deskew_reader #(
   logic [3:0][23:0] mark_word;
   logic             marks_agree;
   logic             check_calendar;
-  logic             check_release;
   logic             check_align;
   logic             check_fail;
 
@@ -230,7 +250,27 @@ module deskew_reader #(
   assign marks_agree = (mark_word[1][5:0] == mark_word[0][5:0]) && (mark_word[2][5:0] == mark_word[0][5:0]) && (mark_word[3][5:0] == mark_word[0][5:0]);
   assign check_fail = (state == ST_CHECK) && group_ok && !marks_agree;
   assign check_align = (state == ST_CHECK) && group_ok && marks_agree && list_valid[check_calendar];
-  assign check_release = check_fail || check_align;
+
+  // with a short overhead spacing a set can pair marks of neighbouring frames. then only the
+  // marks a frame behind are dropped, so that the others wait for them instead of the whole set
+  // moving on a frame and pairing the same way again
+  logic [3:0] mark_behind;
+  logic [3:0] check_drop;
+  logic       check_restart;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      mark_behind[k] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        if (mark_word[j][5:4] == mark_word[k][5:4] + 2'd1) begin
+          mark_behind[k] = 1'b1;
+        end
+      end
+      check_drop[k] = check_align || (check_fail && (mark_behind[k] || !(|mark_behind)));
+    end
+  end
+
+  assign check_restart = check_fail && !(|mark_behind);
 
   // calendar walk
   logic            calendar_now;
@@ -271,6 +311,7 @@ module deskew_reader #(
   logic [4:0][2:0] remaining_less_min;
   logic [4:0][7:0] gear_sum;
   logic [4:0]      gear_sum_high;
+  logic [4:0]      gear_carry;
 
   assign running = (state == ST_ALIGNED);
   assign mark_ok = mark_tag_valid && (mark_tag_frame == frame_number) && last_round && mark_good && mark_list_ok;
@@ -298,6 +339,7 @@ module deskew_reader #(
       remaining_less_min[step] = (remaining > 7'(step + 5)) ? 3'd5 : 3'(remaining - 7'(step));
       gear_sum[step] = gear + 8'(66 * step);
       gear_sum_high[step] = (gear_sum[step] >= 8'd248);
+      gear_carry[step] = (9'(gear) + 9'(66 * step)) >= 9'd256;
     end
   end
 
@@ -386,6 +428,24 @@ module deskew_reader #(
         gear <= gear_sum[issue];
         gear_high <= gear_sum_high[issue];
       end
+    end
+  end
+
+  // words issued but not yet in the fill
+  // the fill comes back about twelve cycles after an issue, which is most of the room above the
+  // high mark, so the reader counts the words of its own recent issues against the mark
+  logic [IN_FLIGHT_CYCLES-1:0] emit_history;
+  logic                        emit_now;
+
+  assign emit_now = running && deliver && gear_carry[issue];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      emit_history <= '0;
+      in_flight <= '0;
+    end else begin
+      emit_history <= {emit_history[IN_FLIGHT_CYCLES-2:0], emit_now};
+      in_flight <= in_flight + 4'(emit_now) - 4'(emit_history[IN_FLIGHT_CYCLES-1]);
     end
   end
 
@@ -660,19 +720,27 @@ module deskew_reader #(
       live <= '0;
       wait_time <= '0;
       clean <= '0;
+      skip <= '1;
+      skip_far <= '0;
       probe_tag_valid <= 1'b0;
       probe_tag_frame <= '0;
     end else begin
       probe_tag_valid <= (state == ST_ALIGNED) && s3_valid && s3_last;
       probe_tag_frame <= s3_frame;
       for (int k = 0; k < 4; k++) begin
+        skip_far[k] <= (head_distance[k] > 8'd5) && (head_distance[k] <= 8'd128);
+        if (state == ST_DRAIN) begin
+          skip[k] <= 1'b1;
+        end
         if (reset_q[k]) begin
           head[k] <= '0;
           probe[k] <= '0;
           round_start[k] <= '0;
           at_mark[k] <= 1'b0;
           live[k] <= 1'b0;
-        end else if (check_release) begin
+          skip[k] <= 1'b1;
+        end else if (check_drop[k]) begin
+          skip[k] <= check_restart;
           head[k] <= head[k] + 10'd1;
           probe[k] <= head[k] + 10'd1;
           round_start[k] <= head[k] + 10'd1;
@@ -692,11 +760,21 @@ module deskew_reader #(
           end else begin
             probe[k] <= round_start[k] + 10'(s3_count[k]);
           end
+        end else if (searching && skip[k] && !at_mark[k]) begin
+          live[k] <= 1'b0;
+          if (skip_now[k]) begin
+            head[k] <= head[k] + 10'd4;
+            probe[k] <= head[k] + 10'd4;
+          end else begin
+            skip[k] <= 1'b0;
+            probe[k] <= head[k];
+          end
         end else if (searching) begin
           if (at_mark[k]) begin
             live[k] <= 1'b0;
             if (drop_mark[k]) begin
               at_mark[k] <= 1'b0;
+              skip[k] <= 1'b1;
               head[k] <= head[k] + 10'd1;
               probe[k] <= head[k] + 10'd1;
             end else if (!all_marks) begin
@@ -759,7 +837,10 @@ module deskew_reader #(
         if (s4_cross && (s4_mark_entry[k][1:0] == 2'(m))) begin
           release_next[k][m] = 1'b1;
         end
-        if ((search_release[k] || check_release) && (head[k][1:0] == 2'(m))) begin
+        if ((search_release[k] || check_drop[k]) && (head[k][1:0] == 2'(m))) begin
+          release_next[k][m] = 1'b1;
+        end
+        if (skip_now[k]) begin
           release_next[k][m] = 1'b1;
         end
         if (start_read && (head[k][1:0] == 2'(m))) begin

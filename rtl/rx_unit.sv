@@ -57,15 +57,16 @@ module rx_unit (
   end
 
   // spacing in use
+  // held while the copy is invalid, so that a core reset alone keeps the lock. a new value
+  // unlocks the unit at once instead of after three misses at the old spacing
   logic [15:0] spacing;
+  logic [15:0] spacing_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spacing <= SPACING_RESET;
     end else if (settings_valid) begin
       spacing <= oh_spacing;
-    end else begin
-      spacing <= SPACING_RESET;
     end
   end
 
@@ -250,6 +251,9 @@ module rx_unit (
     end
 
     // loss of lock
+    if (spacing != spacing_seen) begin
+      state_next = SEARCH;
+    end
     if (state_next == SEARCH) begin
       frame_known_next = 1'b0;
       good_frames_next = 3'd0;
@@ -326,6 +330,7 @@ module rx_unit (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SEARCH;
+      spacing_seen <= SPACING_RESET;
       hit_count <= 2'd0;
       miss_count <= 2'd0;
       blocks_to_oh <= '0;
@@ -347,6 +352,7 @@ module rx_unit (
       round_end_s2 <= 1'b0;
     end else if (detect_valid) begin
       state <= state_next;
+      spacing_seen <= spacing;
       hit_count <= hit_count_next;
       miss_count <= miss_count_next;
       blocks_to_oh <= blocks_to_oh_next;

@@ -73,13 +73,11 @@ module config_unit #(
   logic [31:0] in_data;
   logic        in_valid;
   logic        in_last;
-  logic        out_ready_seen;
 
   always_ff @(posedge clk) begin
-    in_data        <= cfg_in_data;
-    in_valid       <= cfg_in_valid;
-    in_last        <= cfg_in_last;
-    out_ready_seen <= cfg_out_ready;
+    in_data  <= cfg_in_data;
+    in_valid <= cfg_in_valid;
+    in_last  <= cfg_in_last;
   end
 
   logic in_ready_seen;
@@ -483,20 +481,19 @@ module config_unit #(
   end
 
   // response sender
-  // each word is presented for one cycle and then held with valid low for one cycle, because
-  // cfg_out_ready is only seen through its input register. A word that was not taken is
-  // presented again.
+  // a word stays offered until the ring takes it, so cfg_out_ready reaches the output registers
+  // through one gate. the next word is refilled only in the cycle after the output took the
+  // last one, which keeps the port out of the queue logic
   logic        next_valid;
   logic [31:0] next_word;
   logic        next_last;
   logic        reading;
   logic [4:0]  read_remaining;
-  logic        output_waiting;
   logic        output_load;
   logic        next_free;
 
-  assign output_load = next_valid && !cfg_out_valid && !(output_waiting && !out_ready_seen);
-  assign next_free   = !next_valid || output_load;
+  assign output_load = next_valid && (!cfg_out_valid || cfg_out_ready);
+  assign next_free   = !next_valid;
   assign queue_pop   = next_free && !reading && (queue_count != 3'd0);
 
   always_ff @(posedge clk) begin
@@ -507,6 +504,8 @@ module config_unit #(
       reading        <= 1'b0;
       read_address   <= '0;
       read_remaining <= '0;
+    end else if (output_load) begin
+      next_valid <= 1'b0;
     end else if (next_free) begin
       if (reading) begin
         next_valid     <= 1'b1;
@@ -522,8 +521,6 @@ module config_unit #(
         reading        <= queue_follows[queue_head];
         read_address   <= queue_word[queue_head][15:8];
         read_remaining <= queue_word[queue_head][4:0];
-      end else begin
-        next_valid <= 1'b0;
       end
     end
   end
@@ -531,23 +528,15 @@ module config_unit #(
   // north output registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_out_valid  <= 1'b0;
-      cfg_out_data   <= '0;
-      cfg_out_last   <= 1'b0;
-      output_waiting <= 1'b0;
-    end else if (cfg_out_valid) begin
-      cfg_out_valid  <= 1'b0;
-      output_waiting <= 1'b1;
-    end else if (output_waiting && !out_ready_seen) begin
-      cfg_out_valid  <= 1'b1;
-      output_waiting <= 1'b0;
-    end else begin
-      output_waiting <= 1'b0;
-      if (next_valid) begin
-        cfg_out_valid <= 1'b1;
-        cfg_out_data  <= next_word;
-        cfg_out_last  <= next_last;
-      end
+      cfg_out_valid <= 1'b0;
+      cfg_out_data  <= '0;
+      cfg_out_last  <= 1'b0;
+    end else if (output_load) begin
+      cfg_out_valid <= 1'b1;
+      cfg_out_data  <= next_word;
+      cfg_out_last  <= next_last;
+    end else if (cfg_out_ready) begin
+      cfg_out_valid <= 1'b0;
     end
   end
 

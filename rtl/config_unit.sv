@@ -459,6 +459,7 @@ module config_unit #(
   // register read
   logic [7:0]  read_address;
   logic [31:0] read_value;
+  logic [31:0] read_value_q;
 
   always_comb begin
     case (read_address)
@@ -478,6 +479,17 @@ module config_unit #(
       ADDR_EVENTS:      read_value = {24'd0, events};
       default:          read_value = '0;
     endcase
+  end
+
+  // the read value is registered to keep the address decode off the sender. read_address
+  // changes at least two cycles before the sender takes the value, so the copy always belongs
+  // to the current address
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_value_q <= '0;
+    end else begin
+      read_value_q <= read_value;
+    end
   end
 
   // response sender
@@ -509,7 +521,7 @@ module config_unit #(
     end else if (next_free) begin
       if (reading) begin
         next_valid     <= 1'b1;
-        next_word      <= read_value;
+        next_word      <= read_value_q;
         next_last      <= (read_remaining == 5'd1);
         reading        <= (read_remaining != 5'd1);
         read_address   <= read_address + 8'd1;
@@ -524,6 +536,18 @@ module config_unit #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  logic [7:0] read_address_q;
+
+  always_ff @(posedge clk) begin
+    read_address_q <= read_address;
+    if (rst_n && !output_load && next_free && reading) begin
+      assert (read_address == read_address_q)
+        else $error("config_unit: read value taken in the cycle after an address change");
+    end
+  end
+`endif
 
   // north output registers
   always_ff @(posedge clk) begin

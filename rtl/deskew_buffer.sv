@@ -238,13 +238,26 @@ module deskew_buffer (
   end
 
   // read data, two cycles after read_enable
-  logic [3:0]      read_pending;
-  logic [3:0][2:0] read_tag;
+  // the tag store is selected over both cycles, eight rows of the read row's group in the first
+  // and one of them in the second, because the row arrives late from the reader and fans out to
+  // every row. a row is never rewritten before its release has crossed to the write side, so
+  // its tag holds over both cycles
+  logic [3:0]           read_pending;
+  logic [3:0][7:0][2:0] read_tag_group;
+  logic [3:0][2:0]      read_tag_low;
+  logic [3:0][2:0]      read_tag;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      read_tag[m] = read_tag_group[m][read_tag_low[m]];
+    end
+  end
 
   always_ff @(posedge clk_read) begin
     if (read_clear) begin
       read_pending <= '0;
-      read_tag <= '0;
+      read_tag_group <= '0;
+      read_tag_low <= '0;
       read_payload <= '0;
       read_header <= '0;
       read_mark <= '0;
@@ -252,7 +265,10 @@ module deskew_buffer (
       read_pending <= read_enable;
       for (int m = 0; m < 4; m++) begin
         if (read_enable[m]) begin
-          read_tag[m] <= tag_store[read_row[m]][m];
+          for (int j = 0; j < 8; j++) begin
+            read_tag_group[m][j] <= tag_store[{read_row[m][6:3], 3'(j)}][m];
+          end
+          read_tag_low[m] <= read_row[m][2:0];
         end
         if (read_pending[m]) begin
           read_payload[m] <= bank_read_data[m];

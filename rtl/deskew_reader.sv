@@ -80,7 +80,6 @@ module deskew_reader #(
 
   // input registers
   logic [3:0][3:0][7:0] written_q;
-  logic [3:0][7:0]      rounds_q;
   logic [3:0]           ready_q;
   logic [3:0]           overflow_q;
   logic [3:0]           reset_q;
@@ -96,7 +95,6 @@ module deskew_reader #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written_q <= '0;
-      rounds_q <= '0;
       ready_q <= '0;
       overflow_q <= '0;
       reset_q <= '1;
@@ -109,7 +107,6 @@ module deskew_reader #(
       run_q <= 1'b0;
     end else begin
       written_q <= written_rows;
-      rounds_q <= round_count;
       ready_q <= phy_ready;
       overflow_q <= overflow_seen;
       reset_q <= rx_in_reset;
@@ -156,7 +153,6 @@ module deskew_reader #(
 
   // mark check of the frame end
   logic            mark_tag_valid;
-  logic [1:0]      mark_tag_frame;
   logic            mark_good;
   logic            mark_broken;
   logic            mark_calendar;
@@ -194,7 +190,6 @@ module deskew_reader #(
       peek_tag_valid <= 1'b0;
       peek_tag_frame <= '0;
       mark_tag_valid <= 1'b0;
-      mark_tag_frame <= '0;
       mark_good <= 1'b0;
       mark_broken <= 1'b0;
       mark_calendar <= 1'b0;
@@ -206,7 +201,6 @@ module deskew_reader #(
       peek_tag_valid <= probe_tag_valid;
       peek_tag_frame <= probe_tag_frame;
       mark_tag_valid <= peek_tag_valid;
-      mark_tag_frame <= peek_tag_frame;
       mark_good <= (&found_q) && (&peek_mark_q) && (peek_header_q[0] == {1'b0, peek_header_q[0][0]}) && (peek_header_q[1] == peek_header_q[0]) && (peek_header_q[2] == peek_header_q[0]) && (peek_header_q[3] == peek_header_q[0]);
       mark_broken <= (&found_q) && !((&peek_mark_q) && (peek_header_q[0] == {1'b0, peek_header_q[0][0]}) && (peek_header_q[1] == peek_header_q[0]) && (peek_header_q[2] == peek_header_q[0]) && (peek_header_q[3] == peek_header_q[0]));
       mark_calendar <= peek_header_q[0][0];
@@ -280,6 +274,7 @@ module deskew_reader #(
   logic [10:0]     rounds_left;
   logic            last_round;
   logic [1:0]      frame_number;
+  logic            mark_frame_match;
   logic            advanced;
   logic            rounds_valid;
   logic [7:0]      gear;
@@ -314,8 +309,8 @@ module deskew_reader #(
   logic [4:0]      gear_carry;
 
   assign running = (state == ST_ALIGNED);
-  assign mark_ok = mark_tag_valid && (mark_tag_frame == frame_number) && last_round && mark_good && mark_list_ok;
-  assign mark_bad = mark_tag_valid && (mark_tag_frame == frame_number) && last_round && mark_broken;
+  assign mark_ok = mark_tag_valid && mark_frame_match && last_round && mark_good && mark_list_ok;
+  assign mark_bad = mark_tag_valid && mark_frame_match && last_round && mark_broken;
   assign realign_now = running && (!group_ok || mark_bad || lane_mark_error || !list_valid[calendar_now]);
 
   assign ready_this = rounds_valid && (advanced ? all_beyond : all_here);
@@ -326,9 +321,21 @@ module deskew_reader #(
   // round readiness
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      round_gap[k] = rounds_q[k] - next_round[k];
       round_here[k] = (round_gap[k] != 8'd0) && !round_gap[k][7];
       round_beyond[k] = (round_gap[k] > 8'd1) && !round_gap[k][7];
+    end
+  end
+
+  // round differences for each way the walk can go, each with its own subtractor
+  logic [3:0][7:0] gap_hold;
+  logic [3:0][7:0] gap_step;
+  logic [3:0][7:0] gap_align;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      gap_hold[k] = round_count[k] - next_round[k];
+      gap_step[k] = round_count[k] + ~next_round[k];
+      gap_align[k] = round_count[k] - mark_word[k][23:16];
     end
   end
 
@@ -371,6 +378,8 @@ module deskew_reader #(
   end
 
   // walk state
+  // round_gap and mark_frame_match are built from the next values of the registers they
+  // compare, so that the walk sees a register instead of a subtract or a compare
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       calendar_now <= 1'b0;
@@ -380,12 +389,14 @@ module deskew_reader #(
       rounds_left <= '0;
       last_round <= 1'b0;
       frame_number <= '0;
+      mark_frame_match <= 1'b1;
       advanced <= 1'b0;
       rounds_valid <= 1'b0;
       gear <= '0;
       gear_high <= 1'b0;
       deliver <= 1'b0;
       next_round <= '0;
+      round_gap <= '0;
       all_here <= 1'b0;
       all_beyond <= 1'b0;
     end else begin
@@ -400,10 +411,12 @@ module deskew_reader #(
         rounds_left <= oh_rounds_less;
         last_round <= oh_rounds_one;
         frame_number <= '0;
+        mark_frame_match <= (peek_tag_frame == 2'd0);
         advanced <= 1'b0;
         deliver <= run_q;
         for (int k = 0; k < 4; k++) begin
           next_round[k] <= mark_word[k][23:16];
+          round_gap[k] <= gap_align[k];
         end
       end else if (closes) begin
         calendar_now <= calendar_next;
@@ -413,16 +426,22 @@ module deskew_reader #(
         rounds_left <= last_round ? oh_rounds_less : rounds_left - 11'd1;
         last_round <= last_round ? oh_rounds_one : (rounds_left == 11'd1);
         frame_number <= frame_number + 2'(last_round);
+        mark_frame_match <= (peek_tag_frame == frame_number + 2'(last_round));
         advanced <= 1'b1;
         deliver <= run_q;
         for (int k = 0; k < 4; k++) begin
           next_round[k] <= next_round[k] + 8'd1;
+          round_gap[k] <= gap_step[k];
         end
       end else begin
         position <= position + 7'(take_now);
         remaining <= remaining_less[take_now];
         remaining_min <= remaining_less_min[take_now];
         advanced <= 1'b0;
+        mark_frame_match <= (peek_tag_frame == frame_number);
+        for (int k = 0; k < 4; k++) begin
+          round_gap[k] <= gap_hold[k];
+        end
       end
       if (running && deliver) begin
         gear <= gear_sum[issue];

@@ -33,6 +33,7 @@ module gmp_mapper (
   localparam logic [4:0]  MULTIPLY_STEPS   = 5'd12;
   localparam logic [4:0]  FEED_STEPS       = 5'd17;
   localparam logic [4:0]  RELEASE_STEPS    = 5'd20;
+  localparam logic [15:0] READER_LATENCY   = 16'd22;
 
   typedef enum logic [3:0] {
     PREP_IDLE,
@@ -406,7 +407,7 @@ module gmp_mapper (
   assign fits      = shifted >= divisor;
   assign trial     = shifted[11:0] - divisor[11:0];
   assign last_step = prep_count == 5'd1;
-  assign release_margin = {1'b0, sample_length} - {1'b0, quotient[15:0]};
+  assign release_margin = {1'b0, sample_length} - {1'b0, quotient[15:0]} - {1'b0, READER_LATENCY};
   assign release_late   = release_margin[16] | (quotient[19:16] != 4'd0);
 
   always_ff @(posedge clk) begin
@@ -586,7 +587,8 @@ module gmp_mapper (
 
   // prepared values
   // the release divide gives the cycles needed to fill the buffer to its target at the new
-  // rate. the reader is released that long before the frame is expected to end
+  // rate. the reader is released that long before the frame is expected to end, plus the
+  // cycles from the release to its first word in the buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prep_valid    <= 1'b0;

@@ -46,6 +46,8 @@ $(SYNTH_DIR)/cell_count.txt: $(SYNTH_NETLIST)
 $(LINT_DIR)/library_cells.sv:
 	mkdir -p $(LINT_DIR)
 	printf '%s\n' 'module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);' 'endmodule' \
+		'module INVx1_ASAP7_75t_L (input A, output Y);' 'endmodule' \
+		'module AO22x1_ASAP7_75t_L (input A1, input A2, input B1, input B2, output Y);' 'endmodule' \
 		'module fakeregfile_128x64 (input wclk, input wen_in, input [6:0] waddr_in, input [63:0] wdata_in,' \
 		'  input [63:0] wmask_in, input rclk, input ren_in, input [6:0] raddr_in, output [63:0] rdata_out);' \
 		'endmodule' > $@

@@ -22,7 +22,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # the platform sets this list after reading the design's settings, so hold it here.
 # DFFHQx4 has no scan twin of the same polarity. Scan flops stay LVT, because placement
 # otherwise trades most of them to RVT and each core path pays about 6 ps of clock to output.
-override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+# RVT stays loaded for the port driver of the constraints but is barred from repair, which had
+# traded the core's adders to RVT and lost about 40 ps on the reader's round logic
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R SDF*_ASAP7_75t_SL
 export DONT_USE_CELLS
 
 # floorplan

@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice by working concrete cases through it. Each row below gives the failing case,
-its severity, the fix taken into the design or the reason for none, and the testbench run (named by its
-``+test=`` plusarg) or layout run that covers it. The derivations behind the numbers are in the
+The plan was reviewed twice by working concrete cases through it, and the design work since has found
+more. Each row below gives the failing case, its severity, the fix taken into the design or the reason
+for none, and the testbench run (named by its ``+test=`` plusarg) or layout run that covers it. The
+second review and the later findings also give a status. The derivations behind the numbers are in the
 Bellis-GMP specification.
 
 .. list-table:: First review
@@ -96,46 +97,149 @@ Bellis-GMP specification.
 
 .. list-table:: Second review
    :header-rows: 1
-   :widths: 4 34 8 32 22
+   :widths: 4 30 8 30 8 20
 
    * - 
      - failing case
      - severity
      - fix or reason
+     - status
      - covered by
    * - 1
      - A 20-slot switch at the highest framer rate moves the fill by 246 words, and at low framer rates a
        single slot is worth 47.6 words a frame.
      - medium
-     - The change of ``E`` in one switch is limited to ``floor(3103 / (2L + 60))`` slots for a frame of
-       ``L`` core cycles (3 at ``L`` = 478, none from ``L`` = 1,522). A larger switch, with advance notice
-       from CR and a Cm weighted for the switching frame, is not built. Open.
+     - The design supports a change of ``E`` in one switch limited by the frame length,
+       ``dE_max(L) = floor(3103 / (2L + 60))`` for a frame of ``L`` core cycles (3 at ``L`` = 478, none
+       from ``L`` = 1,522). A larger switch would need advance notice from CR and a Cm weighted for the
+       switching frame, which are not built.
+     - open
      - ``+test=switch`` at the limit for the framer rate of the run
    * - 2
      - The reader pairs marks of different overhead frames when a reset is released between the PHYs'
        marks.
      - high
-     - Head marks that wait longer than 448 core cycles are discarded, the four marks' frame index is
-       checked at alignment, and any overflow forces realignment.
-     - ``+test=marks``, and ``+test=resets`` with the release placed between the PHYs' marks
+     - A skew timer per PHY discards a head mark that waits 448 core cycles, the four marks' frame index
+       is checked at alignment, only the marks one frame behind are dropped on a mismatch, and any
+       overflow forces realignment.
+     - fixed
+     - ``+test=marks``, with every receive reset released between the PHYs' marks
    * - 3
      - Gaps of 20 blocks left by removed alignment markers were in neither the skew budget nor the fill
        band.
      - medium
-     - Both now include a 20-block gap on the latest PHY. The fill target of 72 keeps a 3-slot downward
+     - Both include a 20-block gap on the latest PHY. The fill target of 72 keeps a 3-slot downward
        switch and a gap above empty.
-     - ``+test=skew`` and ``+test=switch``, with the testbench driving the gaps
+     - fixed
+     - ``+test=ppm`` and ``+test=start``, with the testbench driving the gaps
    * - 4
      - A CRC error on one PHY in the overhead frame that switches the calendar leaves the marks
        disagreeing on C.
      - medium
      - The reader flags ``mark_mismatch``, stops delivering and realigns at the first marks that all
        agree.
-     - ``+test=marks``
+     - fixed
+     - ``+test=lock``
    * - 5
      - At a skew of 496 blocks the deskew buffer overflows once round pacing, a marker gap, the write
        batch and the synchronizer delays in both directions are counted.
      - high
-     - The tolerated skew is derived from the peak occupancy as 448 blocks (286.7 ns). Pacing stays per
-       round.
+     - The tolerated skew is derived from the peak occupancy, and the reader gives up on a mark after
+       448 core cycles. Pacing stays per round. The limit is revisited by later finding 8.
+     - fixed
      - ``+test=skew`` at 447 core periods (aligns) and at 450 (skew alarm)
+
+.. list-table:: Later findings
+   :header-rows: 1
+   :widths: 4 30 8 30 8 20
+
+   * - 
+     - failing case
+     - severity
+     - fix or reason
+     - status
+     - covered by
+   * - 1
+     - The test-mode bypass of each reset synchronizer was synthesized as an OA222 with the consensus
+       term, so with ``test_mode`` at 0 the raw resets still reached the registers (20,052 paths). Found by the
+       sign-off crossing check on the placed layout.
+     - high
+     - The bypass is built from instantiated kit cells (``INVx1_ASAP7_75t_L`` and
+       ``AO22x1_ASAP7_75t_L``), which synthesis keeps.
+     - fixed
+     - sign-off crossing check on the placed layout, reset entry
+   * - 2
+     - About 11 words are in flight between the reader's issue decision and the fill it sees, so the
+       fill reached 127 of 128 words after a core reset. Found by simulation.
+     - high
+     - The reader counts the words of its own issues in the last 12 cycles against the high mark of 116.
+     - fixed
+     - ``+test=resets`` and ``+test=start``
+   * - 3
+     - At short overhead spacings (241 blocks) the search, reading one entry a cycle, never drained a
+       backlog of whole frames and paired marks of different frames, so the group never aligned at 77
+       slots. Found by simulation.
+     - high
+     - A fresh search first skips one row of every macro a cycle until the head is within 5 rows of the
+       writer.
+     - fixed
+     - ``+test=workload`` at a spacing of 241 blocks, and ``+test=marks``
+   * - 4
+     - With the overhead spacing below the 448-cycle skew window, dropping all four heads on a mismatch
+       paired the same neighbouring frames again every frame after a receive or core reset. Found by
+       simulation.
+     - high
+     - Only the marks one frame behind another mark are dropped, and the others keep waiting.
+     - fixed
+     - ``+test=resets`` and ``+test=marks``
+   * - 5
+     - After a core reset each locked receive unit fell back to the reset spacing of 20,461 blocks, stayed
+       ready and wrote nothing for three overhead periods. Found by ``+test=calendars``.
+     - high
+     - The spacing in use is held while the settings copy is invalid, and a new spacing sends the unit
+       back to search at once.
+     - fixed
+     - ``+test=calendars`` and ``+test=resets``
+   * - 6
+     - A response word left ``cfg_out_*`` after one cycle whether or not the ring took it. Found by
+       ``+test=config``.
+     - medium
+     - The word stays offered until taken. ``cfg_out_ready`` enables the output registers through one
+       gate, as a written exception to the rule that every input drives one register.
+     - fixed
+     - ``+test=config``
+   * - 7
+     - The fill at the first data frame was 49 words against the target of 72, because the reader
+       delivers its first word 22 cycles after its release. Found by ``+test=start``.
+     - medium
+     - The mapper releases the reader 22 cycles earlier. The fill is now 69 at the first data frame.
+     - fixed
+     - ``+test=start``
+   * - 8
+     - Counted with the hold and conversion registers of the crossings and the reader's own latency, the
+       deskew budget is 78 entries, so the overflow-free skew is 434 blocks, below the reader's 448-cycle
+       wait. Found in the revision of the specification to the design as built.
+     - medium
+     - None yet. An overflow in the range from 435 to 447 blocks needs a marker gap of the latest PHY in
+       its first round, and it is flagged and realigns the group. Lowering the wait to 434 cycles or
+       taking a register out of the pointer crossings would close it.
+     - open
+     - not covered, since ``+test=skew`` places the marker gaps away from the largest skew
+   * - 9
+     - The synthesized cells came to 88,057 against the estimated 80,000, and placement on the planned
+       outline reached 79.4% utilization against 66%.
+     - medium
+     - The outline was refit to the measured cell area of 15,585 um2 (die 159.354 x 206.550 um).
+     - fixed
+     - first synthesis, placement trial on the planned outline and placement on the refit outline
+       (66.1% to 66.3%)
+   * - 10
+     - Placed ``clk_core`` setup missed on the reader's round compare, the config read and the header
+       store select (-14.1, -17.3 and -16.5 ps), and placement repair traded the reader's round logic
+       to RVT.
+     - medium
+     - The round difference, the config read value and the store select are registered a cycle
+       earlier, and RVT is barred from placement repair. The placed design still misses by -14.1 ps on 7
+       endpoints.
+     - open
+     - placement on the refit outline with RVT barred

@@ -9,8 +9,9 @@ ports, and the derivation of the numbers used here, are in the Bellis-GMP specif
 Ports
 -----
 
-Every input port drives one register with no logic before it, and every output port comes straight
-from a register. A transfer on a valid/ready pair happens in a cycle in which both are high.
+Every input port drives one register with no logic before it, except ``cfg_out_ready``, which also
+enables the north output registers through one gate. Every output port comes straight from a register.
+A transfer on a valid/ready pair happens in a cycle in which both are high.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -120,7 +121,7 @@ from a register. A transfer on a valid/ready pair happens in a cycle in which bo
      - out
      - 1
      - ``clk_core``
-     - the unit takes the offered word; low while the core is in reset
+     - the unit takes the offered word (section Responses gives when it is low)
    * - ``cfg_out_data``
      - out
      - 32
@@ -213,7 +214,7 @@ An overhead block is a control block with these payload fields:
    * - 13
      - OMF, 1 in the first overhead frame of a multiframe
    * - 14
-     - CR, calendar switch request (carried to status only)
+     - CR, calendar switch request (ignored)
    * - 15
      - reserved, 0
    * - 23:16
@@ -231,7 +232,8 @@ The CRC-16 has the generator ``x^16 + x^12 + x^5 + 1`` (0x1021), initial value 0
 final inversion. The message is fed from payload bit 47 down to bit 0, and the 16-bit remainder is stored
 with its bit 15 in payload bit 63. For example, the fields 0x1F00254B (calendar A, OMF, PHY 0, calendar A
 bits 0x1F) give the CRC 0xCFF5 and the block 0x33FD400007C00952E. Only the type and O code are matched
-when searching. A block with a bad CRC is still a hit, but its fields are ignored.
+when searching, with the control sync header. A block with a bad CRC is still a hit, but its fields are
+ignored.
 
 Frame and multiframe
 ~~~~~~~~~~~~~~~~~~~~
@@ -244,7 +246,8 @@ slot is equipped when its calendar bit is 1. Calendar C of a good overhead gover
 
 A PHY locks after three consecutive overheads at the expected spacing and unlocks after three
 consecutive misses. It is ready once it has seen four consecutive good overheads since lock with the frame
-index known. A PHY's blocks reach the group only while it is ready.
+index known, and stays ready until it unlocks. A PHY's blocks reach the group only while it is ready. A
+PHY whose lock is lost, or whose ``oh_spacing`` is rewritten, searches again from its next block.
 
 The inactive calendar must stay unchanged for a multiframe before a switch to it, and the active
 calendar must not change. A change of calendar C may change the group's equipped count ``E`` by at most
@@ -255,11 +258,27 @@ Skew
 ~~~~
 
 The skew between two PHYs is the time between the rising receive-clock edges that sample the overhead
-blocks of one frame, in core periods of 640 ps. Alignment-marker gaps are part of it. The reader waits at
-most 448 core cycles for the last mark of a set, and its wait differs from this skew by less than one
-cycle. A skew of up to 447 core periods (286.1 ns) between the earliest and the latest PHY therefore
-always aligns, and a skew of 450 core periods (288.0 ns) or more always raises ``skew_alarm`` and never
-aligns. Between these the outcome depends on clock phase. Every accepted set fits the deskew buffers.
+blocks of one frame, in core periods of 640 ps. Alignment-marker gaps are part of it. Each PHY's head mark
+waits at most 448 core cycles for the others, and that wait differs from this skew by less than one
+cycle.
+
+.. list-table:: Skew between the earliest and the latest PHY
+   :header-rows: 1
+
+   * - skew (core periods)
+     - outcome
+   * - up to 434 (277.8 ns)
+     - aligns, and no deskew buffer overflows
+   * - 435 to 447
+     - aligns; the earliest PHY's buffer overflows only when a marker gap of the latest PHY falls in its
+       first round after the mark, which sets that PHY's deskew overflow and realigns the group
+   * - 448 and 449
+     - depends on clock phase
+   * - 450 (288.0 ns) or more
+     - raises ``skew_alarm`` and never aligns
+
+``skew_alarm`` is raised only when the waiting PHY was ready for the whole wait, and a skew beyond the
+range may also raise ``mark_mismatch``.
 
 Mark entry
 ~~~~~~~~~~
@@ -361,29 +380,32 @@ significant bit first, initial value 0. For example, Cm going from 474 to 475 wi
 ``odu_jc`` = 0x076E06045000.
 
 The sum of Cn is the number of whole bytes held in the packer's gearbox when Cm is committed (gearbox
-bits divided by 8, rounded down, 0 to 63). It depends on the internal phase of the gearbox, so a
+bits divided by 8, rounded down, 0 to 31). It depends on the internal phase of the gearbox, so a
 testbench checks its CRC and range rather than its value.
 
 Cm
 ~~
 
-Cm for frame ``t+1`` is committed at the position-0 request of frame ``t``. It is computed during
+Cm for frame ``t+1`` is committed at the request that starts frame ``t``. It is computed during
 frame ``t-1``, from the request of position 384 on, and again from the cycle in which the reader passes
 switching marks:
 
-#. ``L`` is the number of core cycles between the last two position-0 requests at that point (the
-   length of frame ``t-2``, 16 bits, saturating), and ``E`` the group's equipped count in the calendar
-   in use at that point.
+#. ``L`` is the number of core cycles between the last two frame starts at that point (the length of
+   frame ``t-2``, 16 bits, saturating), and ``E`` the group's equipped count in the calendar in use at
+   that point.
 #. ``Cm_ff = floor((L x E x 33 + residual) / 2560)``, and the remainder becomes the next residual.
 #. ``err = fill - target``, with the elastic buffer's fill sampled at that point and ``target`` the
    ``fill_target`` register (reset 72).
 #. If ``|err| > 40``, the correction is ``floor(|err| / 8)`` with the sign of ``err``. Otherwise it is
-   +1 for ``err > 2``, -1 for ``err < -2`` and 0 else.
+   +1 for ``err > 2``, -1 for ``err < -2`` and 0 else. The correction is 0 unless the reader was
+   delivering through the whole frame in which the fill was sampled.
 #. Cm is ``Cm_ff`` plus the correction, clamped to 0 to 476.
 
-While the reader is not running, Cm is 0 and the residual is 0. The first commit of a start uses
-``Cm_ff`` alone. A switch of calendar C enters at the next commit, or one commit later when the reader
-passes the switching marks less than 60 cycles before the frame ends. For ``E`` = 77 and ``L`` = 478 the commits give 474, 474, 475 (residuals 1,158, 2,316, 914).
+Until ``L`` is known, and while the group is not aligned, Cm is 0 and the residual is 0. The first
+commit of a start uses ``Cm_ff`` alone. A switch of calendar C enters at the next commit, or one commit
+later when the reader passes the switching marks less than 60 cycles before the frame ends. A frame too
+short for the arithmetic commits the previous result again. For ``E`` = 77 and ``L`` = 478 the commits
+give 474, 474, 475 (residuals 1,158, 2,316, 914).
 
 A testbench can check at the port that every frame carries exactly the Cm sent in the previous frame's
 JC bytes, in the data positions given above, that II and DI follow the sent values, and that with the
@@ -393,10 +415,10 @@ Start and realignment
 ~~~~~~~~~~~~~~~~~~~~~
 
 After power-up, a core reset or a realignment, the block answers stuff words while it aligns and
-measures one frame. It then commits ``Cm_ff`` at a frame start ``t`` and delivers data from frame
-``t+1`` on. At a realignment the elastic buffer is emptied. Data positions of frames
-whose Cm was already sent are then answered with zero words and set the underflow event, and the next
-commit sends Cm = 0. The gearbox is not emptied (section Data and stuff).
+measures one frame (two frame starts after a core reset). It then commits ``Cm_ff`` at a frame start
+``t`` and delivers data from frame ``t+1`` on. At a realignment the elastic buffer is emptied. Data
+positions of frames whose Cm was already sent are then answered with zero words and set the underflow
+event, and the next commit sends Cm = 0. The gearbox is not emptied (section Data and stuff).
 
 Configuration port
 ------------------
@@ -448,7 +470,9 @@ Every packet gets one response, in packet order. It begins with a status word:
      - N, as in the header
 
 A read with status 0 is followed by N data words with ``cfg_out_last`` on the last. Every other
-response is the status word alone, with ``cfg_out_last`` on it.
+response is the status word alone, with ``cfg_out_last`` on it. The unit offers at most one response
+word every two cycles, and a word that the ring does not take stays on ``cfg_out_*`` unchanged. The
+latency from a packet to its response is not specified, only the order.
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -466,10 +490,20 @@ response is the status word alone, with ``cfg_out_last`` on it.
      - length error: N is 0 or above 16, or ``cfg_in_last`` comes before or after the word where it
        belongs
 
-The checks are made in the order of the table, and the first that fails gives the status. A packet with
-an error changes no register. A packet is always consumed up to and including the word with
-``cfg_in_last``. The unit may hold ``cfg_in_ready`` low while a response waits for the ring, but for no
-other reason outside reset.
+The checks are made in the order opcode, length, address, and the first that fails gives the status. A
+write may name ``0x01`` to ``0x04`` in any range, or ``events`` alone with N = 1. A read may name any
+range inside one of the blocks ``0x00`` to ``0x04``, ``0x08`` to ``0x0E`` and ``0x10`` to ``0x11``. A
+packet with an error changes no register. A packet is always consumed up to and including the word with
+``cfg_in_last``.
+
+Finished responses wait in a queue of four. Outside reset, ``cfg_in_ready`` is low only in these cases:
+
+* from the header of a read until the last word of its response has been offered, so that a later write
+  never changes the data of an earlier read,
+* while the queue has no room for a response to every packet still being checked, the word at the pins
+  and one more.
+
+``cfg_in_ready`` is a register, so a word offered in the cycle after it falls waits.
 
 Registers
 ~~~~~~~~~
@@ -510,7 +544,7 @@ Registers are 32 bits. Bits outside a register's fields read as 0 and are ignore
      - ``phy_status``
      - RO
      - 3:0 locked per port, 7:4 ready, 11:8 calendar in use, 15:12 PHY number differs from the expected
-       number of its place, 19:16 deskew overflow seen
+       number of its place (locked ports only), 19:16 deskew overflow seen
    * - 0x09
      - ``crc_errors``
      - RO
@@ -534,14 +568,16 @@ Registers are 32 bits. Bits outside a register's fields read as 0 and are ignore
        underflow, 5 framer sequence error, 6 calendar above the cap, 7 PHY number mismatch
 
 Every other address is undefined. Bit ``s`` of a calendar field is slot ``s``, 1 for equipped. A
-port's fields in ``phy_status``, ``crc_errors`` and the calendar registers read 0 while the core holds
-no valid status from that port. Event 6 is set when ``E`` exceeds the cap of the built ``LANES`` value:
-77, 60 and 40 for 4, 3 and 2 lanes.
+port's locked and ready bits read 0 while the core holds no valid status from that port. Its other
+status fields (calendar in use, PHY number, CRC count and calendars) hold the last status received,
+which is 0 after a core reset, until the refresh that follows a receive reset arrives. Event 6 is set
+while the group is aligned and ``E`` exceeds the cap of the built ``LANES`` value: 77, 60 and 40 for 4, 3
+and 2 lanes. ``group_status`` reads ``E`` as 0 while the group is not aligned.
 
-Writing ``oh_spacing`` while the PHYs are locked makes them unlock and relock at the new spacing.
-``fill_target`` takes effect at the next commit. ``phy_map`` and ``phy_number`` are meant to be written
-before the group is brought up, and the data delivered around a change of ``phy_map`` while aligned is
-undefined.
+Writing ``oh_spacing`` while the PHYs are locked makes them search again at once and relock at the new
+spacing, and the group realigns. ``fill_target`` takes effect at the next sample, at position 384. ``phy_map`` must be a permutation of the ports. ``phy_map`` and ``phy_number`` are meant to be written
+before the group is brought up. A change of ``phy_map`` while aligned makes the group realign, and the
+data delivered around it is undefined.
 
 Resets at the ports
 -------------------
@@ -553,7 +589,7 @@ requests and packet words are not taken. While receive domain N is in reset, ``p
 
 A reset ends inside the block two or three rising edges after its pin rises, the third when the release
 meets the first edge closely. From the fourth rising edge of ``clk_core`` after ``rst_core_n`` rises,
-every request is answered and ``cfg_in_ready`` rises as soon as the unit can take a word. Requests at the
+every request is answered, and ``cfg_in_ready`` rises one cycle after the reset ends inside the block. Requests at the
 first three edges may be dropped without an answer. The same holds for the PCS words after a receive
 reset. After a core reset every register holds its reset value.
 
@@ -570,17 +606,31 @@ Where requests meet
      - Never issued by the design. The macro model returns unknown data and reports an error.
    * - a configuration write and a read of one register
      - Packets are handled strictly in order, so a read after a write returns the written value and a
-       read before it the old value.
+       read before it the old value. ``cfg_in_ready`` stays low from a read's header until its response
+       has been offered, so a write behind a read never reaches the read's data.
+   * - a response word and ``cfg_out_ready`` low
+     - The word stays offered unchanged, and later responses wait in the queue.
    * - a write to ``events`` and a new event of the same bit in one cycle
      - The event wins and the bit stays set, so no event is lost.
    * - an access in the first cycle after a reset ends
      - ``cfg_in_ready`` rises only when the unit can take the word, and a word offered earlier waits.
        Framer requests during reset get no answer (``odu_valid`` stays low). From the fourth edge after
        the pin rises every request is answered.
+   * - a request of position 0 in the middle of a frame
+     - It opens a new frame, with a commit as at every frame start, and sets the sequence error event.
+   * - a calendar switch and the per-frame arithmetic
+     - The switch restarts the arithmetic with the new ``E``. A restart that cannot finish before the
+       frame ends is dropped, and the switch enters one commit later.
+   * - an elastic buffer write into a full buffer and a read in the same cycle
+     - The write is dropped and sets the overflow event, although the read makes room.
    * - a calendar switch inside one reader cycle
      - Lanes before the switching marks follow the old calendar and lanes after them the new one. The
        marks take no lane.
    * - marks of one set that disagree on C or frame index
-     - ``mark_mismatch`` is flagged, delivery stops and the reader realigns at the first set that agrees.
+     - ``mark_mismatch`` is flagged. At alignment, a mark one frame behind another is discarded and the
+       others wait. At a frame end, delivery stops and the reader realigns at the first set that agrees.
+   * - a write of ``oh_spacing`` while the group is aligned
+     - Every PHY searches again at the new spacing and the group realigns. ``oh_rounds`` follows 16
+       cycles after the write.
    * - a status change and its read through ``phy_status``
      - The order is free within the crossing delay (a few receive cycles). A read returns either value.

@@ -6,7 +6,7 @@ four 100GBASE-R PHYs of the group from the PCS, locks each to its FlexE overhead
 unequipped calendar slots, aligns the four PHYs, crunches the equipped 66b blocks into one stream, packs
 the stream into 256-bit payload words and hands them to the ODU framer on request. The justification
 control (Cm and the sum of Cn) travels in the JC bytes. The block is flat, in ASAP7, clocked at
-1.5625 GHz, with an estimated 80,000 cells and 20 SRAM macros. The chip carries four instances, one per
+1.5625 GHz, with about 88,000 cells and 20 SRAM macros. The chip carries four instances, one per
 FlexE group.
 
 The targets are those of the Bellis-GMP block implementation specification (sections Targets and
@@ -15,7 +15,7 @@ specification, to the bit. This document gives the function unit by unit, the cl
 plan and the sizes and margins that follow from them.
 
 The top module is ``bellis_gmp`` with one parameter, ``LANES``, the number of packer lanes. It is
-planned at 4 and accepted from 2 to 4.
+built at 4 and accepted from 2 to 4.
 
 Function
 --------
@@ -80,56 +80,78 @@ Receive unit
 The receive unit registers the PCS word and its valid bit at the port and processes valid cycles only.
 A cycle with ``pcsN_valid`` low (the gap left by a removed alignment marker) holds every block count.
 
-In search, the first block that matches the overhead pattern (control sync header, block type 0x4B,
-O code 0x5) is taken as a candidate, and the next overhead is expected ``oh_spacing`` blocks later. Three
-consecutive hits lock the unit, and in lock three consecutive misses at the expected position return it
-to search. The CRC plays no part in lock. An overhead block with a bad CRC-16 still counts as a hit, but
-its fields are ignored and the unit's CRC error counter steps (saturating at 255).
+In search, the first block of the word that matches the overhead pattern (control sync header, block
+type 0x4B, O code 0x5) is taken as a candidate, and the next overhead is expected ``oh_spacing`` blocks
+later. Three consecutive hits lock the unit, and in lock three consecutive misses at the expected
+position return it to search. The CRC plays no part in lock. The overhead fields are read only from the
+overhead that completes the lock and from overheads in lock. A hit with a bad CRC-16 steps the unit's
+CRC error counter (saturating at 255), and its fields are ignored. The CR bit is ignored.
+
+The unit keeps the spacing in use while its copy of the settings is invalid, so a core reset alone does
+not disturb the lock. A new ``oh_spacing`` value sends the unit back to search at once.
 
 The frame index counts the overhead frames of the multiframe. It is set to 0 at a good overhead with OMF
-set and steps modulo 4 at every other overhead. The calendars A and B are collected five slots a frame.
-They become valid once four consecutive good overhead frames have been seen since lock with the frame
-index known, and loss of lock clears them. The PHY is ready when it is locked, its calendars are valid and
-its frame index is known.
+set and steps modulo 4 at every other overhead in lock, a missed one included. The calendars A and B are
+collected five slots a frame from good overheads while the frame index is known. They become valid after
+four consecutive good overheads with the frame index known, and only loss of lock clears them. A bad CRC
+or a miss restarts the count of good overheads but leaves valid calendars valid. The PHY is ready when it
+is locked, its calendars are valid and its frame index is known.
 
 The block after an overhead is slot 0 of round 0, and each round holds 20 slots. A block (data or
 control) in a slot that is equipped in the calendar in use, which is the C of the last good overhead, is
 kept, and every other block is dropped. The overhead block itself becomes a mark entry that carries the
-calendar in use for the blocks that follow, the frame index, the round count and the PHY number. The unit
-starts writing at a mark while it is ready, and stops after the last block before an overhead as soon as
-it is no longer ready. Up to four kept entries a cycle go to the deskew buffer in their order.
+calendar in use for the blocks that follow, the frame index, the round count and the PHY number. A
+missed overhead in lock still writes a mark at its expected position, with the held C and the stepped
+frame index. The unit starts writing at a mark while it is ready and the core is out of reset, and
+stops after the last block before an overhead as soon as it is no longer ready. Up to four kept entries a
+cycle go to the deskew buffer in their order.
 
-A round counter (8 bits) counts the calendar rounds written since the unit started writing. It steps
-after slot 19 of each round, and the step is published at least one receive cycle after the round's last
-entry was written, so that the write pointers seen in the core already hold the whole round when the new
-count arrives.
+A round counter (8 bits) counts the calendar rounds written since the last receive or core reset. It is
+not cleared when the unit relocks. It steps after slot 19 of each round, and the step is published one
+receive cycle after the round's last entry, so that the write pointers seen in the core already hold
+the whole round when the new count arrives.
 
 Deskew buffer
 ~~~~~~~~~~~~~
 
 Entry ``j`` (modulo 512) of a PHY lies in macro ``j mod 4`` at row ``(j / 4) mod 128``. Consecutive
-entries are therefore in different macros, so a PHY can supply four entries a cycle without asking one
+entries are therefore in different macros, and a PHY can supply four entries a cycle without asking one
 macro twice. The write side rotates its up to four lanes onto the macros by its entry pointer. The two
 sync-header bits and the mark bit of every entry (512 x 3 flops per PHY) are held beside the macros and
-written on the receive clock through one clock gate per row. The core side reads them at any time,
-qualified by the write pointers.
+written on the receive clock through one clock gate per row. The gates take ``scan_en`` on the buffer's
+``test_enable`` input. The core side reads the store at any time, qualified by the write pointers. A data
+read selects the row group of eight in the cycle of the macro read and the row within it in the next.
 
 Each macro has its own Gray write row pointer (8 bits, into the core) and Gray read row pointer (into
 the receive domain). A macro takes at most one write per receive cycle and one read per core cycle, so
-each pointer steps by at most one per clock of its own domain. A macro is full when it holds 128 unread
-rows. The write side then raises ``write_overflow``, writes nothing more until the next mark that finds
-room, and clears the flag when that mark is written. The overflow is seen in the core as
-``overflow_seen`` and always makes the reader realign.
+each pointer steps by at most one per clock of its own domain. Each pointer passes a two-flop
+synchronizer, a hold register and a Gray-to-binary register on the far side. A macro is full when the
+write pointer less the read pointer seen is 128 or more. The write side then raises ``write_overflow``,
+writes nothing more until the next mark that finds room, and clears the flag when that mark is written.
+The write side also writes nothing after its own reset or a core reset until its next mark. The overflow
+is seen in the core as ``overflow_seen`` and always makes the reader realign. Entries written before the
+overflow stay in the buffer and are discarded by the reader's search.
 
 Deskew reader
 ~~~~~~~~~~~~~
 
-In search, the reader discards every PHY's entries up to its next mark. When all four heads are marks it
-reads the four marks and checks that their calendar select and frame index agree. If they agree, the
-group is aligned, and each PHY's base round is the round count in its mark. If they do not agree, the
-reader flags ``mark_mismatch``, discards the four heads and searches again. If some heads are marks and
-the others are not after 448 core cycles, the reader flags ``skew_alarm``, discards the marks that
-waited and searches again.
+A search starts after reset, after every realignment, after a mark that waited in vain and after a set of
+marks that cannot be sorted by frame. It first skips every PHY's backlog, releasing one row of each macro
+a cycle until the head is within 5 rows of the writer, because one entry a cycle cannot catch up with a
+backlog of whole frames at short overhead spacings. It then reads each PHY's store one entry a cycle and
+discards entries up to the next mark, which stays at the head.
+
+Each PHY has its own wait timer, started when its head becomes a mark. A mark that has waited 448 core
+cycles without the other three is discarded, and that PHY skips its backlog again. The reader flags
+``skew_alarm`` when it discards such a mark while all four PHYs were ready for the whole wait. A PHY
+that is not ready, has overflowed or is in reset discards its head mark at once.
+
+When all four heads are marks and all four PHYs are ready, the reader reads the four marks and checks
+that their calendar select and frame index agree. If they agree and the equipped list of that calendar
+is valid, the group is aligned, and each PHY's base round is the round count in its mark. If they do not
+agree, the reader flags ``mark_mismatch``. A mark whose frame index is one behind that of another mark of
+the set is discarded, and the other marks keep waiting for their partners. If no mark is one frame behind
+another, all four are discarded and the search starts again with the backlog skip.
 
 Once aligned, round ``r`` of the frame is readable on PHY ``k`` when that PHY's synchronized round count
 less its base round exceeds ``r``. The reader starts a round only when it is readable on every PHY, so
@@ -137,18 +159,29 @@ the latest PHY paces the reader whether or not it carries data. Within a round t
 ``p`` from 0 to 19 and, for each, place ``k`` from 0 to 3, with port ``phy_map[k]``, and takes a block
 wherever slot ``p`` of that port is equipped in the calendar named by the marks. It takes up to
 ``LANES`` blocks a cycle and may run on into the next round if that round is readable. In one cycle it
-takes at most four entries of one PHY and at most one of each macro.
+takes at most four entries of one PHY and at most one of each macro. A block reaches the packer eight
+cycles after the reader decides to take it.
 
-After ``oh_rounds`` rounds the head of every PHY is a mark. The reader compares the four marks'
-calendar selects from the flop store without reading the macros. A mark never takes a lane, but its row
-release counts as that macro's one step for the cycle. If the selects disagree the reader flags
-``mark_mismatch`` and realigns. If the select changed, the reader follows the new calendar from the next
-block on and pulses ``calendar_switch`` with the new ``E``. The equipped lists of both calendars are held
-in flops and rebuilt whenever the calendars or the PHY map change.
+After ``oh_rounds`` rounds the head of every PHY is a mark. The reader confirms the four marks from the
+flop store before it closes the last round of the frame, so it can stall there for a few cycles, and in
+that round it takes at most three blocks a cycle while fewer than four remain. A mark never takes a lane,
+but its row release counts as that macro's one step for the cycle. If the marks are not all present or
+their selects disagree, the reader flags ``mark_mismatch`` and realigns. If the select changed, the
+reader follows the new calendar from the next block on and pulses ``calendar_switch`` with the new ``E``,
+eight cycles before the first block of the new calendar reaches the packer. The equipped lists of both
+calendars are held in flops and rebuilt whenever the calendars or the PHY map change.
 
-The reader realigns on ``overflow_seen``, on a receive reset, when any PHY stops being ready and on a
-mark mismatch. It issues nothing while the elastic buffer holds 116 words or more. When the mapper holds
-it (``reader_run`` low), the aligned reader discards whole rounds on every PHY in step.
+The reader realigns when any PHY stops being ready, on ``overflow_seen``, on a receive reset, on a change
+of ``oh_rounds``, on a mark mismatch at the frame end, when a delivered block carries the mark bit, and
+when the active equipped list is being rebuilt. It then drains its pipeline for four cycles and searches
+again. ``realign`` pulses only when the group leaves alignment, and ``equipped`` reads 0 while the group
+is not aligned.
+
+The reader stops issuing while the elastic buffer fill, plus the words that its own issues of the last
+12 cycles will still write, reaches the high mark of 116 words. When the mapper holds it
+(``reader_run`` low), the aligned reader discards whole rounds on every PHY in step. ``reader_run`` and
+the fill are registered at the reader's inputs, and a change of ``reader_run`` takes effect at a round
+boundary.
 
 Packer and elastic buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,7 +204,9 @@ GMP mapper
 ~~~~~~~~~~
 
 The framer asks for the 476 payload words of an ODU frame one at a time, position 0 first, and every
-answer leaves the block exactly six cycles after its request. For a frame with justification count Cm,
+answer leaves the block exactly six cycles after its request. A request of position 0 opens a frame, and
+so does the request after position 475 whatever it carries. Any other request is answered as the
+expected position, and a request whose position is not the expected one sets the sequence error event. For a frame with justification count Cm,
 payload word ``j`` (1 to 476) is data when ``(j x Cm) mod 476 < Cm`` and stuff otherwise. A
 sigma-delta accumulator makes this decision in one cycle per request. Each data word is read from the
 elastic buffer in order, and a stuff word is all zeros.
@@ -185,25 +220,36 @@ long-run average is exact:
     Cm_ff = floor((L x E x 33 + residual) / 2560)
 
 The fill part moves the elastic buffer towards its target of 72 words. Outside a dead band of +/-40 words
-it is one eighth of the error, and inside the band it is at most one word a frame. The sum is clamped to
-0 to 476. While the reader is not running, Cm is 0. The exact rules, with rounding, are in the interface
+it is one eighth of the error, and inside the band it is at most one word a frame. The fill part is
+applied only when the reader ran through the whole frame in which the fill was sampled. The sum is
+clamped to 0 to 476. While the reader is not running, Cm is 0. The exact rules, with rounding, are in the interface
 specification (section Cm).
 
-The multiply and divide are sequential, never one long path, and take up to 60 cycles. The result must
+The multiply and divides are sequential, never one long path, and take 58 cycles. The result must
 be ready at the position-0 request, so the arithmetic for the commit at the start of frame ``t`` runs
 during frame ``t-1``. It starts at the request of position 384, with ``L`` the last complete frame
 (``t-2``) and ``E`` and the fill sampled then, and starts again when the reader passes switching marks.
-At least 92 requests follow position 384, so the result is ready in time. A restart that cannot finish
-before the frame ends is dropped, and the switch then enters one commit later.
+At least 92 requests follow position 384, so the result is ready in time. A frame start drops a run
+in progress, so a restart that cannot finish before the frame ends is lost, and the switch then enters
+one commit later. A frame shorter than the arithmetic commits the last prepared value again.
 
 Config unit
 ~~~~~~~~~~~
 
 The config unit takes configuration packets on a 32-bit valid/ready stream from the control ring,
-handles them strictly in order, and answers each with one response packet. It holds the settings
-(``oh_spacing``, the PHY map, the expected PHY numbers and the fill target) and reads the status of
-every unit. Settings reach the receive domains, and status returns from them, through toggle handshakes.
-It flags a calendar whose group ``E`` exceeds the cap for the built ``LANES`` value.
+handles them strictly in order, and answers each with one response packet. Finished responses wait in a
+queue of four. It holds the settings (``oh_spacing``, the PHY map, the expected PHY numbers and the fill
+target), derives ``oh_rounds`` from ``oh_spacing`` by a bit-serial divide 16 cycles after each change, and
+reads the status of every unit. Settings reach the receive domains, and status returns from them, through
+toggle handshakes. It flags a calendar whose group ``E`` exceeds the cap for the built ``LANES`` value
+while the group is aligned, and a PHY number that differs from the expected one for a locked port.
+
+The north input registers (``cfg_in_data``, ``cfg_in_valid``, ``cfg_in_last``) have no reset, so that
+each pin drives a flop input directly. Nothing reads them until a reset register shows that
+``cfg_in_ready`` was high. ``cfg_out_ready`` is the one input port with logic ahead of its register: it
+enables the output registers through one gate, because an offered word must stay unchanged until the
+ring takes it and the output registers must load the next word in the cycle it is taken. Its path has
+the north input budget (section Budgets).
 
 Rates and the slot cap
 ----------------------
@@ -239,7 +285,9 @@ therefore ``E/20 x (1 + 100e-6) x (1 - 61.0e-6) x (1 - 48.9e-6) = E/20 x (1 - 9.
      - 40
      - 9.9 ppm
 
-With three or two lanes the margin exists only because a mark takes no lane. If the four marks of each
+In the last round of each frame the reader takes at most three blocks a cycle while fewer than four
+remain, which costs ``LANES`` = 4 at most one cycle a frame, far inside its 0.75%. With three or two
+lanes the margin exists only because a mark takes no lane. If the four marks of each
 overhead frame took a lane each, the caps of 60 and 40 would fail at +100 ppm by 55 and 88 ppm. The
 config unit flags a calendar above the cap in the events register, and the block is not required to
 carry it.
@@ -250,7 +298,8 @@ Deskew and the tolerated skew
 The tolerated skew is the largest difference in arrival between the earliest and the latest PHY's
 marks of one frame that the buffers hold without overflow. It follows from the peak occupancy of the
 earliest PHY's buffer, taken when that PHY is fully equipped (one entry per block). Besides the skew, the
-buffer holds:
+buffer holds the entries below. The latency terms count the register stages as built, in blocks (one
+block per core cycle, four per receive cycle).
 
 .. list-table:: Deskew buffer budget
    :header-rows: 1
@@ -267,27 +316,36 @@ buffer holds:
      - 4
    * - round step published one receive cycle after the round's last entry
      - 4
-   * - round count and write pointers into the core (register and two flops)
-     - 3
-   * - read row pointers back into the receive domain (register and two flops, in receive cycles)
-     - 12
+   * - round count into the core (sampling, two flops, hold and conversion registers)
+     - 4
+   * - reader, from the round count to the row release (round compare, three pipeline stages, release
+       register)
+     - 7
+   * - read row pointers back into the receive domain (count and Gray registers in the core, then
+       sampling, two flops, hold and conversion registers in receive cycles)
+     - 18
    * - total
-     - 64
+     - 78
 
-The tolerated skew is therefore 512 - 64 = 448 blocks, or 286.7 ns, against the 327.7 ns that the raw
-512 entries would suggest. The shortfall of 64 entries (41 ns) is a known limit of the block. The pacing
-stays per round, and the buffer is not enlarged.
+The overflow-free skew is therefore 512 - 78 = 434 blocks, or 277.8 ns, against the 327.7 ns that the raw
+512 entries would suggest. The pacing stays per round, and the buffer is not enlarged.
 
 The reader measures the skew as the wait, in core cycles, between the first and the last head mark
 becoming visible, and gives up after 448. A mark becomes visible with the receive cycle that writes it
 and one core cycle of synchronizer uncertainty, so the wait differs from the skew at the ports by up to
-four cycles either way. Every set of marks that the reader accepts fits the budget above, and a skew
-beyond it is flagged, never lost silently. The limits that a testbench can rely on are in the interface
-specification (section Skew).
+four cycles either way. The 448-cycle limit was set from an earlier budget of 64 entries, which left out
+the hold and conversion registers of the crossings and the reader's own latency. A skew from 435 to 447
+blocks therefore aligns, and the buffer of the earliest PHY overflows only if a marker gap of the latest
+PHY falls in the first round after its mark. The overflow is flagged and the group realigns, so it is
+never lost silently. This is a known limit (section Known limits). The limits that a testbench can rely on
+are in the interface specification (section Skew).
 
 Marks of different frames never pair. The skew is far less than the 20,461-block spacing of the marks,
-the reader gives up on a mark that waits longer than 448 cycles, and it compares the frame index of the
-four marks at alignment. This covers a reset released between the PHYs' marks of one frame, where the
+each PHY's timer discards a mark that waits longer than 448 cycles, and the reader compares the frame
+index of the four marks at alignment. At short test spacings, where the spacing falls below the timer,
+a set can still hold marks of neighbouring frames. The reader then discards only the marks that are one
+frame behind, so the others wait for their partners instead of the set moving on by a frame and pairing
+the same way again. This also covers a reset released between the PHYs' marks of one frame, where the
 PHYs start writing one frame apart.
 
 Elastic buffer fill
@@ -302,12 +360,14 @@ The elastic buffer holds 128 words. Its fill is kept near a target of 72 words w
   fill term does not fight the feed-forward recovery.
 * An alignment-marker gap on the latest PHY stops the reader for 20 cycles while the mapper drains up
   to one word a cycle, which lowers the fill by up to 20 words.
-* Words already in flight when the reader stops at the high mark: up to eight cycles of issue at 264
-  bits and the gearbox remainder of up to 255 bits, at most 9 words.
+* Words in flight when the reader stops at the high mark. A word reaches the fill about 12 cycles
+  after the reader decides to issue its last block, and at four lanes that is up to 12 words. The reader
+  therefore counts the words of its own issues in the last 12 cycles against the mark.
 
 A downward switch that meets a gap leaves ``72 - 40 - 20 = 12`` words in the buffer. An upward switch
 reaches at most ``72 + 40 = 112``, below the high mark, so the reader is not held back in normal
-operation. Above the high mark, the 12 words to the top hold the 9 in flight. The fill part of Cm then
+operation. Because the words in flight are counted, the fill stays at or below the high mark, and the
+12 words to the top are margin. The fill part of Cm then
 recentres the fill at one word a frame. A full 40-word excursion takes about 40 frames, 19,120 core
 cycles at the highest framer rate and 61,000 at the longest frame that still allows a switch (1,521
 cycles). Both are inside the 81,844 block times of a multiframe that separate two switches.
@@ -369,8 +429,8 @@ band:
 At low framer rates one slot is worth many words (47.6 words a frame for an ODUflex sized for about ten
 slots, ``L`` near 3,693), and a single-slot switch already moves the fill by 96 words. A larger switch
 would need advance notice from the overhead's CR bit and a Cm weighted for the frame that holds the
-switch. Neither is built, and the case stays open (section Known limits). The CR bit is carried to
-status only.
+switch. Neither is built, and the case stays open (section Known limits). The receive unit ignores
+the CR bit.
 
 The new calendar must be stable for a multiframe before the switch, as FlexE's calendar protocol
 provides, so that its equipped list is rebuilt in time.
@@ -382,13 +442,17 @@ After power-up, a core reset or a realignment the mapper has measured nothing. T
 in steps:
 
 #. The reader aligns and then discards whole calendar rounds on every PHY in step.
-#. Once ``L`` is known (one complete frame of requests), the mapper commits ``Cm_ff`` without the fill
-   part at a frame start ``t``, with the residual at 0.
-#. The mapper releases the reader in frame ``t`` when the cycles left to the frame's end equal the time
-   to put the target into the buffer, ``ceil(72 x 2560 / (33 x E))`` cycles (73 at 77 slots). With ``E``
-   of 0 it releases the reader at once.
+#. Once ``L`` is known (two frame starts since reset), the mapper prepares ``Cm_ff`` at position 384 and
+   commits it without the fill part at the next frame start ``t``, with the residual in force.
+#. The mapper releases the reader in frame ``t`` when the frame's cycle count reaches
+   ``L - T - 22``, where ``T = floor(target x 2560 / (33 x E))`` is the time to put the target into the
+   buffer (73 cycles at 77 slots) and 22 cycles cover the reader's latency from release to its first word
+   in the buffer. With ``E`` of 0, or when ``T + 22`` exceeds ``L``, it releases the reader at once.
 #. Every word requested before frame ``t+1`` is stuff. Frame ``t+1`` is the first data frame, and its
-   fill starts near the target.
+   fill starts near the target (69 words at the first data frame in ``+test=start``).
+
+The fill part joins from the first commit whose fill sample was taken in a frame that the reader ran
+through.
 
 Error handling
 --------------
@@ -397,7 +461,11 @@ A CRC error on one PHY in the overhead frame that switches the calendar leaves t
 calendar for the frame. Its mark carries the old select while the others carry the new one. The reader
 flags ``mark_mismatch``, stops delivering and realigns at the first set of marks that all agree, which
 is the next frame if its overhead arrives intact. The start sequence then runs again. A CRC error in any
-other frame changes nothing but the PHY's error count, because its fields are ignored.
+other frame changes nothing but the PHY's error count, because its fields are ignored. A missed overhead
+in lock also writes its mark, with the held C, so a single miss does not by itself break the alignment.
+
+At a realignment the mapper stops, empties the elastic buffer and answers the remaining data positions
+of frames whose Cm was already sent with zero words, which sets the underflow event.
 
 Every buffer error is flagged and sticky in the events register: deskew overflow (per PHY, in the PHY
 status), skew alarm, mark mismatch, realignment, elastic buffer overflow and underflow, framer sequence
@@ -432,11 +500,14 @@ only phase and wander differ. Against the core the group may lie anywhere within
 
 The modes are functional (``func``) and scan shift (``shift``). In ``func``, ``test_mode`` and ``scan_en``
 are held at 0. In ``shift`` both are 1, and a clock mux at the root of each of the five trees selects
-``clk_test``. Every clock gate is an ICG whose test enable is ``scan_en``. Every register except the ten
-reset synchronizer flops has a synchronous reset, so the ASAP7 scan flop, which has no reset, serves
-everywhere. The 16 scan chains are stitched after placement. Chains 0 to 7 hold the core domain, and
+``clk_test``. Every clock gate is an ICG whose test enable is ``scan_en``, including the row gates of the
+header and mark stores. Every register has a synchronous reset except the ten reset synchronizer flops
+and the three north input registers of the config unit, so the ASAP7 scan flop, which has no reset,
+serves everywhere. The 16 scan chains are stitched after placement. Chains 0 to 7 hold the core domain, and
 chains 8 to 15 hold two per receive domain, so that no chain crosses a tree. The reset synchronizer flops
-stay off the chains, and ``test_mode`` bypasses them.
+stay off the chains, and ``test_mode`` bypasses them. The bypass is built from instantiated kit cells
+(an inverter and an AO22), because synthesis restructured a plain multiplexer into a gate that let the
+raw reset reach the registers in functional mode.
 
 Resets
 ------
@@ -452,8 +523,8 @@ delivers no data until PHY N has relocked and the start sequence has run.
 
 A core reset alone clears the deskew read sides, the reader, the packer, the elastic buffer, the mapper
 and the config unit, whose registers return to their reset values. Each receive unit sees the reset
-level, clears the write side of its buffer and writes nothing until its next mark after the core leaves
-reset. Lock, calendars and CRC counts in the receive units are kept. ``cfg_in_ready``, ``cfg_out_valid``
+level, clears the write side of its buffer and its round counter, and writes nothing until its next mark
+after the core leaves reset. Lock, spacing, calendars and CRC counts in the receive units are kept. ``cfg_in_ready``, ``cfg_out_valid``
 and ``odu_valid`` are low, and ``odu_data`` and ``odu_jc`` are zero, while the core is in reset.
 
 Resets together clear everything, and their order of release does not matter. Each side of every
@@ -507,13 +578,14 @@ Every path between a receive domain and the core uses one of four forms:
      - deskew macro words, and the sync-header and mark flops, read in the core only after the write
        pointer shows them written
    * - toggle handshake for quasi-static words
-     - ``oh_spacing`` into each receive domain, and the 51-bit status of each receive unit into the core
+     - ``oh_spacing`` into each receive domain, and the 59-bit status of each receive unit into the core
        (lock, ready, calendar in use, PHY number, CRC count, calendars A and B)
    * - single-bit level through a two-flop synchronizer
      - the core reset level into each receive domain, each receive reset level into the core, and each
        deskew buffer's write overflow flag into the core
 
-A count is never used to signal a reset. Every crossing path is constrained with
+On the far side every count passes a hold register and a Gray-to-binary register after its two
+flops, and the toggle of a handshake one more register. A count is never used to signal a reset. Every crossing path is constrained with
 ``set_max_delay -ignore_clock_latency`` of one core period and ``set_false_path -hold``, and no clock
 groups are used.
 
@@ -550,12 +622,38 @@ does this.
 Floorplan
 ---------
 
-The cells are estimated at 12,000 um2: about 20,000 scan flops at 0.36 um2 (7,200 um2, of which 6,144
-flops are the sync-header and mark stores) and 60,000 other cells at 0.075 um2 (4,500 um2), rounded up.
-The 20 macros take 20 x 8.36 x 33.6 = 5,618 um2. At 66% utilization the core needs
-``(12,000 + 5,618) / 0.66 = 26,700 um2``, and with an outline 1.3 times as tall as it is wide that gives a
-core of about 143 x 187 um. The trial uses this outline. At RTL freeze the outline is fixed from the
-placed design at 66%, and the die area joins the limits.
+The outline is a rectangle 1.3 times as tall as it is wide, sized for 66% utilization. The first plan
+estimated the cells at 12,000 um2 (about 20,000 scan flops at 0.36 um2, of which 6,144 are the
+sync-header and mark stores, and 60,000 other cells at 0.075 um2). With the 20 macros at
+20 x 8.36 x 33.6 = 5,618 um2 that gave a core of about 26,700 um2, or 143.316 x 186.300 um.
+
+The full-size netlist was placed on that outline (run: placement trial on the planned outline) and
+reached 79.4% utilization. Its cells took 15,585 um2 with scan flops, taps and placement repair, against
+the 12,000 estimated. The outline was then refit to the measured area:
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - figure
+     - planned
+     - refit
+   * - cell area (um2)
+     - 12,000 (estimate)
+     - 15,585 (measured)
+   * - core (um)
+     - 143.316 x 186.300
+     - 157.194 x 204.390
+   * - die (um)
+     - 
+     - 159.354 x 206.550
+   * - placed utilization
+     - 79.4%
+     - 66.1% to 66.3%
+
+The die is the core with a margin of 1.08 um on every side, which holds the pins. Placed on the refit
+outline, the design reached 66.1%, and 66.3% once RVT cells were barred from placement repair (runs:
+placement on the refit outline). The die area and outline are fixed at RTL freeze from this placed
+design at 66%, and the die area joins the limits.
 
 From west to east the block follows the data:
 
@@ -590,7 +688,7 @@ placed design. Macros sit on the placement grid.
 
 Signals route on M1 to M7. The floorplan, macro placement and pin placement are a Python generator and
 Tcl scripts that find objects by query, never by fixed instance lists. The pin placement script writes
-the pin order given to the PCS and framer owners.
+the pin order given to the PCS and framer owners, which is described in the integration notes.
 
 Clock trees and skew schedule
 -----------------------------
@@ -663,7 +761,8 @@ The scan flop's clock to output is 77 ps in LVT at SS, 81 ps derated.
 Flops are LVT. RVT would leave about 440 ps between core registers, and SLVT is kept for logic on the
 worst paths, since 20,000 SLVT flops would use the whole 25% share alone. Every macro output is
 registered in its channel, and the crossbar is a stage of its own. Every input port drives one register
-next to its pin, and every output comes from one.
+next to its pin, and every output comes from one. The one exception is ``cfg_out_ready``, which enables
+the north output registers through one gate (section Config unit).
 
 The single-cycle loops are the sigma-delta accumulator, the elastic buffer read pointer and fill count,
 the gearbox fill and the reader's calendar position and read pointers. They are kept narrow and placed
@@ -675,24 +774,75 @@ SLVT stays at or below 25% of cells, hold buffers at or below 6% of cell area, a
 Size
 ----
 
-The cell count, area and utilization for each ``LANES`` value are to be measured. They are recorded from
-the first synthesis in the runs table, and the placed figures from the first placement. The requirements
-estimate that two lanes take about a third off the size. Until a run produces them, this document gives
-no size figure other than the floorplan estimate above.
+The first synthesis was run for every accepted ``LANES`` value (run: first synthesis). Cells are counted
+without the 20 macros, and the area includes them.
+
+.. list-table:: Synthesized size
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - flops
+     - area (um2)
+   * - 4
+     - 88,057
+     - 20,855
+     - 18,693
+   * - 3
+     - 85,877
+     - 20,654
+     - 18,435
+   * - 2
+     - 84,093
+     - 20,469
+     - 18,153
+
+The block is built with ``LANES`` = 4, the value nearest the planned 80,000 cells that carries the
+77-slot cap. It comes out 10% above the estimate. Two lanes take only 4.5% off the size, not the third
+that the first plan expected, because the header and mark stores (6,144 flops), the receive units and
+the deskew pointers are the same at every ``LANES`` value, and only the crossbar and the gearbox shrink.
+The planned size is therefore about 88,000 cells.
 
 Timing results
 --------------
 
-Slack, skew, insertion delay, hold-buffer area, SLVT share and IR drop are to be measured and are
-recorded in the runs table with the run that made them.
+The placed figures are from the placement on the refit outline with RVT barred from repair, at SS for
+setup and FF for hold, with ideal clocks, placement parasitics, 5% derates and the constraints'
+uncertainty.
+
+.. list-table:: Placed timing
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - setup, ``clk_core``
+     - -14.1 ps on 7 endpoints (TNS -34.7 ps), within 5% of the period
+   * - setup, ``clk_rx0`` to ``clk_rx3``
+     - +443.1 ps or more
+   * - SLVT share of cells
+     - 3.7%
+   * - utilization
+     - 66.3%
+
+Hold at FF before the clock tree is not a result. The clock tree figures (insertion delay, skew,
+offsets and hold buffers) were measured on an earlier, larger scratch netlist (run: first clock tree)
+and are not repeated here for the design as built. Routing, extracted timing, static IR drop and
+sign-off have not been run on the design as built. Figures that rest on the typical-only macro view
+are estimates.
 
 Known limits
 ------------
 
 * Calendar switches larger than ``dE_max(L)`` are not supported (section Calendar switch). This is open.
   Advance notice from the CR bit and a Cm weighted for the switching frame would lift it.
-* The tolerated skew is 448 blocks (286.7 ns), 64 entries short of the raw buffer.
+* The overflow-free skew is 434 blocks (277.8 ns), while the reader waits 448 cycles for the last mark.
+  A skew from 435 to 447 blocks can overflow the earliest PHY's buffer when a marker gap of the latest PHY
+  falls in its first round. The overflow is flagged and the group realigns.
 * ``Cm_ff`` rests on the frame before last and on the fill at position 384, not at the commit. A framer
   whose frame length changes from frame to frame is followed one frame late, and the fill part absorbs
-  the difference.
-* ``phy_map`` may not be changed while the group is aligned.
+  the difference. With irregular request gaps the fill was seen to wander from 64 to 116 words.
+* Near 77 slots the fill recovers by one word a frame inside the band, so an excursion takes tens of
+  frames to recentre.
+* The gearbox is not emptied at a realignment, so up to 255 bits of the old stream lead the first data
+  word after it.
+* ``phy_map`` may not be changed while the group is aligned, and must be a permutation of the ports.

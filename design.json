@@ -37,9 +37,11 @@
     "top": "bellis_gmp_tb",
     "files": ["tb/bellis_gmp_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=lock", "+test=calendars", "+test=switch", "+test=skew",
+                 "+test=late_phy", "+test=ppm", "+test=framer", "+test=resets", "+test=config",
+                 "+test=start", "+test=marks"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bellis_model.py",

@@ -1,0 +1,1940 @@
+module bellis_gmp_tb;
+
+  localparam int FRAME_WORDS = 476;
+  localparam int FILL_TARGET = 72;
+  localparam int FILL_BAND   = 40;
+  localparam int SKEW_LIMIT  = 448;
+  localparam int SLOT_CAP    = 77;
+  localparam int FULL_FRAME  = 478;
+
+  localparam int EV_SKEW     = 0;
+  localparam int EV_MISMATCH = 1;
+  localparam int EV_REALIGN  = 2;
+  localparam int EV_OVERFLOW = 3;
+  localparam int EV_UNDERFLOW = 4;
+  localparam int EV_SEQUENCE = 5;
+  localparam int EV_CAP      = 6;
+  localparam int EV_PHY_NUMBER = 7;
+
+  localparam logic [7:0] REG_ID        = 8'h00;
+  localparam logic [7:0] REG_SPACING   = 8'h01;
+  localparam logic [7:0] REG_PHY_MAP   = 8'h02;
+  localparam logic [7:0] REG_PHY_NUMBER = 8'h03;
+  localparam logic [7:0] REG_FILL_TARGET = 8'h04;
+  localparam logic [7:0] REG_PHY_STATUS = 8'h08;
+  localparam logic [7:0] REG_CRC_ERRORS = 8'h09;
+  localparam logic [7:0] REG_CALENDAR0 = 8'h0A;
+  localparam logic [7:0] REG_CALENDAR_B_HIGH = 8'h0E;
+  localparam logic [7:0] REG_GROUP     = 8'h10;
+  localparam logic [7:0] REG_EVENTS    = 8'h11;
+
+  typedef struct packed {
+    logic [3:0][19:0] cal_a;
+    logic [3:0][19:0] cal_b;
+    logic             calendar;
+    logic             request;
+    logic [15:0]      spacing;
+    int               first_frame;
+  } plan_t;
+
+  // run options
+  string test_name;
+  int    seed;
+  real   core_period;
+  int    errors;
+  longint unsigned random_state;
+
+  // clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_test = 1'b0;
+  logic clk_rx [4];
+  logic rst_core_n = 1'b0;
+  logic rst_rx_n [4];
+  real  rx_half [4];
+  real  rx_phase [4];
+  bit   clocks_on = 1'b0;
+
+  // pcs ports
+  logic [263:0] pcs_data [4];
+  logic         pcs_valid [4];
+
+  // framer port
+  logic         odu_req = 1'b0;
+  logic [8:0]   odu_pos = '0;
+  wire  [255:0] odu_data;
+  wire          odu_valid;
+  wire  [47:0]  odu_jc;
+
+  // configuration ring
+  logic [31:0]  cfg_in_data = '0;
+  logic         cfg_in_valid = 1'b0;
+  logic         cfg_in_last = 1'b0;
+  wire          cfg_in_ready;
+  wire  [31:0]  cfg_out_data;
+  wire          cfg_out_valid;
+  wire          cfg_out_last;
+  logic         cfg_out_ready = 1'b1;
+  wire  [15:0]  scan_out;
+
+  bellis_gmp dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_rx0       (clk_rx[0]),
+    .clk_rx1       (clk_rx[1]),
+    .clk_rx2       (clk_rx[2]),
+    .clk_rx3       (clk_rx[3]),
+    .rst_rx0_n     (rst_rx_n[0]),
+    .rst_rx1_n     (rst_rx_n[1]),
+    .rst_rx2_n     (rst_rx_n[2]),
+    .rst_rx3_n     (rst_rx_n[3]),
+    .clk_test      (clk_test),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (16'h0000),
+    .scan_out      (scan_out),
+    .pcs0_data     (pcs_data[0]),
+    .pcs0_valid    (pcs_valid[0]),
+    .pcs1_data     (pcs_data[1]),
+    .pcs1_valid    (pcs_valid[1]),
+    .pcs2_data     (pcs_data[2]),
+    .pcs2_valid    (pcs_valid[2]),
+    .pcs3_data     (pcs_data[3]),
+    .pcs3_valid    (pcs_valid[3]),
+    .odu_req       (odu_req),
+    .odu_pos       (odu_pos),
+    .odu_data      (odu_data),
+    .odu_valid     (odu_valid),
+    .odu_jc        (odu_jc),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_last   (cfg_in_last),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_out_data  (cfg_out_data),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_last  (cfg_out_last),
+    .cfg_out_ready (cfg_out_ready)
+  );
+
+  // reporting
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR at %0.2f ns: %s", $realtime, message);
+    if (errors == 30)
+      $display("ERROR further errors not printed");
+  endfunction
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return (limit <= 0) ? 0 : int'(random32() % limit);
+  endfunction
+
+  // codes
+
+  function automatic logic [15:0] crc16(input logic [47:0] message);
+    logic [15:0] remainder = '0;
+    for (int i = 47; i >= 0; i--) begin
+      logic feedback = remainder[15] ^ message[i];
+      remainder = {remainder[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
+    end
+    return remainder;
+  endfunction
+
+  function automatic logic [7:0] crc8(input logic [15:0] message);
+    logic [7:0] remainder = '0;
+    for (int i = 15; i >= 0; i--) begin
+      logic feedback = remainder[7] ^ message[i];
+      remainder = {remainder[6:0], 1'b0} ^ (feedback ? 8'h0D : 8'h00);
+    end
+    return remainder;
+  endfunction
+
+  function automatic logic [4:0] crc5(input logic [9:0] message);
+    logic [4:0] remainder = '0;
+    for (int i = 9; i >= 0; i--) begin
+      logic feedback = remainder[4] ^ message[i];
+      remainder = {remainder[3:0], 1'b0} ^ (feedback ? 5'h03 : 5'h00);
+    end
+    return remainder;
+  endfunction
+
+  function automatic logic [47:0] jc_encode(input int cm_previous, input int cm, input int sum_cnd);
+    logic [13:0] value = 14'(cm);
+    logic [9:0]  sum = 10'(sum_cnd);
+    logic        increment = 1'b0;
+    logic        decrement = 1'b0;
+    logic [7:0]  jc1;
+    logic [7:0]  jc2;
+    logic [7:0]  jc5;
+    if (cm == cm_previous + 1)
+      increment = 1'b1;
+    else if (cm == cm_previous - 1)
+      decrement = 1'b1;
+    else if (cm != cm_previous) begin
+      increment = 1'b1;
+      decrement = 1'b1;
+    end
+    jc1 = value[13:6];
+    jc2 = {value[5:0], increment, decrement};
+    jc5 = {sum[1:0], 1'b0, crc5(sum)};
+    return {jc1, jc2, crc8({jc1, jc2}), sum[9:2], jc5, 8'h00};
+  endfunction
+
+  function automatic bit is_data_word(input int position, input int cm);
+    int j = position + 1;
+    return ((j * cm) % FRAME_WORDS) < cm;
+  endfunction
+
+  // blocks
+
+  function automatic logic [63:0] mix(input logic [33:0] id);
+    logic [63:0] x = {30'h2AC35F1D, id} ^ 64'h9E3779B97F4A7C15;
+    x = x ^ (x >> 31);
+    x = x * 64'hBF58476D1CE4E5B9;
+    x = x ^ (x >> 29);
+    x = x * 64'h94D049BB133111EB;
+    x = x ^ (x >> 32);
+    return x;
+  endfunction
+
+  function automatic logic [33:0] block_id(input int port, input int frame, input int round, input int slot);
+    return {2'(port), 16'(frame), 11'(round), 5'(slot)};
+  endfunction
+
+  // a slot block: the id in payload bits 41..8, check bits around it; one block in 16 is a
+  // control block (type 1E) so that the sync header travels both ways
+  function automatic logic [65:0] slot_block(input logic [33:0] id);
+    logic [63:0] h = mix(id);
+    logic        control = (h[3:0] == 4'h0);
+    logic [63:0] payload = {h[63:42], id, control ? 8'h1E : h[15:8]};
+    return {payload, control ? 2'b10 : 2'b01};
+  endfunction
+
+  function automatic logic [65:0] overhead_block(input int port, input int frame, input plan_t entry,
+                                                 input bit corrupt);
+    int          index = frame % 4;
+    logic [63:0] payload = '0;
+    logic [19:0] cal_a = entry.cal_a[port];
+    logic [19:0] cal_b = entry.cal_b[port];
+    payload[7:0]   = 8'h4B;
+    payload[11:8]  = 4'h5;
+    payload[12]    = entry.calendar;
+    payload[13]    = (index == 0);
+    payload[14]    = entry.request;
+    payload[23:16] = 8'(port);
+    payload[28:24] = cal_a[5*index +: 5];
+    payload[33:29] = cal_b[5*index +: 5];
+    payload[63:48] = crc16(payload[47:0]) ^ (corrupt ? 16'h0001 : 16'h0000);
+    return {payload, 2'b10};
+  endfunction
+
+  // calendar plan
+
+  plan_t plan [$];
+  int    place_port [4];
+  int    port_place [4];
+
+  function automatic plan_t plan_at(input int frame);
+    for (int i = plan.size() - 1; i > 0; i--)
+      if (plan[i].first_frame <= frame)
+        return plan[i];
+    return plan[0];
+  endfunction
+
+  function automatic logic [19:0] calendar_in_use(input plan_t entry, input int port);
+    return entry.calendar ? entry.cal_b[port] : entry.cal_a[port];
+  endfunction
+
+  function automatic int equipped_count(input logic [3:0][19:0] cal);
+    int count = 0;
+    for (int n = 0; n < 4; n++)
+      count += $countones(cal[n]);
+    return count;
+  endfunction
+
+  // equips the first `slots` places of a fixed walk over the 80 (port, slot) places, so that
+  // calendars of one salt are nested and a switch of a few slots only adds or removes those
+  function automatic logic [3:0][19:0] make_calendar(input int slots, input int salt, input int skip_port);
+    logic [3:0][19:0] cal = '0;
+    int               place = salt % 80;
+    int               count = 0;
+    for (int i = 0; i < 80 && count < slots; i++) begin
+      int port = place % 4;
+      if (port != skip_port) begin
+        cal[port][place / 4] = 1'b1;
+        count++;
+      end
+      place = (place + 33) % 80;
+    end
+    return cal;
+  endfunction
+
+  // receive streams
+
+  int    tx_frame [4];
+  int    tx_position [4];
+  int    tx_offset [4];
+  int    tx_hold [4];
+  int    tx_cycle [4];
+  plan_t tx_plan [4];
+  bit    crc_bad [4][1024];
+  bit    oh_removed [4][1024];
+  int    gap_period = 0;
+  int    gap_phase [4];
+  int    spacing_now = 241;
+  bit    streams_on = 1'b0;
+
+  function automatic void streams_start(input int spacing);
+    plan_t entry = plan_at(0);
+    for (int n = 0; n < 4; n++) begin
+      int q = 64 * spacing - tx_offset[n];
+      tx_frame[n]    = q / spacing;
+      tx_position[n] = q % spacing;
+      tx_plan[n]     = plan_at(tx_frame[n]);
+      tx_cycle[n]    = 0;
+      tx_hold[n]     = 0;
+    end
+  endfunction
+
+  function automatic logic [65:0] emit_block(input int n);
+    logic [65:0] block;
+    if (tx_position[n] == 0) begin
+      tx_plan[n] = plan_at(tx_frame[n]);
+      if (oh_removed[n][tx_frame[n] % 1024])
+        block = {64'h0, 2'b01};
+      else
+        block = overhead_block(n, tx_frame[n], tx_plan[n], crc_bad[n][tx_frame[n] % 1024]);
+    end else begin
+      int q = tx_position[n] - 1;
+      block = slot_block(block_id(n, tx_frame[n], q / 20, q % 20));
+    end
+    tx_position[n]++;
+    if (tx_position[n] >= int'(tx_plan[n].spacing)) begin
+      tx_position[n] = 0;
+      tx_frame[n]++;
+    end
+    return block;
+  endfunction
+
+  function automatic int frame_latest();
+    int latest = tx_frame[0];
+    for (int n = 1; n < 4; n++)
+      if (tx_frame[n] > latest)
+        latest = tx_frame[n];
+    return latest;
+  endfunction
+
+  function automatic int frame_earliest();
+    int earliest = tx_frame[0];
+    for (int n = 1; n < 4; n++)
+      if (tx_frame[n] < earliest)
+        earliest = tx_frame[n];
+    return earliest;
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : gen_phy
+
+    initial begin
+      realtime edge_time;
+      clk_rx[n] = 1'b0;
+      wait (clocks_on);
+      edge_time = rx_phase[n];
+      forever begin
+        #(edge_time - $realtime);
+        clk_rx[n] = ~clk_rx[n];
+        edge_time = edge_time + rx_half[n];
+      end
+    end
+
+    always @(negedge clk_rx[n]) begin
+      logic [263:0] word;
+      logic         valid;
+      if (!streams_on) begin
+        pcs_valid[n] = 1'b0;
+        pcs_data[n]  = '0;
+      end else begin
+        tx_cycle[n]++;
+        valid = 1'b1;
+        if (tx_hold[n] > 0) begin
+          tx_hold[n]--;
+          valid = 1'b0;
+        end else if (gap_period > 0 && ((tx_cycle[n] + gap_phase[n]) % gap_period) < 5) begin
+          valid = 1'b0;
+        end
+        if (valid) begin
+          for (int k = 0; k < 4; k++)
+            word[66*k +: 66] = emit_block(n);
+        end else begin
+          for (int k = 0; k < 9; k++)
+            word[32*k +: 32] = random32();
+        end
+        pcs_data[n]  = word;
+        pcs_valid[n] = valid;
+      end
+    end
+
+  end
+
+  // clocks
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    forever begin
+      #2.5;
+      clk_test = ~clk_test;
+    end
+  end
+
+  function automatic void set_rx_ppm(input real ppm);
+    for (int n = 0; n < 4; n++)
+      rx_half[n] = 1.28 / (1.0 + ppm * 1.0e-6);
+  endfunction
+
+  // framer and answer checker
+
+  int  framer_length = FULL_FRAME;
+  bit  framer_on = 1'b0;
+  bit  framer_restart = 1'b0;
+  int  framer_cycle = 0;
+  int  framer_next = 0;
+  int  framer_corrupt_pos = -1;
+  bit  core_quiet = 1'b1;
+  int  quiet_edges = 0;
+  int  release_edges = 0;
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      release_edges <= 0;
+    else if (release_edges < 1000)
+      release_edges <= release_edges + 1;
+
+  bit        request_history [1:6];
+  int        position_history [1:6];
+  logic [47:0] jc_previous;
+  int        cm_frame = 0;
+  int        cm_next = 0;
+  int        frames_seen = 0;
+  int        data_words = 0;
+  int        stuff_words = 0;
+  int        data_frames = 0;
+  bit        cm_check_on = 1'b0;
+  int        cm_low = 0;
+  int        cm_high = FRAME_WORDS;
+
+  // stream checker
+  logic [1023:0] stream_bits;
+  int        stream_count = 0;
+  bit        stream_locked = 1'b0;
+  bit        restart_allowed = 1'b1;
+  bit        clean_start = 1'b1;
+  int        restarts = 0;
+  int        restart_limit = 100;
+  logic [33:0] last_id;
+  int        last_port;
+  int        last_frame;
+  int        last_round;
+  int        last_slot;
+  longint    blocks_checked = 0;
+  longint    good_run = 0;
+  bit        figure_armed = 1'b0;
+  bit        figure_running = 1'b0;
+  bit        figure_stop = 1'b0;
+  bit        figure_done = 1'b0;
+  longint    figure_start_round;
+  longint    figure_rounds;
+  longint    figure_blocks;
+
+  function automatic int rounds_of(input int frame);
+    plan_t entry = plan_at(frame);
+    return (int'(entry.spacing) - 1) / 20;
+  endfunction
+
+  function automatic bit slot_equipped(input int port, input int frame, input int slot);
+    plan_t       entry = plan_at(frame);
+    logic [19:0] cal = calendar_in_use(entry, port);
+    return cal[slot];
+  endfunction
+
+  // next block in group order: round by round, position 0..19, then place 0..3
+  function automatic bit next_expected(inout int port, inout int frame, inout int round, inout int slot);
+    int    place = port_place[port];
+    int    position = slot;
+    int    rounds = rounds_of(frame);
+    plan_t entry = plan_at(frame);
+    for (int i = 0; i < 80 * 64; i++) begin
+      logic [19:0] cal;
+      place++;
+      if (place == 4) begin
+        place = 0;
+        position++;
+      end
+      if (position == 20) begin
+        position = 0;
+        round++;
+        if (round >= rounds) begin
+          round = 0;
+          frame++;
+          entry = plan_at(frame);
+          rounds = rounds_of(frame);
+        end
+      end
+      cal = calendar_in_use(entry, place_port[place]);
+      if (cal[position]) begin
+        port = place_port[place];
+        slot = position;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void figure_block(input int frame, input int round, input bit new_round);
+    longint index = longint'(frame) * 4096 + round;
+    if (!new_round) begin
+      if (figure_running)
+        figure_blocks++;
+      return;
+    end
+    if (figure_running && figure_stop) begin
+      figure_running = 1'b0;
+      figure_done    = 1'b1;
+      figure_rounds  = 0;
+      for (int f = int'(figure_start_round / 4096); f < frame; f++)
+        figure_rounds += rounds_of(f);
+      figure_rounds += round - figure_start_round % 4096;
+      return;
+    end
+    if (figure_armed && !figure_running && !figure_done) begin
+      figure_running     = 1'b1;
+      figure_start_round = index;
+      figure_blocks      = 0;
+    end
+    if (figure_running)
+      figure_blocks++;
+  endfunction
+
+  function automatic void accept_block(input logic [33:0] id);
+    int  port  = int'(id[33:32]);
+    int  frame = int'(id[31:16]);
+    int  round = int'(id[15:5]);
+    bit  new_round = stream_locked && !(frame == last_frame && round == last_round);
+    last_id    = id;
+    last_port  = port;
+    last_frame = frame;
+    last_round = round;
+    last_slot  = int'(id[4:0]);
+    blocks_checked++;
+    good_run++;
+    figure_block(frame, round, new_round);
+  endfunction
+
+  function automatic bit recognise(input logic [65:0] block, output logic [33:0] id);
+    id = block[43:10];
+    return block == slot_block(id) && id[4:0] < 20;
+  endfunction
+
+  function automatic bit first_in_round(input int frame, inout int port, inout int slot);
+    plan_t entry = plan_at(frame);
+    for (int position = 0; position < 20; position++)
+      for (int place = 0; place < 4; place++) begin
+        logic [19:0] cal = calendar_in_use(entry, place_port[place]);
+        if (cal[position]) begin
+          port = place_port[place];
+          slot = position;
+          return 1'b1;
+        end
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic void stream_push(input logic [255:0] word);
+    stream_bits = stream_bits | ({768'b0, word} << stream_count);
+    stream_count += 256;
+    // after a reset the first data word starts with bit 0 of the first block of a round
+    if (clean_start) begin
+      logic [33:0] id;
+      int          port = -1;
+      int          slot = -1;
+      clean_start = 1'b0;
+      if (!recognise(stream_bits[65:0], id))
+        fail($sformatf("first data word after a reset does not begin with a block: %h", word));
+      else if (!first_in_round(int'(id[31:16]), port, slot) || port != int'(id[33:32]) || slot != int'(id[4:0]))
+        fail($sformatf("first block after a reset is port %0d slot %0d, not the first of its round (port %0d slot %0d)",
+                       id[33:32], id[4:0], port, slot));
+    end
+    while (stream_count >= 66) begin
+      logic [65:0] block = stream_bits[65:0];
+      logic [33:0] id;
+      if (!stream_locked) begin
+        if (recognise(block, id)) begin
+          if (!slot_equipped(int'(id[33:32]), int'(id[31:16]), int'(id[4:0])))
+            fail($sformatf("delivered block of unequipped slot: port %0d frame %0d round %0d slot %0d",
+                           id[33:32], id[31:16], id[15:5], id[4:0]));
+          accept_block(id);
+          stream_locked = 1'b1;
+          stream_bits   = stream_bits >> 66;
+          stream_count -= 66;
+        end else begin
+          stream_bits   = stream_bits >> 1;
+          stream_count -= 1;
+        end
+      end else begin
+        int          port  = last_port;
+        int          frame = last_frame;
+        int          round = last_round;
+        int          slot  = last_slot;
+        logic [65:0] expected;
+        bit          found = next_expected(port, frame, round, slot);
+        expected = slot_block(block_id(port, frame, round, slot));
+        if (found && block == expected) begin
+          accept_block(block_id(port, frame, round, slot));
+          stream_bits   = stream_bits >> 66;
+          stream_count -= 66;
+        end else begin
+          if (restart_allowed) begin
+            restarts++;
+            if (restarts > restart_limit)
+              fail($sformatf("stream restarted %0d times in one window", restarts));
+          end else begin
+            if (recognise(block, id))
+              fail($sformatf("block out of order: expected port %0d frame %0d round %0d slot %0d, got port %0d frame %0d round %0d slot %0d",
+                             port, frame, round, slot, id[33:32], id[31:16], id[15:5], id[4:0]));
+            else
+              fail($sformatf("corrupted block: expected port %0d frame %0d round %0d slot %0d, got %h",
+                             port, frame, round, slot, block));
+          end
+          stream_locked  = 1'b0;
+          good_run       = 0;
+          figure_running = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void stream_reset();
+    stream_bits    = '0;
+    stream_count   = 0;
+    stream_locked  = 1'b0;
+    clean_start    = 1'b1;
+    good_run       = 0;
+    figure_running = 1'b0;
+  endfunction
+
+  function automatic void frame_start();
+    int          cm_new;
+    int          sum_cnd;
+    logic [47:0] expected;
+    cm_frame = cm_next;
+    cm_new   = int'({odu_jc[47:40], odu_jc[39:34]});
+    sum_cnd  = int'({odu_jc[23:16], odu_jc[15:14]});
+    expected = jc_encode(cm_frame, cm_new, sum_cnd);
+    if (odu_jc !== expected)
+      fail($sformatf("odu_jc %h after Cm %0d: expected %h (Cm %0d, sum_cnd %0d)", odu_jc, cm_frame, expected,
+                     cm_new, sum_cnd));
+    if (cm_new > FRAME_WORDS)
+      fail($sformatf("Cm %0d above %0d", cm_new, FRAME_WORDS));
+    if (sum_cnd > 63)
+      fail($sformatf("sum_cnd %0d above 63", sum_cnd));
+    cm_next = cm_new;
+    frames_seen++;
+    if (cm_frame > 0)
+      data_frames++;
+    if (cm_check_on && (cm_frame < cm_low || cm_frame > cm_high))
+      fail($sformatf("frame Cm %0d outside %0d..%0d", cm_frame, cm_low, cm_high));
+  endfunction
+
+  // configuration output side
+  logic [31:0] reply_words [$];
+  bit          reply_last [$];
+  bit          out_backpressure = 1'b0;
+  bit          out_waiting = 1'b0;
+  logic [31:0] out_waiting_data;
+  logic        out_waiting_last;
+
+  always @(negedge clk_core) begin
+    bit   answer;
+    int   position;
+    bit   request;
+
+    // core reset window
+    if (!rst_core_n) begin
+      quiet_edges++;
+      if (quiet_edges > 1) begin
+        if (cfg_in_ready !== 1'b0)
+          fail("cfg_in_ready high during core reset");
+        if (cfg_out_valid !== 1'b0)
+          fail("cfg_out_valid high during core reset");
+        if (odu_valid !== 1'b0)
+          fail("odu_valid high during core reset");
+        if (odu_data !== '0 || odu_jc !== '0)
+          fail("odu_data or odu_jc not zero during core reset");
+      end
+    end else if (core_quiet) begin
+      if (odu_valid !== 1'b0)
+        fail("odu_valid high before the core left reset");
+      // the next rising edge is the fourth after the pin rose, from which every request is answered
+      if (release_edges == 3) begin
+        core_quiet     = 1'b0;
+        framer_restart = 1'b1;
+        jc_previous    = odu_jc;
+      end
+    end
+
+    // answers
+    answer = request_history[6];
+    position = position_history[6];
+    for (int k = 6; k > 1; k--) begin
+      request_history[k]  = request_history[k-1];
+      position_history[k] = position_history[k-1];
+    end
+    if (!core_quiet) begin
+      if (odu_valid !== answer)
+        fail($sformatf("odu_valid %b, expected %b (answer latency 6)", odu_valid, answer));
+      if (answer && odu_valid === 1'b1) begin
+        if (position == 0)
+          frame_start();
+        if (is_data_word(position, cm_frame)) begin
+          data_words++;
+          stream_push(odu_data);
+        end else begin
+          stuff_words++;
+          if (odu_data !== '0)
+            fail($sformatf("stuff word at position %0d (Cm %0d) is not zero", position, cm_frame));
+        end
+      end
+      if (odu_jc !== jc_previous && !(answer && position == 0))
+        fail($sformatf("odu_jc changed from %h to %h outside a position-0 answer", jc_previous, odu_jc));
+      jc_previous = odu_jc;
+    end
+
+    // framer
+    request = 1'b0;
+    if (framer_on && !(core_quiet && rst_core_n)) begin
+      if (framer_restart) begin
+        framer_restart = 1'b0;
+        framer_cycle   = 0;
+        framer_next    = 0;
+      end
+      if (framer_cycle >= framer_length) begin
+        framer_cycle = 0;
+        framer_next  = 0;
+      end
+      if (framer_next < FRAME_WORDS) begin
+        int left_cycles;
+        int left_words;
+        left_cycles = framer_length - framer_cycle;
+        left_words  = FRAME_WORDS - framer_next;
+        if (framer_cycle == 0 || left_words >= left_cycles)
+          request = 1'b1;
+        else
+          request = random_below(left_cycles) < left_words;
+      end
+      framer_cycle++;
+    end
+    odu_req = request;
+    odu_pos = request ? 9'(framer_next) : 9'(random32());
+    if (request && framer_next == framer_corrupt_pos) begin
+      odu_pos = 9'(framer_next + 1);
+      framer_corrupt_pos = -1;
+    end
+    request_history[1]  = request && !core_quiet;
+    position_history[1] = framer_next;
+    if (request)
+      framer_next++;
+
+    // configuration responses
+    cfg_out_ready = out_backpressure ? random32() % 3 != 0 : 1'b1;
+    if (out_waiting && rst_core_n && !core_quiet) begin
+      if (cfg_out_valid !== 1'b1 || cfg_out_data !== out_waiting_data || cfg_out_last !== out_waiting_last)
+        fail($sformatf("configuration response changed while not accepted: %b %h %b after %h %b",
+                       cfg_out_valid, cfg_out_data, cfg_out_last, out_waiting_data, out_waiting_last));
+    end
+    out_waiting = cfg_out_valid === 1'b1 && !cfg_out_ready;
+    out_waiting_data = cfg_out_data;
+    out_waiting_last = cfg_out_last;
+    if (cfg_out_valid === 1'b1 && cfg_out_ready) begin
+      reply_words.push_back(cfg_out_data);
+      reply_last.push_back(cfg_out_last);
+    end
+  end
+
+  // configuration packets
+
+  int tag = 0;
+
+  task automatic cfg_send(input logic [31:0] words [$], input int packet_words = 0);
+    @(negedge clk_core);
+    for (int i = 0; i < words.size(); i++) begin
+      cfg_in_data  = words[i];
+      cfg_in_last  = (packet_words > 0) ? ((i + 1) % packet_words == 0) : (i == words.size() - 1);
+      cfg_in_valid = 1'b1;
+      while (cfg_in_ready !== 1'b1)
+        @(negedge clk_core);
+      @(negedge clk_core);
+    end
+    cfg_in_valid = 1'b0;
+    cfg_in_last  = 1'b0;
+    cfg_in_data  = 32'(random32());
+  endtask
+
+  task automatic cfg_reply(output logic [31:0] words [$]);
+    bit last = 1'b0;
+    words = {};
+    while (!last) begin
+      while (reply_words.size() == 0)
+        @(negedge clk_core);
+      words.push_back(reply_words.pop_front());
+      last = reply_last.pop_front();
+    end
+  endtask
+
+  function automatic logic [31:0] header(input int opcode, input int packet_tag, input int address, input int count);
+    return {4'(opcode), 4'h0, 8'(packet_tag), 8'(address), 8'(count)};
+  endfunction
+
+  // sends one packet and checks the status word; data words of a read come back in `data`
+  task automatic cfg_packet(input logic [31:0] words [$], input int expect_status, output logic [31:0] data [$]);
+    logic [31:0] reply [$];
+    logic [31:0] status;
+    logic [3:0]  opcode = words[0][31:28];
+    logic [3:0]  expect_code = (opcode == 4'd1 || opcode == 4'd2) ? (4'h8 | opcode) : 4'hF;
+    fork
+      cfg_send(words);
+      cfg_reply(reply);
+    join
+    status = reply[0];
+    if (status[31:28] !== expect_code || status[27:24] !== 4'(expect_status) || status[23:0] !== words[0][23:0])
+      fail($sformatf("configuration status %h for header %h, expected code %h status %0d", status, words[0],
+                     expect_code, expect_status));
+    data = {};
+    for (int i = 1; i < reply.size(); i++)
+      data.push_back(reply[i]);
+    if (opcode == 4'd2 && expect_status == 0 && data.size() != int'(words[0][7:0]))
+      fail($sformatf("read of %0d registers returned %0d words", words[0][7:0], data.size()));
+    if (!(opcode == 4'd2 && expect_status == 0) && data.size() != 0)
+      fail($sformatf("response to %h carries %0d data words", words[0], data.size()));
+  endtask
+
+  task automatic reg_write(input int address, input logic [31:0] value, input int expect_status = 0);
+    logic [31:0] data [$];
+    tag = (tag + 1) % 256;
+    cfg_packet('{header(1, tag, address, 1), value}, expect_status, data);
+  endtask
+
+  task automatic reg_read(input int address, output logic [31:0] value);
+    logic [31:0] data [$];
+    tag = (tag + 1) % 256;
+    cfg_packet('{header(2, tag, address, 1)}, 0, data);
+    value = (data.size() > 0) ? data[0] : 32'hx;
+  endtask
+
+  task automatic reg_check(input int address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %02h reads %h, expected %h (mask %h)", address, value, expected, mask));
+  endtask
+
+  task automatic events_read(output logic [7:0] value);
+    logic [31:0] word;
+    reg_read(REG_EVENTS, word);
+    value = word[7:0];
+  endtask
+
+  task automatic events_clear();
+    reg_write(REG_EVENTS, 32'hFF);
+  endtask
+
+  task automatic events_expect_quiet(input string where);
+    logic [7:0] value;
+    events_read(value);
+    if (value[5:0] != 0)
+      fail($sformatf("%s: events %b, expected none", where, value));
+  endtask
+
+  task automatic group_read(output int aligned, output int equipped, output int cm, output int fill);
+    logic [31:0] word;
+    reg_read(REG_GROUP, word);
+    aligned  = int'(word[0]);
+    equipped = int'(word[7:1]);
+    cm       = int'(word[16:8]);
+    fill     = int'(word[24:17]);
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // sequences
+
+  function automatic int cm_rate(input int slots);
+    return (framer_length * slots * 33) / 2560;
+  endfunction
+
+  // Cm lies within `margin` of the rate rounded down or up
+  function automatic void cm_expect(input int slots_a, input int slots_b, input int margin);
+    int a = cm_rate(slots_a);
+    int b = cm_rate(slots_b);
+    cm_low  = ((a < b) ? a : b) - margin;
+    cm_high = ((a > b) ? a : b) + 1 + margin;
+    if (cm_low < 0)
+      cm_low = 0;
+    if (cm_high > FRAME_WORDS)
+      cm_high = FRAME_WORDS;
+    cm_check_on = 1'b1;
+  endfunction
+
+  task automatic wait_blocks(input longint count, input string what);
+    longint target = blocks_checked + count;
+    while (blocks_checked < target)
+      @(negedge clk_core);
+  endtask
+
+  task automatic wait_frames(input int count);
+    int target = frames_seen + count;
+    while (frames_seen < target)
+      @(negedge clk_core);
+  endtask
+
+  task automatic wait_tx_frame(input int frame);
+    while (frame_earliest() < frame)
+      @(negedge clk_core);
+  endtask
+
+  task automatic setup_common(input int spacing, input logic [3:0][19:0] cal, input real ppm,
+                              input logic [3:0][19:0] cal_b = cal);
+    plan_t entry;
+    entry.cal_a       = cal;
+    entry.cal_b       = cal_b;
+    entry.calendar    = 1'b0;
+    entry.request     = 1'b0;
+    entry.spacing     = 16'(spacing);
+    entry.first_frame = 0;
+    plan.delete();
+    plan.push_back(entry);
+    spacing_now = spacing;
+    set_rx_ppm(ppm);
+    for (int n = 0; n < 4; n++)
+      rx_phase[n] = (random32() % 2560) / 1000.0 + 0.3;
+  endtask
+
+  // releases all resets, programs the spacing and the framer, and waits for checked data
+  task automatic power_up(input int settle_blocks, input logic [31:0] phy_map = 32'hE4,
+                          input logic [31:0] phy_number = 32'h03020100);
+    for (int n = 0; n < 4; n++)
+      rst_rx_n[n] = 1'b0;
+    rst_core_n = 1'b0;
+    streams_start(spacing_now);
+    streams_on = 1'b1;
+    clocks_on  = 1'b1;
+    #50;
+    rst_core_n = 1'b1;
+    framer_on  = 1'b1;
+    restart_allowed = 1'b0;
+
+    // the receive units leave reset only once the spacing is set, so that their first search
+    // runs at the programmed spacing
+    program_settings(phy_map, phy_number);
+    for (int n = 0; n < 4; n++)
+      rst_rx_n[n] = 1'b1;
+    if (settle_blocks > 0)
+      wait_blocks(settle_blocks, "first data");
+  endtask
+
+  task automatic program_settings(input logic [31:0] phy_map, input logic [31:0] phy_number);
+    reg_write(REG_SPACING, 32'(spacing_now));
+    if (phy_map != 32'hE4 || phy_number != 32'h03020100) begin
+      reg_write(REG_PHY_MAP, phy_map);
+      reg_write(REG_PHY_NUMBER, phy_number);
+    end
+  endtask
+
+  // offered while the core is still in reset, so that the packet goes in the first cycle with
+  // cfg_in_ready high
+  task automatic settings_after_reset();
+    core_cycles(3);
+    program_settings(32'hE4, 32'h03020100);
+  endtask
+
+  function automatic void set_phy_map(input logic [7:0] map);
+    for (int k = 0; k < 4; k++) begin
+      place_port[k] = int'(map[2*k +: 2]);
+      port_place[place_port[k]] = k;
+    end
+  endfunction
+
+  // loads the new calendar into the one not in use, then switches every PHY at one frame
+  task automatic switch_calendar(input logic [3:0][19:0] cal, output int switch_frame);
+    plan_t now = plan[plan.size() - 1];
+    plan_t load = now;
+    plan_t flip;
+    int    first = frame_latest() + 2;
+    load.first_frame = first;
+    load.request     = 1'b1;
+    if (now.calendar)
+      load.cal_a = cal;
+    else
+      load.cal_b = cal;
+    plan.push_back(load);
+    flip = load;
+    flip.first_frame = first + 6;
+    flip.calendar    = !now.calendar;
+    flip.request     = 1'b0;
+    plan.push_back(flip);
+    switch_frame = first + 6;
+  endtask
+
+  task automatic change_spacing(input int spacing, output int change_frame);
+    plan_t entry = plan[plan.size() - 1];
+    entry.first_frame = frame_latest() + 2;
+    entry.spacing     = 16'(spacing);
+    plan.push_back(entry);
+    change_frame = entry.first_frame;
+    spacing_now  = spacing;
+  endtask
+
+  // lets the stream restart, then demands a run of checked blocks and a quiet event register
+  task automatic settle(input longint blocks, input int quiet_cycles, input string where);
+    logic [7:0] value;
+    restart_allowed = 1'b1;
+    restarts = 0;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      realtime limit = $realtime + 40000.0;
+      while (!(stream_locked && good_run >= blocks) && $realtime < limit)
+        @(negedge clk_core);
+      if ($realtime >= limit) begin
+        logic [31:0] group;
+        logic [31:0] status;
+        events_read(value);
+        reg_read(REG_GROUP, group);
+        reg_read(REG_PHY_STATUS, status);
+        fail($sformatf("%s: no data for 40 us: events %b, group_status %h, phy_status %h, %0d restarts, Cm %0d",
+                       where, value, group, status, restarts, cm_frame));
+        break;
+      end
+      events_clear();
+      core_cycles(quiet_cycles);
+      events_read(value);
+      if (value[4:0] == 0 && stream_locked && good_run >= blocks) begin
+        restart_allowed = 1'b0;
+        $display("%s: settled, %0d restarts", where, restarts);
+        return;
+      end
+    end
+    fail($sformatf("%s: never settled (events %b)", where, value));
+    restart_allowed = 1'b0;
+  endtask
+
+  task automatic reset_pulse(input bit core, input logic [3:0] rx, input realtime length);
+    if (core) begin
+      core_quiet  = 1'b1;
+      quiet_edges = 0;
+      rst_core_n  = 1'b0;
+      for (int k = 1; k <= 6; k++)
+        request_history[k] = 1'b0;
+      cm_frame = 0;
+      cm_next  = 0;
+      stream_reset();
+    end
+    for (int n = 0; n < 4; n++)
+      if (rx[n])
+        rst_rx_n[n] = 1'b0;
+    #(length);
+    for (int n = 0; n < 4; n++)
+      if (rx[n])
+        rst_rx_n[n] = 1'b1;
+    if (core)
+      rst_core_n = 1'b1;
+  endtask
+
+  task automatic check_final(input string where);
+    logic [7:0] value;
+    events_read(value);
+    if (value[5:0] != 0)
+      fail($sformatf("%s: events %b at the end", where, value));
+  endtask
+
+  // vector cross-checks
+
+  task automatic check_vectors();
+    logic [95:0]  jc_vectors [0:63];
+    logic [65:0]  oh_vectors [0:15];
+    logic [487:0] gmp_vectors [0:15];
+    int           handle;
+    for (int i = 0; i < 64; i++)
+      jc_vectors[i] = '1;
+    for (int i = 0; i < 16; i++) begin
+      oh_vectors[i]  = '1;
+      gmp_vectors[i] = '1;
+    end
+    handle = $fopen("tests/cases/jc_vectors.hex", "r");
+    if (handle == 0) begin
+      $display("jc vector cross-check skipped: tests/cases/jc_vectors.hex absent");
+    end else begin
+      int count = 0;
+      $fclose(handle);
+      $readmemh("tests/cases/jc_vectors.hex", jc_vectors);
+      for (int i = 0; i < 64; i++) begin
+        if (jc_vectors[i] === '1)
+          continue;
+        if (jc_encode(int'(jc_vectors[i][95:80]), int'(jc_vectors[i][79:64]), int'(jc_vectors[i][63:48])) !==
+            jc_vectors[i][47:0])
+          fail($sformatf("jc encoder differs from vector %0d (%h)", i, jc_vectors[i]));
+        count++;
+      end
+      if (count == 0)
+        fail("jc vector file holds no vectors");
+      $display("jc encoder checked against %0d vectors", count);
+    end
+    handle = $fopen("tests/cases/oh_vectors.hex", "r");
+    if (handle == 0) begin
+      $display("overhead vector cross-check skipped: tests/cases/oh_vectors.hex absent");
+    end else begin
+      int count = 0;
+      $fclose(handle);
+      $readmemh("tests/cases/oh_vectors.hex", oh_vectors);
+      for (int i = 0; i < 16; i++) begin
+        if (oh_vectors[i] === '1)
+          continue;
+        if (crc16(oh_vectors[i][49:2]) !== oh_vectors[i][65:50])
+          fail($sformatf("crc-16 differs from overhead vector %0d (%h)", i, oh_vectors[i]));
+        count++;
+      end
+      $display("crc-16 checked against %0d overhead vectors", count);
+    end
+    handle = $fopen("tests/cases/gmp_pattern.hex", "r");
+    if (handle == 0) begin
+      $display("gmp pattern cross-check skipped: tests/cases/gmp_pattern.hex absent");
+    end else begin
+      int count = 0;
+      $fclose(handle);
+      $readmemh("tests/cases/gmp_pattern.hex", gmp_vectors);
+      for (int i = 0; i < 16; i++) begin
+        if (gmp_vectors[i] === '1)
+          continue;
+        for (int j = 0; j < FRAME_WORDS; j++)
+          if (is_data_word(j, int'(gmp_vectors[i][487:476])) != gmp_vectors[i][j])
+            fail($sformatf("data/stuff rule differs from pattern %0d at position %0d", i, j));
+        count++;
+      end
+      $display("data/stuff rule checked against %0d patterns", count);
+    end
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    logic [3:0][19:0] cal = make_calendar(77, seed, -1);
+    for (int n = 0; n < 4; n++)
+      tx_offset[n] = random_below(40);
+    setup_common(481, cal, 0.0);
+    power_up(4000);
+    events_clear();
+    cm_expect(77, 77, 1);
+    figure_armed = 1'b1;
+    wait_frames(24);
+    figure_stop = 1'b1;
+    while (!figure_done)
+      @(negedge clk_core);
+    check_final("workload");
+    if (figure_rounds == 0) begin
+      fail("no whole round measured");
+    end else begin
+      $display("workload: %0d blocks in %0d rounds", figure_blocks, figure_rounds);
+      $display("FIGURE slots %0d", figure_blocks / figure_rounds);
+    end
+  endtask
+
+  task automatic test_lock();
+    logic [3:0][19:0] cal = make_calendar(60, seed, -1);
+    logic [31:0] value;
+    int          frame;
+    int          switch_frame;
+    int          crc_count [4] = '{0, 0, 0, 0};
+    bit          lost = 1'b0;
+    for (int n = 0; n < 4; n++)
+      tx_offset[n] = random_below(60);
+    setup_common(241, cal, 0.0);
+    power_up(3000);
+    events_clear();
+    reg_check(REG_PHY_STATUS, 32'h0000_00FF, 32'h000F_F0FF);
+
+    // crc errors away from a switch
+    frame = frame_latest() + 2;
+    for (int i = 0; i < 6; i++) begin
+      int port = (i * 3 + 1) % 4;
+      crc_bad[port][(frame + 3 * i) % 1024] = 1'b1;
+      crc_count[port]++;
+    end
+    wait_tx_frame(frame + 20);
+    wait_blocks(2000, "after crc errors");
+    reg_check(REG_CRC_ERRORS, {8'(crc_count[3]), 8'(crc_count[2]), 8'(crc_count[1]), 8'(crc_count[0])});
+    events_expect_quiet("crc errors");
+    $display("lock: %0d crc errors counted, data unbroken", 6);
+
+    // overhead removed on one phy for three frames
+    frame = frame_latest() + 2;
+    for (int i = 0; i < 3; i++)
+      oh_removed[2][(frame + i) % 1024] = 1'b1;
+    restart_allowed = 1'b1;
+    for (int i = 0; i < 40 && !lost; i++) begin
+      reg_read(REG_PHY_STATUS, value);
+      lost = !value[2];
+      core_cycles(40);
+    end
+    if (!lost)
+      fail("phy 2 still locked after three missing overhead blocks");
+    $display("lock: phy 2 unlocked after three missing overhead blocks");
+    settle(3000, 1500, "relock");
+    reg_check(REG_PHY_STATUS, 32'h0000_00FF, 32'h0000_00FF);
+
+    // crc error on one phy at the switching frame
+    switch_calendar(make_calendar(57, seed, -1), switch_frame);
+    crc_bad[1][switch_frame % 1024] = 1'b1;
+    crc_count[1]++;
+    restart_allowed = 1'b1;
+    wait_tx_frame(switch_frame + 1);
+    core_cycles(400);
+    reg_read(REG_EVENTS, value);
+    if (!value[EV_MISMATCH])
+      fail($sformatf("crc error at the switching frame raised no mark_mismatch (events %b)", value[7:0]));
+    settle(3000, 1500, "switch with crc error");
+    reg_check(REG_CRC_ERRORS, {8'(crc_count[3]), 8'(crc_count[2]), 8'(crc_count[1]), 8'(crc_count[0])});
+    wait_blocks(2000, "after switch");
+    check_final("lock");
+  endtask
+
+  // a change of E beyond the supported switch step is made while the core is in reset, so that
+  // the group starts afresh on the new calendar
+  task automatic restart_on_calendar(input logic [3:0][19:0] cal, input logic [31:0] phy_map,
+                                     input logic [31:0] phy_number);
+    int switch_frame;
+    switch_calendar(cal, switch_frame);
+    while (frame_latest() < switch_frame - 1)
+      @(negedge clk_core);
+    restart_allowed = 1'b1;
+    core_quiet  = 1'b1;
+    quiet_edges = 0;
+    for (int k = 1; k <= 6; k++)
+      request_history[k] = 1'b0;
+    cm_frame = 0;
+    cm_next  = 0;
+    stream_reset();
+    rst_core_n = 1'b0;
+    wait_tx_frame(switch_frame + 1);
+    rst_core_n = 1'b1;
+    program_settings(phy_map, phy_number);
+  endtask
+
+  task automatic test_calendars();
+    logic [3:0][19:0] cal;
+    int          aligned = 0;
+    int          equipped;
+    int          cm;
+    int          fill;
+    logic [7:0]  value;
+    int          steps [5] = '{77, 40, 78, 75, 20};
+    set_phy_map(8'h1B);
+    for (int n = 0; n < 4; n++)
+      tx_offset[n] = random_below(60);
+    setup_common(241, '0, 0.0);
+    power_up(0, 32'h1B, 32'h00010203);
+
+    // nothing equipped
+    for (int i = 0; i < 200 && aligned == 0; i++) begin
+      core_cycles(100);
+      group_read(aligned, equipped, cm, fill);
+    end
+    if (aligned != 1 || equipped != 0)
+      fail($sformatf("E = 0: aligned %0d equipped %0d", aligned, equipped));
+    cm_expect(0, 0, 0);
+    wait_frames(4);
+    if (data_words != 0)
+      fail($sformatf("%0d data words delivered with no slot equipped", data_words));
+    cm_check_on = 1'b0;
+    reg_check(REG_PHY_STATUS, 32'h0000_00FF, 32'h0000_F0FF);
+
+    foreach (steps[i]) begin
+      cal = make_calendar(steps[i], seed + i, -1);
+      cm_check_on = 1'b0;
+      restart_on_calendar(cal, 32'h1B, 32'h00010203);
+      if (steps[i] > SLOT_CAP) begin
+        core_cycles(6000);
+        group_read(aligned, equipped, cm, fill);
+        if (equipped != steps[i])
+          fail($sformatf("group E reads %0d, expected %0d", equipped, steps[i]));
+        events_read(value);
+        if (!value[EV_CAP])
+          fail($sformatf("calendar of %0d slots did not raise the cap event (events %b)", steps[i], value));
+        $display("calendar of %0d slots: events %b, Cm %0d, fill %0d", steps[i], value, cm, fill);
+        continue;
+      end
+      settle(2500, 1500, $sformatf("calendar of %0d slots", steps[i]));
+      cm_expect(steps[i], steps[i], 1);
+      group_read(aligned, equipped, cm, fill);
+      if (aligned != 1 || equipped != steps[i])
+        fail($sformatf("calendar of %0d slots: aligned %0d equipped %0d", steps[i], aligned, equipped));
+      events_read(value);
+      if (value[EV_CAP])
+        fail($sformatf("cap event with %0d slots", steps[i]));
+      wait_frames(3);
+    end
+    check_final("calendars");
+  endtask
+
+  task automatic switch_step(input int slots_from, input int slots_to, input int salt);
+    int      switch_frame;
+    int      aligned;
+    int      equipped;
+    int      cm;
+    int      fill;
+    realtime passed;
+    switch_calendar(make_calendar(slots_to, salt, -1), switch_frame);
+    wait_tx_frame(switch_frame);
+    passed = $realtime;
+    cm_expect(slots_from, slots_to, 1);
+    while ($realtime < passed + (2 * framer_length + 64) * core_period)
+      @(negedge clk_core);
+    wait_frames(1);
+    cm_expect(slots_to, slots_to, 1);
+    wait_frames(3);
+    group_read(aligned, equipped, cm, fill);
+    if (equipped != slots_to || fill < FILL_TARGET - FILL_BAND || fill > FILL_TARGET + FILL_BAND)
+      fail($sformatf("switch %0d to %0d: E %0d, fill %0d", slots_from, slots_to, equipped, fill));
+    events_expect_quiet($sformatf("switch %0d to %0d", slots_from, slots_to));
+    $display("switch %0d to %0d: Cm %0d, fill %0d", slots_from, slots_to, cm, fill);
+  endtask
+
+  // after a change of E beyond the supported step the fill can be far from its target, and the
+  // next step of 3 slots would then leave the band, so the step waits until it is recentred
+  task automatic recentre(input string where);
+    int aligned;
+    int equipped;
+    int cm;
+    int fill = 0;
+    int frames = 0;
+    while ((fill < FILL_TARGET - 6 || fill > FILL_TARGET + 6) && frames < 200) begin
+      wait_frames(1);
+      group_read(aligned, equipped, cm, fill);
+      frames++;
+    end
+    if (frames >= 200)
+      fail($sformatf("%s: fill %0d not back near its target after 200 frames", where, fill));
+    wait_frames(2);
+    events_clear();
+    $display("%s: fill back near its target after %0d frames", where, frames);
+  endtask
+
+  task automatic test_switch();
+    int switch_frame;
+    for (int n = 0; n < 4; n++)
+      tx_offset[n] = random_below(100);
+    setup_common(481, make_calendar(74, seed, -1), 100.0);
+    power_up(4000);
+    events_clear();
+    cm_expect(74, 74, 1);
+    switch_step(74, 77, seed);
+    switch_step(77, 74, seed);
+    set_rx_ppm(-100.0);
+    switch_step(74, 77, seed);
+    switch_step(77, 74, seed);
+
+    cm_check_on = 1'b0;
+    switch_calendar(make_calendar(6, seed, -1), switch_frame);
+    wait_tx_frame(switch_frame);
+    settle(300, 2000, "74 to 6");
+    recentre("74 to 6");
+    cm_expect(6, 6, 1);
+    switch_step(6, 3, seed);
+    switch_step(3, 6, seed);
+    set_rx_ppm(100.0);
+    switch_step(6, 3, seed);
+    switch_step(3, 6, seed);
+    check_final("switch");
+  endtask
+
+  task automatic skew_offsets(input int late_port, input int late);
+    for (int n = 0; n < 4; n++)
+      tx_offset[n] = (n == late_port) ? late : random_below(late);
+  endtask
+
+  // puts the late phy's clock edge 0.8 ns ahead of the earliest phy's, so that 448 blocks make
+  // 446.75 core periods of skew, inside the range that always aligns
+  task automatic skew_phases(input int late_port);
+    for (int n = 0; n < 4; n++)
+      if (tx_offset[n] == 0)
+        rx_phase[n] = rx_phase[late_port] + 0.8;
+  endtask
+
+  task automatic test_skew();
+    int          late_port = random_below(4);
+    logic [7:0]  value;
+    logic [31:0] status;
+    skew_offsets(late_port, SKEW_LIMIT);
+    tx_offset[(late_port + 1) % 4] = 0;
+    setup_common(1001, make_calendar(77, seed, -1), 0.0);
+    skew_phases(late_port);
+    power_up(5000);
+    events_clear();
+    wait_blocks(8000, "skew 448");
+    check_final("skew at the limit");
+
+    // twelve blocks more on the late phy, then a fresh alignment
+    begin
+      int aligned;
+      int equipped;
+      int cm;
+      int fill;
+      group_read(aligned, equipped, cm, fill);
+      $display("skew %0d: late port %0d, Cm %0d, fill %0d", SKEW_LIMIT, late_port, cm, fill);
+      restart_allowed = 1'b1;
+      tx_hold[late_port] = 3;
+      core_cycles(2000);
+      events_read(value);
+      reg_read(REG_PHY_STATUS, status);
+      $display("skew %0d while aligned: events %b, overflow %b, %0d restarts", SKEW_LIMIT + 12, value,
+               status[19:16], restarts);
+    end
+    reset_pulse(1'b1, 4'b0000, 50.0);
+    program_settings(32'hE4, 32'h03020100);
+    core_cycles(25000);
+    events_read(value);
+    reg_read(REG_PHY_STATUS, status);
+    $display("skew %0d: events %b, overflow %b, %0d restarts", SKEW_LIMIT + 12, value, status[19:16], restarts);
+    if (!value[EV_SKEW] && !value[EV_OVERFLOW] && status[19:16] == 0)
+      fail("skew beyond the limit raised neither skew_alarm nor overflow");
+    restart_allowed = 1'b0;
+  endtask
+
+  task automatic test_late_phy();
+    logic [3:0][19:0] cal = '0;
+    int               late_port = random_below(4);
+    int               switch_frame;
+    for (int n = 0; n < 4; n++)
+      if (n != late_port)
+        cal[n] = 20'hFFFFF;
+    skew_offsets(late_port, SKEW_LIMIT);
+    setup_common(1001, cal, 0.0);
+    skew_phases(late_port);
+    power_up(5000);
+    events_clear();
+    cm_expect(60, 60, 1);
+    wait_frames(8);
+    events_expect_quiet("late phy without slots");
+    cal[late_port] = 20'h04081;
+    switch_calendar(cal, switch_frame);
+    wait_tx_frame(switch_frame);
+    cm_expect(60, 63, 1);
+    wait_frames(3);
+    cm_expect(63, 63, 1);
+    wait_frames(6);
+    wait_blocks(3000, "late phy equipped");
+    check_final("late phy");
+  endtask
+
+  task automatic poll_fill(input int frames, input string where);
+    int target = frames_seen + frames;
+    int aligned;
+    int equipped;
+    int cm;
+    int fill;
+    while (frames_seen < target) begin
+      group_read(aligned, equipped, cm, fill);
+      if (fill < FILL_TARGET - FILL_BAND || fill > FILL_TARGET + FILL_BAND)
+        fail($sformatf("%s: fill %0d outside the band", where, fill));
+      core_cycles(150);
+    end
+  endtask
+
+  task automatic test_ppm();
+    for (int n = 0; n < 4; n++) begin
+      tx_offset[n] = random_below(40);
+      gap_phase[n] = 8192 - 3000 - n * 1500 - random_below(200);
+    end
+    gap_period = 8192;
+    setup_common(2001, make_calendar(77, seed, -1), 100.0);
+    power_up(4000);
+    events_clear();
+    cm_expect(77, 77, 1);
+    poll_fill(12, "+100 ppm");
+    events_expect_quiet("+100 ppm");
+    set_rx_ppm(-100.0);
+    poll_fill(12, "-100 ppm");
+    check_final("ppm");
+  endtask
+
+  task automatic test_framer();
+    logic [3:0][19:0] cal_low = make_calendar(9, seed, -1);
+    logic [3:0][19:0] cal_high = make_calendar(40, seed + 1, -1);
+    logic [7:0]  value;
+    int          switch_frame;
+    for (int n = 0; n < 4; n++)
+      tx_offset[n] = random_below(40);
+    setup_common(241, cal_low, 0.0, cal_high);
+    framer_length = 3690;
+    power_up(1500);
+    events_clear();
+    cm_expect(9, 9, 1);
+    wait_frames(2);
+    check_final("low framer rate");
+
+    // one request with a wrong position
+    framer_corrupt_pos = 100;
+    wait_frames(2);
+    events_read(value);
+    if (!value[EV_SEQUENCE])
+      fail($sformatf("wrong odu_pos did not set the sequence error (events %b)", value));
+    events_clear();
+
+    // request gaps at a higher rate; the switch happens while the core is in reset
+    cm_check_on = 1'b0;
+    core_quiet  = 1'b1;
+    quiet_edges = 0;
+    stream_reset();
+    rst_core_n  = 1'b0;
+    for (int k = 1; k <= 6; k++)
+      request_history[k] = 1'b0;
+    cm_frame = 0;
+    cm_next  = 0;
+    begin
+      plan_t entry = plan[plan.size() - 1];
+      entry.first_frame = frame_latest() + 1;
+      entry.calendar    = 1'b1;
+      plan.push_back(entry);
+      wait_tx_frame(entry.first_frame + 1);
+    end
+    framer_length = 560;
+    #5;
+    rst_core_n = 1'b1;
+    program_settings(32'hE4, 32'h03020100);
+    wait_blocks(3000, "after framer change");
+    events_clear();
+    cm_expect(40, 40, 1);
+    wait_frames(10);
+    check_final("framer gaps");
+  endtask
+
+  task automatic resets_round(input string where);
+    logic [3:0] single;
+    for (int which = 1; which <= 5; which++) begin
+      core_cycles(200 + random_below(300));
+      #((random32() % 640) / 1000.0);
+      restart_allowed = 1'b1;
+      if (which == 5) begin
+        fork
+          reset_pulse(1'b1, 4'b0000, 41.0);
+          settings_after_reset();
+        join
+      end else begin
+        single = 4'b0001 << (which - 1);
+        reset_pulse(1'b0, single, 41.0);
+      end
+      settle(2500, 1000, $sformatf("%s, reset %0d", where, which));
+    end
+  endtask
+
+  task automatic test_resets();
+    int change_frame;
+    for (int n = 0; n < 4; n++)
+      tx_offset[n] = random_below(40);
+    setup_common(241, make_calendar(50, seed, -1), 0.0);
+    power_up(3000);
+    events_clear();
+    resets_round("after one spacing write");
+
+    // a second transfer of the spacing setting, so that the toggle count is even
+    change_spacing(261, change_frame);
+    restart_allowed = 1'b1;
+    reg_write(REG_SPACING, 32'd261);
+    settle(2500, 1000, "spacing 261");
+    resets_round("after two spacing writes");
+
+    restart_allowed = 1'b1;
+    fork
+      reset_pulse(1'b1, 4'b1111, 41.0);
+      settings_after_reset();
+    join
+    settle(2500, 1000, "all resets");
+    check_final("resets");
+  endtask
+
+  task automatic replay_config_vectors();
+    logic [39:0] vectors [0:255];
+    logic [31:0] packet [$];
+    logic [31:0] expected [$];
+    bit          expected_last [$];
+    int          handle = $fopen("tests/cases/config_vectors.hex", "r");
+    int          compared = 0;
+    if (handle == 0) begin
+      $display("configuration vector replay skipped: tests/cases/config_vectors.hex absent");
+      return;
+    end
+    $fclose(handle);
+    for (int i = 0; i < 256; i++)
+      vectors[i] = '1;
+    $readmemh("tests/cases/config_vectors.hex", vectors);
+    for (int i = 0; i < 256; i++) begin
+      if (vectors[i] === '1)
+        continue;
+      if (vectors[i][39:36] == 4'd1) begin
+        expected.push_back(vectors[i][31:0]);
+        expected_last.push_back(vectors[i][32]);
+      end
+    end
+    fork
+      begin
+        for (int i = 0; i < 256; i++) begin
+          if (vectors[i] === '1 || vectors[i][39:36] != 4'd0)
+            continue;
+          packet.push_back(vectors[i][31:0]);
+          if (vectors[i][32]) begin
+            cfg_send(packet);
+            packet = {};
+          end
+        end
+      end
+      begin
+        while (expected.size() > 0) begin
+          logic [31:0] word;
+          bit          last;
+          while (reply_words.size() == 0)
+            @(negedge clk_core);
+          word = reply_words.pop_front();
+          last = reply_last.pop_front();
+          if (word !== expected[0] || last !== expected_last[0])
+            fail($sformatf("configuration vector %0d: response %h last %b, expected %h last %b", compared,
+                           word, last, expected[0], expected_last[0]));
+          void'(expected.pop_front());
+          void'(expected_last.pop_front());
+          compared++;
+        end
+      end
+    join
+    $display("configuration vectors: %0d response words compared", compared);
+  endtask
+
+  task automatic test_config();
+    logic [31:0] data [$];
+    logic [31:0] value;
+    logic [3:0][19:0] cal = make_calendar(30, seed, -1);
+    logic [3:0][19:0] cal_b = make_calendar(45, seed + 7, -1);
+    logic [7:0]  read_only [9] = '{REG_ID, REG_PHY_STATUS, REG_CRC_ERRORS, 8'h0A, 8'h0B, 8'h0C, 8'h0D,
+                                   REG_CALENDAR_B_HIGH, REG_GROUP};
+    for (int n = 0; n < 4; n++)
+      tx_offset[n] = random_below(40);
+    setup_common(241, cal, 0.0, cal_b);
+    for (int n = 0; n < 4; n++)
+      rst_rx_n[n] = 1'b0;
+    streams_start(spacing_now);
+    streams_on = 1'b1;
+    clocks_on  = 1'b1;
+    #50;
+    for (int n = 0; n < 4; n++)
+      rst_rx_n[n] = 1'b1;
+    rst_core_n = 1'b1;
+
+    // reset values
+    reg_check(REG_ID, 32'hBE11_0004);
+    reg_check(REG_SPACING, 32'd20461);
+    reg_check(REG_PHY_MAP, 32'h0000_00E4);
+    reg_check(REG_PHY_NUMBER, 32'h0302_0100);
+    reg_check(REG_FILL_TARGET, 32'd72);
+    replay_config_vectors();
+
+    // write and read back
+    reg_write(REG_FILL_TARGET, 32'd70);
+    reg_check(REG_FILL_TARGET, 32'd70);
+    reg_write(REG_FILL_TARGET, 32'd72);
+    reg_write(REG_PHY_NUMBER, 32'hA5C3_5A3C);
+    reg_check(REG_PHY_NUMBER, 32'hA5C3_5A3C);
+    reg_write(REG_PHY_NUMBER, 32'h0302_0100);
+    reg_write(REG_SPACING, 32'd242, 2);
+    reg_write(REG_SPACING, 32'd61, 2);
+    reg_check(REG_SPACING, 32'd20461);
+    reg_write(REG_SPACING, 32'd40961, 2);
+    reg_write(REG_SPACING, 32'd40941);
+    reg_check(REG_SPACING, 32'd40941);
+    reg_write(REG_SPACING, 32'h0001_0051);
+    reg_check(REG_SPACING, 32'd81);
+
+    // bits outside the fields
+    reg_write(REG_FILL_TARGET, 32'hFFFF_FF48);
+    reg_check(REG_FILL_TARGET, 32'h0000_0048);
+    reg_write(REG_PHY_MAP, 32'hFFFF_FFE4);
+    reg_check(REG_PHY_MAP, 32'h0000_00E4);
+
+    // read-only registers
+    foreach (read_only[i])
+      reg_write(read_only[i], 32'hFFFF_FFFF, 2);
+    reg_check(REG_ID, 32'hBE11_0004);
+
+    // undefined addresses and ranges
+    tag = (tag + 1) % 256;
+    cfg_packet('{header(2, tag, 8'h05, 1)}, 2, data);
+    cfg_packet('{header(2, tag, 8'h0F, 1)}, 2, data);
+    cfg_packet('{header(2, tag, 8'h12, 1)}, 2, data);
+    cfg_packet('{header(2, tag, 8'hFF, 1)}, 2, data);
+    cfg_packet('{header(2, tag, 8'h00, 6)}, 2, data);
+    cfg_packet('{header(1, tag, 8'h03, 3), 32'h1, 32'h2, 32'h3}, 2, data);
+    cfg_packet('{header(1, tag, 8'h04, 5), 32'd10, 32'h0, 32'h0, 32'h0, 32'h0}, 2, data);
+    reg_check(REG_FILL_TARGET, 32'd72);
+    reg_check(REG_PHY_NUMBER, 32'h0302_0100);
+
+    // unknown opcodes
+    cfg_packet('{header(0, tag, 8'h00, 1)}, 1, data);
+    cfg_packet('{header(3, tag, 8'h01, 1)}, 1, data);
+    cfg_packet('{header(15, tag, 8'h01, 2), 32'h5, 32'h6}, 1, data);
+
+    // length errors
+    cfg_packet('{header(1, tag, 8'h03, 2), 32'h0302_0100}, 3, data);
+    cfg_packet('{header(1, tag, 8'h04, 1), 32'd51, 32'd52}, 3, data);
+    cfg_packet('{header(1, tag, 8'h04, 1)}, 3, data);
+    cfg_packet('{header(2, tag, 8'h04, 1), 32'h0}, 3, data);
+    cfg_packet('{header(2, tag, 8'h04, 0)}, 3, data);
+    cfg_packet('{header(1, tag, 8'h04, 0), 32'h0}, 3, data);
+    reg_check(REG_FILL_TARGET, 32'd72);
+
+    // multi-register access
+    cfg_packet('{header(1, tag, 8'h02, 3), 32'h1B, 32'h0001_0203, 32'd72}, 0, data);
+    cfg_packet('{header(2, tag, 8'h00, 5)}, 0, data);
+    if (data.size() == 5 && (data[0] !== 32'hBE11_0004 || data[1] !== 32'd81 || data[2][7:0] !== 8'h1B ||
+                             data[3] !== 32'h0001_0203 || data[4][7:0] !== 8'd72))
+      fail($sformatf("read of 0x00..0x04: %h %h %h %h %h", data[0], data[1], data[2], data[3], data[4]));
+    cfg_packet('{header(1, tag, 8'h02, 2), 32'hE4, 32'h0302_0100}, 0, data);
+
+    // back to back, with the response stream held back
+    out_backpressure = 1'b1;
+    begin
+      logic [31:0] words [$];
+      logic [31:0] reply [$];
+      for (int i = 0; i < 8; i++)
+        words.push_back(header(2, 8'h40 + i, REG_ID, 1));
+      fork
+        cfg_send(words, 1);
+        for (int i = 0; i < 8; i++) begin
+          cfg_reply(reply);
+          if (reply.size() != 2 || reply[0] !== {4'hA, 4'h0, 8'(8'h40 + i), 8'h00, 8'h01} || reply[1] !== 32'hBE11_0004)
+            fail($sformatf("back-to-back read %0d answered %p", i, reply));
+        end
+      join
+    end
+
+    // status of a running group
+    reg_write(REG_SPACING, 32'(spacing_now));
+    framer_on = 1'b1;
+    wait_blocks(1000, "config traffic");
+    reg_check(REG_PHY_STATUS, 32'h0000_00FF, 32'h000F_F0FF);
+    reg_check(REG_CRC_ERRORS, 32'h0);
+    for (int n = 0; n < 4; n++)
+      reg_check(8'(REG_CALENDAR0 + n), {cal_b[n][11:0], cal[n]});
+    reg_check(REG_CALENDAR_B_HIGH, {cal_b[3][19:12], cal_b[2][19:12], cal_b[1][19:12], cal_b[0][19:12]});
+    reg_check(REG_GROUP, {7'h0, 8'h0, 9'h0, 7'(equipped_count(cal)), 1'b1}, 32'h0000_00FF);
+
+    // phy number mismatch
+    events_clear();
+    reg_write(REG_PHY_NUMBER, 32'h0302_0001);
+    core_cycles(100);
+    reg_check(REG_PHY_STATUS, 32'h0000_3000 | 32'h0000_00FF, 32'h0000_F0FF);
+    reg_check(REG_EVENTS, 32'h80, 32'h80);
+    reg_write(REG_PHY_NUMBER, 32'h0302_0100);
+    core_cycles(100);
+    events_clear();
+    reg_check(REG_EVENTS, 32'h00, 32'hBF);
+    out_backpressure = 1'b0;
+    check_final("config");
+  endtask
+
+  task automatic start_check(input string where);
+    int aligned;
+    int equipped;
+    int cm;
+    int fill;
+    int first = data_frames;
+    while (data_frames == first)
+      group_read(aligned, equipped, cm, fill);
+    group_read(aligned, equipped, cm, fill);
+    $display("%s: fill %0d at the first data frame", where, fill);
+    if (fill < FILL_TARGET - FILL_BAND || fill > FILL_TARGET + FILL_BAND)
+      fail($sformatf("%s: fill %0d at the first data frame, outside the band", where, fill));
+    poll_fill(4, where);
+  endtask
+
+  task automatic test_start();
+    int         late_port = random_below(4);
+    int         rank [4];
+    logic [7:0] value;
+    logic [31:0] status;
+    skew_offsets(late_port, SKEW_LIMIT);
+    for (int n = 0; n < 4; n++) begin
+      rank[n] = 0;
+      for (int m = 0; m < 4; m++)
+        if (tx_offset[m] < tx_offset[n] || (tx_offset[m] == tx_offset[n] && m < n))
+          rank[n]++;
+    end
+    // the earliest phy takes its gap first, so the gaps never add to the largest skew
+    for (int n = 0; n < 4; n++)
+      gap_phase[n] = 4096 - 1200 - 40 * rank[n];
+    gap_period = 4096;
+    setup_common(1001, make_calendar(77, seed, -1), 0.0);
+    skew_phases(late_port);
+    power_up(0);
+    start_check("power-up");
+    wait_blocks(3000, "after power-up");
+    events_read(value);
+    reg_read(REG_PHY_STATUS, status);
+    if (value[EV_OVERFLOW] || value[EV_UNDERFLOW] || status[19:16] != 0)
+      fail($sformatf("power-up: events %b, deskew overflow %b", value, status[19:16]));
+
+    restart_allowed = 1'b1;
+    fork
+      reset_pulse(1'b1, 4'b0000, 41.0);
+      settings_after_reset();
+    join
+    start_check("core reset");
+    wait_blocks(3000, "after core reset");
+    events_read(value);
+    reg_read(REG_PHY_STATUS, status);
+    if (value[EV_OVERFLOW] || value[EV_UNDERFLOW] || status[19:16] != 0)
+      fail($sformatf("core reset: events %b, deskew overflow %b", value, status[19:16]));
+    restart_allowed = 1'b0;
+  endtask
+
+  task automatic test_marks();
+    int         order [4];
+    logic [7:0] value;
+    int         first;
+    int         last;
+    int         frame;
+    for (int n = 0; n < 4; n++)
+      order[n] = n;
+    for (int n = 3; n > 0; n--) begin
+      int m = random_below(n + 1);
+      int t = order[n];
+      order[n] = order[m];
+      order[m] = t;
+    end
+    for (int n = 0; n < 4; n++)
+      tx_offset[order[n]] = 100 * n;
+    first = order[0];
+    last  = order[3];
+    setup_common(1001, make_calendar(60, seed, -1), 0.0);
+    power_up(4000);
+    events_clear();
+
+    // every receive reset released between the earliest and the latest overhead block
+    frame = tx_frame[first] + 1;
+    while (tx_frame[first] < frame)
+      @(negedge clk_core);
+    restart_allowed = 1'b1;
+    reset_pulse(1'b0, 4'b1111, 96.0);
+    settle(3000, 2000, "released between overhead blocks");
+    events_read(value);
+
+    // only the earliest phy reset, released just after its overhead block
+    frame = tx_frame[first] + 1;
+    restart_allowed = 1'b1;
+    rst_rx_n[first] = 1'b0;
+    while (tx_frame[first] < frame)
+      @(negedge clk_core);
+    core_cycles(4);
+    rst_rx_n[first] = 1'b1;
+    settle(3000, 2000, "earliest phy released after its overhead");
+
+    // only the latest phy reset, released just before its overhead block
+    frame = tx_frame[last] + 1;
+    restart_allowed = 1'b1;
+    rst_rx_n[last] = 1'b0;
+    core_cycles(70);
+    while (tx_position[last] < 990)
+      @(negedge clk_core);
+    rst_rx_n[last] = 1'b1;
+    settle(3000, 2000, "latest phy released before its overhead");
+    wait_blocks(3000, "marks");
+    check_final("marks");
+  endtask
+
+  // main
+
+  initial begin
+    int  limit_us;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.64;
+    random_state = 64'h5DEECE66D ^ (longint'(seed) * 64'h9E3779B97F4A7C15);
+    if (random_state == 0)
+      random_state = 1;
+    errors = 0;
+    set_phy_map(8'hE4);
+    for (int n = 0; n < 4; n++) begin
+      rst_rx_n[n]  = 1'b0;
+      pcs_valid[n] = 1'b0;
+      pcs_data[n]  = '0;
+      tx_offset[n] = 0;
+      gap_phase[n] = 0;
+    end
+    for (int k = 1; k <= 6; k++) begin
+      request_history[k]  = 1'b0;
+      position_history[k] = 0;
+    end
+    stream_reset();
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    check_vectors();
+
+    case (test_name)
+      "switch", "marks", "resets": limit_us = 200;
+      default: limit_us = 120;
+    endcase
+    fork
+      begin
+        #(limit_us * 1000.0);
+        $display("BENCH FAIL watchdog: %s still running after %0d us", test_name, limit_us);
+        $fatal(1, "watchdog");
+      end
+    join_none
+
+    case (test_name)
+      "workload":  test_workload();
+      "lock":      test_lock();
+      "calendars": test_calendars();
+      "switch":    test_switch();
+      "skew":      test_skew();
+      "late_phy":  test_late_phy();
+      "ppm":       test_ppm();
+      "framer":    test_framer();
+      "resets":    test_resets();
+      "config":    test_config();
+      "start":     test_start();
+      "marks":     test_marks();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%s: %0d blocks checked, %0d data words, %0d stuff words, %0d frames", test_name, blocks_checked,
+             data_words, stuff_words, frames_seen);
+    if (blocks_checked == 0 && test_name != "config" && test_name != "skew")
+      fail("no block checked");
+    if (errors != 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $fatal(1, "bench failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

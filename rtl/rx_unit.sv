@@ -141,7 +141,7 @@ module rx_unit (
   logic             eligible;
   logic             after_oh;
   logic [4:0]       slot;
-  logic [19:0]      calendar_slots;
+  logic [31:0]      calendar_slots;
   logic [3:0]       lane_keep;
   logic [3:0]       lane_mark;
   logic [3:0][65:0] lane_entry;
@@ -233,9 +233,15 @@ module rx_unit (
       end else begin
         frame_index_next = frame_index + 2'd1;
       end
+      // fixed slices. synthesis reads a slice at a variable offset as a window that starts below
+      // bit 0 of the field, and a simulation of that netlist gives x for the whole window
       if (good_crc && frame_known_next) begin
-        cal_a_next[5*frame_index_next +: 5] = oh_fields[28:24];
-        cal_b_next[5*frame_index_next +: 5] = oh_fields[33:29];
+        for (int frame = 0; frame < 4; frame++) begin
+          if (frame_index_next == 2'(frame)) begin
+            cal_a_next[5*frame +: 5] = oh_fields[28:24];
+            cal_b_next[5*frame +: 5] = oh_fields[33:29];
+          end
+        end
         if (good_frames != 3'd4) begin
           good_frames_next = good_frames + 3'd1;
         end
@@ -273,14 +279,14 @@ module rx_unit (
       if (after_oh) begin
         slot = 5'(k) - 5'(oh_lane) - 5'd1;
         eligible = writing_next;
-        calendar_slots = calendar_next ? cal_b_next : cal_a_next;
+        calendar_slots = {12'd0, calendar_next ? cal_b_next : cal_a_next};
       end else begin
         slot = slot_base + 5'(k);
         if (slot >= 5'd20) begin
           slot = slot - 5'd20;
         end
         eligible = writing && !core_in_reset;
-        calendar_slots = calendar_q ? cal_b_q : cal_a_q;
+        calendar_slots = {12'd0, calendar_q ? cal_b_q : cal_a_q};
       end
       if (at_oh && 2'(k) == oh_lane) begin
         eligible = 1'b0;

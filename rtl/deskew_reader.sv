@@ -61,6 +61,9 @@ module deskew_reader #(
   logic [1:0][4:0][6:0]  count_less;
   logic [1:0][4:0][2:0]  count_less_min;
   logic [1:0]            list_valid;
+  logic [1:0][127:0][1:0] list_table;
+  logic [1:0][7:0][6:0]   less_table;
+  logic [1:0][7:0][2:0]   less_min_table;
 
   for (genvar c = 0; c < 2; c++) begin : gen_list
     equipped_list u_list (
@@ -76,6 +79,11 @@ module deskew_reader #(
       .count_less_min (count_less_min[c]),
       .valid          (list_valid[c])
     );
+
+    // padded to a power of two so that a walk index past the list reads zero
+    assign list_table[c] = {96'd0, list_port[c]};
+    assign less_table[c] = {21'd0, count_less[c]};
+    assign less_min_table[c] = {9'd0, count_less_min[c]};
   end
 
   // input registers
@@ -260,6 +268,11 @@ module deskew_reader #(
           mark_behind[k] = 1'b1;
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
       check_drop[k] = check_align || (check_fail && (mark_behind[k] || !(|mark_behind)));
     end
   end
@@ -302,11 +315,11 @@ module deskew_reader #(
   logic [2:0] issue;
   logic       closes;
   logic       run_on;
-  logic [4:0][6:0] remaining_less;
-  logic [4:0][2:0] remaining_less_min;
-  logic [4:0][7:0] gear_sum;
-  logic [4:0]      gear_sum_high;
-  logic [4:0]      gear_carry;
+  logic [7:0][6:0] remaining_less;
+  logic [7:0][2:0] remaining_less_min;
+  logic [7:0][7:0] gear_sum;
+  logic [7:0]      gear_sum_high;
+  logic [7:0]      gear_carry;
 
   assign running = (state == ST_ALIGNED);
   assign mark_ok = mark_tag_valid && mark_frame_match && last_round && mark_good && mark_list_ok;
@@ -340,13 +353,15 @@ module deskew_reader #(
   end
 
   // small differences off the loop
+  // eight entries for a three-bit step, so that every index selects a defined value. steps above
+  // LANES are never taken
   always_comb begin
-    for (int step = 0; step < 5; step++) begin
+    for (int step = 0; step < 8; step++) begin
       remaining_less[step] = remaining - 7'(step);
       remaining_less_min[step] = (remaining > 7'(step + 5)) ? 3'd5 : 3'(remaining - 7'(step));
       gear_sum[step] = gear + 8'(66 * step);
       gear_sum_high[step] = (gear_sum[step] >= 8'd248);
-      gear_carry[step] = (9'(gear) + 9'(66 * step)) >= 9'd256;
+      gear_carry[step] = (10'(gear) + 10'(66 * step)) >= 10'd256;
     end
   end
 
@@ -407,7 +422,7 @@ module deskew_reader #(
         calendar_now <= check_calendar;
         position <= '0;
         remaining <= list_count[check_calendar];
-        remaining_min <= count_less_min[check_calendar][0];
+        remaining_min <= less_min_table[check_calendar][0];
         rounds_left <= oh_rounds_less;
         last_round <= oh_rounds_one;
         frame_number <= '0;
@@ -421,8 +436,8 @@ module deskew_reader #(
       end else if (closes) begin
         calendar_now <= calendar_next;
         position <= 7'(take_next);
-        remaining <= count_less[calendar_next][take_next];
-        remaining_min <= count_less_min[calendar_next][take_next];
+        remaining <= less_table[calendar_next][take_next];
+        remaining_min <= less_min_table[calendar_next][take_next];
         rounds_left <= last_round ? oh_rounds_less : rounds_left - 11'd1;
         last_round <= last_round ? oh_rounds_one : (rounds_left == 11'd1);
         frame_number <= frame_number + 2'(last_round);
@@ -616,9 +631,9 @@ module deskew_reader #(
         s2_lane_valid[i] <= s1_valid && (3'(i) < s1_issue);
         s2_lane_next[i] <= (3'(i) >= s1_take);
         if (3'(i) < s1_take) begin
-          s2_port[i] <= list_port[s1_calendar][s1_index[i]];
+          s2_port[i] <= list_table[s1_calendar][s1_index[i]];
         end else begin
-          s2_port[i] <= list_port[s1_calendar_next][2'(3'(i) - s1_take)];
+          s2_port[i] <= list_table[s1_calendar_next][2'(3'(i) - s1_take)];
         end
       end
     end

@@ -487,7 +487,7 @@ module gmp_mapper (
       sample_fill    <= eb_fill;
       sample_target  <= fill_target;
       sample_correct <= run_frame & running;
-      sample_known   <= length_known;
+      sample_known   <= length_known & aligned;
     end
   end
 
@@ -588,7 +588,9 @@ module gmp_mapper (
   // prepared values
   // the release divide gives the cycles needed to fill the buffer to its target at the new
   // rate. the reader is released that long before the frame is expected to end, plus the
-  // cycles from the release to its first word in the buffer
+  // cycles from the release to its first word in the buffer.
+  // a start uses only a result sampled while aligned. a sample taken before the alignment
+  // sees E = 0, which would commit Cm = 0 and release the reader a whole frame early
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prep_valid    <= 1'b0;
@@ -596,6 +598,8 @@ module gmp_mapper (
       prep_ff       <= '0;
       prep_residual <= '0;
       prep_release  <= '0;
+    end else if (!aligned) begin
+      prep_valid    <= 1'b0;
     end else if (prep_state == PREP_STORE) begin
       prep_valid    <= sample_known;
       prep_cm       <= clamped_cm;

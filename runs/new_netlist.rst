@@ -3,20 +3,23 @@ Clock tree and global route on the new netlist
 
 The synthesized netlist of 09:18 replaced the scratch one. Two placements of it, at 09:18 and 09:26,
 were taken through ``flow-cts`` and ``flow-grt`` on 4 threads. Both keep the floorplan of 08:57
-(die 159 x 207 um). Global routing fails on both, so detailed routing was not started.
+(die 159 x 207 um). Global routing fails on both, so detailed routing was not started. The placement of 10:02 (netlist of
+10:00, same floorplan) gave the same result: setup +14.0 ps and hold +10.2 ps after the clock tree
+stage's repair (stage log), 5,289 hold buffers, and a failed global route with 5,248 nets across
+x = 33.6 um for 3,754 tracks and 32,668 tracks of overflow.
 
 Clock tree
 ----------
 
-The schedule and the repair behave as on the scratch netlist. Figures are at the end of the clock tree
-stage, with wires estimated from the placement.
+The schedule and the repair behave as on the scratch netlist. Figures are from the layout report at the
+end of the clock tree stage, with wires estimated from the placement.
 
 ========================  ========================  ========================
 figure                    placement of 09:18        placement of 09:26
 ========================  ========================  ========================
 stage time                71 s                      69 s
-setup WNS / TNS at SS     +17.9 / 0 ps              +14.5 / 0 ps
-hold WNS / TNS at FF      +10.0 / 0 ps              +10.1 / 0 ps
+setup WNS / TNS at SS     +18.3 / 0 ps              +14.5 / 0 ps
+hold WNS / TNS at FF      +6.7 / 0 ps               +8.3 / 0 ps
 hold buffers inserted     4,241                     5,295
 hold buffer area share    2.14%                     2.64%
 SLVT share of cells       4.87%                     2.92%
@@ -35,6 +38,31 @@ The hold buffers were not located on these placements. On the routed placement o
 5,378 hold buffers lay within 32 um of the west edge, on the receive inputs. Their minimum input delay is
 0 against the mean clock arrival, so the 5% derates on the reference and the capture clock paths alone
 call for padding there; that reading is not checked against the paths.
+
+Shift mode
+----------
+
+The flow repairs with the functional constraints, where ``scan_en`` and ``test_mode`` are held at 0.
+The clock tree of the placement of 09:26 was therefore timed once by hand in shift mode
+(``ROUTE_SDC=constraints/shift.sdc``, wires estimated from the placement). ``clk_test`` reaches all five
+trees through their muxes, at 353.5 ps at most at SS (limit 380 ps). Within each tree the registers
+spread by 10 to 25 ps, as in the functional mode; across the trees the spread is 68.7 ps at SS, which
+the clock check, judging ``clk_test`` as one domain, reports as a failure.
+
+Hold at FF fails in shift mode at 1,351 endpoints, worst -97.0 ps, total -28,849 ps:
+
+=====================================  ==========  ==========================================
+endpoint pin                           endpoints   worst case
+=====================================  ==========  ==========================================
+``D`` of a scan flop                   1,329       core register to a receive synchronizer
+``SI`` of the first flop of a chain    14          -53.0 ps from ``scan_in[13]``
+``RESETN`` of a reset synchronizer     8           -97.0 ps removal at ``gen_phy[3]``
+=====================================  ==========  ==========================================
+
+The ``D`` endpoints are paths between trees, which the functional constraints leave without a hold
+check and which the scan flops do not capture while ``scan_en`` is high; the ``SI`` endpoints are real
+shift paths from the scan input ports, which the functional constraints do not time. Both need the
+shift-mode constraints or the scan ports to be seen by the repair, which has not been done.
 
 Global route
 ------------

@@ -15,9 +15,23 @@ place-trial          2026-12-23  placement       +6.4      0           -15.1    
 place-refit          2026-12-23  placement       -14.1     -14.1       -10.9    not run   not run    15,374 + 5,618
 place-rtl2           2026-12-23  placement       -50.2     -848.1      -10.5    not run   not run    not read
 place-rvt-barred     2026-12-23  placement       -14.1     -34.7       -13.1    not run   not run    15,439 + 5,618
+cts-first            2026-12-23  global route    +17.5     0           +5.6     35,369    not run    15,797 + 5,618
+route-scratch        2026-12-23  detail route    -33.1     -129.2      +5.0     0 short   8,046      16,055 + 5,618
+cts-netlist-0918     2026-12-23  global route    +18.3     0           +6.7     27,079    not run    16,159 + 5,618
+cts-netlist-0926     2026-12-23  global route    +14.5     0           +8.3     27,629    not run    16,182 + 5,618
+cts-netlist-1002     2026-12-23  global route    +14.0     0           +10.2    32,668    not run    not read
 ===================  ==========  ==============  ========  ==========  =======  ========  =========  =========
 
 The synthesis runs are described in the first synthesis record, the placement trial in its own
 record and the later placements in the record of the refit outline. Placement slack is at SS with
 ideal clocks; hold is at FF before the clock tree and hold repair. Placement area is standard cells
 plus macros, in um2.
+
+Clock tree and routing runs are described in their own records ("First clock tree", "Global route on
+the first placement", "Route on the placement of 08:57" and "Clock tree and global route on the new
+netlist"). Their slack is the layout report's after the clock tree stage's repair, with wires estimated from the
+placement,
+except cts-netlist-1002, read from the stage's own log, and route-scratch, whose figures rest on its global routes because extraction refused a layout with
+router violations. Overflow is in tracks over the derated capacity where global routing failed; "0
+short" means that no gcell edge lacked free tracks. Area is standard cells, hold buffers included, plus
+macros.

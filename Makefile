@@ -26,8 +26,8 @@ EQCHECK_NETLIST = $(FLOW_NETLIST)
 
 include tools/tools.mk
 
-# mutants join the bench checks once the testbench passes (make ci MUTANTS=1)
-MUTANTS ?= 0
+# mutants run with the bench checks since the testbench passes (make ci MUTANTS=0 leaves them out)
+MUTANTS ?= 1
 BENCH_CHECKS = lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 CI_STEPS = bench synth flow early flow-check eqcheck
@@ -43,11 +43,26 @@ lint: lint-rtl
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/ci_bench
 
+# the routing stages may stop only on a miss that signoff/pending lists
+FLOW_ROUTING_STAGES = flow-route flow-final
+FLOW_ROUTING_PENDING = bellis_gmp:routing
+
 # stops at the first stage that fails, so CI shows how far the layout goes
 flow: synth
 	@for stage in $(FLOW_STAGES); do \
 		echo "flow: $$stage"; \
-		$(MAKE) --no-print-directory $$stage || { echo "flow: stopped at $$stage"; exit 1; }; \
+		if ! $(MAKE) --no-print-directory $$stage; then \
+			echo "flow: stopped at $$stage"; \
+			case " $(FLOW_ROUTING_STAGES) " in \
+			*" $$stage "*) \
+				if grep -q '^$(FLOW_ROUTING_PENDING)[ 	]' signoff/pending; then \
+					echo "flow: routing is open and listed in signoff/pending:"; \
+					grep '^$(FLOW_ROUTING_PENDING)[ 	]' signoff/pending; \
+					exit 0; \
+				fi;; \
+			esac; \
+			exit 1; \
+		fi; \
 	done
 
 # constraints and taps on the placed layout

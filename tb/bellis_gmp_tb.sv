@@ -217,6 +217,8 @@ module bellis_gmp_tb;
     return {payload, control ? 2'b10 : 2'b01};
   endfunction
 
+  logic [7:0] phy_number_sent [4];
+
   function automatic logic [65:0] overhead_block(input int port, input int frame, input plan_t entry,
                                                  input bit corrupt);
     int          index = frame % 4;
@@ -228,7 +230,7 @@ module bellis_gmp_tb;
     payload[12]    = entry.calendar;
     payload[13]    = (index == 0);
     payload[14]    = entry.request;
-    payload[23:16] = 8'(port);
+    payload[23:16] = phy_number_sent[port];
     payload[28:24] = cal_a[5*index +: 5];
     payload[33:29] = cal_b[5*index +: 5];
     payload[63:48] = crc16(payload[47:0]) ^ (corrupt ? 16'h0001 : 16'h0000);
@@ -257,6 +259,22 @@ module bellis_gmp_tb;
     for (int n = 0; n < 4; n++)
       count += $countones(cal[n]);
     return count;
+  endfunction
+
+  // rank of a list entry among the equipped places of its slot position
+  function automatic int list_rank(input logic [3:0][19:0] cal, input int entry);
+    int length = 0;
+    for (int position = 0; position < 20; position++) begin
+      int rank = 0;
+      for (int place = 0; place < 4; place++)
+        if (cal[place_port[place]][position]) begin
+          if (length == entry)
+            return rank;
+          length++;
+          rank++;
+        end
+    end
+    return -1;
   endfunction
 
   // equips the first `slots` places of a fixed walk over the 80 (port, slot) places, so that
@@ -337,6 +355,17 @@ module bellis_gmp_tb;
       if (tx_frame[n] < earliest)
         earliest = tx_frame[n];
     return earliest;
+  endfunction
+
+  // the next word of port n carries the overhead block of `frame`
+  function automatic bit overhead_next(input int n, input int frame);
+    if (tx_frame[n] == frame)
+      return tx_position[n] == 0;
+    return tx_frame[n] == frame - 1 && tx_position[n] + 4 > int'(tx_plan[n].spacing);
+  endfunction
+
+  function automatic bit overhead_sent(input int n, input int frame);
+    return tx_frame[n] > frame || (tx_frame[n] == frame && tx_position[n] > 0);
   endfunction
 
   for (genvar n = 0; n < 4; n++) begin : gen_phy
@@ -1159,16 +1188,70 @@ module bellis_gmp_tb;
     end
   endtask
 
+  task automatic wait_overhead_next(input int n, input int frame);
+    do
+      @(posedge clk_rx[n]);
+    while (!overhead_next(n, frame));
+  endtask
+
+  task automatic crc_errors_hold(input logic [31:0] expected, input int reads);
+    for (int i = 0; i < reads; i++) begin
+      reg_check(REG_CRC_ERRORS, expected);
+      core_cycles(60);
+    end
+  endtask
+
+  // two missing overhead blocks, then a gap just before the third, which is present
+  task automatic misses_keep_lock(input int port);
+    int          frame = tx_frame[port] + 2;
+    logic [31:0] value;
+    oh_removed[port][frame % 1024] = 1'b1;
+    oh_removed[port][(frame + 1) % 1024] = 1'b1;
+    fork
+      begin
+        wait_overhead_next(port, frame + 2);
+        tx_hold[port] = 1;
+      end
+      while (!overhead_sent(port, frame + 4)) begin
+        reg_read(REG_PHY_STATUS, value);
+        if (value[7:0] !== 8'hFF)
+          fail($sformatf("phy %0d: phy_status %h after two missing overhead blocks, expected locked and ready",
+                         port, value));
+        core_cycles(30);
+      end
+    join
+    events_expect_quiet($sformatf("two missing overhead blocks on phy %0d", port));
+  endtask
+
+  task automatic misses_unlock(input int port);
+    int          frame = tx_frame[port] + 2;
+    logic [31:0] value;
+    bit          lost = 1'b0;
+    for (int i = 0; i < 3; i++)
+      oh_removed[port][(frame + i) % 1024] = 1'b1;
+    restart_allowed = 1'b1;
+    while (!lost && !overhead_sent(port, frame + 5)) begin
+      reg_read(REG_PHY_STATUS, value);
+      lost = !value[port];
+      if (lost && !overhead_sent(port, frame + 2))
+        fail($sformatf("phy %0d unlocked before its third missing overhead block", port));
+      core_cycles(30);
+    end
+    if (!lost)
+      fail($sformatf("phy %0d still locked after three missing overhead blocks", port));
+    settle(3000, 1500, $sformatf("relock of phy %0d", port));
+    reg_check(REG_PHY_STATUS, 32'h0000_00FF, 32'h0000_00FF);
+  endtask
+
   task automatic test_lock();
     logic [3:0][19:0] cal = make_calendar(60, seed, -1);
     logic [31:0] value;
     int          frame;
     int          switch_frame;
     int          crc_count [4] = '{0, 0, 0, 0};
-    bit          lost = 1'b0;
     for (int n = 0; n < 4; n++)
       tx_offset[n] = random_below(60);
-    setup_common(241, cal, 0.0);
+    setup_common(261, cal, 0.0);
     power_up(3000);
     events_clear();
     reg_check(REG_PHY_STATUS, 32'h0000_00FF, 32'h000F_F0FF);
@@ -1182,25 +1265,16 @@ module bellis_gmp_tb;
     end
     wait_tx_frame(frame + 20);
     wait_blocks(2000, "after crc errors");
-    reg_check(REG_CRC_ERRORS, {8'(crc_count[3]), 8'(crc_count[2]), 8'(crc_count[1]), 8'(crc_count[0])});
+    crc_errors_hold({8'(crc_count[3]), 8'(crc_count[2]), 8'(crc_count[1]), 8'(crc_count[0])}, 8);
     events_expect_quiet("crc errors");
     $display("lock: %0d crc errors counted, data unbroken", 6);
 
-    // overhead removed on one phy for three frames
-    frame = frame_latest() + 2;
-    for (int i = 0; i < 3; i++)
-      oh_removed[2][(frame + i) % 1024] = 1'b1;
-    restart_allowed = 1'b1;
-    for (int i = 0; i < 40 && !lost; i++) begin
-      reg_read(REG_PHY_STATUS, value);
-      lost = !value[2];
-      core_cycles(40);
+    // lock kept after two misses, lost after exactly three
+    for (int port = 0; port < 4; port++) begin
+      misses_keep_lock(port);
+      misses_unlock(port);
     end
-    if (!lost)
-      fail("phy 2 still locked after three missing overhead blocks");
-    $display("lock: phy 2 unlocked after three missing overhead blocks");
-    settle(3000, 1500, "relock");
-    reg_check(REG_PHY_STATUS, 32'h0000_00FF, 32'h0000_00FF);
+    $display("lock: each phy kept its lock after two missing overhead blocks and lost it after three");
 
     // crc error on one phy at the switching frame
     switch_calendar(make_calendar(57, seed, -1), switch_frame);
@@ -1213,7 +1287,7 @@ module bellis_gmp_tb;
     if (!value[EV_MISMATCH])
       fail($sformatf("crc error at the switching frame raised no mark_mismatch (events %b)", value[7:0]));
     settle(3000, 1500, "switch with crc error");
-    reg_check(REG_CRC_ERRORS, {8'(crc_count[3]), 8'(crc_count[2]), 8'(crc_count[1]), 8'(crc_count[0])});
+    crc_errors_hold({8'(crc_count[3]), 8'(crc_count[2]), 8'(crc_count[1]), 8'(crc_count[0])}, 8);
     wait_blocks(2000, "after switch");
     check_final("lock");
   endtask
@@ -1461,12 +1535,16 @@ module bellis_gmp_tb;
   endtask
 
   task automatic test_ppm();
+    int salt = seed;
     for (int n = 0; n < 4; n++) begin
       tx_offset[n] = random_below(40);
       gap_phase[n] = 8192 - 3000 - n * 1500 - random_below(200);
     end
     gap_period = 8192;
-    setup_common(2001, make_calendar(77, seed, -1), 100.0);
+    // a calendar whose list entry 72 is the third place of its slot position
+    while (list_rank(make_calendar(77, salt, -1), 72) != 2)
+      salt++;
+    setup_common(2001, make_calendar(77, salt, -1), 100.0);
     power_up(4000);
     events_clear();
     cm_expect(77, 77, 1);
@@ -1634,9 +1712,11 @@ module bellis_gmp_tb;
     logic [3:0][19:0] cal_b = make_calendar(45, seed + 7, -1);
     logic [7:0]  read_only [9] = '{REG_ID, REG_PHY_STATUS, REG_CRC_ERRORS, 8'h0A, 8'h0B, 8'h0C, 8'h0D,
                                    REG_CALENDAR_B_HIGH, REG_GROUP};
+    int          frame;
+    // first at the reset spacing, each first overhead block some 50 receive cycles in
     for (int n = 0; n < 4; n++)
-      tx_offset[n] = random_below(40);
-    setup_common(241, cal, 0.0, cal_b);
+      tx_offset[n] = 180 + random_below(40);
+    setup_common(20461, cal, 0.0, cal_b);
     for (int n = 0; n < 4; n++)
       rst_rx_n[n] = 1'b0;
     streams_start(spacing_now);
@@ -1644,8 +1724,17 @@ module bellis_gmp_tb;
     clocks_on  = 1'b1;
     #50;
     for (int n = 0; n < 4; n++)
-      rst_rx_n[n] = 1'b1;
+      if (n != 2)
+        rst_rx_n[n] = 1'b1;
     rst_core_n = 1'b1;
+
+    // phy 2 released just before the edge that samples its first overhead block, which the
+    // unit must ignore, so that it locks one overhead later than the others
+    frame = tx_frame[2] + 1;
+    wait_overhead_next(2, frame);
+    @(negedge clk_rx[2]);
+    #0.2;
+    rst_rx_n[2] = 1'b1;
 
     // reset values
     reg_check(REG_ID, 32'hBE11_0004);
@@ -1653,6 +1742,18 @@ module bellis_gmp_tb;
     reg_check(REG_PHY_MAP, 32'h0000_00E4);
     reg_check(REG_PHY_NUMBER, 32'h0302_0100);
     reg_check(REG_FILL_TARGET, 32'd72);
+
+    // lock after three overhead blocks, the one at the release not counted
+    for (int k = 2; k <= 3; k++) begin
+      while (tx_frame[2] < frame + k || (tx_frame[2] == frame + k && tx_position[2] < 4000))
+        core_cycles(50);
+      if (tx_frame[2] != frame + k)
+        fail("lock after a receive reset: checked too late");
+      reg_check(REG_PHY_STATUS, (k == 2) ? 32'h0000_000B : 32'h0000_000F, 32'h0000_00FF);
+    end
+    plan[0].spacing = 16'd241;
+    spacing_now = 241;
+    streams_start(spacing_now);
     replay_config_vectors();
 
     // write and read back
@@ -1738,21 +1839,48 @@ module bellis_gmp_tb;
     framer_on = 1'b1;
     wait_blocks(1000, "config traffic");
     reg_check(REG_PHY_STATUS, 32'h0000_00FF, 32'h000F_F0FF);
-    reg_check(REG_CRC_ERRORS, 32'h0);
+    crc_errors_hold(32'h0, 6);
     for (int n = 0; n < 4; n++)
       reg_check(8'(REG_CALENDAR0 + n), {cal_b[n][11:0], cal[n]});
     reg_check(REG_CALENDAR_B_HIGH, {cal_b[3][19:12], cal_b[2][19:12], cal_b[1][19:12], cal_b[0][19:12]});
     reg_check(REG_GROUP, {7'h0, 8'h0, 9'h0, 7'(equipped_count(cal)), 1'b1}, 32'h0000_00FF);
 
-    // phy number mismatch
-    events_clear();
-    reg_write(REG_PHY_NUMBER, 32'h0302_0001);
-    core_cycles(100);
-    reg_check(REG_PHY_STATUS, 32'h0000_3000 | 32'h0000_00FF, 32'h0000_F0FF);
-    reg_check(REG_EVENTS, 32'h80, 32'h80);
+    // phy number mismatch for every place and port, a wrong number on each place in turn,
+    // every bit of the numbers both ways
+    restart_allowed = 1'b1;
+    for (int phase = 0; phase < 2; phase++) begin
+      logic [7:0] base [4] = '{8'h5A, 8'hA5, 8'h3C, 8'hC3};
+      for (int n = 0; n < 4; n++)
+        phy_number_sent[n] = phase ? ~base[n] : base[n];
+      for (int shift = 0; shift < 4; shift++) begin
+        logic [7:0]  map;
+        logic [31:0] numbers;
+        for (int k = 0; k < 4; k++) begin
+          map[2*k +: 2]     = 2'((k + shift) % 4);
+          numbers[8*k +: 8] = phy_number_sent[(k + shift) % 4];
+        end
+        set_phy_map(map);
+        reg_write(REG_PHY_MAP, 32'(map));
+        reg_write(REG_PHY_NUMBER, numbers);
+        core_cycles((shift == 0) ? 800 : 100);
+        events_clear();
+        reg_check(REG_PHY_STATUS, 32'h0000_000F, 32'h0000_F00F);
+        reg_check(REG_EVENTS, 32'h00, 32'h80);
+        for (int place = 0; place < 4; place++) begin
+          reg_write(REG_PHY_NUMBER, numbers ^ (32'h1 << (8 * place + (3 * place + phase + shift) % 8)));
+          core_cycles(100);
+          reg_check(REG_PHY_STATUS, 32'h0000_000F | (32'h1000 << ((place + shift) % 4)), 32'h0000_F00F);
+        end
+        reg_check(REG_EVENTS, 32'h80, 32'h80);
+      end
+    end
+    for (int n = 0; n < 4; n++)
+      phy_number_sent[n] = 8'(n);
+    set_phy_map(8'hE4);
+    reg_write(REG_PHY_MAP, 32'hE4);
     reg_write(REG_PHY_NUMBER, 32'h0302_0100);
-    core_cycles(100);
-    events_clear();
+    settle(1000, 1000, "phy map restored");
+    reg_check(REG_PHY_STATUS, 32'h0000_00FF, 32'h0000_F0FF);
     reg_check(REG_EVENTS, 32'h00, 32'hBF);
     out_backpressure = 1'b0;
     check_final("config");
@@ -1888,6 +2016,7 @@ module bellis_gmp_tb;
       pcs_data[n]  = '0;
       tx_offset[n] = 0;
       gap_phase[n] = 0;
+      phy_number_sent[n] = 8'(n);
     end
     for (int k = 1; k <= 6; k++) begin
       request_history[k]  = 1'b0;

@@ -225,18 +225,29 @@ module deskew_reader #(
   logic [3:0]      drop_mark;
   logic [3:0]      search_release;
   logic            start_read;
+  logic            restart_search;
 
   assign searching = (state == ST_SEARCH);
   assign all_marks = (&at_mark) && group_ok;
   assign start_read = searching && all_marks;
+
+  // a mark that waited in vain restarts the search on every phy that is not just taking a mark.
+  // with a spacing below the skew window, phys that drop their marks one by one come back a frame
+  // apart each time and never all hold a mark together
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      timeout[k] = at_mark[k] && (wait_time[k] == 9'(TOLERATED_SKEW - 1));
+    end
+  end
+
+  assign restart_search = searching && !all_marks && (|timeout);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       result_valid[k] = live[k] && found_q[k];
       take_mark[k] = result_valid[k] && peek_mark_q[k] && !flush[k];
       discard_entry[k] = result_valid[k] && !take_mark[k];
-      timeout[k] = at_mark[k] && (wait_time[k] == 9'(TOLERATED_SKEW - 1));
-      drop_mark[k] = at_mark[k] && (flush[k] || timeout[k]) && !all_marks;
+      drop_mark[k] = at_mark[k] && (flush[k] || restart_search) && !all_marks;
       search_release[k] = searching && !reset_q[k] && (discard_entry[k] || drop_mark[k]);
     end
   end
@@ -830,7 +841,8 @@ module deskew_reader #(
             if (probe_exists[k]) begin
               probe[k] <= probe[k] + 10'd1;
             end
-            live[k] <= 1'b1;
+            live[k] <= !restart_search;
+            skip[k] <= restart_search;
           end
         end else begin
           live[k] <= 1'b0;

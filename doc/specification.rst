@@ -142,7 +142,7 @@ backlog of whole frames at short overhead spacings. It then reads each PHY's sto
 discards entries up to the next mark, which stays at the head.
 
 Each PHY has its own wait timer, started when its head becomes a mark. A mark that has waited 448 core
-cycles without the other three is discarded, and that PHY skips its backlog again. The reader flags
+cycles without the other three is discarded, and every PHY skips its backlog again. The reader flags
 ``skew_alarm`` when it discards such a mark while all four PHYs were ready for the whole wait. A PHY
 that is not ready, has overflowed or is in reset discards its head mark at once.
 

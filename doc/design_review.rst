@@ -239,7 +239,31 @@ Bellis-GMP specification.
        to RVT.
      - medium
      - The round difference, the config read value and the store select are registered a cycle
-       earlier, and RVT is barred from placement repair. The placed design still misses by -14.1 ps on 7
-       endpoints.
-     - open
-     - placement on the refit outline with RVT barred
+       earlier, and RVT is barred from placement repair. Placed setup on the last RTL is +19.7 ps with no
+       failing endpoint.
+     - fixed
+     - placement on the refit outline with RVT barred, and the placement of the last RTL
+   * - 11
+     - The receive unit updated five calendar bits per overhead frame by a variable-offset slice, which
+       Yosys writes as a window from a negative offset. Simulated as synthesis reads it, frames 1 to 3
+       took random bits and the reader built a list of 27 slots instead of 77. Found by the baseline of
+       the sign-off mutant check.
+     - high
+     - Four fixed slices, and every table read in range by construction (lint is clean).
+     - fixed
+     - sign-off mutant check baseline (``+test=workload`` on the RTL as Yosys reads it)
+   * - 12
+     - A group that aligned between the mapper's position-384 sample and the frame start committed Cm 0
+       and released the reader a frame early, so a deskew buffer overflowed and the first data word
+       after a core reset was a zero word. Found by the coverage build of ``+test=resets``.
+     - high
+     - A start uses only a frame result sampled while aligned.
+     - fixed
+     - ``+test=resets`` and ``+test=start``
+   * - 13
+     - At overhead spacings below the 448-cycle wait, one PHY's stale mark timed out while another caught
+       up, in rotation, so the group never realigned after a relock. Found by ``+test=lock`` with seed 3.
+     - high
+     - A timeout drops every waiting mark and sends every PHY back to the backlog skip.
+     - fixed
+     - ``+test=lock``, seeds 1 to 8

@@ -59,4 +59,9 @@ floorplan and scan checks pass on the refit run, and early sign-off on the refit
 lock, taps, constrained, exceptions and sdc (SIGNOFF PARTIAL, its best verdict). Neither was repeated
 on the last run here; CI repeats both on every landing.
 
+Later RTL fixes (the reader's lookup tables, the mapper's start, the reader's search restart) were
+placed the same way on the same outline. The last placement gives clk_core setup +19.7 ps with no
+failing endpoint and hold -12.4 ps at FF before the clock tree (142 endpoints); its worst setup path
+runs from the config unit's data word to its spacing check.
+
 Not run here: clock tree, routing, extraction, IR drop.

@@ -20,6 +20,7 @@ route-scratch        2026-12-23  detail route    -33.1     -129.2      +5.0     
 cts-netlist-0918     2026-12-23  global route    +18.3     0           +6.7     27,079    not run    16,159 + 5,618
 cts-netlist-0926     2026-12-23  global route    +14.5     0           +8.3     27,629    not run    16,182 + 5,618
 cts-netlist-1002     2026-12-23  global route    +14.0     0           +10.2    32,668    not run    not read
+place-last-rtl       2026-12-23  placement       +19.7     0           -12.4    not run   not run    not read
 ===================  ==========  ==============  ========  ==========  =======  ========  =========  =========
 
 The synthesis runs are described in the first synthesis record, the placement trial in its own

@@ -22,7 +22,7 @@ LAYOUT_VARS = -D layout_def=$(FLOW_FINAL_DEF) -D layout_gds=$(FLOW_GDS)
 
 # the last netlist of the flow is the placed one with its scan chains stitched
 FLOW_NETLIST ?= $(BUILD)/dft/$(TOP)_scan.v
-EQCHECK_NETLIST = $(FLOW_NETLIST)
+EQUIVALENCE_NETLIST = $(FLOW_NETLIST)
 
 include tools/tools.mk
 
@@ -30,9 +30,9 @@ include tools/tools.mk
 MUTANTS ?= 1
 BENCH_CHECKS = lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
-CI_STEPS = bench synth flow early flow-check eqcheck
+CI_STEPS = bench synth flow early flow-check equivalence
 
-.PHONY: all synth lint bench flow early early-synth eqcheck ci signoff clean
+.PHONY: all synth lint bench flow early early-synth ci signoff clean
 
 all: synth
 
@@ -74,7 +74,6 @@ early:
 early-synth: synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) --early $(SYNTH_NETLIST) --out $(SIGNOFF_DIR)/early_synth
 
-eqcheck: equivalence
 
 ci: tools-present
 	@start=$$(date +%s); passed=0; failed=0; \
@@ -95,4 +94,4 @@ signoff: flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) --out $(SIGNOFF_DIR)/$(TOP)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIGNOFF_DIR) $(BUILD)/eqcheck
+	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIGNOFF_DIR) $(BUILD)/equivalence

@@ -58,7 +58,7 @@ lint-rtl: $(LINT_DIR)/library_cells.sv
 
 # equivalence of the flow's last netlist with the RTL; eqcheck refuses paths through a link and
 # inputs in its own folder, so it runs in the resolved folder with its inputs one level down
-EQCHECK_RUN = $(realpath $(BUILD))/eqcheck
+EQCHECK_RUN = $(realpath $(BUILD))/equivalence
 EQCHECK_CLOCKS = clk_core clk_rx0 clk_rx1 clk_rx2 clk_rx3 clk_test
 EQCHECK_RESETS = rst_core_n rst_rx0_n rst_rx1_n rst_rx2_n rst_rx3_n
 EQCHECK_RESET_CYCLES = 16
@@ -69,12 +69,12 @@ comma := ,
 space := $(empty) $(empty)
 quoted = [$(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))]
 
-equivalence: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_RUN) && mkdir -p $(EQCHECK_RUN)/inputs
 	$(SYNTHESIS) ref --top $(TOP) -G LANES=$(LANES) $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) --remove-port scan_out \
 		--findings $(EQCHECK_RUN)/inputs/findings.txt -o $(EQCHECK_RUN)/inputs/reference.v $(RTL_FILES) \
 		> $(EQCHECK_RUN)/reference.log 2>&1 || { tail -20 $(EQCHECK_RUN)/reference.log; exit 1; }
-	python3 $(TOOLS_DIR)drop_output.py scan_out $(EQCHECK_NETLIST) $(EQCHECK_RUN)/inputs/netlist.v
+	python3 $(TOOLS_DIR)drop_output.py scan_out $(EQUIVALENCE_NETLIST) $(EQCHECK_RUN)/inputs/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_RUN)/inputs/stages
 	# an x in the reference (an index past the end of a table) may take any value in the netlist
 	if grep -q '^x ' $(EQCHECK_RUN)/inputs/findings.txt; then golden_x=dont_care; else golden_x=free; fi; \

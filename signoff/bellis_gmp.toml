@@ -1,6 +1,11 @@
 include = ["signoff/bellis_gmp.limits.toml", "signoff/bellis_gmp.power.toml"]
 design = "design.json"
 
+# the timing audits run on one thread and search from each of the 1,487 ports twice, at about
+# 0.6 s a search; the shift audit at SS took up to 2,970 s here and ran past 3,600 s on a second
+# machine of the same kind, so every time-out is tripled to leave a factor of two on a slower one
+patience = 3
+
 # the flow's last layout; the Makefile passes the physical flow's own paths with -D
 [vars]
 layout_def = "build/flow/bellis_gmp_place.def"

@@ -182,3 +182,82 @@ Nothing was skipped. What was not run: the views were built once, after signoff-
 built again for the release run, which does not read them; no chip-level timing with the block's views
 was run.
 
+
+Release 1.0.1
+=============
+
+Release 1.0 as committed did not sign off on a second machine of the same kind. ``make signoff`` from a
+clean checkout of its README commit rebuilt the layout with the same figures, but the timing audit of
+shift mode at SS ran past its 60-minute time-out, and the checks clocks, sdc, constrained, exceptions
+and record failed with it. Release 1.0.1 is the same RTL, layout and views with a new sign-off
+configuration.
+
+Cause
+-----
+
+The audit that sign-off runs for each mode holds the path exceptions back and asks the timer for the
+paths from or to each of the 1,487 ports, once before the exceptions and once after them, on one
+thread. Each port is a search                                                        of its own. One such search was timed on the released layout at SS, in a
+session set up as the audit sets up its own (the layout, the SS parasitics and the mode's SDC):
+
+============================================================  ===============  ===============
+search                                                        shift            func
+============================================================  ===============  ===============
+from one data input (``pcs0_data[0]``, ``odu_pos[0]``)        0.55 to 0.75 s   0.62 to 0.74 s
+from ten data inputs at once                                  0.67 s           not run
+from one data input, its input delay without reference pin    0.65 to 0.75 s   not run
+from a reset input (``rst_core_n``, ``rst_rx0_n``)            3.2 and 3.8 s    2.8 and 3.6 s
+============================================================  ===============  ===============
+
+A search costs the same for one port as for ten, and the same with the reference pin of the test
+clock's mean arrival as without it, so its time is the timer's fixed cost of a search over the whole
+graph and not a property of the constraints. Both modes cost the same per search, and the reset inputs
+take longer because each reaches several thousand registers. The shift constraints (every port on
+``clk_test`` with the specification's 2.0 ns shift budget, counted from the test clock's mean arrival
+through the clock muxes) were compared with the specification's shift-mode port budgets and match them,
+so no constraint was changed. The audit's 2 x 1,487 searches at 0.6 to 1 s each come to about 50 minutes
+on a loaded machine, close to the 60-minute time-out.
+
+Change
+------
+
+The sign-off configuration sets ``patience = 3``, which triples every time-out of the sign-off command
+(commit bde6617). The slowest audit took 3,142 s here (below) and more than 3,600 s on the second
+machine, so the new time-out of 10,800 s leaves a factor of two or more for a slower machine. Nothing
+else changed.
+
+Run
+---
+
+``make signoff`` from a clean checkout of bde6617 (run signoff-1.0.1). The flow rebuilt the released
+layout with the same figures (90,970 cells, 21,494 flops, setup +11.0 ps and hold +6.1 ps in the
+post-route repair's report). Other jobs of up to 4 threads each ran beside it (load average about 20 on
+15 cores), so its times are longer than on an idle machine. The timing sessions, from the start of each
+process to its last write:
+
+============================  ======================  ==========
+session                       time                    time-out
+============================  ======================  ==========
+timing, func, SS / TT / FF    13.9 / 14.5 / 14.2 min  180 min
+timing, shift, SS / TT / FF   12.4 / 12.2 / 12.4 min  180 min
+audit, func                   42.6 min (2,559 s)      180 min
+audit, shift                  52.4 min (3,142 s)      180 min
+============================  ======================  ==========
+
+The verdict, with the lines of the timing checks that the audits feed::
+
+    PASS  slack        45 of 45 items passed, 1046 s
+    PASS  exceptions   3 of 3 items passed, 4319 s
+    PASS  clocks       22 of 22 items passed, 4320 s
+    PASS  constrained  19 of 19 items passed, 4320 s
+    PASS  sdc          25 of 25 items passed, 4322 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bellis_gmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals release 1.0's (setup +22.1 ps at SS, hold +3.8 ps in shift mode at FF, 197.4 mW,
+IR drop 1.96%), and the record check compared them with runs/signoff.csv and passed. The project's own
+scripts in the same ``make signoff`` passed as in release 1.0: the clock and area checks (hold buffers
+1.60%, SLVT 2.49%), the floorplan and scan check, scan shift through 16 of 16 chains, the four-state
+reset, the reset runs and the calendar-switch sweep with their failing cases exactly as listed, the bump
+sources and the skew schedule. The whole ``make signoff`` took 83 minutes. The views were not built
+again, since neither the layout nor the flow changed.

@@ -33,6 +33,7 @@ route-hold-15        2026-12-23  GDS             +15.0     0           +6.1     
 route-release        2026-12-23  GDS             +11.0     0           +6.1     0 short   0          16,096 + 5,618
 signoff-release      2026-12-24  sign-off        +22.1     0           +3.8     0 short   0          16,096 + 5,618
 release-1.0          2026-12-24  release         +22.1     0           +3.8     0 short   0          16,096 + 5,618
+signoff-1.0.1        2026-12-24  sign-off        +22.1     0           +3.8     0 short   0          16,096 + 5,618
 ===================  ==========  ==============  ========  ==========  =======  ========  =========  =========
 
 The synthesis runs are described in the first synthesis record, the placement trial in its own
@@ -68,4 +69,5 @@ route-release, signoff-release and release-1.0 are described in "Release 1.0" (r
 route-release is the layout of the last RTL, built by ``make signoff`` from a clean checkout, with the
 post-route repair's own slack; signoff-release is the full sign-off run on it (SIGNOFF PASS), whose
 figures are in runs/signoff.csv, and release-1.0 the run with the release bars on the same layout
-(SIGNOFF PASS).
+(SIGNOFF PASS). signoff-1.0.1 is ``make signoff`` from a clean checkout of release 1.0.1, the same layout
+with every time-out of the sign-off command tripled (SIGNOFF PASS, "Release 1.0.1" in runs/release.rst).

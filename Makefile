@@ -31,7 +31,9 @@ include tools/tools.mk
 MUTANTS ?= 1
 BENCH_CHECKS = lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
-CI_STEPS = bench synth flow early layout-check flow-check power-sources-check equivalence
+# release 1.1 is the ECO of eco/ on the routed layout of release 1.0 (tools/eco.mk), so CI builds
+# that layout from its commit, patches it and judges the patched RTL and layout
+CI_STEPS = eco-bench eco-synth eco eco-check eco-flow-check eco-power-sources-check eco-equivalence
 
 .PHONY: all synth lint bench flow early early-synth layout-check ci signoff clean
 
@@ -78,6 +80,15 @@ layout-check:
 	test -f $(FLOW_FINAL_DEF) || { echo "no routed layout at $(FLOW_FINAL_DEF)"; exit 1; }
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_DIR)/layout
 
+# the ECO's layout, from its own configuration: unchanged against the release it started from,
+# equivalent to the patched RTL's netlist, and legal, routed and timed as layout-check judges it
+ECO_SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
+ECO_CHECKS = frozen,equiv,$(LAYOUT_CHECKS)
+.PHONY: eco-check
+eco-check:
+	test -f $(ECO_SIGNOFF_CONFIG) || { echo "no ECO configuration at $(ECO_SIGNOFF_CONFIG)"; exit 1; }
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(ECO_CHECKS) --out $(SIGNOFF_DIR)/eco
+
 # the same checks on the synthesized netlist, before any layout
 early-synth: synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) --early $(SYNTH_NETLIST) --out $(SIGNOFF_DIR)/early_synth
@@ -97,17 +108,50 @@ ci: tools-present
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off run and the project's own scripts, outside CI
-OWN_CHECKS = flow-route-report flow-check scan-check reset-check reset-runs calendar-switch power-sources-check skew-report
-signoff: flow
+# the whole sign-off run of release 1.1 and the project's own scripts, outside CI; release 1.0
+# signs off from its own commit. SIGNOFF_RUN_ARGS=--record writes the run's figures
+OWN_CHECKS = eco-route-report eco-flow-check eco-scan-check eco-reset-check eco-reset-runs eco-calendar-switch \
+	eco-power-sources-check eco-skew-report
+signoff: eco
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $$check"; \
-		$(MAKE) --no-print-directory $$check ROUTE_STAGE=final SCAN_DB=$(BUILD)/flow/$(TOP)_final.odb \
-			|| { status=1; echo "signoff: $$check FAILED"; }; \
+		$(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
 	done; \
 	exit $$status
+
+# the bench checks and the project's own scripts on the patched RTL and the ECO's layout
+ECO_BENCH_FILES = $(ECO_RTL_FILES) $(addprefix $(ECO_SRC)/,macros/fakeregfile_128x64.sv tests/reset_x/icg_model.sv \
+	tb/cell_models.sv tb/bellis_gmp_tb.sv)
+
+.PHONY: eco-bench eco-route-report eco-flow-check eco-reset-runs eco-calendar-switch eco-power-sources-check \
+	eco-skew-report
+
+eco-bench: eco-src
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/ci_eco_bench
+
+eco-route-report:
+	$(MAKE) --no-print-directory flow-route-report ROUTE_PLACE_DIR=$(ECO_FLOW) ROUTE_STAGE=final
+
+# utilization is judged on the placement that the ECO started from, the rest on the ECO's layout
+eco-flow-check:
+	python3 tests/check_floorplan.py --def $(ECO_BASE_FLOW)/$(TOP)_place.def --params $(ECO_BASE_FLOW)/floorplan.tcl \
+		--config flow/config.mk --checks outline
+	python3 tests/check_floorplan.py --def $(ECO_FLOW)/$(TOP)_final.def --params $(ECO_BASE_FLOW)/floorplan.tcl \
+		--config flow/config.mk --checks macros,channels,pins,layers,scan
+
+eco-reset-runs:
+	$(MAKE) --no-print-directory reset-runs BENCH_RUNS_FILES="$(ECO_BENCH_FILES)" BENCH_RUNS_DIR=$(ECO_DIR)/bench_runs
+
+eco-calendar-switch:
+	$(MAKE) --no-print-directory calendar-switch BENCH_RUNS_FILES="$(ECO_BENCH_FILES)" BENCH_RUNS_DIR=$(ECO_DIR)/bench_runs
+
+eco-power-sources-check:
+	$(MAKE) --no-print-directory power-sources-check FLOW_FLOORPLAN_DEF=$(ECO_BASE_FLOW)/$(TOP)_floorplan.def
+
+eco-skew-report:
+	$(MAKE) --no-print-directory skew-report SKEW_DB=$(ECO_FLOW)/$(TOP)_final.odb
 
 # IR drop sources of the bumps, generated from the floorplan's M9 straps
 FLOW_FLOORPLAN_DEF ?= $(BUILD)/flow/$(TOP)_floorplan.def

@@ -153,6 +153,14 @@ eco-power-sources-check:
 eco-skew-report:
 	$(MAKE) --no-print-directory skew-report SKEW_DB=$(ECO_FLOW)/$(TOP)_final.odb
 
+# the ECO's layout with its added cells marked, for the run record
+PYTHON_EXE ?= python3
+ECO_PICTURE = runs/img/$(TOP)_eco.png
+.PHONY: eco-picture
+eco-picture:
+	$(PYTHON_EXE) flow/eco_picture.py --start $(ECO_BASE_FLOW)/$(TOP)_final.def --final $(ECO_FLOW)/$(TOP)_final.def \
+		--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --png $(ECO_PICTURE)
+
 # IR drop sources of the bumps, generated from the floorplan's M9 straps
 FLOW_FLOORPLAN_DEF ?= $(BUILD)/flow/$(TOP)_floorplan.def
 POWER_SOURCES = signoff/$(TOP).power.toml

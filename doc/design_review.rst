@@ -157,8 +157,13 @@ Bellis-GMP specification.
        404 core cycles (later finding 8). Pacing stays per round, and the 21-cycle late start of a
        restarted search stays, because the calendar-switch change left the search alone. The reader
        therefore aligns 403 core periods (257.9 ns) of the 512 blocks (328 ns) that the buffer holds.
+       Three attempts after release 1.0 (runs/tolerated_skew.rst) took the budget from 78 to 69 entries
+       and the aligned skew to 428 core periods (273.9 ns), by counting the wait from the marks' write
+       positions and shortening the read pointers' return. That change is kept as a patch for the next
+       implementation and is not in release 1.1.
      - open
-     - ``+test=skew`` at the limit (aligns) and above it (skew alarm), with the limit of later finding 8
+     - ``+test=skew`` at the limit (aligns) and above it (skew alarm), with the limit of later finding 8;
+       the skew sweep of each attempt
 
 .. list-table:: Later findings
    :header-rows: 1
@@ -371,9 +376,45 @@ Bellis-GMP specification.
        towards lock, because the settings refresh about eleven edges later restarts the search. Found
        by ``make reset-runs`` (reset_access).
      - low
-     - None yet. The refresh carries the programmed spacing, and the unit searches again on a rewrite.
+     - A new spacing no longer restarts the search of a unit that holds a single candidate. The refresh
+       moves that candidate's next overhead by the difference of the spacings, so the block at the fourth
+       edge is the first of the three hits. Only the lock state and the count to the next overhead of
+       each receive unit take new next-state logic.
+     - fixed
+     - ``make reset-runs`` (reset_access), 290 of 290 cases pass
+   * - 24
+     - The sign-off mutant check left two survivors: the enable of a receive unit's CR register stuck
+       at 1, so that CR is taken from words with ``pcsN_valid`` low, and the deskew buffer's
+       ``read_clear`` stuck at 0 in the clear of the round count's hold register.
+     - low
+     - ``+test=switch`` now offers CR on the fourth PHY only in a word with ``pcsN_valid`` low ahead of an
+       overhead, with its next two overheads corrupt, while the other three request. Taken, that CR
+       completes the request and moves Cm off the rate. No test can kill the second. Its clear of ``round_gray_hold`` only
+       matters at the first core edge after ``read_clear`` falls, and by then the synchronizer that feeds
+       it holds 0 after a core reset (both share the core reset) and after a receive reset (the round
+       count and ``rx_in_reset`` leave two-flop synchronizers on the same core edges, and a core edge
+       falls between any two receive edges). A model check of the deskew buffer and its synchronizers
+       beside a mutated copy, every input free, proved ``round_count`` equal in every cycle under that
+       clock relation (abc pdr) and found a difference at step 18 without it. The proof's files were
+       not kept in the repository.
+     - fixed (CR); open (the hold register, proved to change no output)
+     - ``+test=switch`` and the sign-off mutant check
+   * - 25
+     - Release 1.0 signed off hold at +3.8 ps at FF in shift mode, and the chip's flat timing reads a
+       block's hold 4 to 6 ps worse than the block alone.
+     - medium
+     - The ECO of release 1.1 repairs hold with a margin of 15 ps in both modes. Sign-off reads 12 ps
+       as 7.5 ps at a synchronizer's first stage in shift mode, so 12 was not enough (runs/eco.rst).
+     - fixed
+     - signoff-1.1: hold at FF +13.4 ps (func) and +11.8 ps (shift), two goals of 8 ps
+   * - 26
+     - The hold buffers that release 1.1 adds on the configuration inputs leave them 4.8 ps of setup at
+       SS against their 350 ps budget, and 3.2 ps with the budget's port driver in the views.
+     - low
+     - None. The budget leaves 290 ps for a path that must also hold at FF, and the integration notes
+       ask for drivers at least as strong as ``BUFx2_ASAP7_75t_R`` close to the north pins.
      - open
-     - ``make reset-runs``, listed in signoff/pending as reset_runs
+     - signoff-1.1 (setup at SS) and ``make views`` (port margins)
 
 Directed runs
 -------------
@@ -532,22 +573,24 @@ the synchronizers are asserted as a level would assert them.
      - the word is taken at the fourth or fifth edge and answered correctly, the request is answered six
        cycles later, and the PHY locks two overhead frames after that block
 
-The 21 runs gave 290 cases, of which 16 failed, all of them ``reset_access`` receive cases (run ``make
-reset-runs``, the same on the frozen RTL and on the working copy of 21:20). An overhead block at the fourth
-edge after a receive reset is taken but never counts towards lock. The reset returns the unit's spacing in
-use to its reset value of 20,461 blocks, and the settings refresh that restores the programmed spacing
-arrives about eleven receive edges after the pin rises and sends the unit back to search. With seed 3 an
-overhead block at edge 11 or later locked the unit two overheads later, and one at edge 10 or earlier did
-not. The cases stay listed under ``reset_runs`` in ``signoff/pending``. Every other access was taken as the
-interface specification gives it (section Resets at the ports), the configuration word at the fourth edge.
+On the frozen RTL and on release 1.0 the 21 runs gave 290 cases, of which 16 failed, all of them
+``reset_access`` receive cases. An overhead block at the fourth edge after a receive reset was taken but
+never counted towards lock. The reset returned the unit's spacing in use to its reset value of 20,461
+blocks, and the settings refresh that restored the programmed spacing arrived about eleven receive edges
+after the pin rose and sent the unit back to search. With seed 3 an overhead block at edge 11 or later
+locked the unit two overheads later, and one at edge 10 or earlier did not. Since the refresh moves a
+single candidate instead (specification, section Resets), all 290 cases pass (run ``make reset-runs``
+after that change, runs/reset_access.rst), and ``signoff/pending`` holds no ``reset_runs`` row. Every
+other access was taken as the interface specification gives it (section Resets at the ports), the
+configuration word at the fourth edge.
 
 Each check was seen to fail on a bad input (``make reset-runs-bad``). Resets of 1 ns (``+rst_ns=1``) left
 no traffic after the core reset and the first receive resets, with a deskew overflow flagged. Resets of 2
 and 5 ns let traffic resume, but the deskew buffer's own pointer assertions failed and the runs exited with
 an error. A core reset that was not followed by a rewrite of ``oh_spacing`` (``+bad=stale``) never brought
 traffic back, and an expected CRC count that ignored the receive reset failed on the register. Accesses
-expected at the second edge (``+edge=2``) failed, since the configuration word was taken at the fourth and
-the request was not answered. The calendar switch check failed on a copy of its row with one listed case
+expected at the second edge (``+edge=2``) failed, since the configuration word was taken at the fourth, the
+request was not answered and no receive unit locked from the overhead at the second edge. The calendar switch check failed on a copy of its row with one listed case
 taken out and on one with a passing case put in.
 
 The runs leave some things unchecked. The resets are asserted on core clock edges and released at one

@@ -247,7 +247,10 @@ slot is equipped when its calendar bit is 1. Calendar C of a good overhead gover
 A PHY locks after three consecutive overheads at the expected spacing and unlocks after three
 consecutive misses. It is ready once it has seen four consecutive good overheads since lock with the frame
 index known, and stays ready until it unlocks. A PHY's blocks reach the group only while it is ready. A
-PHY whose lock is lost, or whose ``oh_spacing`` is rewritten, searches again from its next block.
+PHY whose lock is lost, or whose ``oh_spacing`` is rewritten, searches again from its next block. The one
+exception is a PHY that has found a single overhead, which keeps it as the first of the three and expects
+the next at the new spacing. After a receive reset the first overhead from the fourth edge therefore
+counts towards lock, although the programmed spacing reaches the PHY some cycles later.
 
 A switch of calendar C must be announced: the inactive calendar holds the new calendar unchanged for a
 multiframe before the switch, CR is set in every overhead of every PHY from at least a multiframe

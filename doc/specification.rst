@@ -89,7 +89,9 @@ CRC error counter (saturating at 255), and its fields are ignored. The CR bit of
 kept like C and reaches the core with the status.
 
 The unit keeps the spacing in use while its copy of the settings is invalid, so a core reset alone does
-not disturb the lock. A new ``oh_spacing`` value sends the unit back to search at once.
+not disturb the lock. A new ``oh_spacing`` value sends the unit back to search at once, unless the unit
+holds a single candidate. A single hit has judged no spacing, so the candidate is kept and its next
+overhead is expected at the new spacing from it (section Resets).
 
 The frame index counts the overhead frames of the multiframe. It is set to 0 at a good overhead with OMF
 set and steps modulo 4 at every other overhead in lock, a missed one included. The calendars A and B are
@@ -375,6 +377,17 @@ gap before its mark lets a restarted search catch up, so no skew above 406 align
 running. The margin for that case rests on the two measurements taken apart. The limits that a
 testbench can rely on are in the interface specification (section Skew).
 
+Three attempts to take back entries of this budget are recorded in runs/tolerated_skew.rst. Counting
+the wait from the marks' write positions removes the 21 entries that a restarted search loses, and a
+Gray read pointer made from the next row count, converted on the receive side straight from its
+synchronizer, removes 9 of the 18 entries of the read pointers' return. Together they align 428 core
+periods (273.9 ns) with a wait of 429 cycles and a budget of 69 entries. What stays is inherent: the
+marker gap and round pacing (20 entries each), the write batch, the round step and the count's own
+synchronizer (4 each), the reader's pipeline (7), the mark (1) and the read pointers' synchronizer (9).
+Pacing on the write pointers took back 11 more entries only with some 15 gate levels in one core cycle.
+The change is not built into release 1.1, whose layout is an ECO of release 1.0, because it changes
+the next state of 1,873 registers.
+
 Marks of different frames never pair. The skew is far less than the 20,461-block spacing of the marks,
 each PHY's timer discards a mark that waits longer than 404 cycles, and the reader compares the frame
 index of the four marks at alignment. At short test spacings, where the spacing falls below the timer,
@@ -577,6 +590,18 @@ loses lock and its input is ignored. The core sees the reset level, clears the r
 holds that PHY's status copy invalid, and the reader realigns. The other PHYs keep their lock. The group
 delivers no data until PHY N has relocked and the start sequence has run.
 
+Receive unit N leaves its reset with the reset spacing of 20,461 blocks. The settings refresh that
+brings the programmed ``oh_spacing`` arrives about eleven receive cycles after the pin rises, because the
+core must first see the reset end and then wait before it sends the settings again (below). Until then
+the unit searches at the reset spacing, so the first overhead that it finds, which can be the one in the
+word sampled at the fourth edge, becomes a candidate with its next overhead expected 20,461 blocks on.
+The refresh moves that expectation by the difference of the two spacings, so the first overhead after
+the reset counts as the first of the three hits that lock, as the PCS port takes every word from the
+fourth edge. The unit searches again at the refresh if the moved overhead would already have passed or
+if it has seen a second hit at the reset spacing. The programmed spacing is not kept through the reset
+instead, because the receive domain cannot tell a reset of its own from resets together, after which the
+spacing in use must take its reset value.
+
 A core reset alone clears the deskew read sides, the reader, the packer, the elastic buffer, the mapper
 and the config unit, whose registers return to their reset values. Each receive unit sees the reset
 level, clears the write side of its buffer and its round counter, and writes nothing until its next mark
@@ -718,9 +743,14 @@ outline was then refit once more to the placed cell area of the frozen design, t
 placement repair included, and that placement reached 66.00% (run: routed layout of the frozen RTL).
 The die, 159.678 x 206.820 um or 33,024 um2, is fixed from here on, and the sign-off configuration holds
 it as two goals. After the freeze an RTL change needs a reason from a report, a review or a failing test,
-recorded in runs/. One such change has been made: the calendar switch of section Calendar switch (CR
-into the core, the pending aim and the commit for the other calendar), for the open item of switches
-larger than 3 slots and the directed switch sweep that fails them, recorded in runs/calendar_switch.rst.
+recorded in runs/. Two such changes have been made. The first is the calendar switch of section
+Calendar switch (CR into the core, the pending aim and the commit for the other calendar), for the open
+item of switches larger than 3 slots and the directed switch sweep that fails them, recorded in
+runs/calendar_switch.rst. The second keeps the first overhead after a receive reset (section Resets),
+for the reset access cases of the reset runs, recorded in runs/reset_access.rst. It came after release
+1.0 and was carried into that release's routed layout as a functional ECO (release 1.1, runs/eco.rst),
+with the outline, pins, grid, macros, clock trees and every placed cell kept. The RTL in rtl/ stays that
+of release 1.0, and the change stands as a patch in eco/.
 
 From west to east the block follows the data:
 

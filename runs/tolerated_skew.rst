@@ -1,0 +1,321 @@
+Tolerated skew
+==============
+
+This record covers a change of the deskew reader and buffer, after release 1.0, that takes back the
+entries of the deskew budget that are not inherent, and the runs that judged it. The change is kept as
+runs/tolerated_skew.patch against the RTL of release 1.0. It is not in release 1.1, because its logic
+is too large for a change of the routed layout (section Release 1.1 below).
+
+Reason
+------
+
+Each deskew buffer holds 512 blocks (328 ns of skew), but the released reader aligned a skew of up to
+403 core periods (257.9 ns) at every search, with a wait of 404 cycles. The budget of the
+specification (section Deskew and the tolerated skew) spent 78 entries, and a restarted search lost 21
+more because it reached the earliest PHY's mark up to 21 entries after the mark was written. Three
+items of the budget were open to change:
+
+* Round pacing (20 entries, and 4 more for the round step published a receive cycle late). The
+  reader starts a round only when every PHY has written all of it.
+* The late start of a restarted search (21 entries). The backlog skip stops within 5 rows of the
+  writer, and a fully equipped PHY writes as fast as the search reads.
+* The return of the read row pointers (18 entries). The row count and the Gray pointer were two core
+  registers, and the receive side had a hold and a conversion register after its two flops.
+
+Runs
+----
+
+Every attempt was judged by the skew sweep, ``+test=skew_point`` over skews of 398 to 452 blocks,
+eight clock phases, seeds 3 and 7, with and without the marker gaps (896 runs). The built designs were
+run with ``tb/skew_sweep.sh``. The attempts were run with the same test in the simulator on a copy of
+the RTL whose wait came from a plusarg, over the same grid or, for the overflow point, over a higher
+range of skews with the wait raised so that every skew aligns. A skew is the skew at the ports in core
+periods, and the sweep sees one every period (at x.5).
+
+#. Attempt 2 (run sweep-2). The wait of a head mark starts from the entries already written behind it,
+   four for each whole row of the head's macro behind the head row, so that a restarted search counts
+   the time since the mark was written. The timeout compares with ``>=`` because the wait can now start
+   at any value. With the wait at 425, every skew up to 424.5 aligned at the first search, skews up to
+   428.5 aligned after a restart and none above. The buffer is unchanged, so the first overflow stays at
+   429.5 (design review, later finding 8), and on its own the attempt would allow a wait of 421. Kept.
+#. Attempt 3 (run sweep-3, with attempt 2). The Gray read pointer is made from the next row count, one
+   core register after the release instead of two, and the write side converts the synchronized pointer
+   and compares it without its hold and conversion registers, which the receive period of 2.56 ns
+   allows. With the wait raised to 470, no buffer overflowed up to 437.5 periods and the first
+   overflowed at 438.5, with the marker gap on the latest PHY (458.5 without it), 9 periods later than
+   the released buffer. Kept.
+#. Attempt 1 (runs sweep-1 and sweep-1p, with attempts 2 and 3). A PHY also counts as ready for the walk
+   when every entry that the pipeline and the next takes can claim is already written, as seen on the
+   write pointers, so that the reader follows the latest PHY within a few entries instead of a whole
+   round. The walk learns the PHY of each taken entry only at its rank stage, so the takes still ahead
+   of that stage must be counted in full. Sweep-1 compared the head's distance with the exact count of
+   the two oldest takes in flight in the cycle before the walk uses it. Its first overflow moved to
+   449.5 periods (11 more) in 686 runs over 430 to 500 blocks (seed 3 and part of seed 7), every block
+   of every run was checked, and the bench passed with it and the registered count of attempt 2 below
+   (20 of 20 items, coverage 3 of 3, wait 440). Its compare takes the row select, a subtract, a
+   four-term sum and a 9-bit compare in one core cycle, some 15 gate levels (134 ps of slack with ideal
+   wires), beyond the 10 to 12 levels that a change of the released layout may add. Sweep-1p pipelined
+   the check into two registers ahead of ``all_here`` and ``all_beyond``, which counts one more take in
+   full, and its first overflow came at 441.5 periods (3 more than sweep-3) in 208 runs with the gaps
+   over 432 to 456 blocks. Not kept: the version that fits gains 3 periods for 72 flops and a second
+   readiness rule in the walk.
+
+The attempt 2 that is built takes the count a cycle ahead, so that the head's row select and the
+subtract stay off the timer's path. The count is taken as four entries for each row less one, because
+the head may have moved on by one entry in that cycle, so it never exceeds the entries written. It can
+fall up to five short, and with the wait at 430 the sweep (run sweep-2r) saw skews up to 434.5 align
+after a restart. The wait is therefore 429, which keeps the largest skew that can align four periods
+below 437.5.
+
+.. list-table:: Skew sweep
+   :header-rows: 1
+
+   * - run
+     - design
+     - wait (cycles)
+     - aligned at the first search, up to
+     - aligned after a restart, up to
+     - first overflow (wait raised)
+   * - sweep-base
+     - release 1.0
+     - 404
+     - 403.5
+     - 423.5
+     - 429.5 (449.5 without gaps)
+   * - sweep-2
+     - attempt 2
+     - 425
+     - 424.5
+     - 428.5
+     - not changed
+   * - sweep-3
+     - attempts 2 and 3
+     - 470
+     - every skew until overflow
+     - not reached
+     - 438.5 (458.5)
+   * - sweep-1
+     - attempts 1, 2 and 3
+     - 500
+     - every skew until overflow
+     - not reached
+     - 449.5 (469.5)
+   * - sweep-1p
+     - attempt 1 pipelined, 2 and 3
+     - 500
+     - every skew until overflow
+     - not reached
+     - 441.5 (gaps only)
+   * - sweep-2r
+     - built RTL, wait from a plusarg
+     - 430
+     - 429.5
+     - 434.5
+     - not run
+   * - sweep-built
+     - built RTL
+     - 429
+     - 428.5
+     - 432.5
+     - not run
+
+Sweep-base is ``tb/skew_sweep.sh`` on release 1.0 (19 minutes, most of it the build). No run in any
+sweep overflowed below the first overflow given, and in sweep-base, sweep-2, sweep-2r and sweep-built no
+run overflowed at all. With the marker gaps, a skew above the wait aligned after a restart only up to
+1.5 periods above the wait in every run, because the earliest PHY's own gap lets its search catch up.
+Every aligned run with the marker gaps also flags an elastic buffer underflow (events bit 4), in release
+1.0 as after the change, because the test puts a gap into every frame at the short test spacing. The
+sweep judges alignment and overflow (bit 2, a realignment) only. Lines of sweep-3 and sweep-1 at their
+first overflow::
+
+  skew point: blocks 434 phase -0.96 gaps 1 skew 437.50 aligned 1 events 00010000 checked 45159
+  skew point: blocks 436 phase -1.60 gaps 1 skew 438.50 aligned 1 events 00000100 checked 25823
+  skew point: blocks 446 phase -0.32 gaps 1 skew 448.50 aligned 1 events 00010000 checked 45151
+  skew point: blocks 448 phase -0.96 gaps 1 skew 449.50 aligned 1 events 00000101 checked 24914
+
+Synthesis
+---------
+
+``make synth`` on each design (synthesis estimate, ideal clocks and wires by fan-out). The slacks into
+the changed registers are from static timing of the synthesized netlist with ``constraints/func.sdc``
+and ideal wires, worst over the four PHYs.
+
+.. list-table:: Synthesis
+   :header-rows: 1
+
+   * - design
+     - cells
+     - flops
+     - ``wait_time``
+     - ``mark_age``
+     - ``read_gray``
+     - ``all_here``
+   * - release 1.0
+     - 90,970
+     - 21,494
+     - 161.7 ps
+     - none
+     - 193.2 ps
+     - 320.4 ps
+   * - attempts 1, 2 and 3 (sweep-1)
+     - 90,978
+     - 21,248
+     - 115.3 ps
+     - none
+     - 227.4 ps
+     - not used
+   * - attempts 1 pipelined, 2 and 3 (sweep-1p)
+     - 90,927
+     - 21,310
+     - 97.8 ps
+     - none
+     - 109.1 ps
+     - 232.5 ps
+   * - built RTL
+     - 90,619
+     - 21,274
+     - 138.6 ps
+     - 84.1 ps
+     - 221.6 ps
+     - 295.4 ps
+
+The sibling paths that existed before are the reader's ``skip_far`` (94.7 ps in release 1.0 and 104.1
+ps in the built RTL), whose row select and subtract ``mark_age`` shares, and the buffer's ``read_rows``
+(166.8 and 250.5 ps), whose release input ``read_gray`` now shares. The worst path into any register of
+the reader is 75.1 ps in release 1.0 and 72.5 ps in the built RTL, neither through the changed logic.
+In sweep-1 the walk's ``s1_issue`` fell from 202.7 to 155.7 ps and its new ``entries_near`` had 134.0
+ps. Synthesis moves by some hundreds of cells between runs of nearly the same RTL (90,558 to 90,777 for
+builds of attempt 2 that differ only in the timer's first value), so the cell counts compare only
+roughly. The receive-side registers behind the room check (``bank_*``,
+``write_rows``, ``dropping``) keep more than 600 ps against the 2.56 ns period. A first build of attempt
+2 with the count on the timer's path gave ``wait_time`` 55.7 to 98.2 ps in two syntheses and was
+replaced by the registered count.
+
+Design chosen
+-------------
+
+Attempts 2 and 3 make up the patch, with a wait of 429 cycles. The reader aligns every skew up to 428
+core periods (273.9 ns) at the first search in the sweep, 25 more than release 1.0, and the buffer
+holds 437.5 periods with the latest PHY's marker gap. The target of 328 ns (512 blocks) is not reached.
+
+With the patch the budget is 69 entries, and the count gives 512 - 69 = 443 blocks:
+
+.. list-table:: Deskew buffer budget with the patch
+   :header-rows: 1
+   :widths: 40 8 52
+
+   * - term
+     - entries
+     - why it stays
+   * - the earliest PHY's mark
+     - 1
+     - The mark is an entry of its own.
+   * - round pacing: the reader waits for a whole round of the latest PHY
+     - 20
+     - The round counter is the only view of how far a PHY is through its calendar. A check of the
+       write pointers ahead of the walk took back 11 entries, but only with some 15 gate levels in one
+       core cycle, and 3 once pipelined (attempt 1).
+   * - an alignment-marker gap on the latest PHY, during which the others keep writing
+     - 20
+     - The skew is taken at the marks, and the gap comes after the latest PHY's mark.
+   * - write batch of one receive cycle
+     - 4
+     - The receive unit writes the four entries of a receive cycle together.
+   * - round step published one receive cycle after the round's last entry
+     - 4
+     - The count must not reach the core ahead of the entries that it covers, which cross apart from it.
+   * - round count into the core (sampling, two flops, hold and conversion registers)
+     - 4
+     - The hold register keeps a count cleared by a receive reset behind ``rx_in_reset``, and the core
+       period leaves no room for the conversion ahead of the round compare.
+   * - reader, from the round count to the row release (round compare, three pipeline stages, release
+       register)
+     - 7
+     - The walk is pipelined for the core period.
+   * - read row pointers back into the receive domain (Gray register in the core, then sampling and
+       the second flop in receive cycles)
+     - 9
+     - The Gray register is the source of the crossing and the two flops are the synchronizer. The Gray
+       value is made from the next row count, and the receive side converts and compares it without
+       further registers.
+   * - total
+     - 69
+     -
+
+Of the 78 entries of release 1.0 the patch takes back the 9 of the read pointers' return, and the 21
+entries that a restarted search lost come back through the wait's start (attempt 2). The wait is set so
+that the largest skew that can align stays at least four periods below the largest skew seen without
+overflow, less the count's shortfall of up to 4.5 periods: 437.5 - 4 - 4.5 = 429 core cycles.
+
+The registers whose next state changed are, for each PHY ``n`` and macro:
+
+.. list-table:: Changed registers
+   :header-rows: 1
+
+   * - register
+     - change
+   * - ``gen_phy[n].u_deskew_buffer.read_gray``
+     - made from the next row count
+   * - ``gen_phy[n].u_deskew_buffer.read_gray_hold``, ``read_rows_seen``
+     - removed (256 flops)
+   * - ``gen_phy[n].u_deskew_buffer.dropping``, ``write_overflow``, ``next_macro``, ``bank_write``,
+       ``bank_data``, ``bank_tag``, ``write_rows``
+     - room taken from the synchronizer's output through the Gray conversion
+   * - ``u_deskew_reader.mark_age``
+     - added (36 flops)
+   * - ``u_deskew_reader.wait_time``
+     - starts at ``mark_age``
+   * - ``u_deskew_reader.at_mark``, ``head``, ``probe``, ``live``, ``skip``, ``clean``,
+       ``release_row``, ``skew_alarm``
+     - timeout at 429 cycles, compared with ``>=``
+
+The testbench's ``SKEW_LIMIT`` is 428 blocks (426.75 core periods with the phases of
+``+test=skew``). A first value of 430 blocks put the latest PHY's mark two blocks into a receive word,
+which made 430.75 periods at the ports, and ``+test=skew`` saw ``skew_alarm`` at the limit::
+
+  fail run/test=skew: BENCH FAIL skew: 2 errors, after: ERROR at 13178.24 ns: marker gaps at the limit: events 00000001, deskew overflow 0000
+
+Tests
+-----
+
+.. list-table:: Tests on the built RTL
+   :header-rows: 1
+
+   * - test
+     - result
+   * - ``signoff run signoff/bellis_gmp.toml --only bench,coverage``
+     - bench 20 of 20 items passed, coverage 3 of 3 (``SIGNOFF PARTIAL``, 2 passed)
+   * - ``make calendar-switch``
+     - 156 cases, 37 passed, 119 failed, exactly those listed in signoff/pending
+   * - ``make reset-runs``
+     - 290 cases, 274 passed, 16 failed, exactly those listed in signoff/pending
+   * - ``tb/skew_sweep.sh`` (sweep-built)
+     - 896 of 896 runs reported, every run's bench passed, first search aligned up to 428.5 periods,
+       after a restart up to 432.5, none from 433.5, no overflow
+   * - ``make synth``
+     - 90,619 cells (release 1.0: 90,970, and 90,970 again from its RTL in the same session)
+
+Release 1.1
+-----------
+
+Release 1.1 changes the routed layout of release 1.0 by a functional ECO, which copies the fan-in cones
+of the registers whose next state changed (runs/eco.rst). The equivalence checker compared the
+synthesized netlist of release 1.0 with that of 1.0 plus the reset-access change and this patch: 1,873
+registers' next states differ, against 72 for the reset-access change alone. Attempt 3 moves the room
+check of every deskew write side, so that each bit of ``bank_data``, ``bank_tag`` and ``write_rows`` of
+the four PHYs changes, and the patch removes 256 flops from the scan chains and adds 36 to the core
+clock tree. That is too large to patch into the routed layout while keeping its placement and clock
+trees, so release 1.1 leaves the deskew logic as in release 1.0: it aligns up to 403 core periods
+(257.9 ns), and the item stays listed in signoff/pending with the figure of the patch as the best one.
+The patch is meant for the next implementation from the floorplan, where the layout is built again;
+attempt 2 alone (the reader, 36 flops added) would be the smaller step.
+
+Not checked
+-----------
+
+* Layout timing. Only synthesis and static timing with ideal wires were run. ``read_gray`` now carries the reader's ``release_row``
+  through the incrementer and the Gray conversion, and ``mark_age`` is as deep as ``skip_far``.
+* The sweep's latest PHY never has all 20 slots, so a restarted search with a fully equipped latest
+  PHY, whose mark can be found up to 21 cycles late and can raise ``skew_alarm`` below the wait, was
+  reached neither before nor after the change. It is written down in the specification.
+* Crossings, equivalence, mutants and gate-level simulation were not run on the changed RTL.

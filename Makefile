@@ -111,7 +111,7 @@ ci: tools-present
 # the whole sign-off run of release 1.1 and the project's own scripts, outside CI; release 1.0
 # signs off from its own commit. SIGNOFF_RUN_ARGS=--record writes the run's figures
 OWN_CHECKS = eco-route-report eco-flow-check eco-scan-check eco-reset-check eco-reset-runs eco-calendar-switch \
-	eco-power-sources-check eco-skew-report
+	eco-power-sources-check eco-skew-report mutant-proof
 signoff: eco
 	@status=0; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
@@ -120,6 +120,29 @@ signoff: eco
 		$(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
 	done; \
 	exit $$status
+
+# model check of sign-off mutant 22 (read_clear stuck at 0 in the clear of round_gray_hold) beside the
+# deskew buffer. round_count must match in every cycle under the clock relation, and without it the
+# check must find a difference
+MUTANT_PROOF_DIR = $(BUILD)/mutant_proof
+MUTANT_PROOF_SBY = tests/mutant_proof/mutant_proof.sby
+MUTANT_PROOF_RTL = $(MUTANT_PROOF_DIR)/deskew_buffer_mutant.sv
+
+.PHONY: mutant-proof mutant-proof-bad
+
+$(MUTANT_PROOF_RTL): rtl/deskew_buffer.sv tests/mutant_proof/mutate.py
+	mkdir -p $(MUTANT_PROOF_DIR)
+	python3 tests/mutant_proof/mutate.py $< $@
+
+mutant-proof: $(MUTANT_PROOF_RTL)
+	MUTANT_PROOF_DIR=$(MUTANT_PROOF_DIR) sby -f -d $(MUTANT_PROOF_DIR)/prove $(MUTANT_PROOF_SBY) prove
+
+# sby returns 2 for a counterexample, and other codes for an error or an undecided check
+mutant-proof-bad: $(MUTANT_PROOF_RTL)
+	MUTANT_PROOF_DIR=$(MUTANT_PROOF_DIR) sby -f -d $(MUTANT_PROOF_DIR)/free $(MUTANT_PROOF_SBY) free; \
+	status=$$?; \
+	test $$status -eq 2 || { echo "mutant-proof-bad: no counterexample without the clock relation (sby returned $$status)"; exit 1; }
+	grep -q '^FAIL' $(MUTANT_PROOF_DIR)/free/status
 
 # the bench checks and the project's own scripts on the patched RTL and the ECO's layout
 ECO_BENCH_FILES = $(ECO_RTL_FILES) $(addprefix $(ECO_SRC)/,macros/fakeregfile_128x64.sv tests/reset_x/icg_model.sv \

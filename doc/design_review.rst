@@ -395,8 +395,8 @@ Bellis-GMP specification.
        count and ``rx_in_reset`` leave two-flop synchronizers on the same core edges, and a core edge
        falls between any two receive edges). A model check of the deskew buffer and its synchronizers
        beside a mutated copy, every input free, proved ``round_count`` equal in every cycle under that
-       clock relation (abc pdr) and found a difference at step 18 without it. The proof's files were
-       not kept in the repository.
+       clock relation (abc pdr, ``make mutant-proof``, tests/mutant_proof) and finds a difference at
+       step 19 without it (``make mutant-proof-bad``).
      - fixed (CR); open (the hold register, proved to change no output)
      - ``+test=switch`` and the sign-off mutant check
    * - 25

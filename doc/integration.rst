@@ -10,8 +10,26 @@ supply, how the instances sit in it and what the hand-off views hold.
 
 Every figure names the layout or run that made it. The pin places, clock figures and scan chains come
 from run route-release, the routed layout of commit 4d0954a built from a clean checkout by ``make
-signoff``. Port margins come from its views (``make views``), and power, IR drop and the shift-mode
-latency from the full sign-off run on it, signoff-release (run record "Release 1.0").
+signoff``, and hold for release 1.1 unchanged. Port margins come from the views of release 1.1 (``make
+views``), and power, IR drop and the shift-mode latency from the full sign-off runs, signoff-release
+(run record "Release 1.0") and signoff-1.1 (runs/eco.rst).
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0 (runs/eco.rst). For the chip:
+
+* The outline, pins and their order, the power grid and bumps, the macros, the clock trees and the place
+  of every cell of release 1.0 that the ECO kept are unchanged, and so are the scan chains and their order. The frozen
+  check of sign-off compared them with release 1.0's DEF and passed.
+* A receive unit now counts the first overhead after its receive reset towards lock (interface
+  specification, section Frame and multiframe). Nothing else at the ports changes function.
+* 1,213 cells replace 511 in the next-state logic of the four receive units, 900 spare cells stand in
+  the core (section Spare cells), and the post-route repair added 4,530 hold buffers for a hold margin
+  of at least 8 ps at FF in both modes, against 3.8 ps in release 1.0: 13.4 ps in functional mode and
+  11.8 ps in shift mode in signoff-1.1. The setup slack at SS fell from +22.1 ps to +4.8 ps, set by the
+  configuration inputs (section Port budgets).
+* The views are built again from the ECO's layout. The port margins below are those of release 1.1.
 
 Outline and pins
 ----------------
@@ -266,9 +284,9 @@ also enables the north output registers through one gate. The north input regist
 
 The margin is the slack that the Liberty model of the block leaves at the worst bit of a group with the
 budget applied at the pin, for setup at SS and hold at FF. It comes from the read-back check of the views
-(``make views``, ``build/views/check.txt``), on the views of route-release.
+(``make views``, ``build/views/check.txt``), on the views of release 1.1 (run eco-1.1).
 
-.. list-table:: Port budgets and margins (views of route-release)
+.. list-table:: Port budgets and margins (views of eco-1.1)
    :header-rows: 1
 
    * - ports
@@ -281,14 +299,14 @@ budget applied at the pin, for setup at SS and hold at FF. It comes from the rea
      - ``clk_rxN``
      - 1.15 ns
      - 
-     - 1,105.8 ps (``pcs3_data[103]``)
-     - 26.0 ps (``pcs0_data[56]``)
+     - 1,058.3 ps (``pcs3_data[75]``)
+     - 32.9 ps (``pcs0_data[118]``)
    * - ``odu_req``, ``odu_pos``
      - ``clk_core``
      - 290 ps
      - 
-     - 122.6 ps (``odu_pos[6]``)
-     - 42.3 ps (``odu_pos[4]``)
+     - 89.7 ps (``odu_pos[8]``)
+     - 55.2 ps (``odu_pos[0]``)
    * - ``odu_data``, ``odu_valid``, ``odu_jc``
      - ``clk_core``
      - 
@@ -299,14 +317,14 @@ budget applied at the pin, for setup at SS and hold at FF. It comes from the rea
      - ``clk_core``
      - 350 ps
      - 
-     - 47.4 ps (``cfg_out_ready``)
-     - 40.5 ps (``cfg_in_data[24]``)
+     - 29.9 ps (``cfg_in_data[31]``)
+     - 42.5 ps (``cfg_in_last``)
    * - ``cfg_out_data``, ``cfg_out_valid``, ``cfg_out_last``, ``cfg_in_ready``
      - ``clk_core``
      - 
      - 350 ps
-     - 100.4 ps (``cfg_in_ready``)
-     - 41.3 ps (``cfg_out_data[8]``)
+     - 102.5 ps (``cfg_in_ready``)
+     - 39.6 ps (``cfg_out_data[2]``)
    * - ``scan_in`` / ``scan_out``, in ``shift``
      - ``clk_test``
      - 2.0 ns
@@ -315,9 +333,12 @@ budget applied at the pin, for setup at SS and hold at FF. It comes from the rea
      - none (functional model only)
 
 The models hold no port drivers. Timed through the routed netlist and its SPEF with the constraints'
-``BUFx2_ASAP7_75t_R`` on every input and 5 fF on every output, the same views leave 20.2 ps on the inputs
-and 101.1 ps on the outputs for setup at SS, and 22.4 ps and 45.0 ps for hold at FF. A chip driver weaker
-than that buffer, or a longer wire to the pin, comes out of the margin.
+``BUFx2_ASAP7_75t_R`` on every input and 5 fF on every output, the same views leave 3.2 ps on the inputs
+and 103.2 ps on the outputs for setup at SS, and 28.1 ps and 43.5 ps for hold at FF. A chip driver weaker
+than that buffer, or a longer wire to the pin, comes out of the margin. The input figure is that of the
+configuration inputs, whose hold buffers release 1.1 raised for the chip's hold margin (release 1.0:
+20.2 ps), so the north edge's drivers must be at least as strong as that buffer and sit close to the
+pins.
 
 Resets
 ------
@@ -459,6 +480,19 @@ specification's budget, so the power and the drop are estimates. Four instances 
 both rails the worst drop lies at the bank 2 macro of the elastic buffer (x 128.4 um, y 81.4 to 81.7 um), where the macro current enters at
 its pins (run signoff-release).
 
+Spare cells
+-----------
+
+The layout of release 1.1 holds 900 spare cells for later changes in metal alone. They stand in 90
+clusters spread over the core outside the macros, 3 um clear of them, so that every region of about 26 x
+26 um holds 3 to 10 clusters. A cluster holds two INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1 and one
+BUFx4f, all LVT, and a TIELOx1 that holds every spare input low. The outputs are open. The cells of
+cluster N are named ``spareN_0`` to ``spareN_8`` and ``spareN_tie``, on the tie net ``spareN_low``, and
+all of them are dont_touch, so that repair neither sizes nor removes them. A change takes a spare's
+inputs off its tie net and wires its output in metal only. There are no spare flops, because a flop off
+the clock trees would be an unclocked register at sign-off, and a scan flop off the chains would fail
+the scan check.
+
 Hand-off views
 --------------
 
@@ -498,10 +532,12 @@ on two swapped pins, an arc on the wrong clock and a cut-off model.
      - ``bellis_gmp.odb``, ``bellis_gmp.def``
      - copies of the final layout
 
-On the views of route-release every check passed. The LEF holds 1,490 signal pins in the order, side and
-layer of its pin order file, and each model holds 1,110 setup, 1,105 hold and 712 clock-to-output arcs.
-The worst setup slack at SS is 11.03 ps from the views against 11.00 ps from the layout's own report,
-and the worst hold slack at FF 6.13 ps against 6.10 ps.
+On the views of release 1.1 (eco-1.1) every check passed. The LEF holds 1,490 signal pins in the order,
+side and layer of its pin order file, and each model holds 1,110 setup, 1,105 hold and 712
+clock-to-output arcs. The worst setup slack at SS is 0.25 ps from the views against 0.30 ps from the
+layout's own report, and the worst hold slack at FF 15.07 ps against 15.00 ps. Both are the repair's
+own timing of the layout, which reads setup some 4 ps lower and hold up to 4.5 ps higher than sign-off
+(runs/eco.rst).
 
 The views cannot express the following:
 
@@ -518,9 +554,10 @@ The views cannot express the following:
 Open items
 ----------
 
-The full sign-off run on route-release (signoff-release) passed every check, and the project's own
-scripts pass, among them the scan shift through all 16 chains on the final netlist with the scan_en tree
-inside its fan-out rule. These items of the specification's function stay open in ``signoff/pending``:
+The full sign-off run on the layout of release 1.1 (signoff-1.1) passed every check, frozen and
+equivalence among them, and the project's own scripts pass, among them the scan shift through all 16
+chains on the final netlist. These items of the specification's function stay open in
+``signoff/pending``:
 
 * A calendar switch is held at every phase of the framer's frame only when its step of Cm,
   ``L x 33 x dE / 2560`` words for a change of ``dE`` slots and a frame of ``L`` core cycles, is at most
@@ -533,6 +570,6 @@ inside its fan-out rule. These items of the specification's function stay open i
   (257.9 ns), although each deskew buffer holds 512 blocks (328 ns). A skew of 404 to 424 periods can
   raise ``skew_alarm`` before it aligns, and 425 or more never aligns (interface specification, section
   Skew). The PCS and the line must keep the skew of a group inside 257.9 ns.
-* An overhead block that reaches a PHY within about ten receive edges after its receive reset ends is
-  taken but does not count towards lock, because the settings refresh that follows the reset restarts
-  the search (``make reset-runs``). The PHY locks on the overheads after it.
+
+The overhead block that reaches a PHY within about ten receive edges after its receive reset, which
+release 1.0 took without counting it towards lock, counts in release 1.1.

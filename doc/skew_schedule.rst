@@ -7,6 +7,11 @@ offsets are the clock pins of the 20 register file macros. This document lists e
 exception is listed: which pins, which tap, the path that it serves, its slack and its reason. The limits
 come from the Bellis-GMP specification, section "Clock trees and skew schedule".
 
+The figures below are those of the routed layout of release 1.0 (route-release). The ECO of release
+1.1 kept the trees, and its skew report (``make signoff``, layout eco-1.1) reads each of the 110 figures
+of the clock check within 1.8 ps of them, the largest move being the insertion delay of ``clk_rx3`` at
+SS (276.0 to 277.8 ps).
+
 Construction
 ------------
 

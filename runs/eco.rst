@@ -239,6 +239,49 @@ them afterwards and was run on its own (PASS in 6 s; ``make mutant-proof-bad`` f
 step 19). ``make views`` built the views from the ECO's database and read them back, every check passing
 (integration notes, section Hand-off views).
 
+Release run
+-----------
+
+``signoff run signoff/bellis_gmp_eco.toml --release`` on the same layout, with the release bars and the
+figures of signoff-1.1 as the record (run release-1.1), passed, alone on the machine but for the end of a
+CI run in its first five minutes::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 56 s
+    PASS  placement    4 of 4 items passed, 57 s
+    PASS  structure    6 of 6 items passed, 64 s
+    PASS  grid         7 of 7 items passed, 87 s
+    PASS  bench        20 of 20 items passed, 135 s
+    PASS  design       14 of 14 items passed, 136 s
+    PASS  macros       7 of 7 items passed, 139 s
+    PASS  crossings    11 of 11 items passed, 266 s
+    PASS  equiv        6 of 6 items passed, 278 s
+    PASS  coverage     3 of 3 items passed, 329 s
+    PASS  frozen       7 of 7 items passed, 387 s
+    PASS  parasitics   3 of 3 items passed, 406 s
+    PASS  electrical   13 of 13 items passed, 406 s
+    PASS  slack        45 of 45 items passed, 414 s
+    PASS  corners      11 of 11 items passed, 414 s
+    PASS  lvs          7 of 7 items passed, 544 s
+    PASS  routing      6 of 6 items passed, 1143 s
+    PASS  power        8 of 8 items passed, 1309 s
+    PASS  drc          3 of 3 items passed, 1358 s
+    PASS  gatesim      24 of 24 items passed, 1365 s
+    PASS  ir           2 of 2 items passed, 1479 s
+    PASS  mutants      2 of 2 items passed, 1479 s
+    PASS  rtl          7 of 7 items passed, 1782 s
+    PASS  exceptions   3 of 3 items passed, 2719 s
+    PASS  clocks       22 of 22 items passed, 2719 s
+    PASS  constrained  19 of 19 items passed, 2719 s
+    PASS  sdc          25 of 25 items passed, 2720 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bellis_gmp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not run or not judged
 ---------------------
 

@@ -36,6 +36,7 @@ release-1.0          2026-12-24  release         +22.1     0           +3.8     
 signoff-1.0.1        2026-12-24  sign-off        +22.1     0           +3.8     0 short   0          16,096 + 5,618
 eco-1.1              2026-12-24  GDS (ECO)       +0.3      0           +10.3    0 short   0          16,520 + 5,618
 signoff-1.1          2026-12-24  sign-off        +4.8      0           +11.8    0 short   0          16,520 + 5,618
+release-1.1          2026-12-24  release         +4.8      0           +11.8    0 short   0          16,520 + 5,618
 ===================  ==========  ==============  ========  ==========  =======  ========  =========  =========
 
 The synthesis runs are described in the first synthesis record, the placement trial in its own
@@ -78,4 +79,5 @@ eco-1.1 and signoff-1.1 are described in runs/eco.rst. eco-1.1 is the layout of 
 eco/ on the layout of release 1.0 rebuilt from its commit, built by ``make signoff`` from a clean
 checkout, with the post-route repair's own slack; its area counts the cells of the cones, the spares and
 the repair. signoff-1.1 is the full sign-off run on it with the ECO's configuration (SIGNOFF PASS), whose
-figures are in runs/signoff.csv.
+figures are in runs/signoff.csv, and release-1.1 the run with the release bars on the same layout
+(SIGNOFF PASS).

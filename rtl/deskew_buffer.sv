@@ -49,7 +49,6 @@ module deskew_buffer (
   logic [1:0]      next_macro;
   logic            dropping;
   logic [3:0][7:0] read_gray_sync;
-  logic [3:0][7:0] read_gray_hold;
   logic [3:0][7:0] read_rows_seen;
   logic [3:0]      room;
   logic [3:0][7:0] read_rows;
@@ -62,22 +61,12 @@ module deskew_buffer (
     .data_out (read_gray_sync)
   );
 
-  always_ff @(posedge clk_write) begin
-    if (write_clear) begin
-      read_gray_hold <= '0;
-      read_rows_seen <= '0;
-    end else begin
-      read_gray_hold <= read_gray_sync;
-      for (int m = 0; m < 4; m++) begin
-        read_rows_seen[m] <= from_gray(read_gray_hold[m]);
-      end
-    end
-  end
-
-  // a difference above 128 counts as full, because a core reset can clear
-  // the read pointers before core_in_reset arrives
+  // the synchronized pointer is converted and compared without a register, which the receive
+  // period allows. a difference above 128 counts as full, because a core reset can clear the
+  // read pointers before core_in_reset arrives
   always_comb begin
     for (int m = 0; m < 4; m++) begin
+      read_rows_seen[m] = from_gray(read_gray_sync[m]);
       room[m] = !(8'(write_rows[m] - read_rows_seen[m]) >= 8'd128);
     end
   end
@@ -232,7 +221,7 @@ module deskew_buffer (
     end else begin
       for (int m = 0; m < 4; m++) begin
         read_rows[m] <= read_rows[m] + 8'(release_row[m]);
-        read_gray[m] <= to_gray(read_rows[m]);
+        read_gray[m] <= to_gray(read_rows[m] + 8'(release_row[m]));
       end
     end
   end
@@ -332,7 +321,7 @@ module deskew_buffer (
       single_step(write_gray_hold[m], $past(write_gray_hold[m])));
 
     assert property (@(posedge clk_write) disable iff (write_clear)
-      8'(from_gray(read_gray_hold[m]) - from_gray($past(read_gray_hold[m]))) <= 8'(READ_STEPS));
+      8'(read_rows_seen[m] - $past(read_rows_seen[m])) <= 8'(READ_STEPS));
 
     assert property (@(posedge clk_write) disable iff (write_clear || read_clear)
       !bank_write[m] || 8'(write_rows[m] - read_rows[m]) <= 8'd128);

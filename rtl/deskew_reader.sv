@@ -38,7 +38,7 @@ module deskew_reader #(
   output logic                   realign
 );
 
-  localparam int TOLERATED_SKEW = 404;
+  localparam int TOLERATED_SKEW = 429;
   localparam logic [7:0] HIGH_MARK = 8'd116;
   localparam int IN_FLIGHT_CYCLES = 12;
   localparam logic [2:0] DRAIN_CYCLES = 3'd4;
@@ -151,6 +151,8 @@ module deskew_reader #(
   logic [3:0]      at_mark;
   logic [3:0]      live;
   logic [3:0][8:0] wait_time;
+  logic [3:0][8:0] mark_age;
+  logic [3:0][7:0] rows_behind;
   logic [3:0]      clean;
   logic [3:0][7:0] probe_distance;
   logic [3:0]      probe_exists;
@@ -188,6 +190,25 @@ module deskew_reader #(
     for (int k = 0; k < 4; k++) begin
       head_distance[k] = written_q[k][head[k][1:0]] - head[k][9:2];
       skip_now[k] = searching && skip[k] && !at_mark[k] && skip_far[k] && !reset_q[k];
+    end
+  end
+
+  // a restarted search can reach a mark well after it was written, so the wait starts from the
+  // entries already written behind the mark. they are taken from the head's macro a cycle ahead,
+  // four for each whole row behind the head, less one because the head may have moved on by one
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      rows_behind[k] = head_distance[k] - 8'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_age <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        mark_age[k] <= rows_behind[k][7] ? 9'd0 : {rows_behind[k][6:0], 2'b11};
+      end
     end
   end
 
@@ -241,7 +262,7 @@ module deskew_reader #(
   // apart each time and never all hold a mark together
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      timeout[k] = at_mark[k] && (wait_time[k] == 9'(TOLERATED_SKEW - 1));
+      timeout[k] = at_mark[k] && (wait_time[k] >= 9'(TOLERATED_SKEW - 1));
     end
   end
 
@@ -878,7 +899,7 @@ module deskew_reader #(
             at_mark[k] <= 1'b1;
             probe[k] <= head[k];
             live[k] <= 1'b0;
-            wait_time[k] <= '0;
+            wait_time[k] <= mark_age[k];
             clean[k] <= group_ok;
           end else begin
             if (discard_entry[k]) begin

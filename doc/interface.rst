@@ -269,21 +269,22 @@ Skew
 
 The skew between two PHYs is the time between the rising receive-clock edges that sample the overhead
 blocks of one frame, in core periods of 640 ps. Alignment-marker gaps are part of it. Each PHY's head mark
-waits at most 404 core cycles for the others. After a reset that wait differs from this skew by less than
-one cycle. After a restart of the search (a realignment or a mark that waited in vain) the earliest PHY's
-mark can be found up to 21 cycles late, so the wait can fall short of the skew by as much.
+waits at most 429 core cycles for the others, counted from the cycle in which the mark was written
+within five cycles. After a reset that wait differs from this skew by less than one cycle. After a
+restart of the search (a realignment or a mark that waited in vain) the earliest PHY's mark is timed up to
+five cycles short.
 
 .. list-table:: Skew between the earliest and the latest PHY
    :header-rows: 1
 
    * - skew (core periods)
      - outcome
-   * - up to 403 (257.9 ns)
+   * - up to 428 (273.9 ns)
      - aligns, and no deskew buffer overflows
-   * - 404 to 424
+   * - 429 to 433
      - can raise ``skew_alarm`` and then align after a restart of the search, and no deskew buffer
        overflows
-   * - 425 (272.0 ns) or more
+   * - 434 (277.8 ns) or more
      - raises ``skew_alarm`` and never aligns
 
 ``skew_alarm`` is raised only when the waiting PHY was ready for the whole wait, and a skew beyond the

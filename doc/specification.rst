@@ -127,8 +127,11 @@ read selects the row group of eight in the cycle of the macro read and the row w
 
 Each macro has its own Gray write row pointer (8 bits, into the core) and Gray read row pointer (into
 the receive domain). A macro takes at most one write per receive cycle and one read per core cycle, so
-each pointer steps by at most one per clock of its own domain. Each pointer passes a two-flop
-synchronizer, a hold register and a Gray-to-binary register on the far side. A macro is full when the
+each pointer steps by at most one per clock of its own domain. The write pointer passes a two-flop
+synchronizer, a hold register and a Gray-to-binary register in the core. The read pointer is registered
+in Gray from the next row count, in the same core cycle as the count, and the receive side converts it
+straight from its two-flop synchronizer and compares it in the same receive cycle. The conversion and the
+8-bit subtract take well under the 2.56 ns receive period. A macro is full when the
 write pointer less the read pointer seen is 128 or more. The write side then raises ``write_overflow``,
 writes nothing more until the next mark that finds room, and clears the flag when that mark is written.
 The write side also writes nothing after its own reset or a core reset until its next mark. The overflow
@@ -144,8 +147,13 @@ a cycle until the head is within 5 rows of the writer, because one entry a cycle
 backlog of whole frames at short overhead spacings. It then reads each PHY's store one entry a cycle and
 discards entries up to the next mark, which stays at the head.
 
-Each PHY has its own wait timer, started when its head becomes a mark. A mark that has waited 404 core
-cycles without the other three is discarded, and every PHY skips its backlog again. The reader flags
+Each PHY has its own wait timer, started when its head becomes a mark. The timer does not start from
+zero but from the mark's age, the entries that the PHY has already written behind it, so that a mark
+found late by a restarted search is timed from when it was written. The age is taken a cycle ahead from
+the head's macro, as four entries for each whole row of that macro behind the head row, less one because
+the head may move on by one entry in that cycle. It never exceeds the entries written and falls up to
+five short. A mark whose timer reaches 428 (a wait of 429 core cycles) without the other three is
+discarded, and every PHY skips its backlog again. The reader flags
 ``skew_alarm`` when it discards such a mark while all four PHYs were ready for the whole wait. A PHY
 that is not ready, has overflowed or is in reset discards its head mark at once.
 
@@ -346,50 +354,43 @@ block per core cycle, four per receive cycle).
    * - reader, from the round count to the row release (round compare, three pipeline stages, release
        register)
      - 7
-   * - read row pointers back into the receive domain (count and Gray registers in the core, then
-       sampling, two flops, hold and conversion registers in receive cycles)
-     - 18
+   * - read row pointers back into the receive domain (count and Gray registers in one core cycle, then
+       sampling and two flops in receive cycles, converted and compared without a register)
+     - 9
    * - total
-     - 78
+     - 69
 
-The count gives 512 - 78 = 434 blocks. It takes every synchronizer at its shortest and the buffer as
+The count gives 512 - 69 = 443 blocks. It takes every synchronizer at its shortest and the buffer as
 one pool, while each macro fills at 128 rows of its own, so the buffer overflows somewhat earlier. The
-skew sweep with the reader's wait raised to 448 cycles (``tb/skew_sweep.sh`` with the wait as its
-second argument) saw no overflow up to a skew of 429 core periods at the ports and the first at 429.5,
-with the latest PHY's marker gap in the first round after its mark. The pacing stays per round, and the
-buffer is not enlarged.
+skew sweep with the reader's wait raised to 470 cycles saw no overflow up to a skew of 437.5 core
+periods at the ports and the first at 438.5, with the latest PHY's marker gap in the first round after its
+mark (458.5 without the gap). The pacing stays per round, and the buffer is not enlarged.
 
 The reader measures the skew as the wait, in core cycles, between finding the first and the last head
-mark. After a reset each buffer begins with a mark, so the wait follows the skew at the ports within
-one cycle. After a restart of the search, the backlog skip leaves the head up to 21 entries behind the
-writer (5 rows, on a distance one cycle old), and a fully equipped PHY writes as fast as the search reads.
-The earliest PHY's mark can then be found up to 21 cycles late, and the wait falls short of the skew by
-as much. The wait is therefore set so that the largest skew that can align stays at least four periods
-below the largest skew seen without overflow:
+mark, counted from the earliest mark's age. After a reset each buffer begins with a mark, so the wait
+follows the skew at the ports within one cycle. After a restart of the search, the backlog skip leaves
+the head up to 21 entries behind the writer, and the age makes up for it to within five entries. A mark
+is discarded at a wait of 429 cycles, so the largest skew that can align, about 434 core periods after a
+restart, stays four periods below the first overflow:
 
-    wait = 429 - 21 - 4 = 404 core cycles
+    wait = 437.5 - 4 - 5 ≈ 429 core cycles
 
-A skew of up to 403 core periods (257.9 ns) aligns at every search. A larger skew can raise
-``skew_alarm`` and still align after a restart of the search, up to 424 core periods in the sweep with
-the built wait (``tb/skew_sweep.sh``). No deskew buffer overflowed in that sweep, with or without the
-marker gaps. The sweep does not combine a late search with a marker gap, because the earliest PHY's own
-gap before its mark lets a restarted search catch up, so no skew above 406 aligned with the gaps
-running. The margin for that case rests on the two measurements taken apart. The limits that a
-testbench can rely on are in the interface specification (section Skew).
+A skew of up to 428 core periods (273.9 ns) aligns at every search. A larger skew can raise
+``skew_alarm`` and still align after a restart of the search, up to 432.5 core periods in the sweep of
+the built design (run sweep-built of runs/tolerated_skew.rst). No deskew buffer overflowed in that sweep,
+with or without the marker gaps. The limits that a testbench can rely on are in the interface
+specification (section Skew).
 
-Three attempts to take back entries of this budget are recorded in runs/tolerated_skew.rst. Counting
-the wait from the marks' write positions removes the 21 entries that a restarted search loses, and a
-Gray read pointer made from the next row count, converted on the receive side straight from its
-synchronizer, removes 9 of the 18 entries of the read pointers' return. Together they align 428 core
-periods (273.9 ns) with a wait of 429 cycles and a budget of 69 entries. What stays is inherent: the
-marker gap and round pacing (20 entries each), the write batch, the round step and the count's own
-synchronizer (4 each), the reader's pipeline (7), the mark (1) and the read pointers' synchronizer (9).
-Pacing on the write pointers took back 11 more entries only with some 15 gate levels in one core cycle.
-The change is not built into release 1.1, whose layout is an ECO of release 1.0, because it changes
-the next state of 1,873 registers.
+Three attempts to take back entries of the budget are recorded in runs/tolerated_skew.rst. Counting the
+wait from the marks' write positions removes the 21 entries that a restarted search loses, and the read
+pointer made from the next row count and converted on the receive side straight from its synchronizer
+removes 9 of the 18 entries of the pointers' return. Both are built. What stays is inherent: the marker
+gap and round pacing (20 entries each), the write batch, the round step and the count's own synchronizer
+(4 each), the reader's pipeline (7), the mark (1) and the read pointers' synchronizer (9). Release 1.0
+aligned 403 core periods (257.9 ns) with a wait of 404 cycles and 78 entries of budget.
 
 Marks of different frames never pair. The skew is far less than the 20,461-block spacing of the marks,
-each PHY's timer discards a mark that waits longer than 404 cycles, and the reader compares the frame
+each PHY's timer discards a mark that waits longer than 429 cycles, and the reader compares the frame
 index of the four marks at alignment. At short test spacings, where the spacing falls below the timer,
 a set can still hold marks of neighbouring frames. The reader then discards only the marks that are one
 frame behind, so the others wait for their partners instead of the set moving on by a frame and pairing
@@ -743,14 +744,15 @@ outline was then refit once more to the placed cell area of the frozen design, t
 placement repair included, and that placement reached 66.00% (run: routed layout of the frozen RTL).
 The die, 159.678 x 206.820 um or 33,024 um2, is fixed from here on, and the sign-off configuration holds
 it as two goals. After the freeze an RTL change needs a reason from a report, a review or a failing test,
-recorded in runs/. Two such changes have been made. The first is the calendar switch of section
+recorded in runs/. Three such changes have been made. The first is the calendar switch of section
 Calendar switch (CR into the core, the pending aim and the commit for the other calendar), for the open
 item of switches larger than 3 slots and the directed switch sweep that fails them, recorded in
 runs/calendar_switch.rst. The second keeps the first overhead after a receive reset (section Resets),
-for the reset access cases of the reset runs, recorded in runs/reset_access.rst. It came after release
-1.0 and was carried into that release's routed layout as a functional ECO (release 1.1, runs/eco.rst),
-with the outline, pins, grid, macros, clock trees and every placed cell kept. The RTL in rtl/ stays that
-of release 1.0, and the change stands as a patch in eco/.
+for the reset access cases of the reset runs, recorded in runs/reset_access.rst. It was carried into the
+routed layout of release 1.0 as a functional ECO (release 1.1, runs/eco.rst). The third is the deskew
+change of section Deskew and the tolerated skew, recorded in runs/tolerated_skew.rst, which was too large
+for that ECO. Release 2.0 builds the second and third from the RTL in a new synthesis, placement, clock
+tree and routing, inside the same die, pins, pin order, macro places and power grid.
 
 From west to east the block follows the data:
 
@@ -954,9 +956,9 @@ Known limits
   highest framer rate 6 slots up and 3 down, and none above ``L`` = 2,947). Larger switches
   are not supported, because the agreement's CR does not say which overhead frame switches. This is
   open.
-* A skew from 404 to 424 core periods can raise ``skew_alarm`` and still align after a restart of the
-  search, because the restarted search can find the earliest PHY's mark up to 21 cycles late (section
-  Deskew and the tolerated skew). No buffer overflows in that range.
+* A skew from 429 to 433 core periods can raise ``skew_alarm`` and still align after a restart of the
+  search, because the mark's age is taken up to five entries short (section Deskew and the tolerated
+  skew). No buffer overflows in that range.
 * ``Cm_ff`` rests on the frame before last and on the fill at position 384, not at the commit. A framer
   whose frame length changes from frame to frame is followed one frame late, and the fill part absorbs
   the difference. With irregular request gaps the fill was seen to wander from 64 to 116 words.

@@ -279,10 +279,10 @@ while the group is aligned, and a PHY number that differs from the expected one 
 
 The north input registers (``cfg_in_data``, ``cfg_in_valid``, ``cfg_in_last``) have no reset, so that
 each pin drives a flop input directly. Nothing reads them until a reset register shows that
-``cfg_in_ready`` was high. ``cfg_out_ready`` is the one input port with logic ahead of its register: it
-enables the output registers through one gate, because an offered word must stay unchanged until the
-ring takes it and the output registers must load the next word in the cycle it is taken. Its path has
-the north input budget (section Budgets).
+``cfg_in_ready`` was high. The output registers load a word only while they are empty, so a word that
+the ring takes is followed by at least one cycle without ``cfg_out_valid``, which the interface allows
+(one word every two cycles at most). ``cfg_out_ready`` then reaches ``cfg_out_valid`` alone, through one
+gate, and never the data and last registers. Its path has the north input budget (section Budgets).
 
 Rates and the slot cap
 ----------------------
@@ -872,8 +872,8 @@ The scan flop's clock to output is 77 ps in LVT at SS, 81 ps derated.
 Flops are LVT. RVT would leave about 440 ps between core registers, and SLVT is kept for logic on the
 worst paths, since 20,000 SLVT flops would use the whole 25% share alone. Every macro output is
 registered in its channel, and the crossbar is a stage of its own. Every input port drives one register
-next to its pin, and every output comes from one. The one exception is ``cfg_out_ready``, which enables
-the north output registers through one gate (section Config unit).
+next to its pin, and every output comes from one. The one exception is ``cfg_out_ready``, which reaches
+``cfg_out_valid`` through one gate (section Config unit).
 
 The single-cycle loops are the sigma-delta accumulator, the elastic buffer read pointer and fill count,
 the gearbox fill and the reader's calendar position and read pointers. They are kept narrow and placed

@@ -493,9 +493,10 @@ module config_unit #(
   end
 
   // response sender
-  // a word stays offered until the ring takes it, so cfg_out_ready reaches the output registers
-  // through one gate. the next word is refilled only in the cycle after the output took the
-  // last one, which keeps the port out of the queue logic
+  // a word stays offered until the ring takes it. the output registers load only while empty, so
+  // cfg_out_ready reaches cfg_out_valid alone and never the 34 data and last registers, which
+  // keeps the late north input off a wide enable. the next word is refilled only in the cycle
+  // after the output took the last one, which keeps the port out of the queue logic
   logic        next_valid;
   logic [31:0] next_word;
   logic        next_last;
@@ -504,7 +505,7 @@ module config_unit #(
   logic        output_load;
   logic        next_free;
 
-  assign output_load = next_valid && (!cfg_out_valid || cfg_out_ready);
+  assign output_load = next_valid && !cfg_out_valid;
   assign next_free   = !next_valid;
   assign queue_pop   = next_free && !reading && (queue_count != 3'd0);
 

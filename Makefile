@@ -20,6 +20,12 @@ FLOW_FINAL_DEF ?= $(BUILD)/flow/$(TOP)_final.def
 FLOW_GDS ?= $(BUILD)/flow/$(TOP).gds
 LAYOUT_VARS = -D layout_def=$(FLOW_FINAL_DEF) -D layout_gds=$(FLOW_GDS)
 
+# release 1.0's routed layout, rebuilt from its commit, holds the footprint that later releases keep
+BASE_COMMIT ?= 57e735e
+BASE_DIR = $(BUILD)/base
+BASE_DEF = $(BASE_DIR)/build/flow/$(TOP)_final.def
+BASE_THREADS ?= 4
+
 # the last netlist of the flow is the routed one
 FLOW_NETLIST ?= $(BUILD)/flow/$(TOP)_final.v
 EQUIVALENCE_NETLIST = $(FLOW_NETLIST)
@@ -31,9 +37,7 @@ include tools/tools.mk
 MUTANTS ?= 1
 BENCH_CHECKS = lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
-# release 1.1 is the ECO of eco/ on the routed layout of release 1.0 (tools/eco.mk), so CI builds
-# that layout from its commit, patches it and judges the patched RTL and layout
-CI_STEPS = eco-bench eco-synth eco eco-check eco-flow-check eco-power-sources-check eco-equivalence
+CI_STEPS = bench synth flow base early layout-check flow-check footprint-check power-sources-check equivalence
 
 .PHONY: all synth lint bench flow early early-synth layout-check ci signoff clean
 
@@ -73,21 +77,37 @@ early:
 	test -f $(FLOW_PLACED_DEF) || { echo "no placed layout at $(FLOW_PLACED_DEF)"; exit 1; }
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) --early $(FLOW_PLACED_DEF) --out $(SIGNOFF_DIR)/early
 
-# the routed layout: legal macros, connected supplies, no router marker, open or short, and
-# slack at both corners; a miss passes only where signoff/pending lists it
-LAYOUT_CHECKS = placement,macros,grid,routing,antenna,slack
-layout-check:
+# the routed layout: the footprint of the released layout kept, legal macros, connected supplies, no
+# router marker, open or short, and slack at both corners; a miss passes only where signoff/pending
+# lists it
+LAYOUT_CHECKS = frozen,placement,macros,grid,routing,antenna,slack
+layout-check: $(BASE_DEF)
 	test -f $(FLOW_FINAL_DEF) || { echo "no routed layout at $(FLOW_FINAL_DEF)"; exit 1; }
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_DIR)/layout
 
-# the ECO's layout, from its own configuration: unchanged against the release it started from,
-# equivalent to the patched RTL's netlist, and legal, routed and timed as layout-check judges it
-ECO_SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
-ECO_CHECKS = frozen,equiv,$(LAYOUT_CHECKS)
-.PHONY: eco-check
-eco-check:
-	test -f $(ECO_SIGNOFF_CONFIG) || { echo "no ECO configuration at $(ECO_SIGNOFF_CONFIG)"; exit 1; }
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(ECO_CHECKS) --out $(SIGNOFF_DIR)/eco
+# release 1.0's routed layout, rebuilt once by its commit's own flow in a folder of its own, is the
+# start of [frozen] in the sign-off configuration, since release 2.0 keeps its die, pins and pin
+# order. The outer make's variables are kept from it, so it builds exactly as the commit would alone
+.PHONY: base footprint-check footprint-check-bad
+base: $(BASE_DEF)
+
+$(BASE_DEF):
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { \
+		echo "base: commit $(BASE_COMMIT) is not in this clone (shallow?): fetch it, or set BASE_COMMIT"; exit 1; }
+	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
+	cd $(BASE_DIR) && env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u MAKELEVEL \
+		make flow NUM_CORES=$(BASE_THREADS) ROUTE_THREADS=$(BASE_THREADS) > flow.log 2>&1 \
+		|| { tail -20 $(BASE_DIR)/flow.log; exit 1; }
+	test -s $@
+
+# macro places and orientation, and the power grid's wiring, as in the released layout
+footprint-check: $(BASE_DEF)
+	python3 scripts/footprint_check.py --start $(BASE_DEF) --final $(FLOW_FINAL_DEF)
+
+# a moved macro, a turned macro and a cut grid strap must each fail the check
+footprint-check-bad: $(BASE_DEF)
+	python3 scripts/footprint_check.py --start $(BASE_DEF) --final $(FLOW_FINAL_DEF) --bad $(BUILD)/footprint_bad
 
 # the same checks on the synthesized netlist, before any layout
 early-synth: synth
@@ -108,16 +128,16 @@ ci: tools-present
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off run of release 1.1 and the project's own scripts, outside CI; release 1.0
-# signs off from its own commit. SIGNOFF_RUN_ARGS=--record writes the run's figures
-OWN_CHECKS = eco-route-report eco-flow-check eco-scan-check eco-reset-check eco-reset-runs eco-calendar-switch \
-	eco-power-sources-check eco-skew-report mutant-proof
-signoff: eco
+# the whole sign-off run and the project's own scripts; SIGNOFF_RUN_ARGS=--record writes the run's figures
+OWN_CHECKS = flow-route-report flow-check scan-check reset-check reset-runs calendar-switch power-sources-check \
+	skew-report footprint-check mutant-proof
+signoff: flow $(BASE_DEF)
 	@status=0; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $$check"; \
-		$(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
+		$(MAKE) --no-print-directory $$check ROUTE_STAGE=final SCAN_DB=$(BUILD)/flow/$(TOP)_final.odb \
+			|| { status=1; echo "signoff: $$check FAILED"; }; \
 	done; \
 	exit $$status
 
@@ -144,45 +164,14 @@ mutant-proof-bad: $(MUTANT_PROOF_RTL)
 	test $$status -eq 2 || { echo "mutant-proof-bad: no counterexample without the clock relation (sby returned $$status)"; exit 1; }
 	grep -q '^FAIL' $(MUTANT_PROOF_DIR)/free/status
 
-# the bench checks and the project's own scripts on the patched RTL and the ECO's layout
-ECO_BENCH_FILES = $(ECO_RTL_FILES) $(addprefix $(ECO_SRC)/,macros/fakeregfile_128x64.sv tests/reset_x/icg_model.sv \
-	tb/cell_models.sv tb/bellis_gmp_tb.sv)
-
-.PHONY: eco-bench eco-route-report eco-flow-check eco-reset-runs eco-calendar-switch eco-power-sources-check \
-	eco-skew-report
-
-eco-bench: eco-src
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/ci_eco_bench
-
-eco-route-report:
-	$(MAKE) --no-print-directory flow-route-report ROUTE_PLACE_DIR=$(ECO_FLOW) ROUTE_STAGE=final
-
-# utilization is judged on the placement that the ECO started from, the rest on the ECO's layout
-eco-flow-check:
-	python3 tests/check_floorplan.py --def $(ECO_BASE_FLOW)/$(TOP)_place.def --params $(ECO_BASE_FLOW)/floorplan.tcl \
-		--config flow/config.mk --checks outline
-	python3 tests/check_floorplan.py --def $(ECO_FLOW)/$(TOP)_final.def --params $(ECO_BASE_FLOW)/floorplan.tcl \
-		--config flow/config.mk --checks macros,channels,pins,layers,scan
-
-eco-reset-runs:
-	$(MAKE) --no-print-directory reset-runs BENCH_RUNS_FILES="$(ECO_BENCH_FILES)" BENCH_RUNS_DIR=$(ECO_DIR)/bench_runs
-
-eco-calendar-switch:
-	$(MAKE) --no-print-directory calendar-switch BENCH_RUNS_FILES="$(ECO_BENCH_FILES)" BENCH_RUNS_DIR=$(ECO_DIR)/bench_runs
-
-eco-power-sources-check:
-	$(MAKE) --no-print-directory power-sources-check FLOW_FLOORPLAN_DEF=$(ECO_BASE_FLOW)/$(TOP)_floorplan.def
-
-eco-skew-report:
-	$(MAKE) --no-print-directory skew-report SKEW_DB=$(ECO_FLOW)/$(TOP)_final.odb
-
-# the ECO's layout with its added cells marked, for the run record
+# places of the spare clusters in the routed layout, and its picture with them marked
 PYTHON_EXE ?= python3
-ECO_PICTURE = runs/img/$(TOP)_eco.png
-.PHONY: eco-picture
-eco-picture:
-	$(PYTHON_EXE) flow/eco_picture.py --start $(ECO_BASE_FLOW)/$(TOP)_final.def --final $(ECO_FLOW)/$(TOP)_final.def \
-		--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --png $(ECO_PICTURE)
+SPARE_PICTURE = runs/img/$(TOP)_spares.png
+.PHONY: spare-places
+spare-places:
+	$(PYTHON_EXE) scripts/spare_places.py --def $(FLOW_FINAL_DEF) \
+		--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --png $(SPARE_PICTURE) \
+		--csv doc/spare_places.csv
 
 # IR drop sources of the bumps, generated from the floorplan's M9 straps
 FLOW_FLOORPLAN_DEF ?= $(BUILD)/flow/$(TOP)_floorplan.def

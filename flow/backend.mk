@@ -24,10 +24,14 @@ export MACRO_CLOCK_CTS_ARGS = -max_slew 60 -apply_ndr none -buf_list "$(CTS_BUFF
 # 19 ps once routed). It therefore mends only misses beyond 15 ps, and the post-route repair on
 # extracted wires takes every end to its margin.
 export HOLD_SLACK_MARGIN ?= -15
-# Once routed, the extracted wires read hold within a picosecond of sign-off (run signoff-frozen),
-# so the post-route repair pads only for the 4 to 6 ps that the chip's flat timing reads worse.
-export ROUTE_HOLD_SLACK_MARGIN ?= 6
-export SETUP_SLACK_MARGIN ?= 0
+# Sign-off reads some shift-mode ends up to 4.5 ps below the repair's own timing (runs/eco.rst),
+# and the block keeps 8 ps at FF for the chip's flat timing, so the post-route repair takes every
+# end to 14 ps.
+export ROUTE_HOLD_SLACK_MARGIN ?= 14
+# Routing read the tree stage's setup slack 36 ps worse at SS, and sign-off keeps 15 ps at SS, so
+# the tree stage repairs setup to 25 ps and the post-route repair to 20 ps.
+export SETUP_SLACK_MARGIN ?= 25
+export ROUTE_SETUP_SLACK_MARGIN ?= 20
 
 # global route
 # no repair on global routes: it saw the functional mode alone and padded hold on estimates, and the
@@ -39,3 +43,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION ?= 64
+
+# north input registers on a branch of their own, 70 ps ahead of the register mean at SS
+# Their inputs count from the mean arrival with a minimum delay of 0, and at FF the pin and its
+# buffer are faster than the clock tree's spread and hold time, so a branch at the mean would need
+# hold buffers that cost the setup of the 350 ps north budget about twice what they gain at FF.
+export PORT_CLOCK_INPUTS ?= cfg_in_data* cfg_in_valid cfg_in_last cfg_out_ready
+export PORT_CLOCK_OFFSET ?= 70
+export PORT_CLOCK_TOLERANCE ?= 10

@@ -17,3 +17,6 @@ export SCAN_ENABLE_BRANCH_FANOUT ?= 8
 # test_mode nets with more loads than this get a buffer of their own
 export TEST_MODE_FANOUT ?= 4
 export TEST_MODE_BUFFER_CELL ?= BUFx4f_ASAP7_75t_L
+
+# spare clusters of nine gates and a tie cell, about 1% of the cells, placed with the logic
+export SPARE_CLUSTERS ?= 90

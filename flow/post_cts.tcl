@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 
 # skew schedule
 source $::env(BELLIS_ROOT)/flow/macro_clock_taps.tcl
+source $::env(BELLIS_ROOT)/flow/port_clock_taps.tcl
 
 # port budgets against the built tree
 source $::env(BELLIS_SDC)

@@ -84,14 +84,41 @@ foreach clock $clocks {
 }
 
 # clock arrivals of every register and macro clock pin
+# registers on the scheduled north input branch, found below its taps
+set offset_registers [dict create]
+set front {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match "port_clock_tap_*" [$inst getName]] } {
+    lappend front [[$inst findITerm Y] getNet]
+  }
+}
+while { [llength $front] } {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [$inst findITerm CLK] ne "NULL" } {
+        dict set offset_registers [string map {\\ ""} [$inst getName]] 1
+      } elseif { [$inst getFirstOutput] ne "NULL" } {
+        lappend next [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  set front $next
+}
+
 set out [open $::env(ROUTE_ARRIVALS) w]
 puts $out "corner\tclock\tkind\tpin\tarrival_ps"
 foreach corner {slow fast} {
   foreach clock $clocks {
     foreach pin [register_clock_pins $clock] {
       set arrival [clock_sink_arrival $pin $corner]
+      set kind [expr { [dict exists $offset_registers [get_full_name [$pin instance]]] ? "offset" : "register" }]
       if { [llength $arrival] == 2 } {
-        puts $out [format "%s\t%s\tregister\t%s\t%.2f" $corner $clock [get_full_name $pin] [lindex $arrival 1]]
+        puts $out [format "%s\t%s\t%s\t%s\t%.2f" $corner $clock $kind [get_full_name $pin] [lindex $arrival 1]]
       }
     }
   }

@@ -41,27 +41,11 @@ row layout db [file normalize $::env(SKEW_DB)]
 row layout db_time [clock format [file mtime $::env(SKEW_DB)] -format "%Y-%m-%d %H:%M:%S UTC" -gmt 1]
 row layout parasitics [file normalize $::env(SKEW_SPEF)]
 
-# register arrivals by clock
-set registers [dict create]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  foreach pin [register_clock_pins $name] {
-    set arrival [clock_sink_arrival $pin $scene]
-    if { [llength $arrival] == 2 } {
-      dict lappend registers $name [lindex $arrival 1]
-    }
-  }
-}
-set nominal [dict create]
-dict for { clock arrivals } $registers {
-  dict set nominal $clock [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-}
-
 # branches: tap buffer, the delay cells ahead of it, and the macro clock pins behind it
 set block [ord::get_db_block]
 set branches {}
 foreach net [$block getNets] {
-  if { [string match macro_clock_branch_* [$net getName]] } {
+  if { [string match macro_clock_branch_* [$net getName]] || [string match port_clock_branch_* [$net getName]] } {
     lappend branches [$net getName]
   }
 }
@@ -79,6 +63,8 @@ proc branch_pins { net } {
         set inst [$iterm getInst]
         if { [[$inst getMaster] isBlock] } {
           lappend pins $iterm
+        } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
+          lappend pins $iterm
         } elseif { [$iterm isInputSignal] } {
           lappend next [[$inst getFirstOutput] getNet]
         }
@@ -87,6 +73,36 @@ proc branch_pins { net } {
     set front $next
   }
   return $pins
+}
+
+# registers on a scheduled branch count apart from their clock's nominal latency and skew
+set branch_registers [dict create]
+foreach branch $branches {
+  foreach iterm [branch_pins [$block findNet $branch]] {
+    if { ![[[$iterm getInst] getMaster] isBlock] } {
+      dict set branch_registers [get_full_name [sta_pin $iterm]] 1
+    }
+  }
+}
+
+
+# register arrivals by clock
+set registers [dict create]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach pin [register_clock_pins $name] {
+    if { [dict exists $branch_registers [get_full_name $pin]] } {
+      continue
+    }
+    set arrival [clock_sink_arrival $pin $scene]
+    if { [llength $arrival] == 2 } {
+      dict lappend registers $name [lindex $arrival 1]
+    }
+  }
+}
+set nominal [dict create]
+dict for { clock arrivals } $registers {
+  dict set nominal $clock [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 }
 
 proc worst_slack { args } {
@@ -107,7 +123,7 @@ foreach branch [lsort -dictionary $branches] {
   set tap [[$net getFirstOutput] getInst]
   set delays {}
   set root [[$tap findITerm A] getNet]
-  while { [string match macro_clock_delay* [[[$root getFirstOutput] getInst] getName]] } {
+  while { [string match *_clock_delay* [[[$root getFirstOutput] getInst] getName]] } {
     set delay [[$root getFirstOutput] getInst]
     set delays [linsert $delays 0 [$delay getName]]
     set root [[$delay findITerm A] getNet]
@@ -145,7 +161,9 @@ foreach branch [lsort -dictionary $branches] {
         dict set read_pins [get_full_name $pin] $pin
       }
     }
-    incr counted
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      incr counted
+    }
   }
 
   row $branch clock $clock
@@ -183,6 +201,9 @@ foreach branch [lsort -dictionary $branches] {
 set total [llength [macro_clock_iterms]]
 if { $counted != $total } {
   utl::error FLW 247 "$counted of $total macro clock pins lie on a macro_clock_branch net"
+}
+if { [dict size $branch_registers] == 0 } {
+  utl::error FLW 249 "no register on a port_clock_branch net"
 }
 
 # register skew and insertion delay by clock

@@ -17,10 +17,10 @@ def read_arrivals(path):
         if header != ["corner", "clock", "kind", "pin", "arrival_ps"]:
             raise ValueError(f"{path}: unexpected header {header}")
         for number, row in enumerate(reader, start=2):
-            if len(row) != 5 or row[2] not in ("register", "macro"):
+            if len(row) != 5 or row[2] not in ("register", "offset", "macro"):
                 raise ValueError(f"{path}:{number}: cannot read {row}")
             corner, clock, kind, pin, arrival = row
-            domain = domains.setdefault((corner, clock), {"register": {}, "macro": {}})
+            domain = domains.setdefault((corner, clock), {"register": {}, "offset": {}, "macro": {}})
             domain[kind][pin] = float(arrival)
     return domains
 
@@ -51,11 +51,19 @@ def main():
             registers = list(domain["register"].values())
             nominal = sum(registers) / len(registers)
             skew = max(registers) - min(registers)
-            insertion = max(registers + list(domain["macro"].values()))
+            insertion = max(registers + list(domain["offset"].values()) + list(domain["macro"].values()))
             rows.append((f"{clock} {corner} register skew", skew, f"<= {SKEW_LIMIT_PS:.0f}", skew <= SKEW_LIMIT_PS))
             rows.append((f"{clock} {corner} insertion delay", insertion, f"<= {INSERTION_LIMIT_PS:.0f}",
                          insertion <= INSERTION_LIMIT_PS))
             rows.append((f"{clock} {corner} mean register latency", nominal, "", None))
+            if domain["offset"]:
+                offsets = [arrival - nominal for arrival in domain["offset"].values()]
+                worst = max(offsets, key=abs)
+                rows.append((f"{clock} {corner} offset of {len(offsets)} north input registers (worst)", worst,
+                             f"+/-{OFFSET_LIMIT_PS:.0f}", abs(worst) <= OFFSET_LIMIT_PS))
+                spread = max(domain["offset"].values()) - min(domain["offset"].values())
+                rows.append((f"{clock} {corner} skew of the north input registers", spread,
+                             f"<= {SKEW_LIMIT_PS:.0f}", spread <= SKEW_LIMIT_PS))
             for pin, arrival in sorted(domain["macro"].items()):
                 offset = arrival - nominal
                 rows.append((f"{clock} {corner} offset {pin}", offset, f"+/-{OFFSET_LIMIT_PS:.0f}",

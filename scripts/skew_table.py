@@ -20,7 +20,7 @@ BRANCH_NUMBERS = ("source_arrival", "tap_in_arrival", "tap_out_arrival", "offset
 # a branch without a read port has no path out, and says so with "none"
 BRANCH_READ = ("setup_out", "hold_out")
 CLOCK_NUMBERS = ("registers", "nominal", "skew", "insertion")
-BRANCH_NAME = re.compile(r"^macro_clock_branch_(\d+)$")
+BRANCH_NAME = re.compile(r"^(macro|port)_clock_branch_(\d+)$")
 
 
 class Unreadable(Exception):
@@ -79,7 +79,7 @@ def collect(figures):
         raise Unreadable(f"the corners list different branches or clocks: "
                          f"{sorted(subjects['slow'] ^ subjects['fast'])}")
     branches = sorted((s for s in subjects["slow"] if BRANCH_NAME.match(s)),
-                      key=lambda s: int(BRANCH_NAME.match(s).group(1)))
+                      key=lambda s: (BRANCH_NAME.match(s).group(1), int(BRANCH_NAME.match(s).group(2))))
     clocks = sorted(s for s in subjects["slow"] if not BRANCH_NAME.match(s))
     if not branches:
         raise Unreadable("no macro clock branch")
@@ -132,6 +132,9 @@ def collect(figures):
 
 
 def memory_label(pins):
+    if not any("gen_bank" in pin for pin in pins):
+        units = sorted({re.sub(r"(\[\d+\])?(\$\S*)?/\w+$", "", pin) for pin in pins})
+        return f"{len(pins)} registers: {', '.join(units)}"
     memories = sorted({re.sub(r"\.gen_bank\[.*$", "", pin) for pin in pins})
     kinds = sorted({pin.rsplit("/", 1)[-1] for pin in pins})
     banks = sorted({int(m) for m in re.findall(r"gen_bank\[(\d+)\]", " ".join(pins))})

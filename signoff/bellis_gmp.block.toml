@@ -22,6 +22,11 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # crossings between clk_core and the four receive clocks
+# north input registers on an early branch of the clock tree (flow/port_clock_taps.tcl)
+[[timing.offset]]
+name = ["u_config_unit.in_data*", "u_config_unit.in_valid*", "u_config_unit.in_last*", "u_config_unit.cfg_out_valid*"]
+reason = "the configuration inputs count from the mean arrival with a minimum delay of 0, and at FF the pin and its buffer reach these registers before a clock at the mean arrival has passed their hold time; they are clocked 70 ps ahead of the register mean at SS instead of taking hold buffers, which cost the 350 ps north budget about twice their gain at FF"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["gen_phy[*].u_deskew_buffer.write_gray", "gen_phy[*].u_deskew_buffer.read_gray", "gen_phy[*].u_deskew_buffer.round_gray"]

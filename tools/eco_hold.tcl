@@ -44,7 +44,7 @@ report_slack before
 
 remove_fillers
 # only the ends under the margin get hold buffers, as in the tree stage
-repair_routed_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -hold_args {-hold_missed_only} \
+repair_routed_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_args {-hold_missed_only} \
   -extract_args [list -ext_model_file $::env(ROUTE_RCX)] \
   -route_args [list -or_seed 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 filler_placement $::env(FILL_CELLS)

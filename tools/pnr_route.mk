@@ -68,6 +68,7 @@ flow-eco:
 		ECO_DRC=$(ROUTE_REPORTS)/eco_drc.rpt ROUTE_SDC=$(ROUTE_SDC) BELLIS_ROOT=$(ROUTE_ROOT) \
 		ROUTE_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl ROUTE_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 		HOLD_SLACK_MARGIN="$$($(ROUTE_ORFS) print-ROUTE_HOLD_SLACK_MARGIN | sed -n 's/^ROUTE_HOLD_SLACK_MARGIN: //p')" \
+		SETUP_SLACK_MARGIN="$$($(ROUTE_ORFS) print-ROUTE_SETUP_SLACK_MARGIN | sed -n 's/^ROUTE_SETUP_SLACK_MARGIN: //p')" \
 		DETAILED_ROUTE_END_ITERATION="$$($(ROUTE_ORFS) print-DETAILED_ROUTE_END_ITERATION | sed -n 's/^DETAILED_ROUTE_END_ITERATION: //p')" \
 		FILL_CELLS="$$($(ROUTE_ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
 		env $$($(ROUTE_ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MIN_CLK_ROUTING_LAYER | sed -n 's/^\([A-Z_]*\): /\1=/p') \

@@ -6,7 +6,7 @@ MACRO_LIB = $(LIBERTY_DIR)/fakeregfile_128x64.lib
 TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
 # layout stages and scan, where present
--include $(wildcard $(TOOLS_DIR)pnr.mk $(TOOLS_DIR)pnr_route.mk $(TOOLS_DIR)dft.mk $(TOOLS_DIR)skew.mk $(TOOLS_DIR)views.mk $(TOOLS_DIR)bench_runs.mk $(TOOLS_DIR)eco.mk)
+-include $(wildcard $(TOOLS_DIR)pnr.mk $(TOOLS_DIR)pnr_route.mk $(TOOLS_DIR)dft.mk $(TOOLS_DIR)skew.mk $(TOOLS_DIR)views.mk $(TOOLS_DIR)bench_runs.mk)
 
 SYNTHESIS = gatesyn
 EQUIVALENCE = eqcheck

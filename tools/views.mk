@@ -5,14 +5,14 @@ VIEWS_EXE ?= /usr/local/bin/laypnr
 VIEWS_STA_EXE ?= /usr/local/bin/sta
 VIEWS_THREADS ?= 4
 VIEWS_DIR := $(VIEWS_ROOT)/build/views
-VIEWS_FLOW_DIR := $(VIEWS_ROOT)/build/eco/flow
+VIEWS_FLOW_DIR := $(VIEWS_ROOT)/build/flow
 VIEWS_TCL = $(VIEWS_EXE) -exit -no_init -threads $(VIEWS_THREADS)
 VIEWS_RC = $(FLOW_HOME)/platforms/asap7/setRC.tcl
 VIEWS_RCX = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEWS_FUNC_SDC = $(VIEWS_ROOT)/constraints/func.sdc
 VIEWS_SHIFT_SDC = $(VIEWS_ROOT)/constraints/shift.sdc
 
-# the final layout, as the ECO of release 1.1 leaves it
+# the final layout
 VIEWS_FINAL = $(addprefix $(VIEWS_FLOW_DIR)/,bellis_gmp_final.odb bellis_gmp_final.def bellis_gmp.gds)
 
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,bellis_gmp.gds bellis_gmp.odb bellis_gmp.def bellis_gmp.lef \

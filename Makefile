@@ -121,9 +121,9 @@ signoff: eco
 	done; \
 	exit $$status
 
-# model check of sign-off mutant 22 (read_clear stuck at 0 in the clear of round_gray_hold) beside the
-# deskew buffer. round_count must match in every cycle under the clock relation, and without it the
-# check must find a difference
+# model check of the sign-off mutant with read_clear stuck at 0 in the clear of round_gray_hold (mutant 22
+# of release 1.1, 21 of release 2.0) beside the deskew buffer. round_count must match in every cycle
+# under the clock relation, and without it the check must find a difference
 MUTANT_PROOF_DIR = $(BUILD)/mutant_proof
 MUTANT_PROOF_SBY = tests/mutant_proof/mutant_proof.sby
 MUTANT_PROOF_RTL = $(MUTANT_PROOF_DIR)/deskew_buffer_mutant.sv

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes sign-off mutant 22 of the deskew buffer, with read_clear stuck at 0 in the clear of round_gray_hold."""
+"""Writes the sign-off mutant of the deskew buffer with read_clear stuck at 0 in the clear of round_gray_hold."""
 
 import argparse
 import sys

@@ -419,7 +419,7 @@ Bellis-GMP specification.
 Directed runs
 -------------
 
-Two sets of runs go beyond the twelve sign-off runs of the testbench. They build the same testbench top
+Three sets of runs go beyond the twelve sign-off runs of the testbench. They build the same testbench top
 with the RTL of the design description and run in four states, or from a random start of every register
 and macro word of the block. Each run prints one line per case, ``case NAME: PASS`` or ``case NAME:
 FAIL`` with its reason and figures, and a count line. A set passes only when its failing cases are
@@ -441,13 +441,28 @@ and a missing or doubled case all fail the set. A row of ``signoff/pending`` is 
      - ``+test=rmin`` and ``+test=racc`` with seeds 1 to 4, ``+test=rcross`` for each transfer kind with
        seeds 1 to 3, 290 cases
      - 12 s
-   * - ``make calendar-switch-bad``, ``make reset-runs-bad``
+   * - ``make marker-gaps``
+     - ``+test=mgaps`` with seeds 1 to 4 at the specified overhead spacing and seeds 1 and 2 at 1,001
+       blocks, 6 cases
+     - 57 s
+   * - ``make calendar-switch-bad``, ``make reset-runs-bad``, ``make marker-gaps-bad``
      - the checks fed wrong rows and bad inputs, each of which must fail
-     - 0 s and 11 s
+     - 0 s, 11 s and 8 s
 
 The cases watch the block from its ports, except for a probe that is built only for these runs. It
 reads the elastic buffer's fill, overflow and underflow and the deskew overflow flags in every core
 cycle, and the handshake toggles and write pointers of PHY 1 to time the resets of the crossing runs.
+
+Marker gaps
+~~~~~~~~~~~
+
+The skew sweep and ``+test=skew`` put one marker gap into every overhead frame of 1,001 blocks, and
+every such run underflows the elastic buffer. ``+test=mgaps`` runs the gaps at the specified spacing,
+20 blocks of each PHY in every 16,384 x 20 block times, with 77 slots and the latest PHY at the
+testbench's skew limit, over three gap periods. A case fails on any elastic buffer underflow or
+overflow, realignment, deskew overflow or data error, and the key is ``elastic_underflow``. The bad
+input is the sweep's gap in every frame. The runs and their figures are in the run record Elastic
+buffer underflow with marker gaps.
 
 Calendar switch sweep
 ~~~~~~~~~~~~~~~~~~~~~

@@ -325,6 +325,8 @@ module bellis_gmp_tb;
   int    frame_gap_taken [4];
   int    frame_gap_from = 0;
   int    frame_gap_to = -1;
+  int    gap_cycles_seen [4];
+  bit    probe_on = 1'b0;
   int    decoy_frame [4];
   int    spacing_now = 241;
   bit    streams_on = 1'b0;
@@ -440,6 +442,8 @@ module bellis_gmp_tb;
         end
         pcs_data[n]  = word;
         pcs_valid[n] = valid;
+        if (probe_on && !valid)
+          gap_cycles_seen[n]++;
       end
     end
 
@@ -2250,7 +2254,6 @@ module bellis_gmp_tb;
 
   // elastic buffer fill and events in every core cycle. the probe reads nets inside the block, so
   // it is built only where the run asks for it and the swept runs refuse to start without it
-  bit  probe_on = 1'b0;
   int  probe_fill_low;
   int  probe_fill_high;
   int  probe_fill_bad;
@@ -3014,6 +3017,121 @@ module bellis_gmp_tb;
     $display("reset_access: %0d cases, %0d passed, %0d failed", cases_run, cases_run - cases_failed, cases_failed);
   endtask
 
+  // marker gaps at the spacing of the specification, 20 blocks of each phy in every 16,384 x 20
+  // block times at an overhead spacing of 20,461, with the latest phy +skew_blocks behind the fully
+  // equipped earliest phy as in the skew sweep. +gap_frames=1 puts the gaps of +test=skew into
+  // every overhead frame instead
+  task automatic test_marker_gaps();
+    int               blocks = SKEW_LIMIT;
+    real              phase = 0.8;
+    int               spacing = 20461;
+    int               gap_frames = 0;
+    int               periods = 3;
+    int               period_cycles = 16384 * 20 / 4;
+    real              ppm = (seed % 2 == 1) ? 100.0 : -100.0;
+    int               salt = seed;
+    int               window_start;
+    int               fill_start;
+    int               settle_frames;
+    bit               reached;
+    logic [3:0][19:0] cal;
+    logic [7:0]       events;
+    logic [31:0]      status;
+    string            reasons;
+    string            line;
+    void'($value$plusargs("skew_blocks=%d", blocks));
+    void'($value$plusargs("skew_phase=%f", phase));
+    void'($value$plusargs("spacing=%d", spacing));
+    void'($value$plusargs("gap_frames=%d", gap_frames));
+    void'($value$plusargs("periods=%d", periods));
+    void'($value$plusargs("ppm=%f", ppm));
+    if (!PROBES_BUILT) begin
+      fail("the fill probe is not built in (BENCH_PROBES)");
+      return;
+    end
+
+    skew_late  = random_below(4);
+    skew_early = (skew_late + 1) % 4;
+    skew_offsets(skew_late, blocks);
+    tx_offset[skew_early] = 0;
+    cal = make_calendar(77, salt, -1);
+    while (cal[skew_early] != 20'hFFFFF) begin
+      salt++;
+      cal = make_calendar(77, salt, -1);
+    end
+    setup_common(spacing, cal, ppm);
+    rx_phase[skew_late]  = 2.6;
+    rx_phase[skew_early] = 2.6 + phase;
+    if (gap_frames != 0) begin
+      for (int n = 0; n < 4; n++)
+        frame_gap_at[n] = (n == skew_late) ? 1 : 990;
+      frame_gap_from = 65;
+      frame_gap_to   = 1 << 30;
+    end else begin
+      for (int n = 0; n < 4; n++)
+        gap_phase[n] = random_below(period_cycles);
+      gap_period = period_cycles;
+    end
+
+    // lock, calendars, alignment and the start sequence take up to some 16 overhead frames
+    settle_frames = 16 * spacing / framer_length + 60;
+    power_up(0);
+    restart_allowed = 1'b1;
+    restart_limit   = 1000;
+    steady_state(77, settle_frames, reached);
+    if (!reached) begin
+      fail($sformatf("no steady state within %0d frames", settle_frames));
+      return;
+    end
+
+    events_clear();
+    probe_clear();
+    for (int n = 0; n < 4; n++)
+      gap_cycles_seen[n] = 0;
+    case_start();
+    restart_allowed = 1'b0;
+    probe_on     = 1'b1;
+    fill_start   = probe_fill();
+    window_start = tx_cycle[skew_late];
+    while (tx_cycle[skew_late] < window_start + periods * period_cycles)
+      @(negedge clk_core);
+    events_read(events);
+    reg_read(REG_PHY_STATUS, status);
+    probe_on = 1'b0;
+
+    reasons = "";
+    if (probe_fill_bad > 0)
+      reasons = {reasons, $sformatf(", fill outside 0..128 in %0d cycles", probe_fill_bad)};
+    if (probe_overflows > 0 || events[EV_OVERFLOW])
+      reasons = {reasons, $sformatf(", overflow %0d words", probe_overflows)};
+    if (probe_underflows > 0 || events[EV_UNDERFLOW])
+      reasons = {reasons, $sformatf(", underflow %0d words", probe_underflows)};
+    if (events[EV_REALIGN])
+      reasons = {reasons, ", realignment"};
+    if (events[EV_MISMATCH] || events[EV_SKEW])
+      reasons = {reasons, $sformatf(", events %b", events)};
+    if (status[19:16] != 0 || probe_deskew_overflows > 0)
+      reasons = {reasons, $sformatf(", deskew overflow in %0d cycles", probe_deskew_overflows)};
+    if (case_errors > 0)
+      reasons = {reasons, $sformatf(", %0d data errors (%s)", case_errors, case_reason)};
+    if (gap_cycles_seen[skew_late] == 0)
+      reasons = {reasons, ", no marker gap on the latest phy"};
+    line = $sformatf("fill %0d..%0d, %0d at the start; gap cycles per phy %0d %0d %0d %0d in %0d receive cycles (latest phy %0d); skew %0.2f, %s ppm, %0d blocks checked",
+                     probe_fill_low, probe_fill_high, fill_start, gap_cycles_seen[0], gap_cycles_seen[1],
+                     gap_cycles_seen[2], gap_cycles_seen[3], periods * period_cycles, skew_late, port_skew,
+                     (ppm > 0.0) ? "+100" : "-100", blocks_checked);
+    cases_run++;
+    case_open = 1'b0;
+    if (reasons.len() == 0) begin
+      $display("case marker_gaps/S%0d%s:s%0d: PASS %s", spacing, (gap_frames != 0) ? "F" : "", seed, line);
+    end else begin
+      cases_failed++;
+      $display("case marker_gaps/S%0d%s:s%0d: FAIL %s; %s", spacing, (gap_frames != 0) ? "F" : "", seed,
+               reasons.substr(2, reasons.len() - 1), line);
+    end
+    $display("marker_gaps: %0d cases, %0d passed, %0d failed", cases_run, cases_run - cases_failed, cases_failed);
+  endtask
+
   // main
 
   initial begin
@@ -3050,7 +3168,7 @@ module bellis_gmp_tb;
 
     case (test_name)
       "switch", "marks", "resets": limit_us = 200;
-      "cswitch", "rmin", "rcross", "racc": limit_us = 20000;
+      "cswitch", "rmin", "rcross", "racc", "mgaps": limit_us = 20000;
       default: limit_us = 120;
     endcase
     fork
@@ -3079,6 +3197,7 @@ module bellis_gmp_tb;
       "rmin":      test_reset_min();
       "rcross":    test_reset_crossing();
       "racc":      test_reset_access();
+      "mgaps":     test_marker_gaps();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -86,3 +86,46 @@ reset-runs-bad:
 			echo "reset-runs-bad: $$run passed with a bad input"; exit 1; fi; \
 		echo "reset-runs-bad: $$run failed as it must:"; grep -E 'not listed|exit status' $(RESET_DIR)/bad/$$run.check | head -3; \
 	done
+
+.PHONY: marker-gaps marker-gaps-check marker-gaps-bad
+
+# alignment-marker gaps at the specified marker and overhead spacing, one run per overhead spacing
+# and seed, with the latest phy at the testbench's skew limit behind a fully equipped one
+MARKER_GAPS_DIR = $(BENCH_RUNS_DIR)/marker_gaps
+MARKER_GAPS_RUNS = S20461_1 S20461_2 S20461_3 S20461_4 S1001_1 S1001_2
+MARKER_GAPS_LOGS = $(foreach run,$(MARKER_GAPS_RUNS),$(MARKER_GAPS_DIR)/$(run).log)
+marker_gaps_args = +test=mgaps +spacing=$(patsubst S%,%,$(word 1,$(1))) +seed=$(word 2,$(1))
+
+$(MARKER_GAPS_DIR)/%.log:
+	timeout $(BENCH_RUNS_WALL_S) $(BENCH_RUNS_SIM) -f $(MARKER_GAPS_DIR)/files.f --top bellis_gmp_tb \
+		$(call marker_gaps_args,$(subst _, ,$*)) > $@.tmp 2>&1; echo $$? > $(basename $@).rc; mv $@.tmp $@
+
+marker-gaps:
+	rm -rf $(MARKER_GAPS_DIR) && mkdir -p $(MARKER_GAPS_DIR)
+	printf '%s\n' $(BENCH_RUNS_FILES) > $(MARKER_GAPS_DIR)/files.f
+	@start=$$(date +%s); \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(BENCH_RUNS_JOBS) $(MARKER_GAPS_LOGS); \
+		echo "marker-gaps: runs took $$(( $$(date +%s) - start )) s"
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) marker-gaps-check
+
+marker-gaps-check:
+	python3 tb/check_cases.py --key elastic_underflow --pending $(TB_PENDING) --summary $(MARKER_GAPS_DIR)/summary.txt \
+		$(MARKER_GAPS_LOGS)
+
+# the gaps of the skew sweep, one in every overhead frame of 1,001 blocks, must fail the check
+MARKER_GAPS_BAD_RUN = S1001F_1
+
+$(MARKER_GAPS_DIR)/bad/S1001F_1.log:
+	timeout $(BENCH_RUNS_WALL_S) $(BENCH_RUNS_SIM) -f $(MARKER_GAPS_DIR)/bad/files.f --top bellis_gmp_tb \
+		+test=mgaps +spacing=1001 +gap_frames=1 +periods=1 +seed=1 > $@.tmp 2>&1; echo $$? > $(basename $@).rc; \
+		mv $@.tmp $@
+
+marker-gaps-bad:
+	rm -rf $(MARKER_GAPS_DIR)/bad && mkdir -p $(MARKER_GAPS_DIR)/bad
+	printf '%s\n' $(BENCH_RUNS_FILES) > $(MARKER_GAPS_DIR)/bad/files.f
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(MARKER_GAPS_DIR)/bad/$(MARKER_GAPS_BAD_RUN).log
+	@if python3 tb/check_cases.py --key elastic_underflow --pending $(TB_PENDING) \
+		--summary $(MARKER_GAPS_DIR)/bad/summary.txt $(MARKER_GAPS_DIR)/bad/$(MARKER_GAPS_BAD_RUN).log \
+		> $(MARKER_GAPS_DIR)/bad/check.txt 2>&1; then \
+		echo "marker-gaps-bad: the gaps of every frame passed"; exit 1; fi; \
+	echo "marker-gaps-bad: failed as it must:"; grep -E 'not listed|exit status' $(MARKER_GAPS_DIR)/bad/check.txt | head -3

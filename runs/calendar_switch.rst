@@ -266,3 +266,41 @@ synthesis noise. Every new path is one register stage: the sample registers of t
 pending flag, the other ``E`` and the aim, the commit compares two 7-bit tags, and the reader's pending
 flag is registered. The layout was not rebuilt, so routed timing and utilization on the fixed die are
 not checked.
+
+Release 2.0
+-----------
+
+Run cswitch-2.0 is ``make calendar-switch`` on the RTL of release 2.0 (commit 08621a2, 60 s on 4
+cores). It found 156 cases, 37 passed, and the 119 failing cases are exactly those of the
+calendar_switch row in signoff/pending, so the row stands. The passing cases keep the fill between 22
+and 115 words and Cm within 1.9 words of the rate from ``s+2``, as in sweep-3a.
+
+The same command on the RTL of release 1.1 (commit eb69642 with the two patches of the ECO), run in the
+same session, gave the same verdict for every case. Three of its five runs printed the same case lines.
+In the other two, the deskew change shows only in upward changes of 73 to 77 slots, which fail in both:
+
+.. list-table:: Case lines that differ between release 1.1 and 2.0
+   :header-rows: 1
+
+   * - case
+     - release 1.1
+     - release 2.0
+   * - ``L478 0->77``
+     - deskew overflow seen in 381 cycles, realignment
+     - in 369 cycles, realignment
+   * - ``L478 1->76``
+     - in 413 cycles, realignment
+     - in 396 cycles, realignment
+   * - ``L478 3->75``
+     - in 381 cycles, realignment
+     - in 365 cycles, realignment
+   * - ``L478 2->75``
+     - in 372 cycles, realignment
+     - no deskew overflow, Cm outside 461..464 in 1 of 64 frames, in range from ``s+4``
+
+The excess of such a switch waits in the deskew buffers while the reader stops at the high mark, and
+the buffers of release 2.0 hold 9 entries more (run record Tolerated skew, section Design chosen), so
+the overflow flag is seen for fewer cycles and the switch of 73 slots no longer overflows. Because that
+case takes another course, the later cases of its run draw other offsets (+100 or -100 ppm) and gap
+positions from the testbench's random stream, and their case lines differ in those figures and by a
+few cycles in the switch phase, while every verdict stays the same.

@@ -118,14 +118,23 @@ below 437.5.
      - 428.5
      - 432.5
      - not run
+   * - sweep-2.0
+     - RTL of release 2.0
+     - 429
+     - 428.5
+     - 432.5
+     - not run
 
-Sweep-base is ``tb/skew_sweep.sh`` on release 1.0 (19 minutes, most of it the build). No run in any
-sweep overflowed below the first overflow given, and in sweep-base, sweep-2, sweep-2r and sweep-built no
-run overflowed at all. With the marker gaps, a skew above the wait aligned after a restart only up to
+Sweep-base is ``tb/skew_sweep.sh`` on release 1.0 (19 minutes, most of it the build). Sweep-2.0 is
+the same script on the RTL of release 2.0 (25 minutes on 4 cores of a shared machine, most of it the
+build), and its figures are those of sweep-built. No run in any sweep overflowed below the first
+overflow given, and in sweep-base, sweep-2, sweep-2r, sweep-built and sweep-2.0 no run overflowed at
+all. With the marker gaps, a skew above the wait aligned after a restart only up to
 1.5 periods above the wait in every run, because the earliest PHY's own gap lets its search catch up.
 Every aligned run with the marker gaps also flags an elastic buffer underflow (events bit 4), in release
 1.0 as after the change, because the test puts a gap into every frame at the short test spacing. The
-sweep judges alignment and overflow (bit 2, a realignment) only. Lines of sweep-3 and sweep-1 at their
+sweep judges alignment and overflow (bit 2, a realignment) only. At the specified marker and overhead
+spacing the elastic buffer does not underflow (run record Elastic buffer underflow with marker gaps). Lines of sweep-3 and sweep-1 at their
 first overflow::
 
   skew point: blocks 434 phase -0.96 gaps 1 skew 437.50 aligned 1 events 00010000 checked 45159
@@ -310,6 +319,54 @@ trees, so release 1.1 leaves the deskew logic as in release 1.0: it aligns up to
 The patch is meant for the next implementation from the floorplan, where the layout is built again;
 attempt 2 alone (the reader, 36 flops added) would be the smaller step.
 
+Release 2.0
+-----------
+
+The RTL of release 2.0 (commit 08621a2) holds attempts 2 and 3 with the wait of 429 cycles, the
+receive reset access fix and the CR test step of release 1.1. It was run with these commands, on 4
+cores except bench-2.0, whose mutant runs took up to 8:
+
+.. list-table:: Tests on the RTL of release 2.0
+   :header-rows: 1
+
+   * - test
+     - time
+     - result
+   * - ``signoff run signoff/bellis_gmp.toml --only lock,design,bench,coverage,mutants`` (bench-2.0)
+     - 8.5 min
+     - bench 20 of 20 items, coverage 3 of 3, mutants 29 of 30 caught and 20 of 20 in control logic
+       (``SIGNOFF PARTIAL``, 5 passed)
+   * - the same with the testbench of ``+test=mgaps``, as ``--only lock,design,bench,coverage`` and
+       ``--only mutants`` (bench-2.0m)
+     - 3 min, 19 min
+     - bench 20 of 20 items, coverage 3 of 3, mutants 29 of 30 and 20 of 20, the same survivor
+   * - ``make mutant-proof``, ``make mutant-proof-bad`` (proof-2.0)
+     - 6 s, 4 s
+     - the survivor proved to change no output, and a counterexample at step 19 without the clock
+       relation
+   * - ``make reset-runs`` (resets-2.0)
+     - 21 s
+     - 290 cases, 290 passed
+   * - ``make calendar-switch`` (cswitch-2.0)
+     - 60 s
+     - 156 cases, 37 passed, 119 failed, exactly those listed in signoff/pending
+   * - ``tb/skew_sweep.sh`` (sweep-2.0)
+     - 25 min
+     - 896 of 896 runs reported, every run's bench passed, first search aligned up to 428.5 periods,
+       after a restart up to 432.5, none from 433.5, no overflow
+   * - ``make marker-gaps``, ``make marker-gaps-bad`` (mgaps-2.0)
+     - 57 s, 8 s
+     - 6 cases, 6 passed, and the bad input failed the check
+
+The one survivor is mutant 21, ``read_clear`` stuck at 0 in the clear of ``round_gray_hold``, which is
+mutant 22 of release 1.1. The change left that register alone, and ``tests/mutant_proof/mutate.py``
+applies to the new buffer without a change::
+
+  note: survivor 21 (all): rtl/deskew_buffer.sv:287: gen_phy[0].u_deskew_buffer.read_clear stuck at 0 as the condition of 'if (read_clear) begin', in the logic of gen_phy[0].u_deskew_buffer.round_gray_hold
+
+The sign-off command proved one further drawn mutant equivalent by itself (a reset input stuck at 1
+in the logic of ``u_gmp_mapper.sum_cnd``) and counts it apart from the 30.
+
 Not checked
 -----------
 
@@ -318,4 +375,5 @@ Not checked
 * The sweep's latest PHY never has all 20 slots, so a restarted search with a fully equipped latest
   PHY, whose mark can be found up to 21 cycles late and can raise ``skew_alarm`` below the wait, was
   reached neither before nor after the change. It is written down in the specification.
-* Crossings, equivalence, mutants and gate-level simulation were not run on the changed RTL.
+* Crossings, equivalence and gate-level simulation were not run on the changed RTL, nor on the RTL of
+  release 2.0.

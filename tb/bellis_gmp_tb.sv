@@ -3132,6 +3132,305 @@ module bellis_gmp_tb;
     $display("marker_gaps: %0d cases, %0d passed, %0d failed", cases_run, cases_run - cases_failed, cases_failed);
   endtask
 
+  // restarted searches
+
+  int      reader_alarms;
+  int      reader_realigns;
+  realtime reader_realign_time;
+  realtime reader_aligned_time;
+  int      step_failures;
+  bit      step_check_on = 1'b0;
+
+`ifdef BENCH_PROBES
+  function automatic bit reader_aligned();
+    return dut.u_deskew_reader.aligned === 1'b1;
+  endfunction
+
+  always @(posedge clk_core)
+    if (probe_on && rst_core_n) begin
+      if (dut.u_deskew_reader.skew_alarm === 1'b1)
+        reader_alarms++;
+      if (dut.u_deskew_reader.realign === 1'b1) begin
+        reader_realigns++;
+        if (reader_realign_time < 0.0)
+          reader_realign_time = $realtime;
+      end
+    end
+
+  // the step rule of the read row pointers on the write side, as the deskew buffer states it, so
+  // that each case can count its own failures
+  for (genvar n = 0; n < 4; n++) begin : gen_step_check
+    for (genvar m = 0; m < 4; m++) begin : gen_macro
+      assert property (@(posedge clk_rx[n]) disable iff (dut.gen_phy[n].u_deskew_buffer.write_clear)
+        8'(dut.gen_phy[n].u_deskew_buffer.read_rows_seen[m] - $past(dut.gen_phy[n].u_deskew_buffer.read_rows_seen[m]))
+          <= 8'd5)
+      else if (step_check_on) begin
+        step_failures++;
+        $display("read step: phy %0d macro %0d from %0d to %0d at %0.3f ns", n, m,
+                 $past(dut.gen_phy[n].u_deskew_buffer.read_rows_seen[m]),
+                 dut.gen_phy[n].u_deskew_buffer.read_rows_seen[m], $realtime);
+      end
+    end
+  end
+`else
+  function automatic bit reader_aligned();
+    return 1'b0;
+  endfunction
+`endif
+
+  function automatic int blocks_past_overhead(input int n, input int frame);
+    return (tx_frame[n] - frame) * spacing_now + tx_position[n];
+  endfunction
+
+  // slots 0 to count-1 of one port
+  function automatic logic [19:0] first_slots(input int count);
+    return 20'((64'd1 << count) - 1);
+  endfunction
+
+  // the group aligns from reset with the latest phy +start_blocks behind the earliest, the skew is
+  // then raised to +skew_blocks while aligned if that is larger, and the search is restarted at
+  // +restart_at blocks after the earliest phy's overhead of a later frame, by a receive reset of a
+  // phy that is neither the earliest nor the latest (+restart=rx) or by a change of the phy map
+  // and back (+restart=map)
+  task automatic test_restart_skew();
+    int               blocks = SKEW_LIMIT;
+    int               start_blocks = -1;
+    real              phase = 0.8;
+    real              ppm = 0.0;
+    int               spacing = 20461;
+    int               late_slots = 20;
+    int               early_slots = 20;
+    int               spread = -1;
+    string            restart = "rx";
+    int               restart_at = 0;
+    int               early_gap = 0;
+    int               gaps = 1;
+    int               window = 20;
+    string            group = "restart";
+    int               middle [2];
+    int               total;
+    int               restart_frame;
+    int               settle_frames;
+    bit               reached;
+    bit               reset_aligned;
+    logic [7:0]       reset_events;
+    logic [3:0][19:0] cal;
+    logic [7:0]       events;
+    logic [31:0]      status;
+    realtime          mark_time;
+    realtime          limit;
+    real              frames_taken = -1.0;
+    real              restart_offset;
+    real              band_skew;
+    bit               aligned_again;
+    longint           checked_from;
+    string            reasons;
+    string            line;
+    void'($value$plusargs("skew_blocks=%d", blocks));
+    void'($value$plusargs("start_blocks=%d", start_blocks));
+    void'($value$plusargs("skew_phase=%f", phase));
+    void'($value$plusargs("ppm=%f", ppm));
+    void'($value$plusargs("spacing=%d", spacing));
+    void'($value$plusargs("late_slots=%d", late_slots));
+    void'($value$plusargs("early_slots=%d", early_slots));
+    void'($value$plusargs("spread=%d", spread));
+    void'($value$plusargs("restart=%s", restart));
+    void'($value$plusargs("restart_at=%d", restart_at));
+    void'($value$plusargs("early_gap=%d", early_gap));
+    void'($value$plusargs("gaps=%d", gaps));
+    void'($value$plusargs("window=%d", window));
+    void'($value$plusargs("group=%s", group));
+    if (!PROBES_BUILT) begin
+      fail("the reader probe is not built in (BENCH_PROBES)");
+      return;
+    end
+    if (start_blocks < 0 || start_blocks > blocks)
+      start_blocks = blocks;
+    if (spread < 0 || spread > start_blocks)
+      spread = start_blocks;
+
+    // phys and calendars
+    skew_late  = random_below(4);
+    skew_early = (skew_late + 1) % 4;
+    middle[0]  = (skew_late + 2) % 4;
+    middle[1]  = (skew_late + 3) % 4;
+    tx_offset[skew_late]  = start_blocks;
+    tx_offset[skew_early] = 0;
+    for (int i = 0; i < 2; i++)
+      tx_offset[middle[i]] = start_blocks - random_below(spread + 1);
+    cal = '0;
+    cal[skew_late]  = first_slots(late_slots);
+    cal[skew_early] = first_slots(early_slots);
+    total = late_slots + early_slots;
+    for (int i = 1; i >= 0; i--) begin
+      int slots = (SLOT_CAP - total - 20 * i > 20) ? 20 : SLOT_CAP - total - 20 * i;
+      cal[middle[i]] = first_slots(slots);
+      total += slots;
+    end
+    setup_common(spacing, cal, ppm);
+    rx_phase[skew_late]  = 2.6;
+    rx_phase[skew_early] = 2.6 + phase;
+    if (gaps != 0) begin
+      for (int n = 0; n < 4; n++)
+        gap_phase[n] = random_below(16384 * 20 / 4);
+      gap_period = 16384 * 20 / 4;
+    end
+    $display("restart: latest phy %0d (%0d slots), earliest phy %0d (%0d slots), middle phys %0d and %0d (%0d and %0d slots, %0d and %0d blocks behind)",
+             skew_late, late_slots, skew_early, early_slots, middle[0], middle[1], $countones(cal[middle[0]]),
+             $countones(cal[middle[1]]), tx_offset[middle[0]], tx_offset[middle[1]]);
+
+    // alignment from reset
+    settle_frames = 16 * spacing / framer_length + 60;
+    power_up(0);
+    restart_allowed = 1'b1;
+    restart_limit   = 100000;
+    steady_state(total, settle_frames, reached);
+    reset_aligned = reader_aligned();
+    events_read(reset_events);
+    $display("from reset: skew %0.2f, aligned %0d, steady %0d, events %b", port_skew, reset_aligned, reached,
+             reset_events);
+
+    // skew raised while aligned, the earliest phy alone keeping its pace
+    if (blocks > start_blocks) begin
+      for (int n = 0; n < 4; n++)
+        if (n != skew_early)
+          tx_hold[n] = (blocks - start_blocks) / 4;
+      wait_tx_frame(frame_latest() + 3);
+      $display("skew raised to %0d blocks: %0.2f periods, aligned %0d", blocks, port_skew, reader_aligned());
+    end
+
+    restart_frame = frame_latest() + 2;
+    // the earliest phy's gap follows its mark, and the others take theirs before their next marks
+    // so that the skew at the marks stays the same
+    if (early_gap != 0) begin
+      for (int n = 0; n < 4; n++)
+        frame_gap_at[n] = (n == skew_early) ? 1 : spacing - 40;
+      frame_gap_from = restart_frame;
+      frame_gap_to   = restart_frame;
+    end
+    events_clear();
+    probe_clear();
+    reader_alarms = 0;
+    reader_realigns = 0;
+    reader_realign_time = -1.0;
+    case_start();
+    probe_on = 1'b1;
+    while (blocks_past_overhead(skew_early, restart_frame) < restart_at)
+      @(negedge clk_core);
+
+    // restart
+    if (restart == "map") begin
+      reg_write(REG_PHY_MAP, 32'hD8);
+      reg_write(REG_PHY_MAP, 32'hE4);
+    end else begin
+      reset_pulse(1'b0, 4'(1 << middle[0]), 50.0);
+    end
+    limit = $realtime + 20000.0;
+    while (reader_realigns == 0 && $realtime < limit)
+      @(negedge clk_core);
+    while (blocks_past_overhead(skew_early, restart_frame) < 12)
+      @(negedge clk_core);
+    mark_time = oh_sampled[skew_early];
+    restart_offset = (reader_realign_time - mark_time) / core_period;
+
+    // realignment, up to the window of overhead frames (and the relock of a receive reset)
+    limit = $realtime + (window + ((restart == "rx") ? 8 : 0)) * spacing * core_period;
+    while (!reader_aligned() && $realtime < limit)
+      @(negedge clk_core);
+    aligned_again = reader_aligned();
+    if (aligned_again)
+      frames_taken = ($realtime - reader_realign_time) / (spacing * core_period);
+
+    // data after the realignment, once the start sequence has run
+    if (aligned_again) begin
+      limit = $realtime + 3 * spacing * core_period;
+      while (!(stream_locked && good_run >= 2000) && $realtime < limit)
+        @(negedge clk_core);
+      restart_allowed = 1'b0;
+      checked_from = blocks_checked;
+      wait_tx_frame(frame_earliest() + 2);
+      if (blocks_checked - checked_from < 1000)
+        fail($sformatf("%0d blocks checked after the realignment", blocks_checked - checked_from));
+    end
+    events_read(events);
+    reg_read(REG_PHY_STATUS, status);
+    probe_on = 1'b0;
+
+    // the interface's outcome for the skew at the ports
+    band_skew = port_skew;
+    reasons = "";
+    if (status[19:16] != 0 || probe_deskew_overflows > 0)
+      reasons = {reasons, $sformatf(", deskew overflow in %0d cycles", probe_deskew_overflows)};
+    if (case_errors > 0)
+      reasons = {reasons, $sformatf(", %0d data errors (%s)", case_errors, case_reason)};
+    if (band_skew <= 428.0) begin
+      if (!aligned_again)
+        reasons = {reasons, ", not aligned again"};
+      if (reader_alarms > 0 || events[EV_SKEW])
+        reasons = {reasons, ", skew_alarm"};
+    end else if (band_skew >= 434.0) begin
+      if (aligned_again)
+        reasons = {reasons, ", aligned above 433"};
+      if (reader_alarms == 0 && !events[EV_SKEW])
+        reasons = {reasons, ", no skew_alarm"};
+    end
+    line = $sformatf("skew %0.2f (blocks %0d, phase %0.2f, %0.0f ppm); restart %s %0.1f periods after the earliest mark; aligned %0d after %0.2f frames; skew_alarm %0d times, events %b; realigns %0d; deskew overflow %b; from reset aligned %0d events %b; %0d blocks checked",
+                     port_skew, blocks, phase, ppm, restart, restart_offset, aligned_again, frames_taken,
+                     reader_alarms, events, reader_realigns, status[19:16], reset_aligned, reset_events,
+                     blocks_checked);
+    cases_run++;
+    case_open = 1'b0;
+    if (reasons.len() == 0) begin
+      $display("case %s:%0d: PASS %s", group, blocks, line);
+    end else begin
+      cases_failed++;
+      $display("case %s:%0d: FAIL %s; %s", group, blocks, reasons.substr(2, reasons.len() - 1), line);
+    end
+    $display("restart_skew: %0d cases, %0d passed, %0d failed", cases_run, cases_run - cases_failed, cases_failed);
+  endtask
+
+  // core resets placed at +steps phases over one period of a receive clock, each after the group
+  // has aligned, counting the read step rule of every write side
+  task automatic test_core_reset_phase();
+    int    target = 0;
+    int    steps = 16;
+    string group;
+    void'($value$plusargs("phy=%d", target));
+    void'($value$plusargs("steps=%d", steps));
+    group = $sformatf("core_reset/phy%0d", target);
+    if (!PROBES_BUILT) begin
+      fail("the step check is not built in (BENCH_PROBES)");
+      return;
+    end
+    for (int n = 0; n < 4; n++)
+      tx_offset[n] = random_below(200);
+    setup_common(1001, make_calendar(77, seed, -1), 0.0);
+    power_up(3000);
+    step_check_on = 1'b1;
+    for (int step = 0; step < steps; step++) begin
+      real delay = 2.5597 * step / steps;
+      int failures_before = step_failures;
+      restart_allowed = 1'b1;
+      settle(2000, 500, $sformatf("before reset %0d", step));
+      case_start();
+      @(posedge clk_rx[target]);
+      #(delay);
+      fork
+        reset_pulse(1'b1, 4'b0000, 41.0);
+        settings_after_reset();
+      join
+      settle(2000, 500, $sformatf("after reset %0d", step));
+      if (step_failures != failures_before)
+        fail($sformatf("read step rule failed %0d times", step_failures - failures_before));
+      case_end($sformatf("%s:%0d", group, step),
+               $sformatf("core reset %0.3f ns after a rising edge of clk_rx%0d, step rule failures %0d",
+                         delay, target, step_failures - failures_before));
+    end
+    step_check_on = 1'b0;
+    restart_allowed = 1'b0;
+    $display("core_reset: %0d cases, %0d passed, %0d failed", cases_run, cases_run - cases_failed, cases_failed);
+  endtask
+
   // main
 
   initial begin
@@ -3168,7 +3467,7 @@ module bellis_gmp_tb;
 
     case (test_name)
       "switch", "marks", "resets": limit_us = 200;
-      "cswitch", "rmin", "rcross", "racc", "mgaps": limit_us = 20000;
+      "cswitch", "rmin", "rcross", "racc", "mgaps", "restart_skew", "core_reset": limit_us = 20000;
       default: limit_us = 120;
     endcase
     fork
@@ -3198,6 +3497,8 @@ module bellis_gmp_tb;
       "rcross":    test_reset_crossing();
       "racc":      test_reset_access();
       "mgaps":     test_marker_gaps();
+      "restart_skew": test_restart_skew();
+      "core_reset": test_core_reset_phase();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 

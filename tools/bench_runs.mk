@@ -129,3 +129,76 @@ marker-gaps-bad:
 		> $(MARKER_GAPS_DIR)/bad/check.txt 2>&1; then \
 		echo "marker-gaps-bad: the gaps of every frame passed"; exit 1; fi; \
 	echo "marker-gaps-bad: failed as it must:"; grep -E 'not listed|exit status' $(MARKER_GAPS_DIR)/bad/check.txt | head -3
+
+.PHONY: restart-skew restart-skew-check restart-skew-bad
+
+# restarted searches at the specified overhead spacing, one run per case. late20 and late17 restart
+# by a receive reset of a middle phy with the latest phy at 20 or 17 slots, per offset (p0, up, down)
+# and clock phase; gap restarts by a change of the phy map after the earliest phy's marker gap, skew
+# raised while aligned from 420 blocks; slow1 has the earliest phy at one slot, skew raised from 300;
+# phase restarts by the phy map just after the earliest phy's mark
+RESTART_DIR = $(BENCH_RUNS_DIR)/restart_skew
+RESTART_SKEWS = 400 404 408 412 416 420 424 428
+RESTART_RUNS = $(foreach ppm,p0 up down,$(foreach phase,ph1 ph2 ph3,$(foreach skew,$(RESTART_SKEWS),late20_$(ppm)_$(phase)_$(skew)))) \
+	$(foreach ppm,p0 up down,$(foreach skew,$(RESTART_SKEWS),late17_$(ppm)_ph2_$(skew))) \
+	$(foreach at,16 28 40,$(foreach skew,440 443 446 449 452 455,gap_at$(at)_$(skew))) \
+	$(foreach at,100 200 300,slow1_at$(at)_600) \
+	$(foreach at,0 4 8 12 16,$(foreach phase,ph1 ph2 ph3,$(foreach skew,426 427 428,phase_at$(at)_$(phase)_$(skew))))
+RESTART_LOGS = $(foreach run,$(RESTART_RUNS),$(RESTART_DIR)/$(run).log)
+restart_phase = $(if $(filter ph1,$(1)),-0.96,$(if $(filter ph3,$(1)),1.60,0.32))
+restart_ppm = $(if $(filter up,$(1)),100,$(if $(filter down,$(1)),-100,0))
+restart_args = +test=restart_skew +group=$(subst $() ,/,$(filter-out $(lastword $(1)),$(1))) \
+	+skew_blocks=$(lastword $(1)) $(call restart_kind_args,$(1))
+restart_at = +restart_at=$(patsubst at%,%,$(word 2,$(1)))
+restart_seed = +seed=$(patsubst ph%,%,$(word 3,$(1)))
+restart_kind_args = $(if $(filter late20 late17,$(word 1,$(1))),\
+	+late_slots=$(patsubst late%,%,$(word 1,$(1))) +ppm=$(call restart_ppm,$(word 2,$(1))) \
+	+skew_phase=$(call restart_phase,$(word 3,$(1))) $(call restart_seed,$(1)),\
+	$(if $(filter gap,$(word 1,$(1))),+restart=map +late_slots=17 +start_blocks=420 +early_gap=1 \
+	$(call restart_at,$(1)) +seed=2,\
+	$(if $(filter slow1,$(word 1,$(1))),+restart=map +early_slots=1 +start_blocks=300 +spread=100 \
+	$(call restart_at,$(1)) +seed=3,\
+	+restart=map +late_slots=17 $(call restart_at,$(1)) +skew_phase=$(call restart_phase,$(word 3,$(1))) \
+	$(call restart_seed,$(1)))))
+
+$(RESTART_DIR)/%.log:
+	timeout $(BENCH_RUNS_WALL_S) $(BENCH_RUNS_SIM) -f $(RESTART_DIR)/files.f --top bellis_gmp_tb \
+		$(call restart_args,$(subst _, ,$*)) > $@.tmp 2>&1; echo $$? > $(basename $@).rc; mv $@.tmp $@
+
+restart-skew:
+	rm -rf $(RESTART_DIR) && mkdir -p $(RESTART_DIR)
+	printf '%s\n' $(BENCH_RUNS_FILES) > $(RESTART_DIR)/files.f
+	@start=$$(date +%s); \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(BENCH_RUNS_JOBS) $(RESTART_LOGS); \
+		echo "restart-skew: runs took $$(( $$(date +%s) - start )) s"
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) restart-skew-check
+
+restart-skew-check:
+	python3 tb/check_cases.py --key restart_skew --pending $(TB_PENDING) --summary $(RESTART_DIR)/summary.txt \
+		$(RESTART_LOGS)
+
+# the logs of the last run against two wrong rows, each of which must fail the check
+restart-skew-bad:
+	mkdir -p $(RESTART_DIR)/bad
+	python3 tb/check_cases.py --key restart_skew --pending $(TB_PENDING) --summary $(RESTART_DIR)/bad/summary.txt \
+		--bad $(RESTART_DIR)/bad $(RESTART_LOGS)
+
+.PHONY: core-reset-phase core-reset-phase-check
+
+# a core reset at 16 phases of each receive clock, counting the read step rule of the write sides
+CORE_RESET_DIR = $(BENCH_RUNS_DIR)/core_reset
+CORE_RESET_LOGS = $(foreach phy,0 1 2 3,$(CORE_RESET_DIR)/phy$(phy).log)
+
+$(CORE_RESET_DIR)/phy%.log:
+	timeout $(BENCH_RUNS_WALL_S) $(BENCH_RUNS_SIM) -f $(CORE_RESET_DIR)/files.f --top bellis_gmp_tb \
+		+test=core_reset +phy=$* +seed=$$(( $* + 1 )) +steps=16 > $@.tmp 2>&1; echo $$? > $(basename $@).rc; mv $@.tmp $@
+
+core-reset-phase:
+	rm -rf $(CORE_RESET_DIR) && mkdir -p $(CORE_RESET_DIR)
+	printf '%s\n' $(BENCH_RUNS_FILES) > $(CORE_RESET_DIR)/files.f
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(BENCH_RUNS_JOBS) $(CORE_RESET_LOGS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) core-reset-phase-check
+
+core-reset-phase-check:
+	python3 tb/check_cases.py --key core_reset_step --pending $(TB_PENDING) --summary $(CORE_RESET_DIR)/summary.txt \
+		$(CORE_RESET_LOGS)

@@ -377,3 +377,96 @@ Not checked
   reached neither before nor after the change. It is written down in the specification.
 * Crossings, equivalence and gate-level simulation were not run on the changed RTL, nor on the RTL of
   release 2.0.
+
+Restarted searches
+------------------
+
+``+test=restart_skew`` aligns the group from reset at the specified overhead spacing of 20,461
+blocks, with the marker gaps of the specification on every PHY, and then restarts the search. The
+earliest PHY is fully equipped and the latest is ``+skew_blocks`` behind it. The restart is a receive
+reset of a PHY that is neither the earliest nor the latest (``+restart=rx``), or a change of the PHY map
+and back, which rebuilds the equipped list (``+restart=map``). A case fails when its outcome differs
+from the interface specification (section Skew) for the skew at the ports, or on a deskew overflow or
+a data error after the realignment. ``make restart-skew`` runs the cases below and holds the failing
+ones to the row ``restart_skew`` of signoff/pending.
+
+.. list-table:: Restart cases
+   :header-rows: 1
+
+   * - group
+     - latest PHY
+     - restart
+     - skew (blocks)
+   * - ``late20``
+     - 20 slots (20/20/20/17), 0 and +/-100 ppm, three clock phases
+     - receive reset
+     - 400 to 428 in steps of 4
+   * - ``late17``
+     - 17 slots, 0 and +/-100 ppm
+     - receive reset
+     - 400 to 428 in steps of 4
+   * - ``gap``
+     - 17 slots, skew raised from 420 while aligned
+     - PHY map, 16 to 40 blocks after the earliest mark, the earliest PHY's 20-block gap between
+     - 440 to 455
+   * - ``slow1``
+     - 20 slots, the earliest PHY at 1 slot, skew raised from 300
+     - PHY map, 100 to 300 blocks after the earliest mark
+     - 600
+   * - ``phase``
+     - 17 slots
+     - PHY map, 0 to 16 blocks after the earliest mark
+     - 426 to 428
+
+``make core-reset-phase`` places a core reset at 16 phases of each receive clock and counts, in the
+testbench, the step rule of the read row pointers that the deskew buffer asserts (at most 5 rows a
+receive cycle, disabled only by ``write_clear``).
+
+Run restart-1 is ``make restart-skew`` on the RTL of release 2.0, 4 cores.
+
+.. list-table:: Run restart-1 (162 cases, 75 passed, 87 failed)
+   :header-rows: 1
+
+   * - group
+     - cases
+     - passed
+     - outcome
+   * - ``late20``
+     - 72
+     - 32
+     - Up to 404 blocks every case aligned 6 frames after the receive reset (the relock) without
+       ``skew_alarm``. From 408 blocks at some phases and from 416 at all, the group raised
+       ``skew_alarm`` 5 to 13 times and aligned 10 to 15 frames after the reset (once 29 and once 35).
+       20 cases from 420 blocks never aligned from power-up within the settling window, so their
+       restart was no realignment and they report no alignment.
+   * - ``late17``
+     - 24
+     - 12
+     - Up to 412 blocks aligned 5 to 7 frames after the reset. 416 and 424 failed only by the band,
+       because a marker gap had moved the skew at the ports to 435.5 and 443.5 periods. 420 and 428
+       raised ``skew_alarm`` 9 to 11 times and aligned after 14 frames.
+   * - ``gap``
+     - 18
+     - 18
+     - The restart came 44 or 56 periods after the earliest mark (the 28 and 40 block settings did
+       not separate), the group raised ``skew_alarm`` and never aligned in 20 frames.
+   * - ``slow1``
+     - 3
+     - 3
+     - Restarts 104, 204 and 304 periods after the earliest mark, no alignment at 598.75 periods.
+   * - ``phase``
+     - 45
+     - 10
+     - Restarts 8 to 24 periods after the earliest mark. Every case raised ``skew_alarm`` once and
+       aligned a frame later (twice at 428 blocks), at 421.5 to 427.5 periods as well.
+
+No case overflowed a deskew buffer and no case saw a data error after its realignment. The middle
+PHYs are fully equipped and may lie close behind the latest, so in ``late17`` a middle PHY can take the
+latest PHY's part. The band of a case is taken from the skew at the ports at the end of its window,
+which the marker gaps of the specification move by 20 blocks, and a better test takes it at the frame
+of the restart. ``make restart-skew`` took about 12 minutes, ``make restart-skew-bad`` failed both wrong
+rows as it must.
+
+Run corereset-1 is ``make core-reset-phase`` (64 cases, a core reset at 16 phases of each receive
+clock): every case passed, the step rule held in every write side and the simulator reported no
+assertion failure. It has no row in signoff/pending. No bad input was run for the step counter.

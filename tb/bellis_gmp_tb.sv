@@ -3504,7 +3504,8 @@ module bellis_gmp_tb;
 
     $display("%s: %0d blocks checked, %0d data words, %0d stuff words, %0d frames", test_name, blocks_checked,
              data_words, stuff_words, frames_seen);
-    if (blocks_checked == 0 && test_name != "config" && test_name != "skew" && test_name != "skew_point")
+    if (blocks_checked == 0 && test_name != "config" && test_name != "skew" && test_name != "skew_point" &&
+        test_name != "restart_skew")
       fail("no block checked");
     if (errors != 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);

@@ -470,3 +470,212 @@ rows as it must.
 Run corereset-1 is ``make core-reset-phase`` (64 cases, a core reset at 16 phases of each receive
 clock): every case passed, the step rule held in every write side and the simulator reported no
 assertion failure. It has no row in signoff/pending. No bad input was run for the step counter.
+
+Attempt 1 in the implementation
+-------------------------------
+
+Attempt 1 is built again on the RTL of release 2.0 (attempts 2 and 3, with the registered count of
+attempt 2), for the implementation from the floorplan. A PHY counts as ready for the walk when its
+round is readable, as before, or when its head's macro shows written every entry that the pipeline and
+the walk can claim before the walk next uses the readiness. The takes at the entry and rank stages are
+counted exactly (``s3_advance`` and the rank stage's ``advance``). The lookup stage is counted as its
+whole issue and crossing, and the walk's takes in the cycle of the compare and in the next as five
+each (four lanes and the mark), because their PHYs are not known yet. Each row written in the head's
+macro stands for four entries, less three for a write batch that may be incomplete in the other
+macros. The compare feeds the existing ``all_here`` and ``all_beyond`` registers, so the walk's own
+path is unchanged and no flop is added. It takes the row select, the subtract, the four-term sum and
+the compare in one core cycle, as in sweep-1.
+
+Sweep
+~~~~~
+
+Run sweep-1i is ``+test=skew_point`` on a copy of the RTL with the wait raised to 500 (built by
+``tb/skew_sweep.sh`` with the wait as its second argument, the further points run on the same
+build). It covers 376 runs: seed 3 over 436 to 458 blocks with and without the gaps, seed 7 over 436
+to 458 blocks with the gaps, and seed 3 over 460 to 480 blocks without them, each at the eight phases.
+Every run's bench passed and every skew below the overflow aligned at the first search. The only
+``skew_alarm`` came in a run that had already overflowed (473.5 periods without the gaps).
+
+.. list-table:: Sweep-1i, first overflow
+   :header-rows: 1
+
+   * - marker gaps
+     - seeds
+     - largest skew without overflow
+     - first overflow
+     - every run overflowed from
+   * - with
+     - 3 and 7
+     - 450.5
+     - 451.5 (4 of 8 runs, and 4 of 8 at 452.5)
+     - 453.5
+   * - without
+     - 3
+     - 470.5
+     - 471.5 (4 of 4 runs)
+     - 471.5
+
+That is 2 periods later than sweep-1 (449.5 and 469.5) and 13 later than sweep-3. At the same skew the
+outcome depends on the phase, for example::
+
+  skew point: blocks 446 phase -2.24 gaps 1 skew 451.50 aligned 1 events 00010000 checked 45131
+  skew point: blocks 448 phase -2.24 gaps 1 skew 451.50 aligned 1 events 00000100 checked 5701
+
+The wait follows the rule of the built design: 450.5 - 4 - 4.5 = 442 core cycles, so that the largest
+skew that can align after a restart (the wait plus the count's shortfall of 4.5) stays four periods
+below the largest skew seen without overflow. The testbench's ``SKEW_LIMIT`` is 441 blocks (439.75
+core periods with the phases of ``+test=skew``).
+
+Run sweep-1i-built is ``tb/skew_sweep.sh`` on commit 6e18e0e (wait 442) over 432 to 452 blocks, both
+seeds, the eight phases, with and without the gaps (352 runs, 30 minutes, most of it the build).
+Every run reported and its bench passed, and no buffer overflowed:
+
+.. list-table:: Sweep-1i-built
+   :header-rows: 1
+
+   * - marker gaps
+     - aligned at the first search, up to
+     - aligned after a restart, up to
+     - never aligned, from
+   * - with
+     - 441.5
+     - 443.5 (4 of 8 runs at 442.5 and 443.5)
+     - 444.5
+   * - without
+     - 441.5
+     - 446.5 (3 of 8 runs)
+     - 447.5
+
+Bench
+~~~~~
+
+``signoff run signoff/bellis_gmp.toml --only lock,design,bench,coverage`` on commit 6e18e0e passed the
+bench with 20 of 20 items and coverage with 3 of 3 (``SIGNOFF PARTIAL``, 4 passed). ``--only mutants``
+passed with 29 of 30 mutants caught and 20 of 20 in the control set. The survivor is ``read_clear``
+stuck at 0 in the clear of the deskew buffer's ``round_gray_hold``, the mutant of release 1.1 that the
+model check of ``make mutant-proof`` covers. That proof was not run again, because the buffer is the
+one of release 2.0.
+
+Synthesis and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both designs were synthesized with ``make synth`` and placed with ``make flow-floorplan flow-place
+flow-report NUM_CORES=4`` in the same session, release 2.0 from commit 08621a2 in a second checkout.
+The slacks into single registers come from static timing of the synthesized netlist (ideal wires) and
+of the placed database, with ``constraints/func.sdc`` and, for the placed one, the settings of
+``flow-report``. As a control, release 2.0 with only its wait changed to 442 was built the same way
+on 3 threads.
+
+.. list-table:: Synthesis
+   :header-rows: 1
+
+   * - design
+     - cells
+     - flops
+     - ``all_here``
+     - ``all_beyond``
+   * - release 2.0
+     - 91,394
+     - 21,274
+     - 304.5 ps
+     - 266.9 ps
+   * - attempt 1 (6e18e0e)
+     - 91,496
+     - 21,274
+     - 109.1 ps
+     - 108.5 ps
+
+A first synthesis of the same compare, in the RTL with the wait at 500, gave 41.3 and 45.8 ps. The
+worst slack of the whole netlist is at inputs of the configuration unit in all three netlists (-56.0,
+-45.2 and -80.0 ps for the control).
+
+.. list-table:: Placed timing, clk_core at SS in the functional mode
+   :header-rows: 1
+
+   * - design
+     - worst
+     - total
+     - failing ends
+     - cells
+     - utilization
+   * - release 2.0
+     - +22.9 ps
+     - 0.0 ps
+     - 0
+     - 98,919
+     - 66.3%
+   * - release 2.0, wait 442 (control)
+     - +19.6 ps
+     - 0.0 ps
+     - 0
+     - 98,900
+     - 66.4%
+   * - attempt 1 (6e18e0e)
+     - -72.3 ps
+     - -899.4 ps
+     - 44
+     - 99,405
+     - 66.4%
+
+Hold at FF before the clock tree is -13.3 ps in release 2.0 and -13.6 ps with attempt 1, and the
+receive clocks keep more than 420 ps in both. The worst path through the new logic runs from
+``s2_lane_valid[0]`` through the rank stage's count, the four-term sum and the compare into
+``all_here`` (20 cells, -28.8 ps). ``all_beyond`` misses by 4.2 ps on the path from ``head[30]``
+through the row select and the subtract. The other 42 failing ends are in logic that the change does
+not touch, and every one of them met timing in release 2.0:
+
+.. list-table:: Placed slack by register group
+   :header-rows: 1
+
+   * - registers
+     - failing ends
+     - release 2.0
+     - attempt 1
+   * - ``u_deskew_reader.peek_header_q``, ``peek_mark_q`` (tag store select from ``probe``)
+     - 11
+     - 25.2 ps
+     - -72.3 ps
+   * - ``u_deskew_reader.wait_time`` (from the core reset synchronizer)
+     - 15
+     - 52.3 ps
+     - -30.5 ps
+   * - ``u_deskew_reader.head``, ``round_start``, ``probe``, ``round_gap``
+     - 11
+     - 23.3 ps
+     - -28.0 ps
+   * - ``u_deskew_reader.gen_list[*].u_list.changed``, ``lane_block``
+     - 4
+     - 35.3 ps
+     - -32.2 ps
+   * - ``u_config_unit.spacing_bad``
+     - 1
+     - 38.6 ps
+     - -3.6 ps
+   * - ``u_deskew_reader.all_here``, ``all_beyond``
+     - 2
+     - 103.3 ps
+     - -28.8 ps
+
+Placed timing at SS does not close with attempt 1 in this build. The control moved the worst slack
+by 3.3 ps, so one build of each design does not show how much of the loss in the unchanged reader
+logic comes from the change and how much from synthesis and placement taking other choices.
+
+Not checked
+~~~~~~~~~~~
+
+* Timing after the clock tree and routing. Placement was run once for each design.
+* Equivalence, crossings, gate-level simulation, ``make mutant-proof``, ``make calendar-switch`` and
+  ``make reset-runs`` on attempt 1.
+* The first overflow without the gaps rests on seed 3 alone.
+* The specification (section Deskew and the tolerated skew) and the interface specification (section
+  Skew) give the wait and limits of release 2.0, not those of attempt 1.
+* As in every sweep before, the latest PHY never has all 20 slots.
+
+Decision
+~~~~~~~~
+
+Attempt 1 is not in release 2.0. Judged at placement with the whole design, placed setup at SS in the
+functional mode was -72.3 ps (44 failing ends, -899.4 ps in total) with it, against +22.9 ps without it
+and +19.6 ps for the control with the wait alone changed. Its gain would have been 13 core periods at the
+first search (441.5 against 428.5 in the sweeps at the short test spacing). The RTL of attempt 1 stays
+at commit 6e18e0e, which is not on the release branch.

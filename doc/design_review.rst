@@ -159,8 +159,9 @@ Bellis-GMP specification.
        therefore aligns 403 core periods (257.9 ns) of the 512 blocks (328 ns) that the buffer holds.
        Three attempts after release 1.0 (runs/tolerated_skew.rst) took the budget from 78 to 69 entries
        and the aligned skew to 428 core periods (273.9 ns), by counting the wait from the marks' write
-       positions and shortening the read pointers' return. That change is kept as a patch for the next
-       implementation and is not in release 1.1.
+       positions and shortening the read pointers' return. Release 2.0 builds that change (wait 429).
+       As built it aligns 405.5 core periods (259.5 ns) at every search and 428 after a reset when the
+       latest PHY carries up to 17 slots (finding 1 of the review of the deskew change).
      - open
      - ``+test=skew`` at the limit (aligns) and above it (skew alarm), with the limit of later finding 8;
        the skew sweep of each attempt
@@ -411,15 +412,87 @@ Bellis-GMP specification.
      - The hold buffers that release 1.1 adds on the configuration inputs leave them 4.8 ps of setup at
        SS against their 350 ps budget, and 3.2 ps with the budget's port driver in the views.
      - low
-     - None. The budget leaves 290 ps for a path that must also hold at FF, and the integration notes
-       ask for drivers at least as strong as ``BUFx2_ASAP7_75t_R`` close to the north pins.
+     - Release 1.1: none. Release 2.0 fixes the cause. The inputs' capture registers were clocked at the
+       mean arrival that the budgets count from, their minimum input delay is 0 ps, the clock paths to
+       them share nothing with the reference pin, so OCV was not taken back, and the pin-to-register wire
+       is about 11 ps at FF: they needed about 40 ps of hold. The flow now hangs the 35 registers that the
+       north inputs reach on an early branch of the clock tree, 70 ps ahead of the mean at SS and listed
+       as a timing offset in the skew schedule, and the config unit's output registers load only while
+       empty, so that ``cfg_out_ready`` reaches ``cfg_out_valid`` alone instead of 34 registers through a
+       wide enable.
+     - fixed
+     - signoff-2.0 (setup at SS, hold at FF), ``make skew-report`` (the branch's offset and slack) and
+       ``make views`` (port margins with the budget's driver)
+
+.. list-table:: Review of the deskew change
+   :header-rows: 1
+   :widths: 4 30 8 30 8 20
+
+   * - 
+     - failing case
+     - severity
+     - fix or reason
+     - status
+     - covered by
+   * - 1
+     - After a restart of the search the backlog skip leaves each head up to 21 entries behind its
+       writer. The age makes up for that on the earliest PHY only. A fully equipped latest PHY's mark is
+       then found 13 to 23 entries after its write, that lateness adds to the wait, and a skew that the
+       specification aligned at every search runs the wait out: ``skew_alarm`` in each overhead frame
+       and realignment many frames later. Run restart-1 confirmed it: with a fully equipped latest PHY,
+       set skews from 408 blocks at some clock phases and from 416 at all raised ``skew_alarm`` 3 to 13
+       times and aligned 8 to 35 overhead frames after the restart, or not in the window.
+     - high
+     - None in release 2.0. The fixes read (counting the wait as the difference of the two PHYs'
+       discovery times, skipping the backlog to within one or two rows, a longer timeout for a lone
+       mark) each change what the reader counts and its pacing, and need a new sweep, review and
+       implementation. The specification and the interface now give the range as built: 405.5 core
+       periods at every search.
      - open
-     - signoff-1.1 (setup at SS) and ``make views`` (port margins)
+     - ``make restart-skew`` (groups ``late20`` and ``late17``, failing cases listed under
+       ``restart_skew``)
+   * - 2
+     - The age counts entries, not time. (a) A restart during the earliest PHY's 20-block marker gap,
+       and (b) an earliest PHY with few slots, could make the wait too short and let a skew above 433
+       align. (c) The age reads up to three entries high, so a restart just after the earliest mark can
+       time a skew of 426 to 428 blocks out once.
+     - medium
+     - (a) and (b) were not reproduced: the ``gap`` cases (440 to 455 blocks, restart 44 and 56
+       periods after the earliest mark) and the ``slow1`` cases (600 blocks, earliest PHY of one slot)
+       never aligned. (c) was reproduced: a PHY map restart 0 to 16 blocks after the earliest mark at
+       set skews of 426 to 428 raised ``skew_alarm`` once and aligned an overhead frame later. None, as
+       for finding 1; the interface gives the outcome.
+     - open (c)
+     - ``make restart-skew`` (groups ``gap``, ``slow1`` and ``phase``)
+   * - 3
+     - The specification's Crossings section still gave the read row pointer a hold and a conversion
+       register on the receive side, and its tolerated-skew text put the largest skew that can align
+       after a restart at about 434 core periods, where the interface says that 434 never aligns.
+     - low
+     - The Crossings section names the read row pointers as converted straight from their
+       synchronizer, and the text gives about 433, the sweep's 432.5.
+     - fixed
+     - no run; the corrected text
+   * - 4
+     - The deskew buffer's assertion of the read row pointers' step (at most five rows a receive cycle)
+       might fire after a core reset, when the synchronized pointer jumps to zero.
+     - low
+     - Not reproduced: a core reset at 16 phases of each receive clock never fired it and the step rule
+       held. No bad input was run for the step counter of the test.
+     - closed
+     - ``make core-reset-phase``, 64 of 64 cases
+
+The review read the read pointer's crossing with one register fewer at the receive clock's +/-100 ppm,
+a realignment after an overflow, a mark mismatch and a PHY that is not ready, the age at receive and
+core resets with a wrapped row distance and a head distance of 0 and 1, scan shift with ``test_mode``
+and ``scan_en``, the receive unit's change of a single candidate under a new spacing, the pairing of
+marks of different frames, and the budget and tolerated-skew arithmetic, and found no fault in them. It
+did not simulate; the runs of the table were made afterwards.
 
 Directed runs
 -------------
 
-Three sets of runs go beyond the twelve sign-off runs of the testbench. They build the same testbench top
+Five sets of runs go beyond the twelve sign-off runs of the testbench. They build the same testbench top
 with the RTL of the design description and run in four states, or from a random start of every register
 and macro word of the block. Each run prints one line per case, ``case NAME: PASS`` or ``case NAME:
 FAIL`` with its reason and figures, and a count line. A set passes only when its failing cases are
@@ -445,6 +518,13 @@ and a missing or doubled case all fail the set. A row of ``signoff/pending`` is 
      - ``+test=mgaps`` with seeds 1 to 4 at the specified overhead spacing and seeds 1 and 2 at 1,001
        blocks, 6 cases
      - 57 s
+   * - ``make restart-skew``
+     - ``+test=restart_skew`` at the specified overhead spacing, groups ``late20``, ``late17``, ``gap``,
+       ``slow1`` and ``phase``, 162 cases
+     - 12 min
+   * - ``make core-reset-phase``
+     - ``+test=core_reset``, a core reset at 16 phases of each receive clock, 64 cases
+     - 5 s
    * - ``make calendar-switch-bad``, ``make reset-runs-bad``, ``make marker-gaps-bad``
      - the checks fed wrong rows and bad inputs, each of which must fail
      - 0 s, 11 s and 8 s

@@ -369,19 +369,27 @@ mark (458.5 without the gap). The pacing stays per round, and the buffer is not 
 The reader measures the skew as the wait, in core cycles, between finding the first and the last head
 mark, counted from the earliest mark's age. After a reset each buffer begins with a mark, so the wait
 follows the skew at the ports within one cycle. After a restart of the search, the backlog skip leaves
-the head up to 21 entries behind the writer, and the age makes up for it to within five entries. A mark
-is discarded at a wait of 429 cycles, so the largest skew that can align, about 434 core periods after a
-restart, stays four periods below the first overflow:
+the head up to 21 entries behind the writer. The age makes up for that to within five entries for the
+earliest PHY only: a fully equipped latest PHY's mark can be found 13 to 23 entries after its write, and
+that lateness adds to the wait. A mark is discarded at a wait of 429 cycles, so the largest skew that can
+align, about 433 core periods after a restart with the latest PHY's mark found at once, stays four
+periods below the first overflow:
 
     wait = 437.5 - 4 - 5 ≈ 429 core cycles
 
-A skew of up to 428 core periods (273.9 ns) aligns at every search. A larger skew can raise
-``skew_alarm`` and still align after a restart of the search, up to 432.5 core periods in the sweep of
-the built design (run sweep-built of runs/tolerated_skew.rst). No deskew buffer overflowed in that sweep,
-with or without the marker gaps. The limits that a testbench can rely on are in the interface
-specification (section Skew).
+As built, a skew of up to 405.5 core periods (259.5 ns) aligns at every search, after a reset and
+after a restart, whatever the PHY map (run restart-1 of the run record Tolerated skew, at the specified
+overhead spacing and marker gaps). After a reset the group aligned up to 428 core periods (273.9 ns) when
+the latest PHY carries up to 17 slots, and in every case up to 413.5 with a fully equipped latest PHY.
+After a restart with a fully equipped latest PHY, skews from 409.5 core periods raised ``skew_alarm``
+and aligned 13 to 35 overhead frames later, or did not align. The late discovery of the latest PHY's mark
+explains the misses after a restart. The misses after a reset with a fully equipped latest PHY (from 416
+blocks) have not been traced to their cause. A larger skew can raise ``skew_alarm`` and still align after a
+restart of the search, up to 432.5 core periods in the sweep of the built design (run sweep-2.0). No deskew
+buffer overflowed in any of these runs, with or without the marker gaps. The outcomes that a testbench can
+rely on are in the interface specification (section Skew).
 
-Three attempts to take back entries of the budget are recorded in runs/tolerated_skew.rst. Counting the
+Three attempts to take back entries of the budget are recorded in the run record Tolerated skew. Counting the
 wait from the marks' write positions removes the 21 entries that a restarted search loses, and the read
 pointer made from the next row count and converted on the receive side straight from its synchronizer
 removes 9 of the 18 entries of the pointers' return. Both are built. What stays is inherent: the marker
@@ -503,7 +511,7 @@ past the band is still carried without loss while the reader stops at the high m
 buffers hold the excess, but the one-eighth fill part then moves Cm by more than one word, so Cm
 settles later than two frames. At the lowest framer rate, an ODUflex of one slot (``L`` = 36,926), one slot is 476
 words a frame, and no switch can be held with an unknown switch frame. The directed switch sweep and
-its figures are in runs/calendar_switch.rst.
+its figures are in the run record Calendar switch after the freeze.
 
 Start sequence
 --------------
@@ -668,7 +676,9 @@ Every path between a receive domain and the core uses one of four forms:
        the core
 
 On the far side every count passes a hold register and a Gray-to-binary register after its two
-flops, and the toggle of a handshake one more register. A count is never used to signal a reset. Every crossing path is constrained with
+flops, except the read row pointers, which the receive side converts and compares straight from their
+synchronizer without a register (section Deskew and the tolerated skew), and the toggle of a handshake
+passes one more register. A count is never used to signal a reset. Every crossing path is constrained with
 ``set_max_delay -ignore_clock_latency`` of one core period and ``set_false_path -hold``, and no clock
 groups are used.
 
@@ -747,10 +757,10 @@ it as two goals. After the freeze an RTL change needs a reason from a report, a 
 recorded in runs/. Three such changes have been made. The first is the calendar switch of section
 Calendar switch (CR into the core, the pending aim and the commit for the other calendar), for the open
 item of switches larger than 3 slots and the directed switch sweep that fails them, recorded in
-runs/calendar_switch.rst. The second keeps the first overhead after a receive reset (section Resets),
-for the reset access cases of the reset runs, recorded in runs/reset_access.rst. It was carried into the
-routed layout of release 1.0 as a functional ECO (release 1.1, runs/eco.rst). The third is the deskew
-change of section Deskew and the tolerated skew, recorded in runs/tolerated_skew.rst, which was too large
+the run record Calendar switch after the freeze. The second keeps the first overhead after a receive reset (section Resets),
+for the reset access cases of the reset runs, recorded in the run record Receive reset access. It was carried into the
+routed layout of release 1.0 as a functional ECO (release 1.1, run record Release 1.1: functional ECO). The third is the deskew
+change of section Deskew and the tolerated skew, recorded in the run record Tolerated skew, which was too large
 for that ECO. Release 2.0 builds the second and third from the RTL in a new synthesis, placement, clock
 tree and routing, inside the same die, pins, pin order, macro places and power grid.
 
@@ -921,7 +931,7 @@ Timing results
 --------------
 
 The figures are those of the full sign-off run on the routed layout of release 1.0 (run
-signoff-release, runs/release.rst), with extracted parasitics, 5% derates and the constraints'
+signoff-release, run record Release 1.0), with extracted parasitics, 5% derates and the constraints'
 uncertainty, in both modes at SS, TT and FF.
 
 .. list-table:: Routed timing

@@ -677,5 +677,6 @@ Decision
 Attempt 1 is not in release 2.0. Judged at placement with the whole design, placed setup at SS in the
 functional mode was -72.3 ps (44 failing ends, -899.4 ps in total) with it, against +22.9 ps without it
 and +19.6 ps for the control with the wait alone changed. Its gain would have been 13 core periods at the
-first search (441.5 against 428.5 in the sweeps at the short test spacing). The RTL of attempt 1 stays
-at commit 6e18e0e, which is not on the release branch.
+first search (441.5 against 428.5 in the sweeps at the short test spacing). Its change of the RTL and
+testbench is kept as runs/tolerated_skew_attempt1.patch (``git diff`` of the build's commit 6e18e0e,
+which is not on the release branch), and applies to the RTL of release 2.0.

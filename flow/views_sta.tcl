@@ -33,6 +33,8 @@ foreach delay { max min } {
   puts $out [format "inputs %s %.2f" $delay [worst $paths]]
   set paths [find_timing_paths -to [get_ports $outputs] -path_delay $delay -group_path_count 1]
   puts $out [format "outputs %s %.2f" $delay [worst $paths]]
+  set paths [find_timing_paths -from [get_ports {cfg_in_*}] -path_delay $delay -group_path_count 1]
+  puts $out [format "cfg_inputs %s %.2f" $delay [worst $paths]]
 }
 foreach clock [all_clocks] {
   puts $out [format "arrival %s %.2f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]

@@ -645,13 +645,13 @@ def read_sta(path):
     with open(need(path)) as handle:
         for line in handle:
             words = line.split()
-            if len(words) == 3 and words[0] in ("worst", "inputs", "outputs"):
+            if len(words) == 3 and words[0] in ("worst", "inputs", "outputs", "cfg_inputs"):
                 values[words[1] if words[0] == "worst" else (words[0], words[1])] = float(words[2])
             elif len(words) == 3 and words[0] == "arrival":
                 arrivals[words[1]] = float(words[2])
             elif words:
                 raise Unreadable(f"{path}: unknown line {line.strip()}")
-    if not {"max", "min"} <= set(values) or len(values) != 6 or not arrivals:
+    if not {"max", "min"} <= set(values) or len(values) != 8 or not arrivals:
         raise Unreadable(f"{path}: no worst slacks or clock arrivals")
     return values, arrivals
 
@@ -693,6 +693,8 @@ def main():
     parser.add_argument("--lib-ss")
     parser.add_argument("--lib-ff")
     parser.add_argument("--slack-tolerance", type=float, default=3.0, help="ps between the views' and the layout's slack")
+    parser.add_argument("--cfg-input-setup", type=float, default=15.0,
+                        help="ps of setup at SS that the configuration inputs keep with the budget's port driver")
     parser.add_argument("--budget-tolerance", type=float, default=0.0, help="ps a model's port slack may fall below 0")
     args = parser.parse_args()
     views = args.views
@@ -726,6 +728,10 @@ def main():
                 model = min(slack for group, (slack, _) in worst.items() if group.startswith(side))
                 report.line(f"port {side}s at {corner}: worst slack {model:.1f} ps from the model, "
                             f"{timing[(side + 's', delay)]:.1f} ps from the netlist with the port drivers")
+
+        report.check(slow[("cfg_inputs", "max")] >= args.cfg_input_setup,
+                     f"configuration inputs at ss: setup slack {slow[('cfg_inputs', 'max')]:.1f} ps with the port "
+                     f"drivers (at least {args.cfg_input_setup:.1f} ps), hold at ff {fast[('cfg_inputs', 'min')]:.1f} ps")
 
         layout = read_layout_report(args.layout_report)
         for label, views_slack, layout_slack in (("setup at ss", slow["max"], layout[("slow", "max")]),

@@ -123,6 +123,8 @@ views-check-bad: $(VIEWS_CHECK_INPUTS)
 	head -c 1000000 $(VIEWS_DIR)/bellis_gmp_ss.lib > $(VIEWS_BAD)/bellis_gmp_ss.lib
 	$(VIEWS_CHECK) --lib-ss $(VIEWS_BAD)/bellis_gmp_ss.lib > $(VIEWS_BAD)/cut_liberty.txt; status=$$?; \
 		grep -E '^(FAIL|ERROR)' $(VIEWS_BAD)/cut_liberty.txt; echo "cut-off liberty: exit $$status"; test $$status = 2
+	$(VIEWS_CHECK) --cfg-input-setup 1000 > $(VIEWS_BAD)/cfg_input_setup.txt; status=$$?; \
+		grep -E '^(FAIL|ERROR)' $(VIEWS_BAD)/cfg_input_setup.txt; echo "configuration inputs held to 1000 ps: exit $$status"; test $$status = 1
 
 views-clean:
 	rm -rf $(VIEWS_DIR)

@@ -2,34 +2,54 @@ Skew schedule
 =============
 
 Bellis-GMP has five clock trees, one from each clock mux: ``u_clock_mux_core`` for ``clk_core`` and
-``gen_phy[N].u_clock_mux`` for ``clk_rxN``. The register trees are balanced, and the only intentional
-offsets are the clock pins of the 20 register file macros. This document lists each offset as a timing
-exception is listed: which pins, which tap, the path that it serves, its slack and its reason. The limits
-come from the Bellis-GMP specification, section "Clock trees and skew schedule".
+``gen_phy[N].u_clock_mux`` for ``clk_rxN``. The register trees are balanced. The intentional offsets are
+the clock pins of the 20 register file macros and the 35 registers of the config unit that the north
+configuration inputs reach. This document lists each offset as a timing exception is listed: which pins,
+which tap, the path that it serves, its slack and its reason. The limits come from the Bellis-GMP
+specification, section "Clock trees and skew schedule".
 
-The figures below are those of the routed layout of release 1.0 (route-release). The ECO of release
-1.1 kept the trees, and its skew report (``make signoff``, layout eco-1.1) reads each of the 110 figures
-of the clock check within 1.8 ps of them, the largest move being the insertion delay of ``clk_rx3`` at
-SS (276.0 to 277.8 ps).
+The figures below are those of the routed layout of release 2.0 (route-2.0). Release 2.0 is a new
+implementation inside the outline, pins and macro places of release 1.0, with new synthesis, placement,
+clock trees and routing. Its trees and branches were built anew, so no figure of releases 1.0 and 1.1
+carries over.
 
 Construction
 ------------
 
-The macro clock pins are found by their pin type in the macro's LEF and are taken off their nets before
-clock tree synthesis, so that the tree builder balances registers only. The register trees are built
-with a skew bound of 40 ps and SLVT tree buffers.
+Before clock tree synthesis, two kinds of clock pins are taken off their nets, so that the tree builder
+balances the other registers only. The macro clock pins are found by their pin type in the macro's LEF.
+The registers of the north configuration inputs (``cfg_in_data*``, ``cfg_in_valid``, ``cfg_in_last`` and
+``cfg_out_ready``) are found by a walk of the database forward from the nets of these ports. The walk
+passes through at most four gates and ends at any cell with a clock pin. A register counts when the walk
+reaches its ``D`` pin. Macros and clock gates stop the walk. Each pin is kept with the net that it was
+taken from, and the flow stops if no macro clock pin or no such register is found. The register trees
+are then built with a skew bound of 40 ps and SLVT tree buffers.
 
 After the tree is built, the macro clock pins of one memory on one clock form a branch. Each branch hangs
 on the output of its clock mux, the earliest tap of the tree, through a buffer of its own
-(``macro_clock_tap_N``, driving the net ``macro_clock_branch_N``), and gets a small balanced tree to
-its pins. A branch that arrives more than 82 ps ahead of its domain on wires estimated from the
-placement is slowed by delay cells (``BUFx2_ASAP7_75t_L``) ahead of its buffer, one at a time. The
-branch cells are marked ``dont_touch``, so that timing repair leaves the schedule as built. The
-constraints are then read again, so that the port budgets follow the built tree, and setup and hold are
-repaired.
+(``macro_clock_tap_N``, a ``BUFx12f_ASAP7_75t_SL`` placed at the mux, driving the net
+``macro_clock_branch_N``), and gets a small balanced tree to its pins. A branch whose pins arrive on
+average more than 82 ps ahead of its domain, on wires estimated from the placement, is slowed by delay
+cells (``BUFx2_ASAP7_75t_L``) ahead of its buffer, one at a time and at most eight.
+
+The registers of the north inputs then form one branch for each net that they were taken from. In
+route-2.0 all 35 were on the ``clk_core`` mux output, so there is one branch, ``port_clock_branch_0``. It
+hangs on the mux output through its own tap buffer (``port_clock_tap_0``, the same cell as the macro
+taps), which is placed at the middle of its registers next to the north pins, and gets a small tree of
+its own. Delay cells of the same kind as on the macro branches are added ahead of the tap, one at a time
+and at most twelve, while the registers arrive on average more than 80 ps ahead of the register mean at
+SS (the planned 70 ps and a tolerance of 10 ps) on wires estimated from the placement. The flow stops
+with an error if the branch then lies outside 60 to 80 ps ahead on the same wires.
+
+The cells of every branch are marked ``dont_touch``, so that timing repair leaves the schedule as built.
+The constraints are then read again, so that the port budgets follow the built tree, and setup and hold
+are repaired.
 
 The nominal latency of a domain is the mean clock arrival at its registers, midway between the early
-and the late arrival, as for the port budgets. Clock gates and macros are not counted as registers.
+and the late arrival, as for the port budgets. Clock gates and macros are not counted as registers. In
+the skew report, the registers on a branch are not counted in their domain's nominal latency and skew
+either. The flow counts them in the register mean that it builds the port branch against, which moves
+that mean by well under 1 ps.
 
 ========================  ==========  =======================================================
 Quantity                  Limit       Measured as
@@ -39,25 +59,26 @@ Register skew             60 ps       latest less earliest register arrival in a
 Insertion delay           380 ps      latest arrival of a register or macro pin, per clock
 ========================  ==========  =======================================================
 
-The planned offset is 70 ps ahead at SS.
+The planned offset is 70 ps ahead at SS. The skew report holds the port branch to the same offset limit
+as the macro pins.
 
 Offsets
 -------
 
-Figures are from run route-release (routed layout of commit 4d0954a, built from a clean checkout by
-make signoff). The wires were extracted from the routed
+Figures are from run route-2.0, the routed layout of release 2.0 built by ``make flow`` (layout written
+at 2026-12-24 10:36:34 UTC), measured by ``make skew-report``. The wires were extracted from the routed
 layout once and read back as SPEF, and each corner was timed in a session of its own with only that
-corner's Liberty loaded, in functional mode (``make skew-report``). Offsets are the range over the
-branch's pins. Slack is the worst over the branch's paths, in ps, with 5% OCV, uncertainty and the
-derated macro view. Every offset lies within the +/-100 ps limit at both corners. At FF the branches lie
-36.0 to 54.5 ps ahead.
+corner's Liberty loaded, in functional mode. Offsets are the range over the branch's pins. Slack is the
+worst over the branch's paths, in ps, with 5% OCV, uncertainty and the derated macro view. Every offset
+lies within the +/-100 ps limit at both corners. At SS the branches lie 54.6 to 86.7 ps ahead, and at
+FF 35.4 to 67.5 ps ahead.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 18 14 16 8 8 8 8 8 8
 
    * - offset
-     - macro clock pins
+     - clock pins
      - tap
      - path
      - offset SS
@@ -68,100 +89,112 @@ derated macro view. Every offset lies within the +/-100 ps limit at both corners
      - hold FF
    * - deskew write, PHY 0
      - ``wclk`` of ``gen_phy[0].u_deskew_buffer`` banks 0 to 3
-     - ``macro_clock_tap_0`` behind one delay cell, ``clk_rx0`` mux
+     - ``macro_clock_tap_0`` behind two delay cells, ``clk_rx0`` mux
      - write registers in the pair channels to macro write pins
-     - -72.4 to -63.2
-     - -46.9 to -40.8
-     - 2124.6
-     - 2265.8
-     - 84.1
-     - 23.0
+     - -70.1 to -61.6
+     - -47.1 to -41.2
+     - 2108.0
+     - 2247.4
+     - 82.4
+     - 21.9
    * - deskew write, PHY 1
      - ``wclk`` of ``gen_phy[1].u_deskew_buffer``
      - ``macro_clock_tap_2`` behind one delay cell, ``clk_rx1`` mux
      - as PHY 0
-     - -73.5 to -65.5
-     - -48.1 to -42.9
-     - 2104.6
-     - 2249.9
-     - 86.1
-     - 24.2
+     - -66.9 to -59.0
+     - -44.1 to -38.8
+     - 2094.7
+     - 2243.4
+     - 83.6
+     - 22.6
    * - deskew write, PHY 2
      - ``wclk`` of ``gen_phy[2].u_deskew_buffer``
      - ``macro_clock_tap_4`` behind one delay cell, ``clk_rx2`` mux
      - as PHY 0
-     - -68.3 to -62.0
-     - -42.7 to -39.6
-     - 2112.0
-     - 2257.1
-     - 77.9
-     - 17.0
+     - -84.7 to -78.9
+     - -55.5 to -52.5
+     - 2100.8
+     - 2249.1
+     - 91.0
+     - 31.9
    * - deskew write, PHY 3
      - ``wclk`` of ``gen_phy[3].u_deskew_buffer``
      - ``macro_clock_tap_6`` behind one delay cell, ``clk_rx3`` mux
      - as PHY 0
-     - -66.5 to -66.0
-     - -42.0 to -41.6
-     - 2102.5
-     - 2248.8
-     - 82.7
-     - 21.7
+     - -73.8 to -73.5
+     - -47.7 to -47.4
+     - 2091.1
+     - 2246.4
+     - 90.9
+     - 27.2
    * - deskew read, PHY 0
      - ``rclk`` of ``gen_phy[0].u_deskew_buffer`` banks 0 to 3
      - ``macro_clock_tap_1`` behind two delay cells, ``clk_core`` mux
      - read address and enable to macro; macro read data to the read registers
-     - -74.5 to -68.4
-     - -54.5 to -51.3
-     - 202.4 / 349.5
-     - 366.1 / 378.6
-     - 89.1 / 100.4
-     - 34.3 / 123.0
+     - -82.0 to -74.4
+     - -65.2 to -60.4
+     - 230.3 / 350.7
+     - 364.3 / 385.8
+     - 101.0 / 95.3
+     - 48.5 / 113.6
    * - deskew read, PHY 1
      - ``rclk`` of ``gen_phy[1].u_deskew_buffer``
      - ``macro_clock_tap_3`` behind one delay cell, ``clk_core`` mux
      - as PHY 0
-     - -78.4 to -72.5
-     - -51.8 to -48.5
-     - 196.6 / 338.0
-     - 359.3 / 367.3
-     - 101.7 / 91.7
-     - 35.3 / 121.3
+     - -86.7 to -79.2
+     - -63.8 to -59.0
+     - 238.1 / 316.4
+     - 380.5 / 365.2
+     - 111.9 / 84.3
+     - 48.3 / 109.6
    * - deskew read, PHY 2
      - ``rclk`` of ``gen_phy[2].u_deskew_buffer``
-     - ``macro_clock_tap_5``, ``clk_core`` mux
+     - ``macro_clock_tap_5`` behind one delay cell, ``clk_core`` mux
      - as PHY 0
-     - -77.9 to -71.6
-     - -41.8 to -38.3
-     - 209.1 / 295.8
-     - 373.9 / 333.3
-     - 109.5 / 92.2
-     - 29.7 / 130.4
+     - -68.2 to -60.3
+     - -47.3 to -42.0
+     - 281.5 / 333.0
+     - 404.3 / 362.1
+     - 83.0 / 96.0
+     - 26.9 / 122.5
    * - deskew read, PHY 3
      - ``rclk`` of ``gen_phy[3].u_deskew_buffer``
      - ``macro_clock_tap_7``, ``clk_core`` mux
      - as PHY 0
-     - -65.5 to -64.9
-     - -36.5 to -36.0
-     - 143.9 / 319.8
-     - 336.3 / 350.8
-     - 91.4 / 103.6
-     - 21.1 / 136.1
+     - -76.3 to -69.8
+     - -48.8 to -45.1
+     - 253.5 / 298.3
+     - 394.5 / 347.9
+     - 97.8 / 97.3
+     - 31.8 / 126.9
    * - elastic buffer
      - ``wclk`` and ``rclk`` of ``u_elastic_buffer`` banks 0 to 3
      - ``macro_clock_tap_8``, ``clk_core`` mux
      - packer to macro write and read pins; macro read data to the mapper
-     - -67.9 to -66.5
-     - -43.0 to -41.6
-     - 122.7 / 332.5
-     - 334.5 / 339.5
-     - 79.6 / 109.7
-     - 18.1 / 135.9
+     - -56.1 to -54.6
+     - -36.4 to -35.4
+     - 111.3 / 291.6
+     - 317.9 / 317.4
+     - 70.9 / 121.6
+     - 14.4 / 142.8
+   * - north inputs
+     - ``CLK`` of 35 registers of ``u_config_unit``, ``in_data`` (32), ``in_valid``, ``in_last`` and
+       ``cfg_out_valid``
+     - ``port_clock_tap_0`` behind four delay cells, ``clk_core`` mux
+     - configuration inputs to the registers, and the registers onward
+     - -76.2 to -74.3
+     - -67.5 to -65.4
+     - 67.4 / 34.2
+     - 134.8 / 189.4
+     - 36.1 / 41.6
+     - 15.8 / 15.2
 
-Where two slacks are given, the first is for paths into the macro and the second for paths out of it.
-The write side of the deskew macros has no path out.
+Where two slacks are given, the first is for paths into the branch's macros or registers and the second
+for paths out of them. The write side of the deskew macros has no path out.
 
-The register trees of the same run are given below, in ps. Insertion delay counts the macro pins of the
-domain as well as its registers.
+The register trees of the same run are given below, in ps. The register counts leave out the 35
+registers of the port branch. Insertion delay counts the macro pins and branch registers of the domain
+as well as its registers. Every skew is within 60 ps and every insertion delay within 380 ps.
 
 .. list-table::
    :header-rows: 1
@@ -175,45 +208,45 @@ domain as well as its registers.
      - insertion SS
      - insertion FF
    * - ``clk_core``
-     - 7810
-     - 254.3
-     - 165.7
-     - 12.0
-     - 11.7
-     - 261.7
-     - 171.9
+     - 7811
+     - 275.3
+     - 181.5
+     - 18.8
+     - 15.2
+     - 289.2
+     - 191.3
    * - ``clk_rx0``
-     - 3421
-     - 214.5
-     - 137.6
-     - 19.5
-     - 14.5
-     - 229.5
-     - 148.5
+     - 3357
+     - 226.0
+     - 145.2
+     - 13.8
+     - 18.2
+     - 232.7
+     - 155.7
    * - ``clk_rx1``
-     - 3421
-     - 232.1
-     - 152.6
-     - 12.2
-     - 9.2
-     - 237.7
-     - 157.5
+     - 3357
+     - 224.5
+     - 148.3
+     - 25.4
+     - 14.8
+     - 238.5
+     - 155.9
    * - ``clk_rx2``
-     - 3421
-     - 249.7
-     - 163.5
-     - 15.5
-     - 13.4
-     - 260.0
-     - 171.6
+     - 3357
+     - 264.1
+     - 174.7
+     - 10.4
+     - 15.0
+     - 270.1
+     - 183.8
    * - ``clk_rx3``
-     - 3421
-     - 269.7
-     - 180.2
-     - 12.1
-     - 12.6
-     - 276.0
-     - 187.3
+     - 3357
+     - 274.6
+     - 184.9
+     - 11.1
+     - 11.8
+     - 280.6
+     - 190.7
 
 Reasons
 -------
@@ -233,75 +266,114 @@ Elastic buffer (``wclk`` and ``rclk``, ``clk_core``). Both ports of each macro s
 macro sees one clock. The read side gains as the deskew read does, ahead of the GMP mapper, and the write
 side meets the macro hold from the clock as the deskew write does.
 
-Registers on port paths take no offset.
+North inputs (registers of the config unit, ``clk_core``). The budgets of the configuration inputs count
+from the mean clock arrival, with a minimum input delay of 0. The clock paths to their capture registers
+share nothing with the reference pin, so OCV is not taken back, and the path from the pin to the
+register takes about 11 ps at FF. Clocked at the mean arrival, these registers needed about 40 ps of hold
+at FF. The hold buffers that release 1.1 added on these inputs took setup from the 350 ps input budget
+and left 4.8 ps of setup at SS. Clocked 70 ps ahead of the mean, the registers meet hold without
+hold buffers. In the routed netlist of route-2.0 each of these inputs reaches its register through its
+port buffer alone, and ``cfg_out_ready`` through its port buffer and two gates. ``cfg_out_valid`` is on
+the branch because ``cfg_out_ready``, an input, reaches it alone, since the config unit's output
+registers load only while they are empty. The block's sign-off configuration lists these registers as a
+timing offset, with this reason.
+
+Registers on port paths take no offset, except the registers of the north configuration inputs above.
 
 Known shortfalls
 ----------------
 
-Read branches short of the planned offset
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Branches short of the planned offset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-In run route-release, every pin of the PHY 3 read branch (64.9 to 65.5 ps ahead) and of the elastic
-buffer branch (66.5 to 67.9 ps) comes out short of the planned 70 ps at SS, and so do some pins of the
-PHY 0 read branch (68.4 to 74.5 ps). The PHY 2 read branch, which was short behind one delay cell on the
-routed layout of 2026-12-23 20:16 UTC, got no delay cell in route-release and now leads by 71.6 to 77.9
-ps. The delay cells are chosen anew in every layout run on placement estimates, so the set of short
-branches can change from run to run.
+In run route-2.0, every pin of the PHY 2 read branch (60.3 to 68.2 ps ahead) and of the elastic buffer
+branch (54.6 to 56.1 ps) comes out short of the planned 70 ps at SS, and so do some pins of the PHY 3
+read branch (69.8 to 76.3 ps). Of the write branches, every pin of PHY 1 (59.0 to 66.9 ps) and some pins
+of PHY 0 (61.6 to 70.1 ps) are short. The other branches lead by up to 86.7 ps (PHY 1 read), which is
+more than the 82 ps at which the construction adds delay cells, though within the limit. The port branch
+lies 74.3 to 76.2 ps ahead, inside its window of 60 to 80 ps. The delay cells are chosen anew in every
+layout run on placement estimates, so the set of short branches can change from run to run.
 
 A branch is built from the mux output, its own tap buffer and its own small tree, with delay cells ahead
 of the tap where the branch is too early. The mux output is the earliest tap of the tree, so a branch can
 never arrive before the mux plus its own buffer and tree. At SS the ``clk_core`` mux output is reached at
-70.4 ps and the register tree takes a further 183.9 ps to the nominal latency of 254.3 ps. The three
-short branches take the following times from the mux output to their pins at SS (``skew_slow.tsv`` of
-route-release, source, tap input and tap output arrivals).
+85.4 ps and the register tree takes a further 189.9 ps to the nominal latency of 275.3 ps. The short
+branches take the following times from the mux output to their pins at SS (``skew_slow.tsv`` of
+route-2.0, source, tap input and tap output arrivals). The time to the tap input includes the delay
+cells and their wires.
 
 .. list-table::
    :header-rows: 1
 
    * - branch
-     - delay cells (ps)
+     - mux output (ps)
+     - to tap input (ps)
      - tap buffer (ps)
      - own tree (ps)
      - lead (ps)
-   * - deskew read, PHY 0
-     - 50.6 (two cells)
-     - 18.4
-     - 40.4 to 46.5
-     - 68.4 to 74.5
+   * - deskew read, PHY 2
+     - 85.4
+     - 35.4 (one cell)
+     - 19.0
+     - 67.3 to 75.2
+     - 60.3 to 68.2
    * - deskew read, PHY 3
-     - none
-     - 22.9
-     - 94.7 to 95.3
-     - 64.9 to 65.5
+     - 85.4
+     - 0.9 (no cell)
+     - 24.8
+     - 87.9 to 94.4
+     - 69.8 to 76.3
    * - elastic buffer
-     - none
-     - 22.7
-     - 92.7 to 94.1
-     - 66.5 to 67.9
+     - 85.4
+     - 1.0 (no cell)
+     - 24.7
+     - 108.1 to 109.6
+     - 54.6 to 56.1
+   * - deskew write, PHY 0
+     - 53.4
+     - 43.3 (two cells)
+     - 18.1
+     - 41.1 to 49.6
+     - 61.6 to 70.1
+   * - deskew write, PHY 1
+     - 56.4
+     - 26.9 (one cell)
+     - 18.1
+     - 56.2 to 64.1
+     - 59.0 to 66.9
 
-The PHY 3 and elastic buffer branches hang on the mux output with no delay cell, so they are limited by
-their own tap and tree, which reach the macros furthest from the core mux. Their taps and trees would
-have to be 4.5 to 5.1 ps (PHY 3) and 2.1 to 3.5 ps (elastic buffer) faster to reach 70 ps. The PHY 0
-branch is limited by its delay cells instead. The second cell was inserted because the branch still came
-out more than 82 ps ahead on the wires estimated from the placement. The two cells take 50.6 ps together,
-so without one of them the branch would lead by roughly 25 ps more, about 93 to 100 ps on the routed
-layout, at the edge of the limit. One cell is too coarse a step here.
+The PHY 3 read and elastic buffer branches hang on the mux output with no delay cell, so they are limited
+by their own tap and tree, which reach the macros furthest from the core mux. The PHY 3 read branch
+misses by 0.2 ps at its latest pin. The elastic buffer branch misses by 13.9 to 15.4 ps, and its own tree
+is the slowest of the table. The PHY 2 read branch and the two short write branches are limited by their
+delay cells instead. Each cell was inserted because the branch still came out more than 82 ps ahead on
+average on the wires estimated from the placement. Without its cell, the PHY 2 read branch would lead by
+roughly 35 ps more, about 96 to 104 ps on the routed layout, partly beyond the limit. One cell is too
+coarse a step here.
 
 Two other ways of hanging the macro clock pins were tried before the branches (run record "First clock
 tree", section Macro taps). Taps on the register tree net nearest each pin's target loaded the upper
 tree with long branches and scattered the offsets from -143 to +36 ps. Taps restricted to nets within
 30 um of the macro found no net early enough for the far deskew macros, because the early tree levels
-lie near the north edge. Since then the branch construction has changed only in the names of the tap
-buffers and their nets. The 82 ps threshold (the 70 ps plan plus a tolerance of 12 ps), the tap buffer
-and the delay cell have kept their first values. A faster branch (larger cells, a higher routing layer
-for its trunk) and a finer delay step have not been tried.
+lie near the north edge. Since then the macro branch construction has changed only in the names of the
+tap buffers and their nets. The 82 ps threshold (the 70 ps plan plus a tolerance of 12 ps), the tap
+buffer and the delay cell have kept their first values. A faster branch (larger cells, a higher routing
+layer for its trunk) and a finer delay step have not been tried.
 
-The shortfall costs no timing. Every slack of the three branches is positive at both corners. The read
-data lose at most 5.1 ps of the planned lead and keep 319.8 ps or more of setup at SS. The paths into
-these macros gain what the read data lose, and the smallest of them, 122.7 ps into the elastic buffer at
-SS, would be at most 3.5 ps smaller at the full 70 ps. Hold into the macros is met by 18.1 ps or more at
-FF. The write branches of all four PHYs also have pins less than 70 ps ahead (62.0 ps at the least), and
-hold at their macro pins is met by 17.0 ps or more at FF.
+The shortfall costs no timing. Every slack of the table is positive at both corners. The read data of
+the short read branches lose at most 15.4 ps of the planned lead and keep 291.6 ps or more of setup at
+SS. The paths into these macros gain what the read data lose, and the smallest of them, 111.3 ps into
+the elastic buffer at SS, would be at most 15.4 ps smaller at the full 70 ps. Hold into these macros is
+met by 14.4 ps or more at FF. Hold at the macro pins of the two short write branches is met by 21.9 ps
+or more at FF.
+
+Small slacks
+^^^^^^^^^^^^
+
+Hold into the elastic buffer macros, 14.4 ps at FF, is the smallest hold slack of the table. The port
+branch has the smallest setup slack, 34.2 ps at SS on its paths out of the registers, and holds at FF by
+15.8 ps into its registers and 15.2 ps out of them. These hold slacks lie little above the 14 ps hold
+margin of the post-route repair.
 
 Other limits
 ^^^^^^^^^^^^

@@ -816,7 +816,12 @@ Every SRAM clock pin is scheduled about 70 ps ahead of its domain's nominal late
 the write, address and enable pins it gives the 55 ps derated macro hold from the clock alone, since the
 data leaves a register 70 ps plus a clock-to-output after the macro's edge, so hold buffers stay within
 6% of cell area. The macro clock pins are taken off the tree before clock tree synthesis and hung on an
-earlier tap after it, by script. Registers on port paths take no offset.
+earlier tap after it, by script. Registers on port paths take no offset, except the 35 registers that
+the north configuration inputs reach (``cfg_in_data``, ``cfg_in_valid``, ``cfg_in_last`` and, through
+``cfg_out_ready``, ``cfg_out_valid``). Their budgets count from the mean arrival with a minimum input
+delay of 0, and clocked at the mean they needed about 40 ps of hold at FF, which hold buffers would
+take out of the 350 ps setup budget. They hang on an early branch of the core tree of their own, about
+70 ps ahead of the register mean at SS, and take no hold buffers.
 
 The skew schedule lists every offset, the SRAM or loop path that it serves, its setup and hold slack at
 SS and FF, and its reason, as for a timing exception.

@@ -8,28 +8,38 @@ no pins. What is seen at the ports and in the registers is given in the interfac
 function, clocking and floorplan in the Bellis-GMP specification. These notes give what the chip must
 supply, how the instances sit in it and what the hand-off views hold.
 
-Every figure names the layout or run that made it. The pin places, clock figures and scan chains come
-from run route-release, the routed layout of commit 4d0954a built from a clean checkout by ``make
-signoff``, and hold for release 1.1 unchanged. Port margins come from the views of release 1.1 (``make
-views``), and power, IR drop and the shift-mode latency from the full sign-off runs, signoff-release
-(run record "Release 1.0") and signoff-1.1 (runs/eco.rst).
+Every figure names the layout or run that made it. The figures are those of release 2.0: its routed
+layout (run route-2.0, the layout that ``make flow`` builds), its views (``make views``) and the full
+sign-off run on it (signoff-2.0). The pin places are those of release 1.0 (run route-release), which
+release 2.0 keeps.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 is a functional ECO on the routed layout of release 1.0 (runs/eco.rst). For the chip:
+Release 2.0 is a new implementation of the block from the released floorplan: new synthesis, placement,
+clock trees, scan chains and routing, inside the outline, pins and power grid of releases 1.0 and 1.1.
+For the chip:
 
-* The outline, pins and their order, the power grid and bumps, the macros, the clock trees and the place
-  of every cell of release 1.0 that the ECO kept are unchanged, and so are the scan chains and their order. The frozen
-  check of sign-off compared them with release 1.0's DEF and passed.
-* A receive unit now counts the first overhead after its receive reset towards lock (interface
-  specification, section Frame and multiframe). Nothing else at the ports changes function.
-* 1,213 cells replace 511 in the next-state logic of the four receive units, 900 spare cells stand in
-  the core (section Spare cells), and the post-route repair added 4,530 hold buffers for a hold margin
-  of at least 8 ps at FF in both modes, against 3.8 ps in release 1.0: 13.4 ps in functional mode and
-  11.8 ps in shift mode in signoff-1.1. The setup slack at SS fell from +22.1 ps to +4.8 ps, set by the
-  configuration inputs (section Port budgets).
-* The views are built again from the ECO's layout. The port margins below are those of release 1.1.
+* The outline, the pins with their places, layers and order, the macro places and orientation and the
+  power grid with its bumps are unchanged. The sign-off run compared the ports, pins, pin order and
+  outline with release 1.0's layout and found no change (its frozen check), and ``make footprint-check``
+  found every macro and every grid strap and via of M5 to M9 where release 1.0 has them.
+* Every view is new and replaces those of release 1.1: the netlist, the abstract's obstructions, the
+  timing models, the parasitics and the scan chains (section Scan). The scan chains keep their ports and
+  domains but hold new flops in a new order, so the test program needs new patterns.
+* The PHYs of a group align at every search up to a skew of 405.5 core periods (259.5 ns), against 403
+  (257.9 ns) in release 1.1, and after a reset up to 428 core periods (273.9 ns) while the latest PHY
+  carries up to 17 slots (interface specification, section Skew, and section Open items below).
+* The config unit offers a response word at most every second cycle, as the interface specification
+  allows, and ``cfg_out_ready`` reaches one register only. The first overhead after a receive reset
+  counts towards lock, as in release 1.1.
+* Hold at FF keeps at least 8 ps for the chip in both modes without an ECO. The configuration inputs
+  keep 101.4 ps of setup at SS with the budget's port driver, against 3.2 ps in release 1.1, because
+  their registers are clocked early instead of taking hold buffers (section Port budgets).
+* 900 spare cells stand in 90 clusters, placed by the flow (section Spare cells).
+
+Release 1.1 was a functional ECO on the routed layout of release 1.0, and its views and figures stay with
+its commit (cbec756).
 
 Outline and pins
 ----------------
@@ -40,7 +50,7 @@ carry the power grid, which the chip's grid continues over the block.
 
 Every pin lies on the outline, centred on a routing track of its layer. The tables give each group's
 first and last pin and its pitch, in um. Offsets run along the edge from the die origin, in x on the
-north edge and in y on the west and east edges (run route-release).
+north edge and in y on the west and east edges (run route-release, unchanged in release 2.0).
 
 The west edge holds one band per PHY, PHY 0 in the north, each centred on its receive unit's band of the
 core. A band runs south from ``pcsN_valid`` through ``pcsN_data[0]`` to ``pcsN_data[263]``. The valid pin
@@ -232,7 +242,7 @@ chip's trees balance each clock pin to the block's nominal latency, the mean clo
 registers, because the port budgets count from it. The insertion delay is the latest arrival at a
 register or macro clock pin, the macros' early clock included (skew schedule).
 
-.. list-table:: Clock latency inside the block, ps (skew report, run route-release)
+.. list-table:: Clock latency inside the block, ps (skew report, run route-2.0)
    :header-rows: 1
 
    * - clock
@@ -241,37 +251,38 @@ register or macro clock pin, the macros' early clock included (skew schedule).
      - insertion SS
      - insertion FF
    * - ``clk_core``
-     - 254.3
-     - 165.7
-     - 261.7
-     - 171.9
+     - 275.3
+     - 181.5
+     - 289.2
+     - 191.3
    * - ``clk_rx0``
-     - 214.5
-     - 137.6
-     - 229.5
-     - 148.5
+     - 226.0
+     - 145.2
+     - 232.7
+     - 155.7
    * - ``clk_rx1``
-     - 232.1
-     - 152.6
-     - 237.7
-     - 157.5
+     - 224.5
+     - 148.3
+     - 238.5
+     - 155.9
    * - ``clk_rx2``
-     - 249.7
-     - 163.5
-     - 260.0
-     - 171.6
+     - 264.1
+     - 174.7
+     - 270.1
+     - 183.8
    * - ``clk_rx3``
-     - 269.7
-     - 180.2
-     - 276.0
-     - 187.3
+     - 274.6
+     - 184.9
+     - 280.6
+     - 190.7
 
 The figures are from ``make skew-report`` (``build/skew/skew_table.txt``) in functional mode, with the
 constraints' ``BUFx2_ASAP7_75t_R`` driving each clock pin. Without that driver, as in the Liberty models,
-the mean arrival came out 1 to 2 ps lower in the views of route-release. In shift mode ``clk_test`` drives
-all five trees and reaches each mux through delay cells, so that the trees arrive together. The skew
-report does not measure shift mode. Sign-off gave ``clk_test`` a largest latency of 318.9 ps at SS (run
-signoff-release).
+the mean arrival came out 1.5 to 2.3 ps lower in the views of route-2.0. The 35 registers of the north
+configuration inputs are clocked about 75 ps ahead of the ``clk_core`` mean (skew schedule), and the
+chip sees that only through the port budgets. In shift mode ``clk_test`` drives all five trees and
+reaches each mux through delay cells, so that the trees arrive together. The skew report does not
+measure shift mode. Sign-off gave ``clk_test`` a largest latency of 317.3 ps at SS (run signoff-2.0).
 
 Port budgets
 ------------
@@ -279,14 +290,15 @@ Port budgets
 The budgets are those of the interface specification (section Port timing), counted from the mean clock
 arrival at the port registers, with minimum input and output delays of 0. Every input drives one
 register next to its pin and every output comes from one. The one exception is ``cfg_out_ready``, which
-also enables the north output registers through one gate. The north input registers have no reset
-(Bellis-GMP specification, section Config unit).
+reaches ``cfg_out_valid`` through one gate. The north input registers have no reset (Bellis-GMP
+specification, section Config unit). They and ``cfg_out_valid`` are clocked about 75 ps ahead of the
+core mean at SS, so that their hold at FF needs no hold buffers, which cost setup in release 1.1.
 
 The margin is the slack that the Liberty model of the block leaves at the worst bit of a group with the
 budget applied at the pin, for setup at SS and hold at FF. It comes from the read-back check of the views
-(``make views``, ``build/views/check.txt``), on the views of release 1.1 (run eco-1.1).
+(``make views``, ``build/views/check.txt``), on the views of release 2.0 (run route-2.0).
 
-.. list-table:: Port budgets and margins (views of eco-1.1)
+.. list-table:: Port budgets and margins (views of route-2.0)
    :header-rows: 1
 
    * - ports
@@ -299,32 +311,32 @@ budget applied at the pin, for setup at SS and hold at FF. It comes from the rea
      - ``clk_rxN``
      - 1.15 ns
      - 
-     - 1,058.3 ps (``pcs3_data[75]``)
-     - 32.9 ps (``pcs0_data[118]``)
+     - 1,081.0 ps (``pcs3_data[127]``)
+     - 34.6 ps (``pcs1_data[254]``)
    * - ``odu_req``, ``odu_pos``
      - ``clk_core``
      - 290 ps
      - 
-     - 89.7 ps (``odu_pos[8]``)
-     - 55.2 ps (``odu_pos[0]``)
+     - 79.4 ps (``odu_pos[8]``)
+     - 53.3 ps (``odu_pos[1]``)
    * - ``odu_data``, ``odu_valid``, ``odu_jc``
      - ``clk_core``
      - 
      - 320 ps
-     - 110.2 ps (``odu_data[186]``)
-     - 36.5 ps (``odu_data[237]``)
+     - 156.2 ps (``odu_data[140]``)
+     - 36.1 ps (``odu_data[249]``)
    * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_in_last``, ``cfg_out_ready``
      - ``clk_core``
      - 350 ps
      - 
-     - 29.9 ps (``cfg_in_data[31]``)
-     - 42.5 ps (``cfg_in_last``)
+     - 98.7 ps (``cfg_out_ready``)
+     - 49.1 ps (``cfg_in_data[12]``)
    * - ``cfg_out_data``, ``cfg_out_valid``, ``cfg_out_last``, ``cfg_in_ready``
      - ``clk_core``
      - 
      - 350 ps
-     - 102.5 ps (``cfg_in_ready``)
-     - 39.6 ps (``cfg_out_data[2]``)
+     - 77.7 ps (``cfg_out_valid``)
+     - 37.2 ps (``cfg_out_valid``)
    * - ``scan_in`` / ``scan_out``, in ``shift``
      - ``clk_test``
      - 2.0 ns
@@ -333,12 +345,11 @@ budget applied at the pin, for setup at SS and hold at FF. It comes from the rea
      - none (functional model only)
 
 The models hold no port drivers. Timed through the routed netlist and its SPEF with the constraints'
-``BUFx2_ASAP7_75t_R`` on every input and 5 fF on every output, the same views leave 3.2 ps on the inputs
-and 103.2 ps on the outputs for setup at SS, and 28.1 ps and 43.5 ps for hold at FF. A chip driver weaker
-than that buffer, or a longer wire to the pin, comes out of the margin. The input figure is that of the
-configuration inputs, whose hold buffers release 1.1 raised for the chip's hold margin (release 1.0:
-20.2 ps), so the north edge's drivers must be at least as strong as that buffer and sit close to the
-pins.
+``BUFx2_ASAP7_75t_R`` on every input and 5 fF on every output, the same views leave 53.7 ps on the inputs
+and 75.8 ps on the outputs for setup at SS, and 26.6 ps and 42.2 ps for hold at FF. The configuration
+inputs keep 101.4 ps of setup at SS and 37.7 ps of hold at FF with that driver (release 1.1: 3.2 ps of
+setup), and the read-back check holds them to at least 15 ps. A chip driver weaker than that buffer, or
+a longer wire to the pin, comes out of the margin.
 
 Resets
 ------
@@ -376,7 +387,7 @@ The block has full scan with 16 chains, stitched by location after placement. Ch
 ``scan_in[i]`` to ``scan_out[i]`` and is not inverting. No chain crosses a clock tree, and the ten reset
 synchronizer flops are not on the chains.
 
-.. list-table:: Scan chains (run route-release)
+.. list-table:: Scan chains (run route-2.0)
    :header-rows: 1
 
    * - chains
@@ -384,19 +395,19 @@ synchronizer flops are not on the chains.
      - length (flops)
    * - 0 to 7
      - ``clk_core``
-     - 976, except chain 0 with 977 and chain 1 with 975
+     - 981 (even chains) and 980 (odd chains)
    * - 8 and 9
      - ``clk_rx0``
-     - 1,710 and 1,709
+     - 1,678 and 1,677
    * - 10 and 11
      - ``clk_rx1``
-     - 1,710 and 1,709
+     - 1,678 and 1,677
    * - 12 and 13
      - ``clk_rx2``
-     - 1,710 and 1,709
+     - 1,678 and 1,677
    * - 14 and 15
      - ``clk_rx3``
-     - 1,710 and 1,709
+     - 1,678 and 1,677
 
 In functional mode ``test_mode``, ``scan_en``, the scan inputs and ``clk_test`` are held at 0. In scan
 shift ``test_mode`` and ``scan_en`` are 1, the tester drives ``clk_test`` as the only clock, and the
@@ -408,7 +419,7 @@ block each way.
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree that the flow builds right
 after stitching and keeps out of later repair. Each leaf drives up to 24 pins of consecutive flops of one
 chain, each chain region has its own branch, the 512 clock gates have one more, and one root sits at the
-port. In route-release the tree drives 21,996 pins through 1,086 buffers. The placement flow writes the chain summary (``build/flow/scan_chains.csv``) and the order of every flop on
+port. In route-2.0 the tree drives 21,776 pins through 1,070 buffers. The placement flow writes the chain summary (``build/flow/scan_chains.csv``) and the order of every flop on
 its chain (``build/flow/scan_chain_order.csv``) for the test program.
 
 Power grid, IR drop and power
@@ -483,15 +494,23 @@ its pins (run signoff-release).
 Spare cells
 -----------
 
-The layout of release 1.1 holds 900 spare cells for later changes in metal alone. They stand in 90
-clusters spread over the core outside the macros, 3 um clear of them, so that every region of about 26 x
-26 um holds 3 to 10 clusters. A cluster holds two INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1 and one
-BUFx4f, all LVT, and a TIELOx1 that holds every spare input low. The outputs are open. The cells of
-cluster N are named ``spareN_0`` to ``spareN_8`` and ``spareN_tie``, on the tie net ``spareN_low``, and
-all of them are dont_touch, so that repair neither sizes nor removes them. A change takes a spare's
-inputs off its tie net and wires its output in metal only. There are no spare flops, because a flop off
-the clock trees would be an unclocked register at sign-off, and a scan flop off the chains would fail
-the scan check.
+The layout holds 900 spare cells for later changes in metal alone. The flow places them right after
+global placement, ahead of legalization, timing repair and the clock tree, as 90 clusters spread over
+the core outside the macros, so that every region of about 26 x 26 um holds some. A cluster holds two
+INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1 and one BUFx4f, all LVT, and a TIELOx1 that
+holds every spare input low. The outputs are open. The cells of cluster N are named ``spareN_0`` to
+``spareN_8`` and ``spareN_tie``, on the tie net ``spareN_low``, and all of them are dont_touch, so that
+repair neither sizes nor removes them. A change takes a spare's inputs off its tie net and wires its
+output in metal only. There are no spare flops, because a flop off the clock trees would be an
+unclocked register at sign-off, and a scan flop off the chains would fail the scan check.
+
+The place of every cluster in route-2.0 (the centre of its cells, and their spread from it, in um from
+the die origin) is in ``doc/spare_places.csv``, which ``make spare-places`` writes from the final DEF,
+with a picture of the layout with the clusters marked.
+
+.. image:: ../runs/img/bellis_gmp_spares.png
+   :width: 300
+   :alt: spare clusters in blue over the placed cells, macros in grey, the north input registers in red
 
 Hand-off views
 --------------
@@ -501,8 +520,10 @@ Hand-off views
 corner is written in a session of its own with only that corner's libraries loaded. The target ends with
 a read-back check (``build/views/check.txt``), which compares the LEF pins with ``doc/pin_order.csv``, the
 model arcs with the port budgets, and the slack of the netlist with its SPEF with the layout's own.
+It also holds the configuration inputs to at least 15 ps of setup at SS with the budget's port driver.
 ``make views-check`` runs the check alone on built views, and ``make views-check-bad`` shows it failing
-on two swapped pins, an arc on the wrong clock and a cut-off model.
+on two swapped pins, an arc on the wrong clock, a cut-off model and a 1,000 ps bar on the configuration
+inputs.
 
 .. list-table:: Views (``build/views/``)
    :header-rows: 1
@@ -532,12 +553,12 @@ on two swapped pins, an arc on the wrong clock and a cut-off model.
      - ``bellis_gmp.odb``, ``bellis_gmp.def``
      - copies of the final layout
 
-On the views of release 1.1 (eco-1.1) every check passed. The LEF holds 1,490 signal pins in the order,
+On the views of release 2.0 (route-2.0) every check passed. The LEF holds 1,490 signal pins in the order,
 side and layer of its pin order file, and each model holds 1,110 setup, 1,105 hold and 712
-clock-to-output arcs. The worst setup slack at SS is 0.25 ps from the views against 0.30 ps from the
-layout's own report, and the worst hold slack at FF 15.07 ps against 15.00 ps. Both are the repair's
-own timing of the layout, which reads setup some 4 ps lower and hold up to 4.5 ps higher than sign-off
-(runs/eco.rst).
+clock-to-output arcs. The worst setup slack at SS is 22.88 ps from the views against 22.70 ps from the
+layout's own report, and the worst hold slack at FF 13.78 ps against 14.00 ps. Both are the flow's
+own timing of the layout, which read setup 7.1 ps lower and hold 2.4 ps higher than sign-off (+29.8 ps
+and +11.6 ps, run signoff-2.0).
 
 The views cannot express the following:
 
@@ -554,10 +575,9 @@ The views cannot express the following:
 Open items
 ----------
 
-The full sign-off run on the layout of release 1.1 (signoff-1.1) passed every check, frozen and
-equivalence among them, and the project's own scripts pass, among them the scan shift through all 16
-chains on the final netlist. These items of the specification's function stay open in
-``signoff/pending``:
+The full sign-off run on the layout of release 2.0 (signoff-2.0) passed every check, frozen among them,
+and the project's own scripts pass, among them the scan shift through all 16 chains on the final
+netlist. These items of the specification's function stay open in ``signoff/pending``:
 
 * A calendar switch is held at every phase of the framer's frame only when its step of Cm,
   ``L x 33 x dE / 2560`` words for a change of ``dE`` slots and a frame of ``L`` core cycles, is at most
@@ -566,10 +586,11 @@ chains on the final netlist. These items of the specification's function stay op
   specification, section Calendar switch). A larger switch is carried without loss while the deskew
   buffers hold the excess, but its Cm may take longer than two frames to settle, and a downward one can
   underflow the elastic buffer.
-* The PHYs of a group align at every search only while their skew stays within 403 core periods
-  (257.9 ns), although each deskew buffer holds 512 blocks (328 ns). A skew of 404 to 424 periods can
-  raise ``skew_alarm`` before it aligns, and 425 or more never aligns (interface specification, section
-  Skew). The PCS and the line must keep the skew of a group inside 257.9 ns.
-
-The overhead block that reaches a PHY within about ten receive edges after its receive reset, which
-release 1.0 took without counting it towards lock, counts in release 1.1.
+* The PHYs of a group align at every search only while their skew stays within 405.5 core periods
+  (259.5 ns), although each deskew buffer holds 512 blocks (328 ns). After a reset a skew of up to 428
+  core periods (273.9 ns) aligns while the latest PHY carries up to 17 slots, and up to 413.5 with a
+  fully equipped latest PHY. After a restart of the search (a receive reset, a realignment or a change
+  of the PHY map) a fully equipped latest PHY's skew from about 409.5 core periods can raise
+  ``skew_alarm`` for up to 35 overhead frames before it aligns, or not align (interface specification,
+  section Skew). The PCS and the line must keep the skew of a group inside 259.5 ns for alignment at
+  every search.

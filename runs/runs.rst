@@ -37,6 +37,10 @@ signoff-1.0.1        2026-12-24  sign-off        +22.1     0           +3.8     
 eco-1.1              2026-12-24  GDS (ECO)       +0.3      0           +10.3    0 short   0          16,520 + 5,618
 signoff-1.1          2026-12-24  sign-off        +4.8      0           +11.8    0 short   0          16,520 + 5,618
 release-1.1          2026-12-24  release         +4.8      0           +11.8    0 short   0          16,520 + 5,618
+place-2.0-base       2026-12-24  placement       +22.9     0           -13.3    not run   not run    not read
+place-attempt1       2026-12-24  placement       -72.3     -899.4      -13.6    not run   not run    not read
+route-2.0            2026-12-24  GDS             +22.7     0           +14.0    0 short   0          16,349 + 5,618
+signoff-2.0          2026-12-24  sign-off        +29.8     0           +11.6    0 short   0          16,349 + 5,618
 ===================  ==========  ==============  ========  ==========  =======  ========  =========  =========
 
 The synthesis runs are described in the first synthesis record, the placement trial in its own
@@ -81,3 +85,12 @@ checkout, with the post-route repair's own slack; its area counts the cells of t
 the repair. signoff-1.1 is the full sign-off run on it with the ECO's configuration (SIGNOFF PASS), whose
 figures are in runs/signoff.csv, and release-1.1 the run with the release bars on the same layout
 (SIGNOFF PASS).
+
+place-2.0-base and place-attempt1 are described in the run record "Tolerated skew" (section Attempt 1
+in the implementation): the RTL of release 2.0 before the config unit's change, and the same with
+attempt 1 of the deskew change, each synthesized and placed once, with placement slack at SS and hold at
+FF before the clock tree. route-2.0, signoff-2.0 and release-2.0 are described in the run record "Release 2.0".
+route-2.0 is the layout of release 2.0, built by ``make flow`` from the released floorplan, with the
+flow's own slack on extracted wires; signoff-2.0 is the full sign-off run on it inside ``make signoff``
+from a clean checkout (SIGNOFF PASS), whose figures are in runs/signoff.csv, and release-2.0 the run with
+the release bars on the same layout.

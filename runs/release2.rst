@@ -245,6 +245,59 @@ notes, section Hand-off views). The configuration inputs keep 101.4 ps of setup 
 at FF with the budget's port driver, against 3.2 ps of setup in release 1.1. The worst setup at SS from
 the views is 22.88 ps against the layout's 22.70 ps, and hold at FF 13.78 ps against 14.00 ps.
 
+Release run
+-----------
+
+``signoff run signoff/bellis_gmp.toml --release`` in the same checkout, moved on to 80f1df1 (which adds
+only the figures of signoff-2.0 in runs/signoff.csv and records), on the same layout with the release
+bars and those figures as the record (run release-2.0), alone on the machine, 53 minutes::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 71 s
+    PASS  placement    4 of 4 items passed, 71 s
+    PASS  structure    6 of 6 items passed, 90 s
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  grid         7 of 7 items passed, 111 s
+    PASS  bench        20 of 20 items passed, 145 s
+    PASS  macros       7 of 7 items passed, 154 s
+    PASS  coverage     3 of 3 items passed, 268 s
+    PASS  equiv        6 of 6 items passed, 274 s
+    PASS  crossings    11 of 11 items passed, 323 s
+    PASS  frozen       4 of 4 items passed, 416 s
+    PASS  parasitics   3 of 3 items passed, 439 s
+    PASS  electrical   13 of 13 items passed, 439 s
+    PASS  corners      11 of 11 items passed, 457 s
+    PASS  slack        45 of 45 items passed, 457 s
+    PASS  lvs          7 of 7 items passed, 639 s
+    PASS  routing      6 of 6 items passed, 1412 s
+    PASS  drc          3 of 3 items passed, 1477 s
+    PASS  rtl          7 of 7 items passed, 1538 s
+    PASS  gatesim      24 of 24 items passed, 1553 s
+    PASS  mutants      2 of 2 items passed, 1621 s
+    PASS  power        8 of 8 items passed, 1735 s
+    PASS  ir           2 of 2 items passed, 1888 s
+    PASS  exceptions   3 of 3 items passed, 3113 s
+    PASS  constrained  19 of 19 items passed, 3114 s
+    PASS  clocks       22 of 22 items passed, 3115 s
+    PASS  sdc          25 of 25 items passed, 3116 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bellis_gmp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI run
+------
+
+``bash .ci/run`` on a clean clone of 80f1df1 with an empty HOME, alone on the machine, took 40 minutes
+(``ci: 39 min`` for ``make ci``) and printed ``10 passed, 0 failed``: bench with coverage and mutants,
+synthesis, the layout to GDS, release 1.0's base, the early checks on the placed layout, frozen,
+placement, macros, grid, routing and slack on the routed layout (antenna not applicable), the floorplan
+and scan check, the footprint check, the bump sources and equivalence of the routed netlist with the
+RTL.
+
 Not run or not judged
 ---------------------
 

@@ -41,6 +41,7 @@ place-2.0-base       2026-12-24  placement       +22.9     0           -13.3    
 place-attempt1       2026-12-24  placement       -72.3     -899.4      -13.6    not run   not run    not read
 route-2.0            2026-12-24  GDS             +22.7     0           +14.0    0 short   0          16,349 + 5,618
 signoff-2.0          2026-12-24  sign-off        +29.8     0           +11.6    0 short   0          16,349 + 5,618
+release-2.0          2026-12-24  release         +29.8     0           +11.6    0 short   0          16,349 + 5,618
 ===================  ==========  ==============  ========  ==========  =======  ========  =========  =========
 
 The synthesis runs are described in the first synthesis record, the placement trial in its own

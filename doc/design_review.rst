@@ -160,8 +160,8 @@ Bellis-GMP specification.
        Three attempts after release 1.0 (runs/tolerated_skew.rst) took the budget from 78 to 69 entries
        and the aligned skew to 428 core periods (273.9 ns), by counting the wait from the marks' write
        positions and shortening the read pointers' return. Release 2.0 builds that change (wait 429).
-       As built it aligns 405.5 core periods (259.5 ns) at every search and 428 after a reset when the
-       latest PHY carries up to 17 slots (finding 1 of the review of the deskew change).
+       As built it aligns 409.5 core periods (262.1 ns) at every search, and 428 when it finds the latest
+       PHY's mark at once (finding 1 of the review of the deskew change, run restart-2).
      - open
      - ``+test=skew`` at the limit (aligns) and above it (skew alarm), with the limit of later finding 8;
        the skew sweep of each attempt
@@ -439,14 +439,18 @@ Bellis-GMP specification.
        writer. The age makes up for that on the earliest PHY only. A fully equipped latest PHY's mark is
        then found 13 to 23 entries after its write, that lateness adds to the wait, and a skew that the
        specification aligned at every search runs the wait out: ``skew_alarm`` in each overhead frame
-       and realignment many frames later. Run restart-1 confirmed it: with a fully equipped latest PHY,
-       set skews from 408 blocks at some clock phases and from 416 at all raised ``skew_alarm`` 3 to 13
-       times and aligned 8 to 35 overhead frames after the restart, or not in the window.
+       and realignment many frames later. Run restart-2 confirmed it: with a fully equipped latest PHY
+       the search missed ready frames from a group skew of 411.5 core periods, and the group raised
+       ``skew_alarm`` 3 to 18 times and aligned 8 to 35 overhead frames after the restart, once a marker
+       gap had lowered the skew, or not in the window. The same PHYs' misses from reset have this cause
+       too: where the marker gaps put the first written frame above 428 its search times out as it
+       must, and every later search is a restarted one, which found the latest mark 22.9 to 28.9 core
+       periods after its write (about 10 at once).
      - high
      - None in release 2.0. The fixes read (counting the wait as the difference of the two PHYs'
        discovery times, skipping the backlog to within one or two rows, a longer timeout for a lone
        mark) each change what the reader counts and its pacing, and need a new sweep, review and
-       implementation. The specification and the interface now give the range as built: 405.5 core
+       implementation. The specification and the interface now give the range as built: 409.5 core
        periods at every search.
      - open
      - ``make restart-skew`` (groups ``late20`` and ``late17``, failing cases listed under
@@ -459,9 +463,10 @@ Bellis-GMP specification.
      - medium
      - (a) and (b) were not reproduced: the ``gap`` cases (440 to 455 blocks, restart 44 and 56
        periods after the earliest mark) and the ``slow1`` cases (600 blocks, earliest PHY of one slot)
-       never aligned. (c) was reproduced: a PHY map restart 0 to 16 blocks after the earliest mark at
-       set skews of 426 to 428 raised ``skew_alarm`` once and aligned an overhead frame later. None, as
-       for finding 1; the interface gives the outcome.
+       never aligned. (c) was reproduced: a PHY map restart 0 to 16 blocks after the earliest mark
+       missed the frame of the restart at group skews of 421.5 to 427.5 core periods, raised
+       ``skew_alarm`` once and aligned one or two frames later (run restart-2). None, as for finding 1;
+       the interface gives the outcome.
      - open (c)
      - ``make restart-skew`` (groups ``gap``, ``slow1`` and ``phase``)
    * - 3

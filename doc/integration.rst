@@ -27,9 +27,9 @@ For the chip:
 * Every view is new and replaces those of release 1.1: the netlist, the abstract's obstructions, the
   timing models, the parasitics and the scan chains (section Scan). The scan chains keep their ports and
   domains but hold new flops in a new order, so the test program needs new patterns.
-* The PHYs of a group align at every search up to a skew of 405.5 core periods (259.5 ns), against 403
-  (257.9 ns) in release 1.1, and after a reset up to 428 core periods (273.9 ns) while the latest PHY
-  carries up to 17 slots (interface specification, section Skew, and section Open items below).
+* The PHYs of a group align at every search up to a group skew of 409.5 core periods (262.1 ns), against
+  403 (257.9 ns) in release 1.1, and up to 428 core periods (273.9 ns) when the reader finds the latest
+  PHY's mark at once (interface specification, section Skew, and section Open items below).
 * The config unit offers a response word at most every second cycle, as the interface specification
   allows, and ``cfg_out_ready`` reaches one register only. The first overhead after a receive reset
   counts towards lock, as in release 1.1.
@@ -586,11 +586,12 @@ netlist. These items of the specification's function stay open in ``signoff/pend
   specification, section Calendar switch). A larger switch is carried without loss while the deskew
   buffers hold the excess, but its Cm may take longer than two frames to settle, and a downward one can
   underflow the elastic buffer.
-* The PHYs of a group align at every search only while their skew stays within 405.5 core periods
-  (259.5 ns), although each deskew buffer holds 512 blocks (328 ns). After a reset a skew of up to 428
-  core periods (273.9 ns) aligns while the latest PHY carries up to 17 slots, and up to 413.5 with a
-  fully equipped latest PHY. After a restart of the search (a receive reset, a realignment or a change
-  of the PHY map) a fully equipped latest PHY's skew from about 409.5 core periods can raise
-  ``skew_alarm`` for up to 35 overhead frames before it aligns, or not align (interface specification,
-  section Skew). The PCS and the line must keep the skew of a group inside 259.5 ns for alignment at
-  every search.
+* The PHYs of a group align at every search only while their group skew stays within 409.5 core
+  periods (262.1 ns), although each deskew buffer holds 512 blocks (328 ns). Up to 428 core periods
+  (273.9 ns) align when the reader finds the latest PHY's mark at once: after a reset, and with the
+  latest PHY at up to 17 slots. After a restart of the search (a receive reset, a realignment or a
+  change of the PHY map) a fully equipped latest PHY's group can miss every frame from 411.5 core
+  periods and raise ``skew_alarm`` for up to 35 overhead frames before a marker gap lets it align, or
+  not align, and a reset whose first written frame lies above 428 is followed by such searches
+  (interface specification, section Skew). The PCS and the line must keep the skew of a group inside
+  262.1 ns, marker gaps included, for alignment at every search.

@@ -268,42 +268,45 @@ Skew
 ~~~~
 
 The skew between two PHYs is the time between the rising receive-clock edges that sample the overhead
-blocks of one frame, in core periods of 640 ps. Alignment-marker gaps are part of it. Each PHY's head mark
-waits at most 429 core cycles for the others. The wait is counted from the cycle in which the earliest
-PHY's mark was written, within five cycles, and ends when the reader finds the latest PHY's mark. After a
-reset the reader finds each mark within a cycle of its write. After a restart of the search (a
-realignment, a mark that waited in vain, a receive reset or a change of the PHY map) the backlog skip can
-leave a fully equipped latest PHY's mark 13 to 23 entries behind its writer, so the wait can exceed the
-skew by that much.
+blocks of one frame, in core periods of 640 ps, and the skew of the group is that between its first and
+its last PHY in the frame. Alignment-marker gaps are part of it, so the skew of a group changes by up to
+20 blocks from one overhead frame to the next. Each PHY's head mark waits at most 429 core cycles for the
+others. The wait is counted from the cycle in which the earliest PHY's mark was written, within five
+cycles, and ends when the reader finds the latest PHY's mark. After a reset the reader finds each mark
+within a cycle of its write. After a restart of the search (a realignment, a mark that waited in vain, a
+receive reset or a change of the PHY map) the backlog skip can leave a fully equipped latest PHY's mark
+13 to 23 entries behind its writer, so the wait can exceed the skew by that much.
 
 The outcomes below were measured on the RTL of release 2.0 at the specified overhead spacing with the
-specified marker gaps (run restart-1 of the run record Tolerated skew), and at the short test spacing
-(run sweep-2.0). A fully equipped latest PHY carries 20 slots; the smaller case measured is 17 slots. The skew of a
-case is its set skew in blocks plus its receive clock phase, -2.5 to +1.5 core periods.
+specified marker gaps (run restart-2 of the run record Tolerated skew), and at the short test spacing
+(run sweep-2.0). Each frame in which the group is ready at all four overheads is one search. A fully
+equipped latest PHY carries 20 slots; the smaller case measured is 17 slots.
 
-.. list-table:: Skew between the earliest and the latest PHY
+.. list-table:: Skew of the group in one frame
    :header-rows: 1
 
    * - skew (core periods)
      - outcome
-   * - up to 405.5 (259.5 ns)
-     - aligns at every search, after a reset and after a restart, and no deskew buffer overflows
-   * - 405.5 to 413.5 (264.6 ns)
-     - aligns after a reset. After a restart with a fully equipped latest PHY it can raise
-       ``skew_alarm`` 9 to 11 times and align 13 to 14 overhead frames later
-   * - 413.5 to 428 (273.9 ns)
-     - aligns after a reset when the latest PHY carries up to 17 slots. With a fully equipped latest
-       PHY, 7 of 9 cases at 416 blocks, 3 of 9 at 420 and 424 and none at 428 aligned after a reset, and
-       after a restart the group can raise ``skew_alarm`` and take up to 35 overhead frames to align, or
-       not align. A restart within 16 blocks after the earliest PHY's mark can raise ``skew_alarm`` once
-       at 421.5 to 427.5 and align an overhead frame later. No deskew buffer overflows
+   * - up to 409.5 (262.1 ns)
+     - aligns at the search of that frame, after a reset and after a restart, and no deskew buffer
+       overflows
+   * - 409.5 to 428 (273.9 ns)
+     - aligns at the search of that frame when the reader finds the latest PHY's mark at once: after a
+       reset when the first frame that the receive units write lies in this range, and when the latest
+       PHY carries up to 17 slots (every frame up to 423.5 measured after a receive reset). A search
+       restarted within 16 blocks after the earliest PHY's mark can miss its frame from 421.5, raise
+       ``skew_alarm`` once and align a frame later. With a fully equipped latest PHY a restarted search
+       can miss every frame from 411.5: the group raises ``skew_alarm`` and aligns once a marker gap
+       has lowered the skew (8 to 35 overhead frames after a receive reset were measured), or never. A
+       reset whose first written frame lies above 428 is followed by restarted searches. No deskew
+       buffer overflows
    * - 429 to 433
      - can raise ``skew_alarm`` and then align after a restart of the search, and no deskew buffer
        overflows
    * - 434 (277.8 ns) or more
      - raises ``skew_alarm`` and never aligns
 
-The guaranteed range is the first row: 405.5 core periods at every search, whatever the PHY map. The
+The guaranteed range is the first row: 409.5 core periods at every search, whatever the PHY map. The
 deskew change of release 2.0 aimed at 428 at every search; the cases that miss that aim are listed in
 the sign-off's pending items (``restart_skew``), with the tolerated skew (``tolerated_skew``).
 

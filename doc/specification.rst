@@ -377,17 +377,23 @@ periods below the first overflow:
 
     wait = 437.5 - 4 - 5 ≈ 429 core cycles
 
-As built, a skew of up to 405.5 core periods (259.5 ns) aligns at every search, after a reset and
-after a restart, whatever the PHY map (run restart-1 of the run record Tolerated skew, at the specified
-overhead spacing and marker gaps). After a reset the group aligned up to 428 core periods (273.9 ns) when
-the latest PHY carries up to 17 slots, and in every case up to 413.5 with a fully equipped latest PHY.
-After a restart with a fully equipped latest PHY, skews from 409.5 core periods raised ``skew_alarm``
-and aligned 13 to 35 overhead frames later, or did not align. The late discovery of the latest PHY's mark
-explains the misses after a restart. The misses after a reset with a fully equipped latest PHY (from 416
-blocks) have not been traced to their cause. A larger skew can raise ``skew_alarm`` and still align after a
-restart of the search, up to 432.5 core periods in the sweep of the built design (run sweep-2.0). No deskew
-buffer overflowed in any of these runs, with or without the marker gaps. The outcomes that a testbench can
-rely on are in the interface specification (section Skew).
+The marker gaps change the group's skew by up to 20 blocks from one overhead frame to the next, and
+each frame in which the group is ready is a search of its own. As built, a frame whose group skew is up
+to 409.5 core periods (262.1 ns) aligns at its search, after a reset and after a restart, whatever the
+PHY map (run restart-2 of the run record Tolerated skew, at the specified overhead spacing and marker
+gaps). When the reader finds the latest PHY's mark at once it aligns up to 428 core periods (273.9 ns):
+after a reset, and after a restart when the latest PHY carries up to 17 slots. With a fully equipped
+latest PHY a restarted search finds the mark 23 to 29 core periods after its write instead of about 10,
+so frames from 411.5 core periods were missed: the group raised ``skew_alarm`` and aligned 8 to 35
+overhead frames after the restart, once a marker gap had lowered the skew, or not at all. A reset can
+lead to the same, because the first search runs in the first frame that the receive units write, and
+where the marker gaps put that frame above 428 it times out as it must and every later search is a
+restarted one. A search restarted within 16 blocks after the earliest mark missed its frame from 421.5
+core periods, because the age then reads up to three entries high. A larger skew can raise
+``skew_alarm`` and still align after a restart of the search, up to 432.5 core periods in the sweep of
+the built design (run sweep-2.0). No deskew buffer overflowed in any of these runs, with or without the
+marker gaps. The outcomes that a testbench can rely on are in the interface specification (section
+Skew).
 
 Three attempts to take back entries of the budget are recorded in the run record Tolerated skew. Counting the
 wait from the marks' write positions removes the 21 entries that a restarted search loses, and the read

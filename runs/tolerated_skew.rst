@@ -386,9 +386,18 @@ blocks, with the marker gaps of the specification on every PHY, and then restart
 earliest PHY is fully equipped and the latest is ``+skew_blocks`` behind it. The restart is a receive
 reset of a PHY that is neither the earliest nor the latest (``+restart=rx``), or a change of the PHY map
 and back, which rebuilds the equipped list (``+restart=map``). A case fails when its outcome differs
-from the interface specification (section Skew) for the skew at the ports, or on a deskew overflow or
-a data error after the realignment. ``make restart-skew`` runs the cases below and holds the failing
-ones to the row ``restart_skew`` of signoff/pending.
+from the interface specification (section Skew), or on a deskew overflow or a data error after the
+realignment. ``make restart-skew`` runs the cases below and holds the failing ones to the row
+``restart_skew`` of signoff/pending.
+
+The marker gaps move the skew by 20 blocks from one overhead frame to the next, and can put any PHY
+first or last. From restart-2 on, the test therefore takes the group skew of every frame after the
+restart, from the first to the last of its four overheads at the ports, and notes whether the reader's
+group was ready at each of them. Each ready frame is a search of its own. A case that aligned is judged
+by the skew of the last frame before the alignment, and every earlier ready frame at 428 core periods
+or less counts as a missed search. A case that never aligned is judged by its lowest ready frame.
+``skew_alarm`` is a fault only when no frame since the restart reached 429. Restart-1 took the skew
+between the two named PHYs at the end of the window instead.
 
 .. list-table:: Restart cases
    :header-rows: 1
@@ -462,10 +471,72 @@ Run restart-1 is ``make restart-skew`` on the RTL of release 2.0, 4 cores.
 
 No case overflowed a deskew buffer and no case saw a data error after its realignment. The middle
 PHYs are fully equipped and may lie close behind the latest, so in ``late17`` a middle PHY can take the
-latest PHY's part. The band of a case is taken from the skew at the ports at the end of its window,
-which the marker gaps of the specification move by 20 blocks, and a better test takes it at the frame
-of the restart. ``make restart-skew`` took about 12 minutes, ``make restart-skew-bad`` failed both wrong
-rows as it must.
+latest PHY's part. The band of a case was taken from the skew at the ports at the end of its window,
+which the marker gaps of the specification move by 20 blocks. ``make restart-skew`` took about 12
+minutes, ``make restart-skew-bad`` failed both wrong rows as it must.
+
+Run restart-2 is ``make restart-skew`` with the frame-by-frame judgement above, on the same RTL and
+cases, 3 cores (686 s). It replaces restart-1 as the measurement of the tolerated skew.
+
+.. list-table:: Run restart-2 (162 cases, 100 passed, 62 failed)
+   :header-rows: 1
+
+   * - group
+     - cases
+     - passed
+     - outcome
+   * - ``late20``
+     - 72
+     - 37
+     - Every ready frame up to 409.5 core periods aligned at its own search, 6 frames after the receive
+       reset (the relock), or at the first ready frame after a stretch of 429.5 to 433.5. From 411.5
+       the search missed 1 to 5 ready frames: 18 cases raised ``skew_alarm`` 3 to 18 times and aligned
+       8 to 35 frames after the reset, once a marker gap had lowered the skew, and 20 cases from 416
+       blocks never aligned within the window. Three cases at 428 blocks never aligned but had no ready
+       frame below 429.5, so they pass.
+   * - ``late17``
+     - 24
+     - 22
+     - Every case aligned. Each ready frame up to 423.5 aligned at its own search, and after a stretch
+       of 439.5 to 447.5 the group aligned at the first lower frame. At 428 blocks, 0 and -100 ppm, one
+       ready frame at 427.5 was missed and the group aligned 14 frames after the reset.
+   * - ``gap``
+     - 18
+     - 18
+     - Group skew of 438.75 periods or more in every frame, ``skew_alarm``, no alignment.
+   * - ``slow1``
+     - 3
+     - 3
+     - Group skew of 578.75 periods or more, no alignment.
+   * - ``phase``
+     - 45
+     - 20
+     - The frame of the restart was missed at 421.5 to 427.5 periods (every case at phase 2, and 426
+       and 427 blocks at phase 3), with one ``skew_alarm``, and the group aligned one frame later (two
+       at 428 blocks, phase 2). At phase 1 the frame of the restart was at 429.5 and at phase 3, 428
+       blocks, at 428.53, above the aligned range, so those cases pass.
+
+Compared with restart-1, 26 cases passed that failed there and one failed that passed. Ten ``late17``
+cases and six ``late20`` cases at 408 and 412 blocks had raised ``skew_alarm`` only in frames at 429.5
+or more, or had been judged at an end-of-window skew that a marker gap had raised, and the ten
+``phase`` cases at 428 blocks and phases 1 and 3 were in the same position. ``late20/up/ph1:412`` passed in
+restart-1 only because its end-of-window skew was 433.5, and it missed four ready frames at 413.5.
+``make restart-skew-bad`` failed both wrong rows as it must. The judgement was seen to fail on the 62
+cases that miss a ready frame, but no case was built to fail each of its rules on purpose.
+
+The misses from reset with a fully equipped latest PHY (23 ``late20`` cases from 416 blocks did not
+align from power-up within the settling window) were traced with probes of the reader in three failing
+cases, one passing case and two with 17 slots, at 0 ppm. The first search always runs in overhead
+frame 71, the first that the receive units write, about 91.7 us after power-up. In every mark's first
+entry the mark is taken 9.9 to 10.5 periods after its write, with ``mark_age`` 0, as the specification
+says. In the failing cases frame 71 lies where the latest PHY has taken its marker gap and the first
+PHY has not, so the group skew is 432.1 to 439.5 and the mark times out at a wait of 428 as it must.
+Every later search is a restarted search, in which the latest PHY's mark was found 22.9 to 28.9
+periods after its write (about 10 when found at once), so the earliest PHY's wait reached 428 first
+even once the skew was back at 417.5 to 428.5. With 17 slots the search catches up with the writer and
+found the mark 9.9 to 11.9 periods after its write. Without marker gaps (``+gaps=0``) the same three
+cases aligned in frame 71 at waits of 418 to 426. The misses from reset therefore have the cause of
+finding 1 of the review and need no change of the reset path. The up and down cases were not probed.
 
 Run corereset-1 is ``make core-reset-phase`` (64 cases, a core reset at 16 phases of each receive
 clock): every case passed, the step rule held in every write side and the simulator reported no

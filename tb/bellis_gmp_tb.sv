@@ -2192,12 +2192,47 @@ module bellis_gmp_tb;
   int      skew_early = 0;
   int      skew_late = 0;
 
+  // the group skew of each frame while a case records them: from the first to the last of the
+  // four overheads of one frame, with the time of the last and whether the reader's group was ready
+  // at every one of them. The marker gaps can put any phy first or last
+  bit      mark_log_on = 1'b0;
+  real     mark_log_skew [$];
+  realtime mark_log_time [$];
+  bit      mark_log_ready [$];
+  realtime frame_mark_time [4][16];
+  bit      frame_mark_ready [4][16];
+  int      frame_mark_seen [4][16] = '{default: '{default: -1}};
+
+  function automatic void frame_mark(input int n);
+    int      frame = tx_frame[n];
+    int      slot = frame % 16;
+    realtime first;
+    bit      ready = 1'b1;
+    frame_mark_time[n][slot] = $realtime;
+    frame_mark_ready[n][slot] = reader_group_ready();
+    frame_mark_seen[n][slot] = frame;
+    if (!mark_log_on)
+      return;
+    first = $realtime;
+    for (int k = 0; k < 4; k++) begin
+      if (frame_mark_seen[k][slot] != frame)
+        return;
+      if (frame_mark_time[k][slot] < first)
+        first = frame_mark_time[k][slot];
+      ready &= frame_mark_ready[k][slot];
+    end
+    mark_log_skew.push_back(($realtime - first) / core_period);
+    mark_log_time.push_back($realtime);
+    mark_log_ready.push_back(ready);
+  endfunction
+
   for (genvar n = 0; n < 4; n++) begin : gen_oh_time
     always @(posedge clk_rx[n]) begin
       if (pcs_valid[n] === 1'b1)
         for (int k = 0; k < 4; k++)
           if (pcs_data[n][66*k +: 14] == {4'h5, 8'h4B, 2'b10}) begin
             oh_sampled[n] = $realtime;
+            frame_mark(n);
             if (n == skew_late)
               port_skew = ($realtime - oh_sampled[skew_early]) / core_period;
           end
@@ -3146,6 +3181,10 @@ module bellis_gmp_tb;
     return dut.u_deskew_reader.aligned === 1'b1;
   endfunction
 
+  function automatic bit reader_group_ready();
+    return dut.u_deskew_reader.group_ok === 1'b1;
+  endfunction
+
   always @(posedge clk_core)
     if (probe_on && rst_core_n) begin
       if (dut.u_deskew_reader.skew_alarm === 1'b1)
@@ -3174,6 +3213,10 @@ module bellis_gmp_tb;
   end
 `else
   function automatic bit reader_aligned();
+    return 1'b0;
+  endfunction
+
+  function automatic bit reader_group_ready();
     return 1'b0;
   endfunction
 `endif
@@ -3222,6 +3265,12 @@ module bellis_gmp_tb;
     real              frames_taken = -1.0;
     real              restart_offset;
     real              band_skew;
+    real              highest_skew;
+    int               marks_judged;
+    int               marks_missed;
+    int               last_mark = -1;
+    real              lowest_missed;
+    realtime          aligned_time;
     bit               aligned_again;
     longint           checked_from;
     string            reasons;
@@ -3319,6 +3368,10 @@ module bellis_gmp_tb;
       @(negedge clk_core);
 
     // restart
+    mark_log_skew.delete();
+    mark_log_time.delete();
+    mark_log_ready.delete();
+    mark_log_on = 1'b1;
     if (restart == "map") begin
       reg_write(REG_PHY_MAP, 32'hD8);
       reg_write(REG_PHY_MAP, 32'hE4);
@@ -3338,6 +3391,8 @@ module bellis_gmp_tb;
     while (!reader_aligned() && $realtime < limit)
       @(negedge clk_core);
     aligned_again = reader_aligned();
+    aligned_time = $realtime;
+    mark_log_on = 1'b0;
     if (aligned_again)
       frames_taken = ($realtime - reader_realign_time) / (spacing * core_period);
 
@@ -3356,28 +3411,72 @@ module bellis_gmp_tb;
     reg_read(REG_PHY_STATUS, status);
     probe_on = 1'b0;
 
-    // the interface's outcome for the skew at the ports
-    band_skew = port_skew;
+    // the interface's outcome for the group skew at the ports. The marker gaps move the skew by up
+    // to 20 blocks from one overhead frame to the next, so each frame with the group ready at all
+    // four overheads is a search of its own: an alignment is judged by the skew of the last frame
+    // before it, every earlier ready frame at 428 or less is a missed search, and a case that never
+    // aligned by its lowest ready frame. skew_alarm is a fault only when no frame since the restart
+    // reached 429
     reasons = "";
+    band_skew = -1.0;
+    highest_skew = -1.0;
+    lowest_missed = -1.0;
+    marks_judged = 0;
+    marks_missed = 0;
+    foreach (mark_log_skew[i]) begin
+      if (mark_log_time[i] > aligned_time)
+        break;
+      last_mark = i;
+    end
+    for (int i = 0; i <= last_mark; i++) begin
+      if (mark_log_skew[i] > highest_skew)
+        highest_skew = mark_log_skew[i];
+      if (aligned_again && i == last_mark) begin
+        band_skew = mark_log_skew[i];
+        marks_judged++;
+      end else if (mark_log_ready[i]) begin
+        if (!aligned_again && (marks_judged == 0 || mark_log_skew[i] < band_skew)) begin
+          band_skew = mark_log_skew[i];
+          marks_judged++;
+        end
+        if (aligned_again && mark_log_skew[i] <= 428.0) begin
+          marks_missed++;
+          if (lowest_missed < 0.0 || mark_log_skew[i] < lowest_missed)
+            lowest_missed = mark_log_skew[i];
+        end
+      end
+    end
+    line = "";
+    foreach (mark_log_skew[i])
+      line = {line, $sformatf(" %0.2f%s", mark_log_skew[i], mark_log_ready[i] ? "" : "n")};
+    $display("group skew of each frame since the restart (n: group not ready):%s", line);
+    if (marks_judged == 0)
+      reasons = {reasons, aligned_again ? ", no frame before the alignment" :
+                 ", no frame with the group ready"};
+    if (marks_missed > 0)
+      reasons = {reasons, $sformatf(", %0d earlier searches missed (lowest skew %0.2f)", marks_missed,
+                                    lowest_missed)};
     if (status[19:16] != 0 || probe_deskew_overflows > 0)
       reasons = {reasons, $sformatf(", deskew overflow in %0d cycles", probe_deskew_overflows)};
     if (case_errors > 0)
       reasons = {reasons, $sformatf(", %0d data errors (%s)", case_errors, case_reason)};
-    if (band_skew <= 428.0) begin
+    if (marks_judged > 0 && band_skew <= 428.0) begin
       if (!aligned_again)
         reasons = {reasons, ", not aligned again"};
-      if (reader_alarms > 0 || events[EV_SKEW])
+      if ((reader_alarms > 0 || events[EV_SKEW]) && highest_skew <= 428.0)
         reasons = {reasons, ", skew_alarm"};
-    end else if (band_skew >= 434.0) begin
+    end else if (marks_judged > 0 && band_skew >= 434.0) begin
       if (aligned_again)
         reasons = {reasons, ", aligned above 433"};
       if (reader_alarms == 0 && !events[EV_SKEW])
         reasons = {reasons, ", no skew_alarm"};
     end
-    line = $sformatf("skew %0.2f (blocks %0d, phase %0.2f, %0.0f ppm); restart %s %0.1f periods after the earliest mark; aligned %0d after %0.2f frames; skew_alarm %0d times, events %b; realigns %0d; deskew overflow %b; from reset aligned %0d events %b; %0d blocks checked",
-                     port_skew, blocks, phase, ppm, restart, restart_offset, aligned_again, frames_taken,
-                     reader_alarms, events, reader_realigns, status[19:16], reset_aligned, reset_events,
-                     blocks_checked);
+    line = $sformatf("skew %0.2f (%s; blocks %0d, phase %0.2f, %0.0f ppm); frames %0d (%0d ready searches missed), highest %0.2f, at the end %0.2f; restart %s %0.1f periods after the earliest mark; aligned %0d after %0.2f frames; skew_alarm %0d times, events %b; realigns %0d; deskew overflow %b; from reset aligned %0d events %b; %0d blocks checked",
+                     band_skew, aligned_again ? "at the alignment" : "lowest with the group ready", blocks, phase,
+                     ppm, mark_log_skew.size(), marks_missed, highest_skew,
+                     (mark_log_skew.size() > 0) ? mark_log_skew[$] : -1.0, restart, restart_offset, aligned_again,
+                     frames_taken, reader_alarms, events, reader_realigns, status[19:16], reset_aligned,
+                     reset_events, blocks_checked);
     cases_run++;
     case_open = 1'b0;
     if (reasons.len() == 0) begin

@@ -298,15 +298,22 @@ placement, macros, grid, routing and slack on the routed layout (antenna not app
 and scan check, the footprint check, the bump sources and equivalence of the routed netlist with the
 RTL.
 
+A later CI run of the same path on a clean clone of 80f1df1 on the machine stopped with ``No space left
+on device`` in the release 1.0 base and failed seven of its ten steps, because build folders of earlier
+runs filled the disk. Those folders were removed, and ``.ci/run`` now stops at once when less than 16 GB
+is free. On a clean clone of 78811b3 it then printed ``10 passed, 0 failed`` (``ci: 32 min``), and on
+5d1070e, with the restart test of run restart-2, ``10 passed, 0 failed`` in 39 minutes (``ci: 38 min``).
+
 Not run or not judged
 ---------------------
 
 * No chip-level timing with the views of release 2.0 was run.
 * The hold margin of 8 ps at FF allows for the 4 to 6 ps by which the chip's flat timing read a block's
   hold worse than the block alone; that figure was not measured again on this layout.
-* The deskew change's restart case (design review, review of the deskew change, finding 1) is open, and
-  ``make restart-skew`` judges its skew band at the end of each case's window, where a marker gap can
-  have moved it by 20 blocks.
+* The deskew change's restart case (design review, review of the deskew change, finding 1) is open. In
+  release 2.0 ``make restart-skew`` judged its skew band at the end of each case's window, where a marker
+  gap can have moved it by 20 blocks; from 5d1070e it judges the group skew of every frame (run
+  restart-2 of the run record "Tolerated skew").
 * The DRC deck ran on 68 of the die's 336 windows, as sign-off draws them, and the macros are black boxes
   in DRC and LVS (asap7 has no LVS deck; sign-off traces the metal to the cells' pins).
 * Power and IR drop rest on the macro's typical-only view and the 1.8 mW per macro of the specification.

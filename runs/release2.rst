@@ -298,7 +298,7 @@ placement, macros, grid, routing and slack on the routed layout (antenna not app
 and scan check, the footprint check, the bump sources and equivalence of the routed netlist with the
 RTL.
 
-A later CI run of the same path on a clean clone of 80f1df1 on the machine stopped with ``No space left
+A later CI run of the same path on a clean clone of fe2a1c2 on the machine stopped with ``No space left
 on device`` in the release 1.0 base and failed seven of its ten steps, because build folders of earlier
 runs filled the disk. Those folders were removed, and ``.ci/run`` now stops at once when less than 16 GB
 is free. On a clean clone of 78811b3 it then printed ``10 passed, 0 failed`` (``ci: 32 min``), and on

@@ -143,7 +143,7 @@ RESTART_RUNS = $(foreach ppm,p0 up down,$(foreach phase,ph1 ph2 ph3,$(foreach sk
 	$(foreach ppm,p0 up down,$(foreach skew,$(RESTART_SKEWS),late17_$(ppm)_ph2_$(skew))) \
 	$(foreach at,16 28 40,$(foreach skew,440 443 446 449 452 455,gap_at$(at)_$(skew))) \
 	$(foreach at,100 200 300,slow1_at$(at)_600) \
-	$(foreach at,0 4 8 12 16,$(foreach phase,ph1 ph2 ph3,$(foreach skew,426 427 428,phase_at$(at)_$(phase)_$(skew))))
+	$(foreach at,0 4 8 12 16,$(foreach phase,ph1 ph2 ph3,$(foreach skew,300 400 426 427 428,phase_at$(at)_$(phase)_$(skew))))
 RESTART_LOGS = $(foreach run,$(RESTART_RUNS),$(RESTART_DIR)/$(run).log)
 restart_phase = $(if $(filter ph1,$(1)),-0.96,$(if $(filter ph3,$(1)),1.60,0.32))
 restart_ppm = $(if $(filter up,$(1)),100,$(if $(filter down,$(1)),-100,0))

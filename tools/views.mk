@@ -5,7 +5,8 @@ VIEWS_EXE ?= /usr/local/bin/laypnr
 VIEWS_STA_EXE ?= /usr/local/bin/sta
 VIEWS_THREADS ?= 4
 VIEWS_DIR := $(VIEWS_ROOT)/build/views
-VIEWS_FLOW_DIR := $(VIEWS_ROOT)/build/flow
+# release 2.1: the ECO's layout (make eco)
+VIEWS_FLOW_DIR ?= $(VIEWS_ROOT)/build/eco/flow
 VIEWS_TCL = $(VIEWS_EXE) -exit -no_init -threads $(VIEWS_THREADS)
 VIEWS_RC = $(FLOW_HOME)/platforms/asap7/setRC.tcl
 VIEWS_RCX = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

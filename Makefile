@@ -37,7 +37,9 @@ include tools/tools.mk
 MUTANTS ?= 1
 BENCH_CHECKS = lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
-CI_STEPS = bench synth flow base early layout-check flow-check footprint-check power-sources-check equivalence
+# release 2.1 is the metal-only ECO of eco/ on the routed layout of release 2.0 (tools/eco.mk), so CI
+# judges the patched RTL, builds release 2.0's layout, patches it and judges the patched layout
+CI_STEPS = eco-bench synth flow early eco eco-check flow-check power-sources-check eco-equivalence
 
 .PHONY: all synth lint bench flow early early-synth layout-check ci signoff clean
 
@@ -128,16 +130,17 @@ ci: tools-present
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off run and the project's own scripts; SIGNOFF_RUN_ARGS=--record writes the run's figures
-OWN_CHECKS = flow-route-report flow-check scan-check reset-check reset-runs calendar-switch power-sources-check \
-	skew-report footprint-check marker-gaps restart-skew core-reset-phase mutant-proof
-signoff: flow $(BASE_DEF)
+# the whole sign-off run of release 2.1 and the project's own scripts, outside CI; release 2.0 signs
+# off from its own commit. SIGNOFF_RUN_ARGS=--record writes the run's figures
+OWN_CHECKS = eco-route-report flow-check eco-scan-check eco-reset-check eco-reset-runs eco-calendar-switch \
+	power-sources-check eco-skew-report eco-marker-gaps eco-restart-skew eco-core-reset-phase mutant-proof
+signoff: flow
+	$(MAKE) --no-print-directory eco
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $$check"; \
-		$(MAKE) --no-print-directory $$check ROUTE_STAGE=final SCAN_DB=$(BUILD)/flow/$(TOP)_final.odb \
-			|| { status=1; echo "signoff: $$check FAILED"; }; \
+		$(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
 	done; \
 	exit $$status
 
@@ -167,11 +170,13 @@ mutant-proof-bad: $(MUTANT_PROOF_RTL)
 # places of the spare clusters in the routed layout, and its picture with them marked
 PYTHON_EXE ?= python3
 SPARE_PICTURE = runs/img/$(TOP)_spares.png
+# the spares in use are read from the ECO's layout; SPARE_ECO_DEF= leaves them out
+SPARE_ECO_DEF ?= $(BUILD)/eco/flow/$(TOP)_final.def
 .PHONY: spare-places
 spare-places:
 	$(PYTHON_EXE) scripts/spare_places.py --def $(FLOW_FINAL_DEF) \
 		--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --png $(SPARE_PICTURE) \
-		--csv doc/spare_places.csv
+		--csv doc/spare_places.csv $(if $(SPARE_ECO_DEF),--eco-def $(SPARE_ECO_DEF))
 
 # IR drop sources of the bumps, generated from the floorplan's M9 straps
 FLOW_FLOORPLAN_DEF ?= $(BUILD)/flow/$(TOP)_floorplan.def
@@ -188,3 +193,60 @@ power-sources-check:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIGNOFF_DIR) $(BUILD)/equivalence
+
+# release 2.1: the patches of eco/ in metal alone, on spare cells of release 2.0's routed layout
+include tools/eco.mk
+
+ECO_SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
+.PHONY: eco-report eco-report-bad eco-check eco-picture
+eco-report:
+	python3 flow/eco_report.py --start $(ECO_START_DEF) --final $(ECO_FLOW)/$(TOP)_final.def \
+		--spares $(ECO_RUN)/spares.tsv --out $(ECO_RUN)/eco_report.txt
+
+# the ECO's layout, from its own configuration: only metal changed against release 2.0's layout,
+# equivalent to the patched RTL's netlist, and legal, routed and timed as layout-check judges it
+ECO_CHECKS = frozen,equiv,placement,macros,grid,routing,antenna,slack
+eco-check:
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(ECO_CHECKS) --out $(SIGNOFF_DIR)/eco
+
+ECO_PICTURE = runs/img/$(TOP)_eco21.png
+eco-picture:
+	$(PYTHON_EXE) flow/eco_picture.py --start $(ECO_START_DEF) --final $(ECO_FLOW)/$(TOP)_final.def \
+		--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --png $(ECO_PICTURE)
+
+# a moved filler and a resized spare must each fail the report
+eco-report-bad:
+	sed -e '0,/^\(    - FILLER_.* PLACED ( \)\([0-9]*\) /s//\11\2 /' $(ECO_FLOW)/$(TOP)_final.def \
+		> $(ECO_RUN)/bad_moved.def
+	! python3 flow/eco_report.py --start $(ECO_START_DEF) --final $(ECO_RUN)/bad_moved.def \
+		--spares $(ECO_RUN)/spares.tsv --out $(ECO_RUN)/bad_moved.txt
+	sed -e 's/^\(    - spare0_0 \)INVx2_ASAP7_75t_L/\1INVx3_ASAP7_75t_L/' $(ECO_FLOW)/$(TOP)_final.def > $(ECO_RUN)/bad_resized.def
+	! python3 flow/eco_report.py --start $(ECO_START_DEF) --final $(ECO_RUN)/bad_resized.def \
+		--spares $(ECO_RUN)/spares.tsv --out $(ECO_RUN)/bad_resized.txt
+
+# the bench checks and the project's own scripts on the patched RTL and the ECO's layout
+ECO_BENCH_FILES = $(ECO_RTL_FILES) $(addprefix $(ECO_SRC)/,macros/fakeregfile_128x64.sv tests/reset_x/icg_model.sv \
+	tb/cell_models.sv tb/bellis_gmp_tb.sv)
+ECO_BENCH_RUNS = BENCH_RUNS_FILES="$(ECO_BENCH_FILES)" BENCH_RUNS_DIR=$(ECO_DIR)/bench_runs
+ECO_SCAN = SCAN_DB=$(ECO_FLOW)/$(TOP)_final.odb DFT_DIR=$(ECO_DIR)/dft
+
+.PHONY: eco-bench eco-route-report eco-scan-check eco-reset-check eco-reset-runs eco-calendar-switch \
+	eco-marker-gaps eco-restart-skew eco-restart-skew-bad eco-core-reset-phase eco-skew-report
+
+eco-bench: eco-src
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/ci_eco_bench
+
+eco-route-report:
+	$(MAKE) --no-print-directory flow-route-report ROUTE_PLACE_DIR=$(ECO_FLOW) ROUTE_STAGE=final
+
+eco-scan-check:
+	$(MAKE) --no-print-directory scan-check $(ECO_SCAN)
+
+eco-reset-check:
+	$(MAKE) --no-print-directory reset-check RTL_FILES="$(ECO_RTL_FILES)" DFT_DIR=$(ECO_DIR)/dft
+
+eco-reset-runs eco-calendar-switch eco-marker-gaps eco-restart-skew eco-restart-skew-bad eco-core-reset-phase:
+	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_BENCH_RUNS)
+
+eco-skew-report:
+	$(MAKE) --no-print-directory skew-report SKEW_DB=$(ECO_FLOW)/$(TOP)_final.odb

@@ -451,9 +451,10 @@ Bellis-GMP specification.
        discovery times, skipping the backlog to within one or two rows, a longer timeout for a lone
        mark) each change what the reader counts and its pacing, and need a new sweep, review and
        implementation. The specification and the interface now give the range as built: 409.5 core
-       periods at every search.
-     - open
-     - ``make restart-skew`` (groups ``late20`` and ``late17``, failing cases listed under
+       periods at every search. Release 2.1 lets the skip go on to within two rows of the writer, a
+       change in metal, which moved the first miss to 423.5 (review of the restart fix, finding 1).
+     - open, reduced in 2.1
+     - ``make eco-restart-skew`` (groups ``late20`` and ``late17``, failing cases listed under
        ``restart_skew``)
    * - 2
      - The age counts entries, not time. (a) A restart during the earliest PHY's 20-block marker gap,
@@ -466,9 +467,12 @@ Bellis-GMP specification.
        never aligned. (c) was reproduced: a PHY map restart 0 to 16 blocks after the earliest mark
        missed the frame of the restart at group skews of 421.5 to 427.5 core periods, raised
        ``skew_alarm`` once and aligned one or two frames later (run restart-2). None, as for finding 1;
-       the interface gives the outcome.
+       the interface gives the outcome. A probe in release 2.1 found another cause for (c): the marks
+       already written are never taken, because the restart's backlog skip passes them, and the frame is
+       missed at any skew (review of the restart fix, finding 2). A lower age (candidates B and D of
+       release 2.1) let a ``gap`` case align at 434.75 and was not built.
      - open (c)
-     - ``make restart-skew`` (groups ``gap``, ``slow1`` and ``phase``)
+     - ``make eco-restart-skew`` (groups ``gap``, ``slow1`` and ``phase``)
    * - 3
      - The specification's Crossings section still gave the read row pointer a hold and a conversion
        register on the receive side, and its tolerated-skew text put the largest skew that can align
@@ -493,6 +497,69 @@ core resets with a wrapped row distance and a head distance of 0 and 1, scan shi
 and ``scan_en``, the receive unit's change of a single candidate under a new spacing, the pairing of
 marks of different frames, and the budget and tolerated-skew arithmetic, and found no fault in them. It
 did not simulate; the runs of the table were made afterwards.
+
+.. list-table:: Review of the restart fix (release 2.1)
+   :header-rows: 1
+   :widths: 4 30 8 30 8 20
+
+   * - 
+     - failing case
+     - severity
+     - fix or reason
+     - status
+     - covered by
+   * - 1
+     - The skip now stops with the head one or two rows behind the writer as the core sees it, so up to
+       about seven written entries stay ahead of the head. A fully equipped PHY writes one entry a cycle
+       and the search reads one, so that backlog stays until a marker gap. A fully equipped latest PHY's
+       mark is still found later than after a reset, and a frame from about 423.5 core periods can miss
+       its search after a restart, raise ``skew_alarm`` and align once a marker gap has lowered the skew.
+     - medium
+     - None in metal. Run restart-3 measured it: 6 of 72 ``late20`` cases missed one to five ready
+       frames at 423.5 to 427.5 core periods, and 2 of 24 ``late17`` cases one at 427.5. The candidates
+       that went further (run record "Release 2.1", section Candidates) either align skews that must not
+       align or need about 1,000 new cells, and the largest of them still missed at 427.5. Reaching 428
+       needs a search that catches up faster than one entry a cycle once the skip ends.
+     - open
+     - ``make eco-restart-skew`` (groups ``late20`` and ``late17``, failing cases listed under
+       ``restart_skew``)
+   * - 2
+     - A restart of the search after the earliest PHY's mark was written skips that mark with the backlog,
+       so the frame of the restart cannot align at any skew: the others time out and raise
+       ``skew_alarm``, and the group aligns a frame later. The fix moves the edge by three rows.
+     - medium
+     - None in metal: a skip that keeps marks would read four mark flags of each PHY a cycle. Run
+       phase-probe measured a change of the PHY map 8 to 40 blocks after the earliest mark at skews of
+       300 and 400 blocks: the frame of the restart was missed in every case, on release 2.0 and on the
+       fix alike. Release 2.0's documents gave the miss only from 421.5 core periods because the
+       ``phase`` group ran only 426 to 428 blocks. The group now runs 300 and 400 too, and every such
+       case is listed.
+     - open
+     - ``make eco-restart-skew`` (group ``phase``)
+   * - 3
+     - The patch edits the reader's RTL, which release 2.0 froze.
+     - low
+     - The patch stands in eco/ and make applies it to a copy. rtl/ holds release 2.0's RTL, and ``make
+       flow`` still builds release 2.0's layout.
+     - closed
+     - ``make eco`` (run eco-2.1)
+   * - 4
+     - The specification, the interface specification and the known limits still gave release 2.0's skip
+       distance, lateness and ranges. The new comment did not say why the band is read from the age
+       register.
+     - low
+     - Texts restated from runs restart-3 and phase-probe. The comment says that the band is decoded
+       from the age register so that the change fits on spare gates.
+     - fixed
+     - no run; the corrected text
+
+The review worked through the rows that a skip releases (the head in each of the four macros, each
+macro's write pointer synchronized on its own, a skip right after ``check_drop`` or ``drop_mark``, the
+pointer wrap at 128 rows and the distance one cycle old), the band's decode over all 256 distances
+(equal to three to five rows, never together with ``skip_far``, zero in reset), core and receive resets
+in mid-round, a marker gap of the earliest PHY, a PHY of one slot, the +/-100 ppm clocks and scan shift,
+and found no fault in them. A distance of two rows for a skip would release unwritten rows. It did not
+simulate.
 
 Directed runs
 -------------

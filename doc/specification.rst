@@ -143,8 +143,12 @@ Deskew reader
 
 A search starts after reset, after every realignment, after a mark that waited in vain and after a set of
 marks that cannot be sorted by frame. It first skips every PHY's backlog, releasing one row of each macro
-a cycle until the head is within 5 rows of the writer, because one entry a cycle cannot catch up with a
-backlog of whole frames at short overhead spacings. It then reads each PHY's store one entry a cycle and
+a cycle until the head is within two rows of the writer, because one entry a cycle cannot catch up with a
+backlog of whole frames at short overhead spacings. A skip releases the head's row in every macro, so the
+head's own macro must hold two written rows from the head. The distance that the skip reads is one cycle
+old and the head moves a row a skip, so a skip is taken at a distance of three rows or more. The
+distance comes from two registers of the same cycle: ``skip_far`` (more than five rows, as in release
+2.0) and the row count of the age register (three to five rows). It then reads each PHY's store one entry a cycle and
 discards entries up to the next mark, which stays at the head.
 
 Each PHY has its own wait timer, started when its head becomes a mark. The timer does not start from
@@ -369,31 +373,35 @@ mark (458.5 without the gap). The pacing stays per round, and the buffer is not 
 The reader measures the skew as the wait, in core cycles, between finding the first and the last head
 mark, counted from the earliest mark's age. After a reset each buffer begins with a mark, so the wait
 follows the skew at the ports within one cycle. After a restart of the search, the backlog skip leaves
-the head up to 21 entries behind the writer. The age makes up for that to within five entries for the
-earliest PHY only: a fully equipped latest PHY's mark can be found 13 to 23 entries after its write, and
-that lateness adds to the wait. A mark is discarded at a wait of 429 cycles, so the largest skew that can
-align, about 433 core periods after a restart with the latest PHY's mark found at once, stays four
+the head up to two rows (about eight entries) behind the writer as the core sees it. The age makes up for
+that for the earliest PHY only. A fully equipped latest PHY writes one entry a cycle and the search reads
+one, so that backlog stays, and its mark is found up to about seven entries later than after a reset.
+That lateness adds to the wait. A mark is discarded at a wait of 429 cycles, so the largest skew that
+can align, about 433 core periods after a restart with the latest PHY's mark found at once, stays four
 periods below the first overflow:
 
     wait = 437.5 - 4 - 5 ≈ 429 core cycles
 
 The marker gaps change the group's skew by up to 20 blocks from one overhead frame to the next, and
-each frame in which the group is ready is a search of its own. As built, a frame whose group skew is up
-to 409.5 core periods (262.1 ns) aligns at its search, after a reset and after a restart, whatever the
-PHY map (run restart-2 of the run record Tolerated skew, at the specified overhead spacing and marker
-gaps). When the reader finds the latest PHY's mark at once it aligns up to 428 core periods (273.9 ns):
-after a reset, and after a restart when the latest PHY carries up to 17 slots. With a fully equipped
-latest PHY a restarted search finds the mark 23 to 29 core periods after its write instead of about 10,
-so frames from 411.5 core periods were missed: the group raised ``skew_alarm`` and aligned 8 to 35
-overhead frames after the restart, once a marker gap had lowered the skew, or not at all. A reset can
-lead to the same, because the first search runs in the first frame that the receive units write, and
-where the marker gaps put that frame above 428 it times out as it must and every later search is a
-restarted one. A search restarted within 16 blocks after the earliest mark missed its frame from 421.5
-core periods, because the age then reads up to three entries high. A larger skew can raise
-``skew_alarm`` and still align after a restart of the search, up to 432.5 core periods in the sweep of
-the built design (run sweep-2.0). No deskew buffer overflowed in any of these runs, with or without the
-marker gaps. The outcomes that a testbench can rely on are in the interface specification (section
-Skew).
+each frame in which the group is ready is a search of its own. As built in release 2.1, a frame whose
+group skew is up to 421.5 core periods (269.8 ns) aligns at its search, after a reset and after a
+restart, whatever the PHY map (run restart-3 of the run record Release 2.1, at the specified overhead
+spacing and marker gaps), except the frame of a restart that comes after the earliest PHY's mark of
+that frame. When the reader finds the latest PHY's mark at once it aligns up to 428 core periods
+(273.9 ns): after a reset, and after a restart when the latest PHY carries up to 17 slots. With a fully
+equipped latest PHY, frames from 423.5 core periods were missed after a restart: the group raised
+``skew_alarm`` and aligned 13 or 14 overhead frames after the restart, once a marker gap had lowered the
+skew. Release 2.0, whose skip stopped five rows behind the writer, missed such frames from 411.5.
+
+A restart of the search (a change of the PHY map, a receive reset, a realignment) that comes after the
+earliest PHY has written its mark of a frame and before the group aligns loses that frame at any skew:
+the backlog skip releases the marks already written, the other PHYs time out and raise ``skew_alarm``,
+and the group aligns at the next frame, about 13.1 us later (run phase-probe of the run record Release
+2.1, a change of the PHY map 0 to 40 blocks after the earliest mark at skews of 300 and 400 blocks, the
+same on release 2.0). A larger skew can raise ``skew_alarm`` and still align after a restart of the
+search, up to 432.5 core periods in the sweep of the built design (run sweep-2.1). No deskew buffer
+overflowed in any of these runs, with or without the marker gaps. The outcomes that a testbench can rely
+on are in the interface specification (section Skew).
 
 Three attempts to take back entries of the budget are recorded in the run record Tolerated skew. Counting the
 wait from the marks' write positions removes the 21 entries that a restarted search loses, and the read
@@ -768,7 +776,11 @@ for the reset access cases of the reset runs, recorded in the run record Receive
 routed layout of release 1.0 as a functional ECO (release 1.1, run record Release 1.1: functional ECO). The third is the deskew
 change of section Deskew and the tolerated skew, recorded in the run record Tolerated skew, which was too large
 for that ECO. Release 2.0 builds the second and third from the RTL in a new synthesis, placement, clock
-tree and routing, inside the same die, pins, pin order, macro places and power grid.
+tree and routing, inside the same die, pins, pin order, macro places and power grid. The fourth lets the
+deskew reader's backlog skip run on to within two rows of the writer (section Deskew reader), for finding
+1 of the review of the deskew change and the restarted searches that it fails, recorded in the run record
+Release 2.1. It is a patch in eco/ on release 2.0's RTL, carried into release 2.0's routed layout in metal
+alone on its spare cells.
 
 From west to east the block follows the data:
 
@@ -980,6 +992,9 @@ Known limits
 * A skew from 429 to 433 core periods can raise ``skew_alarm`` and still align after a restart of the
   search, because the mark's age is taken up to five entries short (section Deskew and the tolerated
   skew). No buffer overflows in that range.
+* After a restart of the search with a fully equipped latest PHY, a frame from 423.5 core periods can be
+  missed, and the frame of a restart that comes after the earliest PHY's mark is lost at any skew
+  (section Deskew and the tolerated skew). Both raise ``skew_alarm`` and the group aligns later.
 * ``Cm_ff`` rests on the frame before last and on the fill at position 384, not at the commit. A framer
   whose frame length changes from frame to frame is followed one frame late, and the fill part absorbs
   the difference. With irregular request gaps the fill was seen to wander from 64 to 116 words.

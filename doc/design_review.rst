@@ -573,6 +573,9 @@ listed case that passed or did not run, a run that exits with an error or prints
 and a missing or doubled case all fail the set. A row of ``signoff/pending`` is the key, one or more case lists
 ``GROUP:ITEMS``, where the items are names or integer ranges, and then the reason.
 
+Each target has an ``eco-`` twin (``make eco-restart-skew`` and so on) that runs the same cases on the
+patched RTL of release 2.1, as ``make signoff`` does.
+
 .. list-table:: Directed run targets
    :header-rows: 1
 
@@ -592,8 +595,8 @@ and a missing or doubled case all fail the set. A row of ``signoff/pending`` is 
      - 57 s
    * - ``make restart-skew``
      - ``+test=restart_skew`` at the specified overhead spacing, groups ``late20``, ``late17``, ``gap``,
-       ``slow1`` and ``phase``, 162 cases
-     - 12 min
+       ``slow1`` and ``phase`` (300, 400 and 426 to 428 blocks), 192 cases
+     - 6 min
    * - ``make core-reset-phase``
      - ``+test=core_reset``, a core reset at 16 phases of each receive clock, 64 cases
      - 5 s

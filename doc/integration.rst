@@ -10,8 +10,28 @@ supply, how the instances sit in it and what the hand-off views hold.
 
 Every figure names the layout or run that made it. The figures are those of release 2.0: its routed
 layout (run route-2.0, the layout that ``make flow`` builds), its views (``make views``) and the full
-sign-off run on it (signoff-2.0). The pin places are those of release 1.0 (run route-release), which
-release 2.0 keeps.
+sign-off run on it (signoff-2.0), unless they are marked as release 2.1's. The pin places are those of
+release 1.0 (run route-release), which releases 2.0 and 2.1 keep.
+
+Release 2.1
+-----------
+
+Release 2.1 changes release 2.0's layout in metal alone (run record "Release 2.1: metal-only ECO"). For
+the chip:
+
+* The masks below metal are those of release 2.0: every cell, fill and tap cell, clock tree cell and
+  macro is where release 2.0 placed it, at its size. The sign-off run's frozen check compared the
+  layout with release 2.0's (base layers, clock tree, ports, pins, pin order and outline) and found no
+  change. The outline, pins and power grid are unchanged.
+* 28 spare cells in five clusters are wired, and 37 nets are rewired and routed again on the signal
+  layers, with 28 new ones. The netlist, the GDS, the abstract, the timing models and the parasitics are
+  new views, but every port figure of their read-back check equals release 2.0's (section Hand-off
+  views). The scan chains are unchanged, so release 2.0's test patterns hold.
+* The PHYs of a group align at every search up to a group skew of 421.5 core periods (269.8 ns), against
+  409.5 (262.1 ns) in release 2.0, except the frame of a restart of the search that comes after the
+  earliest PHY's mark of that frame, which is lost at any skew in both releases (interface
+  specification, section Skew).
+* 872 spare cells remain (section Spare cells).
 
 Release 2.0
 -----------
@@ -506,7 +526,14 @@ unclocked register at sign-off, and a scan flop off the chains would fail the sc
 
 The place of every cluster in route-2.0 (the centre of its cells, and their spread from it, in um from
 the die origin) is in ``doc/spare_places.csv``, which ``make spare-places`` writes from the final DEF,
-with a picture of the layout with the clusters marked.
+with a picture of the layout with the clusters marked. Its last two columns give, from the ECO's DEF,
+how many spares of each cluster release 2.1 uses and what each computes.
+
+Release 2.1 uses 28 spares: clusters spare8, spare30, spare50 and spare72 (seven, seven, seven and six
+spares, beside the deskew reader's registers of PHYs 3, 2, 1 and 0) and the AOI22x1 of spare66. 872
+remain: 172 INVx2, 172 NAND2x1, 176 NOR2x1, 86 AOI22x1, 86 OAI22x1 and 90 BUFx4f, and 85 clusters are
+untouched. In the used clusters the tie cells, the BUFx4f and the spares named in the table with no
+function are still free.
 
 .. image:: ../runs/img/bellis_gmp_spares.png
    :width: 300
@@ -515,8 +542,9 @@ with a picture of the layout with the clusters marked.
 Hand-off views
 --------------
 
-``make views`` builds the views into ``build/views/`` from the final layout that ``make flow`` leaves in
-``build/flow/``. It never rebuilds the layout and fails when the layout is missing. Each Liberty and SPEF
+``make views`` builds the views into ``build/views/`` from the final layout of release 2.1 that ``make
+eco`` leaves in ``build/eco/flow/`` (``VIEWS_FLOW_DIR=build/flow`` gives release 2.0's). It never
+rebuilds the layout and fails when the layout is missing. Each Liberty and SPEF
 corner is written in a session of its own with only that corner's libraries loaded. The target ends with
 a read-back check (``build/views/check.txt``), which compares the LEF pins with ``doc/pin_order.csv``, the
 model arcs with the port budgets, and the slack of the netlist with its SPEF with the layout's own.
@@ -560,6 +588,12 @@ layout's own report, and the worst hold slack at FF 13.78 ps against 14.00 ps. B
 own timing of the layout, which read setup 7.1 ps lower and hold 2.4 ps higher than sign-off (+29.8 ps
 and +11.6 ps, run signoff-2.0).
 
+``make views`` from a clean checkout of release 2.1 (run views-2.1) built the views from the ECO's
+layout and passed every check. Every figure of the check equals release 2.0's: the pins, the arcs, each
+port's slack from the models and from the netlist with the port drivers, the worst setup at SS (22.88 ps
+from the views, 22.70 ps from the layout) and hold at FF (13.78 and 14.00 ps), and the configuration
+inputs' 101.4 ps. Only the netlist and the SPEF differ, by the 28 new nets (109,217 nets).
+
 The views cannot express the following:
 
 * The models are of the functional mode only. ``clk_test``, ``scan_en``, ``scan_in`` and ``test_mode``
@@ -575,9 +609,9 @@ The views cannot express the following:
 Open items
 ----------
 
-The full sign-off run on the layout of release 2.0 (signoff-2.0) passed every check, frozen among them,
-and the project's own scripts pass, among them the scan shift through all 16 chains on the final
-netlist. These items of the specification's function stay open in ``signoff/pending``:
+The full sign-off run on the layout of release 2.1 (signoff-2.1) passed every check, frozen and equiv
+among them, and the project's own scripts pass, among them the scan shift through all 16 chains on the
+final netlist. These items of the specification's function stay open in ``signoff/pending``:
 
 * A calendar switch is held at every phase of the framer's frame only when its step of Cm,
   ``L x 33 x dE / 2560`` words for a change of ``dE`` slots and a frame of ``L`` core cycles, is at most
@@ -586,12 +620,12 @@ netlist. These items of the specification's function stay open in ``signoff/pend
   specification, section Calendar switch). A larger switch is carried without loss while the deskew
   buffers hold the excess, but its Cm may take longer than two frames to settle, and a downward one can
   underflow the elastic buffer.
-* The PHYs of a group align at every search only while their group skew stays within 409.5 core
-  periods (262.1 ns), although each deskew buffer holds 512 blocks (328 ns). Up to 428 core periods
+* The PHYs of a group align at every search only while their group skew stays within 421.5 core
+  periods (269.8 ns), although each deskew buffer holds 512 blocks (328 ns). Up to 428 core periods
   (273.9 ns) align when the reader finds the latest PHY's mark at once: after a reset, and with the
   latest PHY at up to 17 slots. After a restart of the search (a receive reset, a realignment or a
-  change of the PHY map) a fully equipped latest PHY's group can miss every frame from 411.5 core
-  periods and raise ``skew_alarm`` for up to 35 overhead frames before a marker gap lets it align, or
-  not align, and a reset whose first written frame lies above 428 is followed by such searches
+  change of the PHY map) a fully equipped latest PHY's group can miss frames from 423.5 core periods and
+  raise ``skew_alarm`` for up to 14 overhead frames before a marker gap lets it align. A restart that
+  comes after the earliest PHY's mark of a frame loses that frame at any skew and aligns at the next one
   (interface specification, section Skew). The PCS and the line must keep the skew of a group inside
-  262.1 ns, marker gaps included, for alignment at every search.
+  269.8 ns, marker gaps included, for alignment at every search.

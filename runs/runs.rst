@@ -42,6 +42,8 @@ place-attempt1       2026-12-24  placement       -72.3     -899.4      -13.6    
 route-2.0            2026-12-24  GDS             +22.7     0           +14.0    0 short   0          16,349 + 5,618
 signoff-2.0          2026-12-24  sign-off        +29.8     0           +11.6    0 short   0          16,349 + 5,618
 release-2.0          2026-12-24  release         +29.8     0           +11.6    0 short   0          16,349 + 5,618
+eco-2.1              2026-12-24  GDS             +22.7     0           +14.0    0 short   0          16,349 + 5,618
+signoff-2.1          2026-12-25  release         +29.8     0           +11.6    0 short   0          16,349 + 5,618
 ===================  ==========  ==============  ========  ==========  =======  ========  =========  =========
 
 The synthesis runs are described in the first synthesis record, the placement trial in its own
@@ -95,3 +97,11 @@ route-2.0 is the layout of release 2.0, built by ``make flow`` from the released
 flow's own slack on extracted wires; signoff-2.0 is the full sign-off run on it inside ``make signoff``
 from a clean checkout (SIGNOFF PASS), whose figures are in runs/signoff.csv, and release-2.0 the run with
 the release bars on the same layout.
+
+eco-2.1 and signoff-2.1 are described in the run record "Release 2.1: metal-only ECO"
+(runs/release21.rst), with the simulation runs of the change. eco-2.1 is the layout of release
+2.1, the metal-only ECO of eco/ on release 2.0's routed layout, built by ``make eco``, with the ECO
+stage's own slack on extracted wires; it adds, removes, resizes and moves no cell, so its area is
+release 2.0's. signoff-2.1 is the full sign-off run on it with the ECO's configuration and the release
+bars, inside ``make signoff`` from a clean checkout (SIGNOFF PASS, record within 2% of runs/signoff.csv).
+

@@ -104,9 +104,9 @@ module bellis_gmp #(
   logic [PHYS-1:0][3:0][7:0]  deskew_written_rows;
   logic [PHYS-1:0][7:0]       deskew_round_count;
   logic [PHYS-1:0]            deskew_overflow_seen;
-  logic [PHYS-1:0][8:0]       deskew_peek_entry;
-  logic [PHYS-1:0][1:0]       deskew_peek_header;
-  logic [PHYS-1:0]            deskew_peek_mark;
+  logic [PHYS-1:0]            deskew_mark_toggle;
+  logic [PHYS-1:0][6:0]       deskew_peek_row;
+  logic [PHYS-1:0][3:0][2:0]  deskew_peek_tags;
 
   // settings from the config unit
   logic [15:0]     oh_spacing;
@@ -229,9 +229,9 @@ module bellis_gmp #(
       .written_rows   (deskew_written_rows[n]),
       .round_count    (deskew_round_count[n]),
       .overflow_seen  (deskew_overflow_seen[n]),
-      .peek_entry     (deskew_peek_entry[n]),
-      .peek_header    (deskew_peek_header[n]),
-      .peek_mark      (deskew_peek_mark[n])
+      .mark_toggle    (deskew_mark_toggle[n]),
+      .peek_row       (deskew_peek_row[n]),
+      .peek_tags      (deskew_peek_tags[n])
     );
 
     // the calendar in use also crosses alone, because the status handshake is too slow for the
@@ -308,10 +308,10 @@ module bellis_gmp #(
     .written_rows    (deskew_written_rows),
     .round_count     (deskew_round_count),
     .overflow_seen   (deskew_overflow_seen),
+    .mark_toggle     (deskew_mark_toggle),
     .rx_in_reset     (rx_in_reset),
-    .peek_entry      (deskew_peek_entry),
-    .peek_header     (deskew_peek_header),
-    .peek_mark       (deskew_peek_mark),
+    .peek_row        (deskew_peek_row),
+    .peek_tags       (deskew_peek_tags),
     .phy_ready       (phy_ready),
     .switch_request  (phy_request),
     .phy_calendar    (phy_calendar_seen),

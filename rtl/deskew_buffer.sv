@@ -20,9 +20,9 @@ module deskew_buffer (
   output logic [3:0][7:0]     written_rows,
   output logic [7:0]          round_count,
   output logic                overflow_seen,
-  input  logic [8:0]          peek_entry,
-  output logic [1:0]          peek_header,
-  output logic                peek_mark
+  output logic                mark_toggle,
+  input  logic [6:0]          peek_row,
+  output logic [3:0][2:0]     peek_tags
 );
 
   function automatic logic [7:0] to_gray(input logic [7:0] value);
@@ -113,6 +113,7 @@ module deskew_buffer (
   logic [3:0][63:0] bank_data;
   logic [3:0][2:0]  bank_tag;
   logic [3:0][7:0]  write_gray;
+  logic             mark_written;
 
   always_ff @(posedge clk_write) begin
     if (write_clear) begin
@@ -125,10 +126,12 @@ module deskew_buffer (
       bank_data <= '0;
       bank_tag <= '0;
       write_gray <= '0;
+      mark_written <= 1'b0;
     end else begin
       dropping <= drop;
       write_overflow <= overflow;
       next_macro <= next_macro + written_count[1:0];
+      mark_written <= mark_written ^ (|(bank_write & {bank_tag[3][2], bank_tag[2][2], bank_tag[1][2], bank_tag[0][2]}));
       for (int m = 0; m < 4; m++) begin
         bank_write[m] <= macro_write[m];
         bank_row[m] <= write_rows[m][6:0];
@@ -274,24 +277,31 @@ module deskew_buffer (
   logic [7:0]      round_gray_sync;
   logic [7:0]      round_gray_hold;
   logic            overflow_sync;
+  logic            mark_sync;
+  logic            mark_hold;
 
-  bit_sync #(.WIDTH(41)) u_write_pointer_sync (
+  // the mark toggle changes in the cycle that the mark's row pointer steps, so both arrive together
+  bit_sync #(.WIDTH(42)) u_write_pointer_sync (
     .clk      (clk_read),
     .rst_n    (rst_read_n),
-    .data_in  ({write_overflow, round_gray, write_gray}),
-    .data_out ({overflow_sync, round_gray_sync, write_gray_sync})
+    .data_in  ({mark_written, write_overflow, round_gray, write_gray}),
+    .data_out ({mark_sync, overflow_sync, round_gray_sync, write_gray_sync})
   );
 
   // the hold stage keeps a pointer cleared by an rx reset behind rx_in_reset
   always_ff @(posedge clk_read) begin
     if (read_clear) begin
       write_gray_hold <= '0;
+      mark_hold <= 1'b0;
+      mark_toggle <= 1'b0;
       round_gray_hold <= '0;
       written_rows <= '0;
       round_count <= '0;
       overflow_seen <= 1'b0;
     end else begin
       write_gray_hold <= write_gray_sync;
+      mark_hold <= mark_sync;
+      mark_toggle <= mark_hold;
       round_gray_hold <= round_gray_sync;
       for (int m = 0; m < 4; m++) begin
         written_rows[m] <= from_gray(write_gray_hold[m]);
@@ -301,9 +311,8 @@ module deskew_buffer (
     end
   end
 
-  // peek into the store
-  assign peek_header = tag_store[peek_entry[8:2]][peek_entry[1:0]][1:0];
-  assign peek_mark = tag_store[peek_entry[8:2]][peek_entry[1:0]][2];
+  // a whole row of the store for the reader's search
+  assign peek_tags = tag_store[peek_row];
 
   // crossing checks
   // a read pointer can move once per core cycle, so an rx clock sees up to

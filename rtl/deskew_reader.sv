@@ -12,10 +12,10 @@ module deskew_reader #(
   input  logic [3:0][3:0][7:0]   written_rows,
   input  logic [3:0][7:0]        round_count,
   input  logic [3:0]             overflow_seen,
+  input  logic [3:0]             mark_toggle,
   input  logic [3:0]             rx_in_reset,
-  output logic [3:0][8:0]        peek_entry,
-  input  logic [3:0][1:0]        peek_header,
-  input  logic [3:0]             peek_mark,
+  output logic [3:0][6:0]        peek_row,
+  input  logic [3:0][3:0][2:0]   peek_tags,
   input  logic [3:0]             phy_ready,
   input  logic [3:0]             switch_request,
   input  logic [3:0]             phy_calendar,
@@ -96,6 +96,9 @@ module deskew_reader #(
   logic [3:0]           ready_q;
   logic [3:0]           overflow_q;
   logic [3:0]           reset_q;
+  logic [3:0]           mark_toggle_q;
+  logic [3:0]           mark_toggle_last;
+  logic [3:0][8:0]      mark_clock;
   logic [10:0]          oh_rounds_q;
   logic [10:0]          oh_rounds_less;
   logic                 oh_rounds_one;
@@ -111,6 +114,9 @@ module deskew_reader #(
       ready_q <= '0;
       overflow_q <= '0;
       reset_q <= '1;
+      mark_toggle_q <= '0;
+      mark_toggle_last <= '0;
+      mark_clock <= '1;
       oh_rounds_q <= '0;
       oh_rounds_less <= '0;
       oh_rounds_one <= 1'b0;
@@ -123,6 +129,15 @@ module deskew_reader #(
       ready_q <= phy_ready;
       overflow_q <= overflow_seen;
       reset_q <= rx_in_reset;
+      mark_toggle_q <= mark_toggle;
+      mark_toggle_last <= mark_toggle_q;
+      for (int k = 0; k < 4; k++) begin
+        if (mark_toggle_q[k] != mark_toggle_last[k]) begin
+          mark_clock[k] <= 9'd1;
+        end else if (mark_clock[k] != 9'h1ff) begin
+          mark_clock[k] <= mark_clock[k] + 9'd1;
+        end
+      end
       oh_rounds_q <= oh_rounds;
       oh_rounds_less <= oh_rounds - 11'd1;
       oh_rounds_one <= (oh_rounds == 11'd1);
@@ -141,28 +156,34 @@ module deskew_reader #(
 
   // per phy pointers and search
   logic            searching;
-  logic [3:0]      skip;
-  logic [3:0]      skip_far;
-  logic [3:0]      skip_now;
-  logic [3:0][7:0] head_distance;
   logic [3:0][9:0] head;
   logic [3:0][9:0] probe;
   logic [3:0][9:0] round_start;
   logic [3:0]      at_mark;
   logic [3:0]      live;
   logic [3:0][8:0] wait_time;
-  logic [3:0][8:0] mark_age;
-  logic [3:0][7:0] rows_behind;
   logic [3:0]      clean;
-  logic [3:0][7:0] probe_distance;
+  logic [3:0][3:0][7:0] row_distance;
+  logic [3:0][3:0] row_exists;
   logic [3:0]      probe_exists;
+  logic [3:0][3:0] window;
+  logic [3:0][9:0] window_next;
+  logic [3:0][9:0] window_count;
+  logic [3:0][8:0] newest_age;
+  logic [3:0][8:0] window_age;
   logic            probe_tag_valid;
   logic [1:0]      probe_tag_frame;
 
   // peek results
   logic [3:0]      found_q;
+  logic [3:0][3:0][2:0] peek_tags_q;
+  logic [3:0][1:0] peek_macro_q;
   logic [3:0]      peek_mark_q;
   logic [3:0][1:0] peek_header_q;
+  logic [3:0][3:0] window_q;
+  logic [3:0][7:0] window_row_q;
+  logic [3:0][8:0] window_age_q;
+  logic [3:0]      window_stale_q;
   logic            peek_tag_valid;
   logic [1:0]      peek_tag_frame;
 
@@ -173,54 +194,70 @@ module deskew_reader #(
   logic            mark_calendar;
   logic            mark_list_ok;
 
-  // the frame end probe can sit rows ahead of the writer, so test the distance
+  // the probe can sit rows ahead of the writer, so each macro's distance is tested
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      probe_distance[k] = written_q[k][probe[k][1:0]] - probe[k][9:2];
-      probe_exists[k] = (probe_distance[k] != 8'd0) && (!probe_distance[k][7] || (probe_distance[k][6:0] == 7'd0));
+      for (int m = 0; m < 4; m++) begin
+        row_distance[k][m] = written_q[k][m] - probe[k][9:2];
+        row_exists[k][m] = (row_distance[k][m] != 8'd0) && (!row_distance[k][m][7] || (row_distance[k][m][6:0] == 7'd0));
+      end
+      probe_exists[k] = row_exists[k][probe[k][1:0]];
     end
   end
 
-  // after a reset, a realignment, a mark that waited in vain or a set of marks that cannot be
-  // sorted by frame, the search first skips a row of
-  // every macro a cycle until the head is near the writer, because one peek a cycle never
-  // catches up with a backlog of whole frames. the distance is one cycle old, so it is taken
-  // with a row to spare
+  // search window: the written entries of the probe's row from the probe on. each macro's pointer
+  // crosses on its own, so the window stops at the first entry not yet seen
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      head_distance[k] = written_q[k][head[k][1:0]] - head[k][9:2];
-      skip_now[k] = searching && skip[k] && !at_mark[k] && skip_far[k] && !reset_q[k];
+      logic open;
+      open = 1'b0;
+      for (int m = 0; m < 4; m++) begin
+        open = (2'(m) == probe[k][1:0]) ? row_exists[k][m] : (open && row_exists[k][m]);
+        window[k][m] = open;
+      end
+      window_next[k] = probe[k] + 10'($countones(window[k]));
     end
   end
 
-  // a restarted search can reach a mark well after it was written, so the wait starts from the
-  // entries already written behind the mark. they are taken from the head's macro a cycle ahead,
-  // four for each whole row behind the head, less one because the head may have moved on by one
+  // age of a mark in the window, in core cycles at least. the entries written after the row count
+  // for a mark of any frame, and the cycles since the newest mark arrived for the newest, which
+  // the entries understate by a marker gap that follows it
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      rows_behind[k] = head_distance[k] - 8'd2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mark_age <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        mark_age[k] <= rows_behind[k][7] ? 9'd0 : {rows_behind[k][6:0], 2'b11};
+      window_count[k] = '0;
+      for (int m = 0; m < 4; m++) begin
+        if (row_exists[k][m]) begin
+          window_count[k] = window_count[k] + 10'(row_distance[k][m]);
+        end
+      end
+      newest_age[k] = (mark_toggle_q[k] != mark_toggle_last[k]) ? 9'd0 : mark_clock[k];
+      if (window_count[k] >= 10'd515) begin
+        window_age[k] = 9'h1ff;
+      end else if (window_count[k] <= 10'd4) begin
+        window_age[k] = newest_age[k];
+      end else if (9'(window_count[k] - 10'd4) > newest_age[k]) begin
+        window_age[k] = 9'(window_count[k] - 10'd4);
+      end else begin
+        window_age[k] = newest_age[k];
       end
     end
   end
 
   for (genvar k = 0; k < 4; k++) begin : gen_peek
-    assign peek_entry[k] = probe[k][8:0];
+    assign peek_row[k] = probe[k][8:2];
+    assign peek_mark_q[k] = peek_tags_q[k][peek_macro_q[k]][2];
+    assign peek_header_q[k] = peek_tags_q[k][peek_macro_q[k]][1:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       found_q <= '0;
-      peek_mark_q <= '0;
-      peek_header_q <= '0;
+      peek_tags_q <= '0;
+      peek_macro_q <= '0;
+      window_q <= '0;
+      window_row_q <= '0;
+      window_age_q <= '0;
+      window_stale_q <= '0;
       peek_tag_valid <= 1'b0;
       peek_tag_frame <= '0;
       mark_tag_valid <= 1'b0;
@@ -230,8 +267,14 @@ module deskew_reader #(
       mark_list_ok <= 1'b0;
     end else begin
       found_q <= probe_exists;
-      peek_mark_q <= peek_mark;
-      peek_header_q <= peek_header;
+      peek_tags_q <= peek_tags;
+      window_q <= window;
+      for (int k = 0; k < 4; k++) begin
+        peek_macro_q[k] <= probe[k][1:0];
+        window_row_q[k] <= probe[k][9:2];
+        window_age_q[k] <= window_age[k];
+        window_stale_q[k] <= (window_age[k] >= 9'(TOLERATED_SKEW - 1));
+      end
       peek_tag_valid <= probe_tag_valid;
       peek_tag_frame <= probe_tag_frame;
       mark_tag_valid <= peek_tag_valid;
@@ -246,10 +289,14 @@ module deskew_reader #(
   logic            all_marks;
   logic [3:0]      result_valid;
   logic [3:0]      take_mark;
-  logic [3:0]      discard_entry;
+  logic [3:0][3:0] window_marks;
+  logic [3:0][1:0] mark_place;
+  logic [3:0][3:0] discard_entry;
+  logic [3:0]      stale_drop;
+  logic            stale_seen;
   logic [3:0]      timeout;
   logic [3:0]      drop_mark;
-  logic [3:0]      search_release;
+  logic [3:0]      drop_release;
   logic            start_read;
   logic            restart_search;
 
@@ -268,13 +315,22 @@ module deskew_reader #(
 
   assign restart_search = searching && !all_marks && (|timeout);
 
+  // a window stops at its first mark, which becomes the head. a mark whose whole row is older than
+  // the wait cannot align, so it is discarded with its row instead of restarting the other phys
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      result_valid[k] = live[k] && found_q[k];
-      take_mark[k] = result_valid[k] && peek_mark_q[k] && !flush[k];
-      discard_entry[k] = result_valid[k] && !take_mark[k];
+      for (int m = 0; m < 4; m++) begin
+        window_marks[k][m] = window_q[k][m] && peek_tags_q[k][m][2];
+      end
+      mark_place[k] = window_marks[k][0] ? 2'd0 : window_marks[k][1] ? 2'd1 : window_marks[k][2] ? 2'd2 : 2'd3;
+      result_valid[k] = live[k] && (|window_q[k]);
+      take_mark[k] = result_valid[k] && (|window_marks[k]) && !window_stale_q[k] && !flush[k];
+      stale_drop[k] = searching && result_valid[k] && (|window_marks[k]) && window_stale_q[k];
+      for (int m = 0; m < 4; m++) begin
+        discard_entry[k][m] = searching && !reset_q[k] && result_valid[k] && window_q[k][m] && (!take_mark[k] || (2'(m) < mark_place[k]));
+      end
       drop_mark[k] = at_mark[k] && (flush[k] || restart_search) && !all_marks;
-      search_release[k] = searching && !reset_q[k] && (discard_entry[k] || drop_mark[k]);
+      drop_release[k] = searching && !reset_q[k] && drop_mark[k];
     end
   end
 
@@ -295,7 +351,6 @@ module deskew_reader #(
   // moving on a frame and pairing the same way again
   logic [3:0] mark_behind;
   logic [3:0] check_drop;
-  logic       check_restart;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -313,8 +368,6 @@ module deskew_reader #(
       check_drop[k] = check_align || (check_fail && (mark_behind[k] || !(|mark_behind)));
     end
   end
-
-  assign check_restart = check_fail && !(|mark_behind);
 
   // calendar walk
   logic            calendar_now;
@@ -822,6 +875,15 @@ module deskew_reader #(
     end
   end
 
+  // a stale mark lost its frame, so the marks of that frame that still wait raise no alarm
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_seen <= 1'b0;
+    end else begin
+      stale_seen <= searching && !restart_search && (stale_seen || (|stale_drop));
+    end
+  end
+
   // pointers, probes and search state per phy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -832,27 +894,19 @@ module deskew_reader #(
       live <= '0;
       wait_time <= '0;
       clean <= '0;
-      skip <= '1;
-      skip_far <= '0;
       probe_tag_valid <= 1'b0;
       probe_tag_frame <= '0;
     end else begin
       probe_tag_valid <= (state == ST_ALIGNED) && s3_valid && s3_last;
       probe_tag_frame <= s3_frame;
       for (int k = 0; k < 4; k++) begin
-        skip_far[k] <= (head_distance[k] > 8'd5) && (head_distance[k] <= 8'd128);
-        if (state == ST_DRAIN) begin
-          skip[k] <= 1'b1;
-        end
         if (reset_q[k]) begin
           head[k] <= '0;
           probe[k] <= '0;
           round_start[k] <= '0;
           at_mark[k] <= 1'b0;
           live[k] <= 1'b0;
-          skip[k] <= 1'b1;
         end else if (check_drop[k]) begin
-          skip[k] <= check_restart;
           head[k] <= head[k] + 10'd1;
           probe[k] <= head[k] + 10'd1;
           round_start[k] <= head[k] + 10'd1;
@@ -872,44 +926,33 @@ module deskew_reader #(
           end else begin
             probe[k] <= round_start[k] + 10'(s3_count[k]);
           end
-        end else if (searching && skip[k] && !at_mark[k]) begin
-          live[k] <= 1'b0;
-          if (skip_now[k]) begin
-            head[k] <= head[k] + 10'd4;
-            probe[k] <= head[k] + 10'd4;
-          end else begin
-            skip[k] <= 1'b0;
-            probe[k] <= head[k];
-          end
         end else if (searching) begin
           if (at_mark[k]) begin
             live[k] <= 1'b0;
             if (drop_mark[k]) begin
               at_mark[k] <= 1'b0;
-              skip[k] <= 1'b1;
               head[k] <= head[k] + 10'd1;
               probe[k] <= head[k] + 10'd1;
             end else if (!all_marks) begin
               if (!timeout[k]) begin
                 wait_time[k] <= wait_time[k] + 9'd1;
               end
-              clean[k] <= clean[k] && group_ok;
+              clean[k] <= clean[k] && group_ok && !(|stale_drop);
             end
           end else if (take_mark[k]) begin
             at_mark[k] <= 1'b1;
-            probe[k] <= head[k];
+            head[k] <= {window_row_q[k], mark_place[k]};
+            probe[k] <= {window_row_q[k], mark_place[k]};
             live[k] <= 1'b0;
-            wait_time[k] <= mark_age[k];
-            clean[k] <= group_ok;
+            wait_time[k] <= window_age_q[k];
+            clean[k] <= group_ok && !stale_seen && !(|stale_drop);
           end else begin
-            if (discard_entry[k]) begin
-              head[k] <= head[k] + 10'd1;
+            // the probe has already moved past the window that was read
+            if (result_valid[k]) begin
+              head[k] <= probe[k];
             end
-            if (probe_exists[k]) begin
-              probe[k] <= probe[k] + 10'd1;
-            end
-            live[k] <= !restart_search;
-            skip[k] <= restart_search;
+            probe[k] <= window_next[k];
+            live[k] <= 1'b1;
           end
         end else begin
           live[k] <= 1'b0;
@@ -950,10 +993,10 @@ module deskew_reader #(
         if (s4_cross && (s4_mark_entry[k][1:0] == 2'(m))) begin
           release_next[k][m] = 1'b1;
         end
-        if ((search_release[k] || check_drop[k]) && (head[k][1:0] == 2'(m))) begin
+        if ((drop_release[k] || check_drop[k]) && (head[k][1:0] == 2'(m))) begin
           release_next[k][m] = 1'b1;
         end
-        if (skip_now[k]) begin
+        if (discard_entry[k][m]) begin
           release_next[k][m] = 1'b1;
         end
         if (start_read && (head[k][1:0] == 2'(m))) begin

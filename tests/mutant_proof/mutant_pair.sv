@@ -10,7 +10,7 @@ module mutant_pair (
   input logic [3:0]        read_enable,
   input logic [3:0][6:0]   read_row,
   input logic [3:0]        release_row,
-  input logic [8:0]        peek_entry,
+  input logic [6:0]        peek_row,
   output logic [7:0]       round_count,
   output logic [7:0]       round_count_mutant
 );
@@ -35,15 +35,15 @@ module mutant_pair (
     .write_count(write_count), .write_entry(write_entry), .write_mark(write_mark), .round_step(round_step),
     .write_overflow(), .clk_read(clk_core), .rst_read_n(rst_core_sync_n), .rx_in_reset(rx_in_reset),
     .read_enable(read_enable), .read_row(read_row), .read_payload(), .read_header(), .read_mark(),
-    .release_row(release_row), .written_rows(), .round_count(round_count), .overflow_seen(),
-    .peek_entry(peek_entry), .peek_header(), .peek_mark());
+    .release_row(release_row), .written_rows(), .round_count(round_count), .overflow_seen(), .mark_toggle(),
+    .peek_row(peek_row), .peek_tags());
 
   deskew_buffer_mutant u_mutant (
     .clk_write(clk_rx), .rst_write_n(rst_rx_sync_n), .test_enable(1'b0), .core_in_reset(core_in_reset),
     .write_count(write_count), .write_entry(write_entry), .write_mark(write_mark), .round_step(round_step),
     .write_overflow(), .clk_read(clk_core), .rst_read_n(rst_core_sync_n), .rx_in_reset(rx_in_reset),
     .read_enable(read_enable), .read_row(read_row), .read_payload(), .read_header(), .read_mark(),
-    .release_row(release_row), .written_rows(), .round_count(round_count_mutant), .overflow_seen(),
-    .peek_entry(peek_entry), .peek_header(), .peek_mark());
+    .release_row(release_row), .written_rows(), .round_count(round_count_mutant), .overflow_seen(), .mark_toggle(),
+    .peek_row(peek_row), .peek_tags());
 
 endmodule

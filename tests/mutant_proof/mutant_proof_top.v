@@ -10,7 +10,7 @@ module mutant_proof_top (
   input [3:0]   read_enable,
   input [27:0]  read_row,
   input [3:0]   release_row,
-  input [8:0]   peek_entry
+  input [6:0]   peek_row
 );
 
   wire [7:0] round_count;
@@ -19,7 +19,7 @@ module mutant_proof_top (
   mutant_pair u_pair (
     .clk_core(clk_core), .clk_rx(clk_rx), .rst_core_n(rst_core_n), .rst_rx_n(rst_rx_n),
     .write_count(write_count), .write_entry(write_entry), .write_mark(write_mark), .round_step(round_step),
-    .read_enable(read_enable), .read_row(read_row), .release_row(release_row), .peek_entry(peek_entry),
+    .read_enable(read_enable), .read_row(read_row), .release_row(release_row), .peek_row(peek_row),
     .round_count(round_count), .round_count_mutant(round_count_mutant));
 
   always @* assert (round_count == round_count_mutant);

@@ -1,4 +1,4 @@
-# metal-only ECO on the routed layout of the release: the patch of eco/ on spare cells
+# metal-only ECO on the flow's routed layout: the patch of eco/ on spare cells
 ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ECO_DIR ?= $(ECO_ROOT)/build/eco
 ECO_THREADS ?= 3
@@ -15,8 +15,8 @@ ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_RTL_FILES = $$(python3 -c "import json; print(' '.join('$(ECO_SRC)/' + f for f in json.load(open('$(ECO_SRC)/design.json'))['files']))")
 
 # gate-level patch, its binding to layout pins, and the cells that the spare kinds can serve
-ECO_GATES ?= $(ECO_ROOT)/eco/deskew_restart.sv
-ECO_BIND ?= $(ECO_ROOT)/eco/deskew_restart.bind
+ECO_GATES ?= $(firstword $(wildcard $(ECO_ROOT)/eco/*.sv))
+ECO_BIND ?= $(firstword $(wildcard $(ECO_ROOT)/eco/*.bind))
 ECO_GATES_TOP ?= $(basename $(notdir $(ECO_GATES)))
 ECO_CELLS = $(foreach cell,INVx2 BUFx4f NAND2x1 NOR2x1 AOI22x1 OAI22x1 AOI21x1 OAI21x1 TIELOx1,$(cell)_ASAP7_75t_L)
 # the setup goal (15 ps) and the delay that the mapping does not see, the spares' wires and their
@@ -41,6 +41,7 @@ eco: eco-synth eco-layout
 
 # the design file of the copy names its RTL and bench by their paths from the project's root
 eco-src:
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cd $(ECO_ROOT) && cp -r $(ECO_SOURCES) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \

@@ -101,6 +101,19 @@ equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
 	cd $(EQCHECK_RUN) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -15 $(EQCHECK_RUN)/run.log; \
 		echo "equivalence exit $$status (only 0 is a pass)"; exit $$status
 
+# the same proof on a copy of the netlist whose odu_valid buffer is an inverter must end with a
+# counterexample; a pass, or a run without an answer, fails this target
+EQUIVALENCE_BAD_PORT = odu_valid
+EQUIVALENCE_BAD_DIR = $(realpath $(BUILD))/equivalence_bad
+equivalence-bad: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIVALENCE_BAD_DIR) && mkdir -p $(EQUIVALENCE_BAD_DIR)
+	python3 $(TOOLS_DIR)invert_output.py $(EQUIVALENCE_BAD_PORT) $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_BAD_DIR)/netlist.v
+	if $(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(EQUIVALENCE_BAD_DIR)/netlist.v \
+		EQCHECK_RUN=$(EQUIVALENCE_BAD_DIR)/run; then echo "equivalence-bad: the inverted output passed"; exit 1; fi
+	python3 -c "import json, sys; report = json.load(open('$(EQUIVALENCE_BAD_DIR)/run/report.json')); \
+		print('equivalence-bad: verdict', report['verdict'], 'exit', report['exit_code']); \
+		sys.exit(report['verdict'] != 'NOT-EQUIVALENT' or report['exit_code'] != 1)"
+
 # every tool must be on the path; a missing one fails the run
 tools-present:
 	@for tool in $(TOOL_COMMANDS); do \

@@ -78,6 +78,7 @@ module deskew_buffer (
   logic             drop;
   logic             overflow;
   logic [1:0]       target;
+  logic             mark_now;
 
   always_comb begin
     macro_write = '0;
@@ -86,6 +87,7 @@ module deskew_buffer (
     drop = dropping;
     overflow = write_overflow;
     target = next_macro;
+    mark_now = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
       target = next_macro + written_count[1:0];
       if (3'(lane) < write_count) begin
@@ -102,6 +104,7 @@ module deskew_buffer (
           macro_write[target] = 1'b1;
           macro_lane[target] = 2'(lane);
           written_count = written_count + 3'd1;
+          mark_now = mark_now | write_mark[lane];
         end
       end
     end
@@ -131,7 +134,7 @@ module deskew_buffer (
       dropping <= drop;
       write_overflow <= overflow;
       next_macro <= next_macro + written_count[1:0];
-      mark_written <= mark_written ^ (|(bank_write & {bank_tag[3][2], bank_tag[2][2], bank_tag[1][2], bank_tag[0][2]}));
+      mark_written <= mark_written ^ mark_now;
       for (int m = 0; m < 4; m++) begin
         bank_write[m] <= macro_write[m];
         bank_row[m] <= write_rows[m][6:0];
@@ -280,7 +283,8 @@ module deskew_buffer (
   logic            mark_sync;
   logic            mark_hold;
 
-  // the mark toggle changes in the cycle that the mark's row pointer steps, so both arrive together
+  // the mark toggle changes a receive cycle before the mark's row pointer steps, so that the core sees
+  // it first whichever way each synchronizer resolves
   bit_sync #(.WIDTH(42)) u_write_pointer_sync (
     .clk      (clk_read),
     .rst_n    (rst_read_n),

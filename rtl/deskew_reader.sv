@@ -99,6 +99,7 @@ module deskew_reader #(
   logic [3:0]           mark_toggle_q;
   logic [3:0]           mark_toggle_last;
   logic [3:0][8:0]      mark_clock;
+  logic [3:0][2:0]      mark_hold;
   logic [10:0]          oh_rounds_q;
   logic [10:0]          oh_rounds_less;
   logic                 oh_rounds_one;
@@ -117,6 +118,7 @@ module deskew_reader #(
       mark_toggle_q <= '0;
       mark_toggle_last <= '0;
       mark_clock <= '1;
+      mark_hold <= '0;
       oh_rounds_q <= '0;
       oh_rounds_less <= '0;
       oh_rounds_one <= 1'b0;
@@ -131,9 +133,14 @@ module deskew_reader #(
       reset_q <= rx_in_reset;
       mark_toggle_q <= mark_toggle;
       mark_toggle_last <= mark_toggle_q;
+      // the toggle arrives three to five cycles ahead of the mark's row, so the clock starts four
+      // cycles late and never reads above the time since the row arrived
       for (int k = 0; k < 4; k++) begin
         if (mark_toggle_q[k] != mark_toggle_last[k]) begin
-          mark_clock[k] <= 9'd1;
+          mark_clock[k] <= '0;
+          mark_hold[k] <= 3'd4;
+        end else if (mark_hold[k] != 3'd0) begin
+          mark_hold[k] <= mark_hold[k] - 3'd1;
         end else if (mark_clock[k] != 9'h1ff) begin
           mark_clock[k] <= mark_clock[k] + 9'd1;
         end
@@ -168,9 +175,9 @@ module deskew_reader #(
   logic [3:0]      probe_exists;
   logic [3:0][3:0] window;
   logic [3:0][9:0] window_next;
-  logic [3:0][9:0] window_count;
-  logic [3:0][8:0] newest_age;
+  logic [3:0][8:0] window_count;
   logic [3:0][8:0] window_age;
+  logic [3:0]      window_stale;
   logic            probe_tag_valid;
   logic [1:0]      probe_tag_frame;
 
@@ -178,8 +185,8 @@ module deskew_reader #(
   logic [3:0]      found_q;
   logic [3:0][3:0][2:0] peek_tags_q;
   logic [3:0][1:0] peek_macro_q;
-  logic [3:0]      peek_mark_q;
-  logic [3:0][1:0] peek_header_q;
+  logic [3:0]      probe_mark;
+  logic [3:0][1:0] probe_header;
   logic [3:0][3:0] window_q;
   logic [3:0][7:0] window_row_q;
   logic [3:0][8:0] window_age_q;
@@ -219,34 +226,26 @@ module deskew_reader #(
     end
   end
 
-  // age of a mark in the window, in core cycles at least. the entries written after the row count
-  // for a mark of any frame, and the cycles since the newest mark arrived for the newest, which
-  // the entries understate by a marker gap that follows it
+  // age of a mark in the window, in core cycles at least. the rows written after the row count for
+  // a mark of any frame, less one row for the write batch that holds the mark, and the cycles since
+  // the newest mark arrived for the newest, which the rows understate by a marker gap that follows
+  // it. either alone can make the row stale
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      window_count[k] = '0;
-      for (int m = 0; m < 4; m++) begin
-        if (row_exists[k][m]) begin
-          window_count[k] = window_count[k] + 10'(row_distance[k][m]);
-        end
-      end
-      newest_age[k] = (mark_toggle_q[k] != mark_toggle_last[k]) ? 9'd0 : mark_clock[k];
-      if (window_count[k] >= 10'd515) begin
-        window_age[k] = 9'h1ff;
-      end else if (window_count[k] <= 10'd4) begin
-        window_age[k] = newest_age[k];
-      end else if (9'(window_count[k] - 10'd4) > newest_age[k]) begin
-        window_age[k] = 9'(window_count[k] - 10'd4);
+      if (row_exists[k][3] && (row_distance[k][3] >= 8'd2)) begin
+        window_count[k] = {row_distance[k][3][6:0] - 7'd2, 2'b00};
       end else begin
-        window_age[k] = newest_age[k];
+        window_count[k] = '0;
       end
+      window_age[k] = (window_count[k] > mark_clock[k]) ? window_count[k] : mark_clock[k];
+      window_stale[k] = (window_count[k] >= 9'(TOLERATED_SKEW - 1)) || (mark_clock[k] >= 9'(TOLERATED_SKEW - 1));
     end
   end
 
   for (genvar k = 0; k < 4; k++) begin : gen_peek
     assign peek_row[k] = probe[k][8:2];
-    assign peek_mark_q[k] = peek_tags_q[k][peek_macro_q[k]][2];
-    assign peek_header_q[k] = peek_tags_q[k][peek_macro_q[k]][1:0];
+    assign probe_mark[k] = peek_tags_q[k][peek_macro_q[k]][2];
+    assign probe_header[k] = peek_tags_q[k][peek_macro_q[k]][1:0];
   end
 
   always_ff @(posedge clk) begin
@@ -273,15 +272,15 @@ module deskew_reader #(
         peek_macro_q[k] <= probe[k][1:0];
         window_row_q[k] <= probe[k][9:2];
         window_age_q[k] <= window_age[k];
-        window_stale_q[k] <= (window_age[k] >= 9'(TOLERATED_SKEW - 1));
+        window_stale_q[k] <= window_stale[k];
       end
       peek_tag_valid <= probe_tag_valid;
       peek_tag_frame <= probe_tag_frame;
       mark_tag_valid <= peek_tag_valid;
-      mark_good <= (&found_q) && (&peek_mark_q) && (peek_header_q[0] == {1'b0, peek_header_q[0][0]}) && (peek_header_q[1] == peek_header_q[0]) && (peek_header_q[2] == peek_header_q[0]) && (peek_header_q[3] == peek_header_q[0]);
-      mark_broken <= (&found_q) && !((&peek_mark_q) && (peek_header_q[0] == {1'b0, peek_header_q[0][0]}) && (peek_header_q[1] == peek_header_q[0]) && (peek_header_q[2] == peek_header_q[0]) && (peek_header_q[3] == peek_header_q[0]));
-      mark_calendar <= peek_header_q[0][0];
-      mark_list_ok <= list_valid[peek_header_q[0][0]];
+      mark_good <= (&found_q) && (&probe_mark) && (probe_header[0] == {1'b0, probe_header[0][0]}) && (probe_header[1] == probe_header[0]) && (probe_header[2] == probe_header[0]) && (probe_header[3] == probe_header[0]);
+      mark_broken <= (&found_q) && !((&probe_mark) && (probe_header[0] == {1'b0, probe_header[0][0]}) && (probe_header[1] == probe_header[0]) && (probe_header[2] == probe_header[0]) && (probe_header[3] == probe_header[0]));
+      mark_calendar <= probe_header[0][0];
+      mark_list_ok <= list_valid[probe_header[0][0]];
     end
   end
 

@@ -118,6 +118,7 @@ module gmp_mapper (
   logic [15:0] frame_length;
   logic        started;
   logic        length_known;
+  logic        aligned_frame;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,6 +133,16 @@ module gmp_mapper (
       length_known <= started;
     end else if (frame_cycles != 16'hffff) begin
       frame_cycles <= frame_cycles + 16'd1;
+    end
+  end
+
+  // a value prepared in the frame of an alignment would send data for a frame whose fill was never
+  // measured, so only a frame that began aligned prepares one
+  always_ff @(posedge clk) begin
+    if (!rst_n || !aligned) begin
+      aligned_frame <= 1'b0;
+    end else if (frame_start) begin
+      aligned_frame <= 1'b1;
     end
   end
 
@@ -535,7 +546,7 @@ module gmp_mapper (
       sample_fill     <= eb_fill;
       sample_target   <= fill_target;
       sample_correct  <= run_frame & running;
-      sample_known    <= length_known & aligned;
+      sample_known    <= length_known & aligned_frame;
       sample_other    <= other_start;
       sample_bias     <= switch_pending & (switch_bias != '0) & ~other_start & ~calendar_switch;
       if (other_start) begin

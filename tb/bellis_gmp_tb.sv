@@ -326,6 +326,7 @@ module bellis_gmp_tb;
   int    frame_gap_from = 0;
   int    frame_gap_to = -1;
   int    gap_cycles_seen [4];
+  realtime emit_time [4];
   bit    probe_on = 1'b0;
   int    decoy_frame [4];
   int    spacing_now = 241;
@@ -427,6 +428,7 @@ module bellis_gmp_tb;
           valid = 1'b0;
         end
         if (valid) begin
+          emit_time[n] = $realtime;
           for (int k = 0; k < 4; k++)
             word[66*k +: 66] = emit_block(n);
         end else if (decoy_frame[n] >= 0 && overhead_next(n, decoy_frame[n])) begin
@@ -713,6 +715,9 @@ module bellis_gmp_tb;
     figure_running = 1'b0;
   endfunction
 
+  realtime commit_time [$];
+  int      commit_cm [$];
+
   function automatic void frame_start();
     int          cm_new;
     int          sum_cnd;
@@ -729,6 +734,10 @@ module bellis_gmp_tb;
     if (sum_cnd > 63)
       fail($sformatf("sum_cnd %0d above 63", sum_cnd));
     cm_next = cm_new;
+    if (probe_on) begin
+      commit_time.push_back($realtime);
+      commit_cm.push_back(cm_new);
+    end
     frames_seen++;
     if (cm_frame > 0)
       data_frames++;
@@ -2295,6 +2304,7 @@ module bellis_gmp_tb;
   int  probe_overflows;
   int  probe_underflows;
   int  probe_deskew_overflows;
+  realtime underflow_time [$];
 
 `ifdef BENCH_PROBES
   localparam bit PROBES_BUILT = 1'b1;
@@ -2316,8 +2326,10 @@ module bellis_gmp_tb;
       end
       if (dut.eb_overflow !== 1'b0)
         probe_overflows++;
-      if (dut.eb_underflow !== 1'b0)
+      if (dut.eb_underflow !== 1'b0) begin
         probe_underflows++;
+        underflow_time.push_back($realtime);
+      end
       if (dut.deskew_overflow_seen !== '0)
         probe_deskew_overflows++;
     end
@@ -2336,6 +2348,9 @@ module bellis_gmp_tb;
     probe_overflows  = 0;
     probe_underflows = 0;
     probe_deskew_overflows = 0;
+    underflow_time.delete();
+    commit_time.delete();
+    commit_cm.delete();
   endfunction
 
   // calendar switch sweep
@@ -3173,6 +3188,10 @@ module bellis_gmp_tb;
   int      reader_realigns;
   realtime reader_realign_time;
   realtime reader_aligned_time;
+  realtime realign_time [$];
+  bit      realign_in_late_gap;
+  realtime map_change_time [$];
+  logic [7:0] map_seen;
   int      step_failures;
   bit      step_check_on = 1'b0;
 
@@ -3185,14 +3204,26 @@ module bellis_gmp_tb;
     return dut.u_deskew_reader.group_ok === 1'b1;
   endfunction
 
+  function automatic void map_watch_start();
+    map_seen = dut.phy_map;
+    map_change_time.delete();
+  endfunction
+
   always @(posedge clk_core)
     if (probe_on && rst_core_n) begin
       if (dut.u_deskew_reader.skew_alarm === 1'b1)
         reader_alarms++;
       if (dut.u_deskew_reader.realign === 1'b1) begin
         reader_realigns++;
-        if (reader_realign_time < 0.0)
+        realign_time.push_back($realtime);
+        if (reader_realign_time < 0.0) begin
           reader_realign_time = $realtime;
+          realign_in_late_gap = pcs_valid[skew_late] === 1'b0;
+        end
+      end
+      if (dut.phy_map !== map_seen) begin
+        map_change_time.push_back($realtime);
+        map_seen = dut.phy_map;
       end
     end
 
@@ -3219,22 +3250,89 @@ module bellis_gmp_tb;
   function automatic bit reader_group_ready();
     return 1'b0;
   endfunction
+
+  function automatic void map_watch_start();
+    map_change_time.delete();
+  endfunction
 `endif
 
   function automatic int blocks_past_overhead(input int n, input int frame);
     return (tx_frame[n] - frame) * spacing_now + tx_position[n];
   endfunction
 
+  // waits until +blocks core periods after the port samples the earliest phy's overhead of
+  // `frame`. the overhead can sit in any lane of its word, so the time is taken from the sampling
+  // edge, predicted from the words still to go where it lies ahead
+  task automatic wait_past_overhead(input int frame, input int blocks);
+    int      remaining;
+    realtime rx_period = 2.0 * rx_half[skew_early];
+    realtime target;
+    while (frame_mark_seen[skew_early][frame % 16] != frame &&
+           blocks_past_overhead(skew_early, frame) < blocks - 8)
+      @(negedge clk_core);
+    remaining = -blocks_past_overhead(skew_early, frame);
+    if (frame_mark_seen[skew_early][frame % 16] == frame)
+      target = frame_mark_time[skew_early][frame % 16];
+    else if (remaining < 0)
+      target = emit_time[skew_early] + rx_period / 2.0;
+    else
+      target = emit_time[skew_early] + (remaining / 4 + 1.5) * rx_period;
+    target += blocks * core_period;
+    while ($realtime < target)
+      @(negedge clk_core);
+  endtask
+
   // slots 0 to count-1 of one port
   function automatic logic [19:0] first_slots(input int count);
     return 20'((64'd1 << count) - 1);
   endfunction
 
+  // after a realignment the commit at the next frame start must send Cm = 0, and the elastic buffer
+  // may underflow only in frames whose Cm went out before it. a frame start counts for either side
+  // within 16 core cycles, which covers the answer latency
+  function automatic void judge_start_sequence(inout string reasons, output string note);
+    realtime margin = 16 * core_period;
+    realtime allowed_until [$];
+    int      outside = 0;
+    note = "first commits after a realignment";
+    foreach (realign_time[r]) begin
+      int first = -1;
+      foreach (commit_time[c])
+        if (first < 0 && commit_time[c] > realign_time[r] + margin)
+          first = c;
+      if (first < 0) begin
+        allowed_until.push_back(1.0e18);
+        note = {note, " none"};
+        continue;
+      end
+      note = {note, $sformatf(" %0d", commit_cm[first])};
+      if (commit_cm[first] != 0)
+        reasons = {reasons, $sformatf(", Cm %0d committed %0.1f periods after a realignment", commit_cm[first],
+                                      (commit_time[first] - realign_time[r]) / core_period)};
+      allowed_until.push_back((first + 1 < commit_time.size()) ? commit_time[first + 1] + margin : 1.0e18);
+    end
+    foreach (underflow_time[u]) begin
+      bit allowed = 1'b0;
+      foreach (realign_time[r])
+        if (underflow_time[u] >= realign_time[r] && underflow_time[u] <= allowed_until[r])
+          allowed = 1'b1;
+      if (!allowed)
+        outside++;
+    end
+    note = {note, $sformatf("; %0d underflow cycles, %0d outside the frames sent before a realignment",
+                            underflow_time.size(), outside)};
+    if (outside > 0)
+      reasons = {reasons, $sformatf(", %0d underflow cycles in frames committed after a realignment", outside)};
+  endfunction
+
   // the group aligns from reset with the latest phy +start_blocks behind the earliest, the skew is
-  // then raised to +skew_blocks while aligned if that is larger, and the search is restarted at
-  // +restart_at blocks after the earliest phy's overhead of a later frame, by a receive reset of a
-  // phy that is neither the earliest nor the latest (+restart=rx) or by a change of the phy map
-  // and back (+restart=map)
+  // then raised to +skew_blocks while aligned if that is larger, and the search is restarted
+  // +restart_at core periods after the port samples the earliest phy's overhead of a later frame
+  // (that phy's blocks with +early_gap), by a receive reset of a phy that is neither the earliest
+  // nor the latest (+restart=rx) or by a change of the phy map and back (+restart=map).
+  // +restart_second puts the map back that many periods after the overhead instead of at once,
+  // and +late_gap restarts in a marker gap that the latest phy takes that many blocks before its
+  // overhead
   task automatic test_restart_skew();
     int               blocks = SKEW_LIMIT;
     int               start_blocks = -1;
@@ -3246,6 +3344,12 @@ module bellis_gmp_tb;
     int               spread = -1;
     string            restart = "rx";
     int               restart_at = 0;
+    int               restart_second = 0;
+    bit               second_given;
+    real              restart_near = 0.0;
+    bit               near_given;
+    int               late_gap = 0;
+    bit               aligned_at_restart;
     int               early_gap = 0;
     int               gaps = 1;
     int               window = 20;
@@ -3263,7 +3367,10 @@ module bellis_gmp_tb;
     realtime          mark_time;
     realtime          limit;
     real              frames_taken = -1.0;
-    real              restart_offset;
+    real              restart_offset = 0.0;
+    real              second_offset = 0.0;
+    string            restart_note;
+    string            commit_note;
     real              band_skew;
     real              highest_skew;
     int               marks_judged;
@@ -3285,6 +3392,10 @@ module bellis_gmp_tb;
     void'($value$plusargs("spread=%d", spread));
     void'($value$plusargs("restart=%s", restart));
     void'($value$plusargs("restart_at=%d", restart_at));
+    second_given = $value$plusargs("restart_second=%d", restart_second);
+    near_given = $value$plusargs("restart_near=%f", restart_near);
+    void'($value$plusargs("late_gap=%d", late_gap));
+    void'($value$plusargs("bad=%s", bad_input));
     void'($value$plusargs("early_gap=%d", early_gap));
     void'($value$plusargs("gaps=%d", gaps));
     void'($value$plusargs("window=%d", window));
@@ -3293,8 +3404,13 @@ module bellis_gmp_tb;
       fail("the reader probe is not built in (BENCH_PROBES)");
       return;
     end
-    if (start_blocks < 0 || start_blocks > blocks)
+    if (bad_input != "")
+      $display("bad input: %s", bad_input);
+    if (start_blocks < 0 || start_blocks > blocks || bad_input == "unaligned")
       start_blocks = blocks;
+
+    // the skew is raised in whole receive cycles, so the start keeps the case's skew modulo 4
+    start_blocks += (blocks - start_blocks) % 4;
     if (spread < 0 || spread > start_blocks)
       spread = start_blocks;
 
@@ -3357,23 +3473,51 @@ module bellis_gmp_tb;
       frame_gap_from = restart_frame;
       frame_gap_to   = restart_frame;
     end
+
+    // every phy takes a gap before its mark of the restart frame, the latest phy last
+    if (late_gap > 0) begin
+      for (int n = 0; n < 4; n++)
+        frame_gap_at[n] = spacing - ((n == skew_late) ? late_gap : 40);
+      frame_gap_from = restart_frame - 1;
+      frame_gap_to   = restart_frame - 1;
+    end
     events_clear();
     probe_clear();
     reader_alarms = 0;
     reader_realigns = 0;
     reader_realign_time = -1.0;
+    realign_time.delete();
+    realign_in_late_gap = 1'b0;
+    map_watch_start();
     case_start();
     probe_on = 1'b1;
-    while (blocks_past_overhead(skew_early, restart_frame) < restart_at)
-      @(negedge clk_core);
+
+    // a map write restarts the search about eight core cycles after it starts, and the reader sees
+    // the gap some cycles after the port, so the write goes out four cycles into the gap
+    if (late_gap > 0) begin
+      while (frame_gap_taken[skew_late] != restart_frame - 1)
+        @(negedge clk_core);
+      core_cycles(4);
+    end else if (early_gap != 0) begin
+      // counted in the earliest phy's blocks, so that the restart follows its gap
+      while (blocks_past_overhead(skew_early, restart_frame) < restart_at)
+        @(negedge clk_core);
+    end else begin
+      wait_past_overhead(restart_frame, restart_at);
+    end
 
     // restart
     mark_log_skew.delete();
     mark_log_time.delete();
     mark_log_ready.delete();
     mark_log_on = 1'b1;
-    if (restart == "map") begin
+    aligned_at_restart = reader_aligned() && reader_realigns == 0;
+    if (bad_input == "norestart") begin
+      core_cycles(40);
+    end else if (restart == "map") begin
       reg_write(REG_PHY_MAP, 32'hD8);
+      if (second_given)
+        wait_past_overhead(restart_frame, restart_second);
       reg_write(REG_PHY_MAP, 32'hE4);
     end else begin
       reset_pulse(1'b0, 4'(1 << middle[0]), 50.0);
@@ -3384,7 +3528,21 @@ module bellis_gmp_tb;
     while (blocks_past_overhead(skew_early, restart_frame) < 12)
       @(negedge clk_core);
     mark_time = oh_sampled[skew_early];
-    restart_offset = (reader_realign_time - mark_time) / core_period;
+    if (reader_realign_time >= 0.0) begin
+      restart_offset = (reader_realign_time - mark_time) / core_period;
+      restart_note = $sformatf("restart %s %0.1f periods after the earliest mark", restart, restart_offset);
+    end else begin
+      restart_note = $sformatf("restart %s not seen", restart);
+    end
+    if (map_change_time.size() > 0) begin
+      restart_note = {restart_note, "; map changes at"};
+      foreach (map_change_time[i])
+        restart_note = {restart_note, $sformatf(" %0.1f", (map_change_time[i] - mark_time) / core_period)};
+      second_offset = (map_change_time[$] - mark_time) / core_period;
+    end
+    if (late_gap > 0)
+      restart_note = {restart_note, realign_in_late_gap ? "; in the latest phy's gap" :
+                      "; outside the latest phy's gap"};
 
     // realignment, up to the window of overhead frames (and the relock of a receive reset)
     limit = $realtime + (window + ((restart == "rx") ? 8 : 0)) * spacing * core_period;
@@ -3393,7 +3551,7 @@ module bellis_gmp_tb;
     aligned_again = reader_aligned();
     aligned_time = $realtime;
     mark_log_on = 1'b0;
-    if (aligned_again)
+    if (aligned_again && reader_realign_time >= 0.0)
       frames_taken = ($realtime - reader_realign_time) / (spacing * core_period);
 
     // data after the realignment, once the start sequence has run
@@ -3456,6 +3614,19 @@ module bellis_gmp_tb;
     if (marks_missed > 0)
       reasons = {reasons, $sformatf(", %0d earlier searches missed (lowest skew %0.2f)", marks_missed,
                                     lowest_missed)};
+    if (!aligned_at_restart)
+      reasons = {reasons, ", not aligned at the restart"};
+    if (reader_realigns == 0 || !events[EV_REALIGN])
+      reasons = {reasons, ", no search restarted"};
+    if (near_given && (reader_realign_time < 0.0 || restart_offset < restart_near - 2.0 ||
+                       restart_offset > restart_near + 2.0))
+      reasons = {reasons, $sformatf(", restart not near %0.1f", restart_near)};
+    if (second_given && (map_change_time.size() != 2 || second_offset < restart_second ||
+                         second_offset > restart_second + 16))
+      reasons = {reasons, $sformatf(", second map change not within 16 periods from %0d", restart_second)};
+    if (late_gap > 0 && !realign_in_late_gap)
+      reasons = {reasons, ", restart outside the latest phy's gap"};
+    judge_start_sequence(reasons, commit_note);
     if (status[19:16] != 0 || probe_deskew_overflows > 0)
       reasons = {reasons, $sformatf(", deskew overflow in %0d cycles", probe_deskew_overflows)};
     if (case_errors > 0)
@@ -3471,12 +3642,12 @@ module bellis_gmp_tb;
       if (reader_alarms == 0 && !events[EV_SKEW])
         reasons = {reasons, ", no skew_alarm"};
     end
-    line = $sformatf("skew %0.2f (%s; blocks %0d, phase %0.2f, %0.0f ppm); frames %0d (%0d ready searches missed), highest %0.2f, at the end %0.2f; restart %s %0.1f periods after the earliest mark; aligned %0d after %0.2f frames; skew_alarm %0d times, events %b; realigns %0d; deskew overflow %b; from reset aligned %0d events %b; %0d blocks checked",
+    line = $sformatf("skew %0.2f (%s; blocks %0d, phase %0.2f, %0.0f ppm); frames %0d (%0d ready searches missed), highest %0.2f, at the end %0.2f; aligned at the restart %0d; %s; aligned %0d after %0.2f frames; skew_alarm %0d times, events %b; realigns %0d; %s; deskew overflow %b; from reset aligned %0d events %b; %0d blocks checked",
                      band_skew, aligned_again ? "at the alignment" : "lowest with the group ready", blocks, phase,
                      ppm, mark_log_skew.size(), marks_missed, highest_skew,
-                     (mark_log_skew.size() > 0) ? mark_log_skew[$] : -1.0, restart, restart_offset, aligned_again,
-                     frames_taken, reader_alarms, events, reader_realigns, status[19:16], reset_aligned,
-                     reset_events, blocks_checked);
+                     (mark_log_skew.size() > 0) ? mark_log_skew[$] : -1.0, aligned_at_restart, restart_note,
+                     aligned_again, frames_taken, reader_alarms, events, reader_realigns, commit_note,
+                     status[19:16], reset_aligned, reset_events, blocks_checked);
     cases_run++;
     case_open = 1'b0;
     if (reasons.len() == 0) begin

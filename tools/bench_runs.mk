@@ -132,34 +132,50 @@ marker-gaps-bad:
 
 .PHONY: restart-skew restart-skew-check restart-skew-bad
 
-# restarted searches at the specified overhead spacing, one run per case. late20 and late17 restart
-# by a receive reset of a middle phy with the latest phy at 20 or 17 slots, per offset (p0, up, down)
-# and clock phase; gap restarts by a change of the phy map after the earliest phy's marker gap, skew
-# raised while aligned from 420 blocks; slow1 has the earliest phy at one slot, skew raised from 300;
-# phase restarts by the phy map just after the earliest phy's mark
+# restarted searches at the specified overhead spacing, one run per case, each from a group that
+# aligned from reset at 400 blocks (gap 420, slow1 300) and was raised to the case's skew while
+# aligned. late20 and late17 restart by a receive reset of a middle phy with the latest phy at 20
+# or 17 slots, per offset (p0, up, down) and clock phase; gap restarts by a change of the phy map
+# after the earliest phy's marker gap; slow1 has the earliest phy at one slot; phase restarts by the
+# phy map 0 to 40 core periods after the earliest phy's mark; ahead one row before that mark;
+# lategap in a marker gap of the latest phy just before its mark; twice changes the map 100 periods
+# before the earliest mark and back 2 to 32 periods after it
 RESTART_DIR = $(BENCH_RUNS_DIR)/restart_skew
 RESTART_SKEWS = 400 404 408 412 416 420 424 428
-RESTART_RUNS = $(foreach ppm,p0 up down,$(foreach phase,ph1 ph2 ph3,$(foreach skew,$(RESTART_SKEWS),late20_$(ppm)_$(phase)_$(skew)))) \
+RESTART_PHASES = ph1 ph2 ph3
+RESTART_RUNS = $(foreach ppm,p0 up down,$(foreach phase,$(RESTART_PHASES),$(foreach skew,$(RESTART_SKEWS),\
+	late20_$(ppm)_$(phase)_$(skew)))) \
 	$(foreach ppm,p0 up down,$(foreach skew,$(RESTART_SKEWS),late17_$(ppm)_ph2_$(skew))) \
 	$(foreach at,16 28 40,$(foreach skew,440 443 446 449 452 455,gap_at$(at)_$(skew))) \
 	$(foreach at,100 200 300,slow1_at$(at)_600) \
-	$(foreach at,0 4 8 12 16,$(foreach phase,ph1 ph2 ph3,$(foreach skew,300 400 426 427 428,phase_at$(at)_$(phase)_$(skew))))
+	$(foreach at,0 4 8 12 16 20 24 28 32 36 40,$(foreach phase,$(RESTART_PHASES),\
+	$(foreach skew,300 400 426 427 428,phase_at$(at)_$(phase)_$(skew)))) \
+	$(foreach phase,$(RESTART_PHASES),$(foreach skew,300 400 428,ahead_$(phase)_$(skew))) \
+	$(foreach phase,$(RESTART_PHASES),$(foreach skew,300 400 428,lategap_$(phase)_$(skew))) \
+	$(foreach at,2 16 32,$(foreach skew,300 400 428,twice_at$(at)_ph2_$(skew)))
 RESTART_LOGS = $(foreach run,$(RESTART_RUNS),$(RESTART_DIR)/$(run).log)
 restart_phase = $(if $(filter ph1,$(1)),-0.96,$(if $(filter ph3,$(1)),1.60,0.32))
 restart_ppm = $(if $(filter up,$(1)),100,$(if $(filter down,$(1)),-100,0))
+restart_at = $(patsubst at%,%,$(1))
+restart_clock_args = +skew_phase=$(call restart_phase,$(1)) +seed=$(patsubst ph%,%,$(1))
+restart_group = $(patsubst late2%,late,$(patsubst late1%,late,$(word 1,$(1))))
 restart_args = +test=restart_skew +group=$(subst $() ,/,$(filter-out $(lastword $(1)),$(1))) \
-	+skew_blocks=$(lastword $(1)) $(call restart_kind_args,$(1))
-restart_at = +restart_at=$(patsubst at%,%,$(word 2,$(1)))
-restart_seed = +seed=$(patsubst ph%,%,$(word 3,$(1)))
-restart_kind_args = $(if $(filter late20 late17,$(word 1,$(1))),\
-	+late_slots=$(patsubst late%,%,$(word 1,$(1))) +ppm=$(call restart_ppm,$(word 2,$(1))) \
-	+skew_phase=$(call restart_phase,$(word 3,$(1))) $(call restart_seed,$(1)),\
-	$(if $(filter gap,$(word 1,$(1))),+restart=map +late_slots=17 +start_blocks=420 +early_gap=1 \
-	$(call restart_at,$(1)) +seed=2,\
-	$(if $(filter slow1,$(word 1,$(1))),+restart=map +early_slots=1 +start_blocks=300 +spread=100 \
-	$(call restart_at,$(1)) +seed=3,\
-	+restart=map +late_slots=17 $(call restart_at,$(1)) +skew_phase=$(call restart_phase,$(word 3,$(1))) \
-	$(call restart_seed,$(1)))))
+	+skew_blocks=$(lastword $(1)) $(call restart_$(call restart_group,$(1))_args,$(1))
+
+# arguments of each group, from the words of the case name
+restart_late_args = +late_slots=$(patsubst late%,%,$(word 1,$(1))) +start_blocks=400 \
+	+ppm=$(call restart_ppm,$(word 2,$(1))) $(call restart_clock_args,$(word 3,$(1)))
+restart_gap_args = +restart=map +late_slots=17 +start_blocks=420 +early_gap=1 \
+	+restart_at=$(call restart_at,$(word 2,$(1))) +seed=2
+restart_slow1_args = +restart=map +early_slots=1 +start_blocks=300 +spread=100 \
+	+restart_at=$(call restart_at,$(word 2,$(1))) +seed=3
+restart_phase_args = +restart=map +late_slots=17 +start_blocks=400 \
+	+restart_at=$(call restart_at,$(word 2,$(1))) $(call restart_clock_args,$(word 3,$(1)))
+restart_ahead_args = +restart=map +start_blocks=400 +restart_at=-14 +restart_near=-4 \
+	$(call restart_clock_args,$(word 2,$(1)))
+restart_lategap_args = +restart=map +start_blocks=400 +late_gap=12 $(call restart_clock_args,$(word 2,$(1)))
+restart_twice_args = +restart=map +start_blocks=400 +restart_at=-100 \
+	+restart_second=$(call restart_at,$(word 2,$(1))) $(call restart_clock_args,$(word 3,$(1)))
 
 $(RESTART_DIR)/%.log:
 	timeout $(BENCH_RUNS_WALL_S) $(BENCH_RUNS_SIM) -f $(RESTART_DIR)/files.f --top bellis_gmp_tb \
@@ -177,9 +193,45 @@ restart-skew-check:
 	python3 tb/check_cases.py --key restart_skew --pending $(TB_PENDING) --summary $(RESTART_DIR)/summary.txt \
 		$(RESTART_LOGS)
 
+# three runs with a bad input, each of which must fail the check against no listed case with its
+# own reason: a group that never aligned before the restart (the case starts at its skew, above 428
+# at this phase), a case that makes no restart, and a mapper that prepares Cm in the frame in which
+# the group aligned, which commits a value instead of 0 after a realignment inside one frame. then
 # the logs of the last run against two wrong rows, each of which must fail the check
+RESTART_BAD_RUNS = late20_p0_ph1_428 phase_at0_ph2_400 lategap_ph3_428
+RESTART_BAD_MAPPER = $(filter %gmp_mapper.sv,$(BENCH_RUNS_FILES))
+restart_bad_input = $(if $(filter late2%,$(1)),+bad=unaligned,$(if $(filter phase%,$(1)),+bad=norestart))
+restart_bad_files = $(if $(filter lategap%,$(1)),files_mapper.f,files.f)
+restart_bad_reason = $(if $(filter late2%,$(1)),not aligned at the restart,$(call restart_bad_other_reason,$(1)))
+restart_bad_other_reason = $(if $(filter phase%,$(1)),no search restarted,committed .* after a realignment)
+
+$(RESTART_DIR)/bad/%.log:
+	timeout $(BENCH_RUNS_WALL_S) $(BENCH_RUNS_SIM) -f $(RESTART_DIR)/bad/$(call restart_bad_files,$*) \
+		--top bellis_gmp_tb $(call restart_args,$(subst _, ,$*)) $(call restart_bad_input,$*) > $@.tmp 2>&1; \
+		echo $$? > $(basename $@).rc; mv $@.tmp $@
+
 restart-skew-bad:
-	mkdir -p $(RESTART_DIR)/bad
+	rm -rf $(RESTART_DIR)/bad && mkdir -p $(RESTART_DIR)/bad
+	printf '%s\n' $(BENCH_RUNS_FILES) > $(RESTART_DIR)/bad/files.f
+	test -f "$(RESTART_BAD_MAPPER)"
+	sed 's/sample_known    <= length_known & aligned_frame;/sample_known    <= length_known \& aligned;/' \
+		$(RESTART_BAD_MAPPER) > $(RESTART_DIR)/bad/gmp_mapper.sv
+	! cmp -s $(RESTART_BAD_MAPPER) $(RESTART_DIR)/bad/gmp_mapper.sv
+	printf '%s\n' $(patsubst $(RESTART_BAD_MAPPER),$(RESTART_DIR)/bad/gmp_mapper.sv,$(BENCH_RUNS_FILES)) \
+		> $(RESTART_DIR)/bad/files_mapper.f
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(BENCH_RUNS_JOBS) \
+		$(foreach run,$(RESTART_BAD_RUNS),$(RESTART_DIR)/bad/$(run).log)
+	: > $(RESTART_DIR)/bad/pending_none
+	@$(foreach run,$(RESTART_BAD_RUNS),\
+		if python3 tb/check_cases.py --key restart_skew --pending $(RESTART_DIR)/bad/pending_none \
+			--summary $(RESTART_DIR)/bad/$(run).summary $(RESTART_DIR)/bad/$(run).log \
+			> $(RESTART_DIR)/bad/$(run).check 2>&1; then \
+			echo "restart-skew-bad: $(run) passed with a bad input"; exit 1; fi; \
+		if ! grep -q 'not listed.*$(call restart_bad_reason,$(run))' $(RESTART_DIR)/bad/$(run).check; then \
+			echo "restart-skew-bad: $(run) failed without the reason '$(call restart_bad_reason,$(run))'"; \
+			exit 1; fi; \
+		echo "restart-skew-bad: $(run) failed as it must:"; \
+		grep 'not listed' $(RESTART_DIR)/bad/$(run).check | cut -c1-160;)
 	python3 tb/check_cases.py --key restart_skew --pending $(TB_PENDING) --summary $(RESTART_DIR)/bad/summary.txt \
 		--bad $(RESTART_DIR)/bad $(RESTART_LOGS)
 

@@ -520,7 +520,7 @@ did not simulate; the runs of the table were made afterwards.
        that went further (run record "Release 2.1", section Candidates) either align skews that must not
        align or need about 1,000 new cells, and the largest of them still missed at 427.5. Reaching 428
        needs a search that catches up faster than one entry a cycle once the skip ends.
-     - open
+     - closed in release 3.0 (row search)
      - ``make eco-restart-skew`` (groups ``late20`` and ``late17``, failing cases listed under
        ``restart_skew``)
    * - 2
@@ -534,7 +534,7 @@ did not simulate; the runs of the table were made afterwards.
        fix alike. Release 2.0's documents gave the miss only from 421.5 core periods because the
        ``phase`` group ran only 426 to 428 blocks. The group now runs 300 and 400 too, and every such
        case is listed.
-     - open
+     - closed in release 3.0 (row search)
      - ``make eco-restart-skew`` (group ``phase``)
    * - 3
      - The patch edits the reader's RTL, which release 2.0 froze.
@@ -561,6 +561,94 @@ in mid-round, a marker gap of the earliest PHY, a PHY of one slot, the +/-100 pp
 and found no fault in them. A distance of two rows for a skip would release unwritten rows. It did not
 simulate.
 
+.. list-table:: Review of the row search (release 3.0)
+   :header-rows: 1
+   :widths: 4 30 8 30 8 20
+
+   * - 
+     - failing case
+     - severity
+     - fix or reason
+     - status
+     - covered by
+   * - 1
+     - The mark toggle and the mark's row pointer changed at the same write edge and crossed in separate
+       synchronizer flops, so the core could see the row a cycle before the toggle. The search then
+       read a fresh mark with the previous mark's clock (saturated at 511), dropped it as stale, and the
+       frame was lost without ``skew_alarm``; at 0 ppm this could repeat every frame. In the other order
+       the timer started a cycle high and a skew of 428 was lost.
+     - high
+     - The toggle flips a receive cycle before the row pointer steps, so the core sees it three to five
+       cycles ahead of the row whichever way each flop resolves, and the reader's clock of the newest
+       mark stays at zero for four cycles after the toggle. The figure is then never above the time
+       since the row arrived and at most two cycles below it.
+     - fixed
+     - no run: the simulator's synchronizers resolve at once, so no RTL run can show the race. The
+       restart runs pass on the fixed RTL (run restart-3.0)
+   * - 2
+     - The row figure of the age counted the rows written after the mark's row, which the mark's own
+       write batch of four entries can already fill. A mark at macro 3 followed in the same write by
+       three entries of the next row started its timer up to four cycles high, so frames at 426 to 428
+       could be lost with ``skew_alarm`` and marks from a true age of 424 dropped as stale.
+     - medium
+     - The row figure leaves out the row after the mark's: four entries for each row of macro 3 from
+       the second row after the mark's on. Rows beyond that come from later writes, so the figure stays
+       at or below the cycles since the mark arrived.
+     - fixed
+     - no directed run builds the lane of the first mark; the restart runs pass (run restart-3.0)
+   * - 3
+     - After a realignment the search must first read the latest PHY's unread last round, 20 to 40
+       entries, before it reaches that PHY's mark. A realignment in the last ten or so cycles before the
+       latest mark therefore finds it late, and a frame from a skew of about 418 core periods is lost,
+       with ``skew_alarm`` when the earliest mark is held first and without it when that mark is found
+       stale.
+     - medium
+     - None in release 3.0. A fix judges a set by the ages of its marks: it holds timeouts while a PHY
+       without a mark still reads a backlog and aligns when the oldest age less the youngest is 428 or
+       less, with a comparison across the four PHYs beside the reader's worst paths. The window is about
+       ten cycles of a 20,461-cycle frame at skews from 418, so the limit is stated in the
+       specification (section Known limits) instead.
+     - open
+     - no run: the case needs a realignment timed to a cycle before the latest mark, which no port of the
+       block gives the testbench
+   * - 4
+     - The specification still held a placeholder for the run figures, the known limits described the
+       restart of release 2.1, and the age's shortfall was given as four cycles in one place and five
+       entries in another.
+     - low
+     - Texts restated for release 3.0 with the bounds of findings 1 and 2, and finding 3 added to the
+       known limits.
+     - fixed
+     - no run; the corrected text
+   * - 5
+     - A branch of the age could never be taken, and two combinational selects kept register names.
+     - low
+     - The branch went with the simpler row figure of finding 2, and the selects are named
+       ``probe_mark`` and ``probe_header``.
+     - fixed
+     - lint
+   * - 6
+     - Found by the new ``lategap`` restart cases, not by the reading: a realignment that the group
+       recovers within the same ODU frame, before the mapper's run at position 384, let that run
+       prepare ``Cm_ff`` from a fill that the realignment had just emptied. The next commit sent 475
+       instead of 0, and the frame after it underflowed the elastic buffer for one cycle. Earlier
+       releases never recovered within a frame after a restart, so the mapper's start rule was not
+       reached this way.
+     - medium
+     - The mapper prepares a value only in a frame that began aligned, so the commit after a
+       realignment sends 0 as the interface specification states (section Start and realignment).
+     - fixed
+     - ``make restart-skew`` (group ``lategap``, ph2 and ph3 at 428 blocks failed before the fix)
+
+The review read the requirements, the specification and the change to the three files of the reader, the
+buffer and the top, and worked through a restart one row before and one row after the earliest mark, a
+restart in a marker gap, two restarts in a frame, a receive reset in mid-round, a core reset, the toggle's
+resets on each side, a PHY of one slot and of none, the window at the writer's row, a row whose macros'
+pointers cross in different cycles, the 8-bit and 10-bit wraps, the +/-100 ppm clocks, scan shift, the
+frame-end mark check from the row read, the stale rule and its suppressed alarm, and whether a written
+mark can still be passed. It found no further fault in them. It did not simulate, and it did not examine
+the timing and area of the new logic, short test spacings in depth or ``LANES`` below 4.
+
 Directed runs
 -------------
 
@@ -574,7 +662,8 @@ and a missing or doubled case all fail the set. A row of ``signoff/pending`` is 
 ``GROUP:ITEMS``, where the items are names or integer ranges, and then the reason.
 
 Each target has an ``eco-`` twin (``make eco-restart-skew`` and so on) that runs the same cases on the
-patched RTL of release 2.1, as ``make signoff`` does.
+patched copy of the sources that the metal-only ECO stage builds. Release 2.1 signed off through them.
+Release 3.0 carries no patch, so ``make signoff`` runs the targets themselves.
 
 .. list-table:: Directed run targets
    :header-rows: 1
@@ -595,8 +684,9 @@ patched RTL of release 2.1, as ``make signoff`` does.
      - 57 s
    * - ``make restart-skew``
      - ``+test=restart_skew`` at the specified overhead spacing, groups ``late20``, ``late17``, ``gap``,
-       ``slow1`` and ``phase`` (300, 400 and 426 to 428 blocks), 192 cases
-     - 6 min
+       ``slow1``, ``phase`` (0 to 40 core periods after the earliest mark, 300, 400 and 426 to 428
+       blocks), ``ahead``, ``lategap`` and ``twice``, 309 cases
+     - 10 to 13 min
    * - ``make core-reset-phase``
      - ``+test=core_reset``, a core reset at 16 phases of each receive clock, 64 cases
      - 5 s

@@ -271,45 +271,33 @@ The skew between two PHYs is the time between the rising receive-clock edges tha
 blocks of one frame, in core periods of 640 ps, and the skew of the group is that between its first and
 its last PHY in the frame. Alignment-marker gaps are part of it, so the skew of a group changes by up to
 20 blocks from one overhead frame to the next. Each PHY's head mark waits at most 429 core cycles for the
-others. The wait is counted from the cycle in which the earliest PHY's mark was written, within five
-cycles, and ends when the reader finds the latest PHY's mark. After a reset the reader finds each mark
-within a cycle of its write. After a restart of the search (a realignment, a mark that waited in vain, a
-receive reset or a change of the PHY map) the backlog skip can leave a fully equipped latest PHY's head up
-to about seven entries behind its writer, so the wait can exceed the skew by that much. The skip also
-passes marks that were written before the restart.
+others. The wait is counted from the cycle in which the earliest PHY's mark arrived in the core, and ends
+when the reader finds the latest PHY's mark. After a reset the reader finds each mark within a cycle of
+its arrival. After a restart of the search (a realignment, a mark that waited in vain, a receive reset
+or a change of the PHY map) every PHY's search reads its backlog in order and passes no written mark, and
+a mark found in the backlog is timed from its arrival, so the outcome of a frame does not depend on where
+the restart falls.
 
-The outcomes below were measured on the RTL of release 2.1 at the specified overhead spacing with the
-specified marker gaps (runs restart-3 and phase-probe of the run record Release 2.1), and at the short
-test spacing (run sweep-2.1). Each frame in which the group is ready at all four overheads is one search.
-A fully equipped latest PHY carries 20 slots; the smaller case measured is 17 slots.
+The outcomes below were measured on the RTL of release 3.0 at the specified overhead spacing with the
+specified marker gaps (run restart-3.0 of the run record Release 3.0), and at the short test spacing (run
+sweep-3.0). Each frame in which the group is ready at all four overheads is one search.
 
 .. list-table:: Skew of the group in one frame
    :header-rows: 1
 
    * - skew (core periods)
      - outcome
-   * - up to 421.5 (269.8 ns)
-     - aligns at the search of that frame, after a reset and after a restart, and no deskew buffer
-       overflows. The exception is the frame of a restart that comes after the earliest PHY's mark of
-       that frame: it is lost at any skew, ``skew_alarm`` is raised and the group aligns at the next
-       frame
-   * - 421.5 to 428 (273.9 ns)
-     - aligns at the search of that frame when the reader finds the latest PHY's mark at once: after a
-       reset, and when the latest PHY carries up to 17 slots (one frame at 427.5 was missed after a
-       receive reset). With a fully equipped latest PHY a restarted search
-       can miss frames from 423.5: the group raises ``skew_alarm`` and aligns once a marker gap has
-       lowered the skew (13 or 14 overhead frames after a receive reset were measured). No deskew buffer
-       overflows
+   * - up to 428 (273.9 ns)
+     - aligns at the search of that frame, after a reset and after a restart, without ``skew_alarm``,
+       and no deskew buffer overflows
    * - 429 to 433
-     - can raise ``skew_alarm`` and then align after a restart of the search, and no deskew buffer
-       overflows
+     - can raise ``skew_alarm`` and then align, and no deskew buffer overflows
    * - 434 (277.8 ns) or more
      - raises ``skew_alarm`` and never aligns
 
-The guaranteed range is the first row: 421.5 core periods at every search but the frame of a restart,
-whatever the PHY map. The deskew change of release 2.0 aimed at 428 at every search; the cases that miss
-that aim are listed in the sign-off's pending items (``restart_skew``), with the tolerated skew
-(``tolerated_skew``). Release 2.0 guaranteed 409.5.
+A restart that comes 428 core periods or more after the earliest PHY's mark of a frame, before the group
+has aligned on that frame, loses the frame, since its wait is over. The marks of that frame that still
+wait then raise no ``skew_alarm``.
 
 ``skew_alarm`` is raised only when the waiting PHY was ready for the whole wait, and a skew beyond the
 range may also raise ``mark_mismatch``.

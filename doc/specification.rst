@@ -122,8 +122,9 @@ entries are therefore in different macros, and a PHY can supply four entries a c
 macro twice. The write side rotates its up to four lanes onto the macros by its entry pointer. The two
 sync-header bits and the mark bit of every entry (512 x 3 flops per PHY) are held beside the macros and
 written on the receive clock through one clock gate per row. The gates take ``scan_en`` on the buffer's
-``test_enable`` input. The core side reads the store at any time, qualified by the write pointers. A data
-read selects the row group of eight in the cycle of the macro read and the row within it in the next.
+``test_enable`` input. The core side reads the store at any time, qualified by the write pointers. The
+reader's search reads a whole row of every macro (12 flops) in one cycle. A data read selects the row
+group of eight in the cycle of the macro read and the row within it in the next.
 
 Each macro has its own Gray write row pointer (8 bits, into the core) and Gray read row pointer (into
 the receive domain). A macro takes at most one write per receive cycle and one read per core cycle, so
@@ -142,31 +143,36 @@ Deskew reader
 ~~~~~~~~~~~~~
 
 A search starts after reset, after every realignment, after a mark that waited in vain and after a set of
-marks that cannot be sorted by frame. It first skips every PHY's backlog, releasing one row of each macro
-a cycle until the head is within two rows of the writer, because one entry a cycle cannot catch up with a
-backlog of whole frames at short overhead spacings. A skip releases the head's row in every macro, so the
-head's own macro must hold two written rows from the head. The distance that the skip reads is one cycle
-old and the head moves a row a skip, so a skip is taken at a distance of three rows or more. The
-distance comes from two registers of the same cycle: ``skip_far`` (more than five rows, as in release
-2.0) and the row count of the age register (three to five rows). It then reads each PHY's store one entry a cycle and
-discards entries up to the next mark, which stays at the head.
+marks that cannot be sorted by frame. Each PHY's search reads one row of the flop store a cycle, the
+written entries of that row from its probe on, and stops at the first mark among them, which becomes the
+head. The entries before it are released. The read ends at the first entry that its macro's write pointer
+does not yet show, because each macro's pointer crosses on its own. The probe runs one row ahead of the
+result, so that a search reads up to four entries a cycle and gains three a cycle on a fully equipped
+writer. No written mark is passed, however long the backlog after a restart.
 
-Each PHY has its own wait timer, started when its head becomes a mark. The timer does not start from
-zero but from the mark's age, the entries that the PHY has already written behind it, so that a mark
-found late by a restarted search is timed from when it was written. The age is taken a cycle ahead from
-the head's macro, as four entries for each whole row of that macro behind the head row, less one because
-the head may move on by one entry in that cycle. It never exceeds the entries written and falls up to
-five short. A mark whose timer reaches 428 (a wait of 429 core cycles) without the other three is
-discarded, and every PHY skips its backlog again. The reader flags
-``skew_alarm`` when it discards such a mark while all four PHYs were ready for the whole wait. A PHY
-that is not ready, has overflowed or is in reset discards its head mark at once.
+Each PHY has its own wait timer, started when its head becomes a mark. The timer starts from the mark's
+age, so that a mark found late by a restarted search is timed from its arrival. The age is the larger of
+two figures taken when the row is read: four entries for each row that the row's last macro holds after
+it, and the core cycles since the PHY's newest mark arrived. The rows fall short of the time when a marker
+gap follows the mark, and the cycles fall short for a mark older than the newest, so each is a lower
+bound. The write side flips a mark toggle with each mark that it writes, and the toggle crosses with the
+write pointers, so that it arrives in the cycle that shows the mark's row. The newest mark is therefore
+timed as after a reset, one cycle after its arrival. A mark whose timer reaches 428 (a wait of 429 core
+cycles) without the other three is discarded, with every other head mark, and each search goes on from
+the entry after its head. The reader flags ``skew_alarm`` when it discards such a mark while all four
+PHYs were ready for the whole wait. A PHY that is not ready, has overflowed or is in reset discards its
+head mark at once and takes no mark while it stays so.
+
+A mark whose row is already 428 cycles old when the search reads it can never align. It is discarded with
+its row while the other PHYs go on, and the marks of its frame that still wait raise no ``skew_alarm`` when
+they time out, because their frame was lost to the late search and not to the skew.
 
 When all four heads are marks and all four PHYs are ready, the reader reads the four marks and checks
 that their calendar select and frame index agree. If they agree and the equipped list of that calendar
 is valid, the group is aligned, and each PHY's base round is the round count in its mark. If they do not
 agree, the reader flags ``mark_mismatch``. A mark whose frame index is one behind that of another mark of
 the set is discarded, and the other marks keep waiting for their partners. If no mark is one frame behind
-another, all four are discarded and the search starts again with the backlog skip.
+another, all four are discarded and each search goes on from the entry after its head.
 
 Once aligned, round ``r`` of the frame is readable on PHY ``k`` when that PHY's synchronized round count
 less its base round exceeds ``r``. The reader starts a round only when it is readable on every PHY, so
@@ -372,36 +378,38 @@ mark (458.5 without the gap). The pacing stays per round, and the buffer is not 
 
 The reader measures the skew as the wait, in core cycles, between finding the first and the last head
 mark, counted from the earliest mark's age. After a reset each buffer begins with a mark, so the wait
-follows the skew at the ports within one cycle. After a restart of the search, the backlog skip leaves
-the head up to two rows (about eight entries) behind the writer as the core sees it. The age makes up for
-that for the earliest PHY only. A fully equipped latest PHY writes one entry a cycle and the search reads
-one, so that backlog stays, and its mark is found up to about seven entries later than after a reset.
-That lateness adds to the wait. A mark is discarded at a wait of 429 cycles, so the largest skew that
-can align, about 433 core periods after a restart with the latest PHY's mark found at once, stays four
-periods below the first overflow:
+follows the skew at the ports within one cycle. After a restart of the search each PHY reads its backlog a
+row a cycle and finds its marks in order. The earliest PHY's mark is timed from its arrival, as after a
+reset. The search gains three entries a cycle on its writer, so it catches up within about a dozen cycles
+of a realignment, which leaves the unread last round of up to 40 entries, and from then on it finds the
+latest PHY's mark within a cycle of its arrival. A restart in those cycles before the latest mark can lose
+the frame from a skew of about 418 (section Known limits). A mark is discarded at a wait of 429 cycles. The wait was derived for the
+search of earlier releases, which found a mark up to five cycles late after a restart, with four periods
+of margin below the first overflow:
 
     wait = 437.5 - 4 - 5 ≈ 429 core cycles
 
-The marker gaps change the group's skew by up to 20 blocks from one overhead frame to the next, and
-each frame in which the group is ready is a search of its own. As built in release 2.1, a frame whose
-group skew is up to 421.5 core periods (269.8 ns) aligns at its search, after a reset and after a
-restart, whatever the PHY map (run restart-3 of the run record Release 2.1, at the specified overhead
-spacing and marker gaps), except the frame of a restart that comes after the earliest PHY's mark of
-that frame. When the reader finds the latest PHY's mark at once it aligns up to 428 core periods
-(273.9 ns): after a reset, and after a restart when the latest PHY carries up to 17 slots. With a fully
-equipped latest PHY, frames from 423.5 core periods were missed after a restart: the group raised
-``skew_alarm`` and aligned 13 or 14 overhead frames after the restart, once a marker gap had lowered the
-skew. Release 2.0, whose skip stopped five rows behind the writer, missed such frames from 411.5.
+The search of release 3.0 changes no term of the budget and finds marks within a cycle, so the largest
+skew that can align falls to about 430 core periods and the margin below the first overflow grows. The
+wait and the aim of 428 core periods (273.9 ns) are kept, and the first skew that must never align stays
+at 434.
 
-A restart of the search (a change of the PHY map, a receive reset, a realignment) that comes after the
-earliest PHY has written its mark of a frame and before the group aligns loses that frame at any skew:
-the backlog skip releases the marks already written, the other PHYs time out and raise ``skew_alarm``,
-and the group aligns at the next frame, about 13.1 us later (run phase-probe of the run record Release
-2.1, a change of the PHY map 0 to 40 blocks after the earliest mark at skews of 300 and 400 blocks, the
-same on release 2.0). A larger skew can raise ``skew_alarm`` and still align after a restart of the
-search, up to 432.5 core periods in the sweep of the built design (run sweep-2.1). No deskew buffer
-overflowed in any of these runs, with or without the marker gaps. The outcomes that a testbench can rely
-on are in the interface specification (section Skew).
+The marker gaps change the group's skew by up to 20 blocks from one overhead frame to the next, and
+each frame in which the group is ready is a search of its own. As built in release 3.0, every frame whose
+group skew is 428 core periods or less aligns at its own search, after a reset and after a restart,
+whatever the PHY map and wherever the restart falls against the marks, and no such frame raises
+``skew_alarm`` (run restart-3.0 of the run record Release 3.0, at the specified overhead spacing and
+marker gaps). That run holds 309 cases: a receive reset with the latest PHY at 20 and at 17 slots, at
+three clock phases and at 0 and +/-100 ppm; changes of the PHY map 10 to 50 core periods after the
+earliest mark, one row before it, in the latest PHY's marker gap and twice within a frame; skews of 300 to
+428 blocks that must align and of 440 to 600 that must not. Every case passes. At the short test spacing
+(run sweep-3.0, 896 runs) the group aligned at once up to 429 core periods, after ``skew_alarm`` in half
+the runs from 430 to 433 and never from 434, and no deskew buffer overflowed up to 456.
+
+Releases before 3.0 skipped the backlog after a restart, releasing rows without reading their marks. A
+restart after the earliest PHY's mark then lost that frame at any skew, and a fully equipped latest PHY's
+mark was found up to seven entries late, so release 2.1 guaranteed 421.5 core periods and release 2.0
+409.5.
 
 Three attempts to take back entries of the budget are recorded in the run record Tolerated skew. Counting the
 wait from the marks' write positions removes the 21 entries that a restarted search loses, and the read
@@ -686,8 +694,8 @@ Every path between a receive domain and the core uses one of four forms:
        (CR, lock, ready, calendar in use, PHY number, CRC count, calendars A and B)
    * - single-bit level through a two-flop synchronizer
      - the core reset level into each receive domain, each receive reset level into the core, each
-       deskew buffer's write overflow flag into the core, and each receive unit's calendar in use into
-       the core
+       deskew buffer's write overflow flag into the core, each deskew buffer's mark toggle into the core
+       (beside its write pointers), and each receive unit's calendar in use into the core
 
 On the far side every count passes a hold register and a Gray-to-binary register after its two
 flops, except the read row pointers, which the receive side converts and compares straight from their
@@ -768,7 +776,7 @@ outline was then refit once more to the placed cell area of the frozen design, t
 placement repair included, and that placement reached 66.00% (run: routed layout of the frozen RTL).
 The die, 159.678 x 206.820 um or 33,024 um2, is fixed from here on, and the sign-off configuration holds
 it as two goals. After the freeze an RTL change needs a reason from a report, a review or a failing test,
-recorded in runs/. Three such changes have been made. The first is the calendar switch of section
+recorded in runs/. Five such changes have been made. The first is the calendar switch of section
 Calendar switch (CR into the core, the pending aim and the commit for the other calendar), for the open
 item of switches larger than 3 slots and the directed switch sweep that fails them, recorded in
 the run record Calendar switch after the freeze. The second keeps the first overhead after a receive reset (section Resets),
@@ -777,10 +785,13 @@ routed layout of release 1.0 as a functional ECO (release 1.1, run record Releas
 change of section Deskew and the tolerated skew, recorded in the run record Tolerated skew, which was too large
 for that ECO. Release 2.0 builds the second and third from the RTL in a new synthesis, placement, clock
 tree and routing, inside the same die, pins, pin order, macro places and power grid. The fourth lets the
-deskew reader's backlog skip run on to within two rows of the writer (section Deskew reader), for finding
+deskew reader's backlog skip run on to within two rows of the writer, for finding
 1 of the review of the deskew change and the restarted searches that it fails, recorded in the run record
 Release 2.1. It is a patch in eco/ on release 2.0's RTL, carried into release 2.0's routed layout in metal
-alone on its spare cells.
+alone on its spare cells. The fifth replaces that skip by the row search of section Deskew reader, for findings
+1 and 2 of the review of the restart fix, recorded in the run record Release 3.0. Release 3.0 builds it
+from the RTL in a new synthesis, placement, clock tree and routing, inside the same die, pins, pin order,
+macro places and power grid.
 
 From west to east the block follows the data:
 
@@ -989,12 +1000,13 @@ Known limits
   highest framer rate 6 slots up and 3 down, and none above ``L`` = 2,947). Larger switches
   are not supported, because the agreement's CR does not say which overhead frame switches. This is
   open.
-* A skew from 429 to 433 core periods can raise ``skew_alarm`` and still align after a restart of the
-  search, because the mark's age is taken up to five entries short (section Deskew and the tolerated
-  skew). No buffer overflows in that range.
-* After a restart of the search with a fully equipped latest PHY, a frame from 423.5 core periods can be
-  missed, and the frame of a restart that comes after the earliest PHY's mark is lost at any skew
-  (section Deskew and the tolerated skew). Both raise ``skew_alarm`` and the group aligns later.
+* A skew from 429 to 433 core periods can raise ``skew_alarm`` and still align, because a mark is timed
+  up to two cycles short of its arrival. No buffer overflows in that range.
+* A restart that comes in the last ten or so cycles before the latest PHY's mark can lose that frame from
+  a skew of about 418 core periods, with ``skew_alarm``, because the restarted search must first read the
+  latest PHY's unread last round (20 to 40 entries) before it reaches the mark (section Deskew and the
+  tolerated skew). A restart that comes 428 cycles or more after the earliest PHY's mark loses the frame
+  without ``skew_alarm``. The group aligns at the next frame in both cases.
 * ``Cm_ff`` rests on the frame before last and on the fill at position 384, not at the commit. A framer
   whose frame length changes from frame to frame is followed one frame late, and the fill part absorbs
   the difference. With irregular request gaps the fill was seen to wander from 64 to 116 words.

@@ -37,9 +37,9 @@ include tools/tools.mk
 MUTANTS ?= 1
 BENCH_CHECKS = lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
-# release 2.1 is the metal-only ECO of eco/ on the routed layout of release 2.0 (tools/eco.mk), so CI
-# judges the patched RTL, builds release 2.0's layout, patches it and judges the patched layout
-CI_STEPS = eco-bench synth flow early eco eco-check flow-check power-sources-check eco-equivalence
+# release 3.0 is a new synthesis, placement, clock tree and routing inside the released footprint, so CI
+# judges the RTL, builds the layout and judges it against release 1.0's layout, which make base rebuilds
+CI_STEPS = bench synth flow base early layout-check flow-check footprint-check power-sources-check equivalence
 
 .PHONY: all synth lint bench flow early early-synth layout-check ci signoff clean
 
@@ -130,17 +130,17 @@ ci: tools-present
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off run of release 2.1 and the project's own scripts, outside CI; release 2.0 signs
-# off from its own commit. SIGNOFF_RUN_ARGS=--record writes the run's figures
-OWN_CHECKS = eco-route-report flow-check eco-scan-check eco-reset-check eco-reset-runs eco-calendar-switch \
-	power-sources-check eco-skew-report eco-marker-gaps eco-restart-skew eco-core-reset-phase mutant-proof
-signoff: flow
-	$(MAKE) --no-print-directory eco
+# the whole sign-off run and the project's own scripts, outside CI; earlier releases sign off from their
+# own commits. SIGNOFF_RUN_ARGS=--record writes the run's figures
+OWN_CHECKS = flow-route-report flow-check scan-check reset-check reset-runs calendar-switch power-sources-check \
+	skew-report footprint-check marker-gaps restart-skew core-reset-phase mutant-proof
+signoff: flow $(BASE_DEF)
 	@status=0; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $$check"; \
-		$(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
+		$(MAKE) --no-print-directory $$check ROUTE_STAGE=final SCAN_DB=$(BUILD)/flow/$(TOP)_final.odb \
+			|| { status=1; echo "signoff: $$check FAILED"; }; \
 	done; \
 	exit $$status
 
@@ -194,7 +194,8 @@ power-sources-check:
 clean:
 	rm -rf $(SYNTH_DIR) $(LINT_DIR) $(SIGNOFF_DIR) $(BUILD)/equivalence
 
-# release 2.1: the patches of eco/ in metal alone, on spare cells of release 2.0's routed layout
+# the metal-only ECO stage for a later change: the patches of eco/ on spare cells of the flow's routed
+# layout, judged by their own sign-off configuration
 include tools/eco.mk
 
 ECO_SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
@@ -203,13 +204,13 @@ eco-report:
 	python3 flow/eco_report.py --start $(ECO_START_DEF) --final $(ECO_FLOW)/$(TOP)_final.def \
 		--spares $(ECO_RUN)/spares.tsv --out $(ECO_RUN)/eco_report.txt
 
-# the ECO's layout, from its own configuration: only metal changed against release 2.0's layout,
+# the ECO's layout, from its own configuration: only metal changed against the flow's layout,
 # equivalent to the patched RTL's netlist, and legal, routed and timed as layout-check judges it
 ECO_CHECKS = frozen,equiv,placement,macros,grid,routing,antenna,slack
 eco-check:
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(ECO_CHECKS) --out $(SIGNOFF_DIR)/eco
 
-ECO_PICTURE = runs/img/$(TOP)_eco21.png
+ECO_PICTURE ?= runs/img/$(TOP)_eco.png
 eco-picture:
 	$(PYTHON_EXE) flow/eco_picture.py --start $(ECO_START_DEF) --final $(ECO_FLOW)/$(TOP)_final.def \
 		--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --png $(ECO_PICTURE)

@@ -16,9 +16,9 @@ synth = "build/synth/bellis_gmp.v"
 def = "$layout_def"
 gds = "$layout_gds"
 
-# release 2.0 is a new synthesis, placement, clock tree and routing inside the footprint of the
-# released layout: release 1.0's routed layout, which release 1.1 kept, rebuilt from its commit by
-# make base. Macro places and the power grid are compared by make footprint-check
+# releases 2.0 and 3.0 are new syntheses, placements, clock trees and routings inside the footprint of
+# the released layout: release 1.0's routed layout, which releases 1.1 to 2.1 kept, rebuilt from its
+# commit by make base. Macro places and the power grid are compared by make footprint-check
 [frozen]
 start = "build/base/build/flow/bellis_gmp_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]

@@ -167,16 +167,16 @@ mutant-proof-bad: $(MUTANT_PROOF_RTL)
 	test $$status -eq 2 || { echo "mutant-proof-bad: no counterexample without the clock relation (sby returned $$status)"; exit 1; }
 	grep -q '^FAIL' $(MUTANT_PROOF_DIR)/free/status
 
-# places of the spare clusters in the routed layout, and its picture with them marked
+# places of the spare cells and flops in the routed layout, and its picture with them marked
 PYTHON_EXE ?= python3
 SPARE_PICTURE = runs/img/$(TOP)_spares.png
-# the spares in use are read from the ECO's layout; SPARE_ECO_DEF= leaves them out
+# the spares in use are read from the ECO's layout where one has been built
 SPARE_ECO_DEF ?= $(BUILD)/eco/flow/$(TOP)_final.def
 .PHONY: spare-places
 spare-places:
 	$(PYTHON_EXE) scripts/spare_places.py --def $(FLOW_FINAL_DEF) \
 		--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --png $(SPARE_PICTURE) \
-		--csv doc/spare_places.csv $(if $(SPARE_ECO_DEF),--eco-def $(SPARE_ECO_DEF))
+		--csv doc/spare_places.csv $(if $(wildcard $(SPARE_ECO_DEF)),--eco-def $(SPARE_ECO_DEF))
 
 # IR drop sources of the bumps, generated from the floorplan's M9 straps
 FLOW_FLOORPLAN_DEF ?= $(BUILD)/flow/$(TOP)_floorplan.def

@@ -20,3 +20,8 @@ export TEST_MODE_BUFFER_CELL ?= BUFx4f_ASAP7_75t_L
 
 # spare clusters of nine gates and a tie cell, about 1% of the cells, placed with the logic
 export SPARE_CLUSTERS ?= 90
+
+# unscanned spare flops, spread over the registers of the core and of each PHY
+export SPARE_FLOP_CELL ?= DFFHQNx1_ASAP7_75t_L
+export SPARE_CORE_FLOPS ?= 64
+export SPARE_RECEIVE_FLOPS ?= 8

@@ -1,5 +1,14 @@
 set ::clock_tree_built 1
 
+# spare flops kept from repair
+# They take dont_touch only here, because the tree builder moves their clock pins onto its leaf
+# nets and the database refuses a new connection on a pin of a dont_touch cell.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^spare_flop_\w+_\d+$} [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 # skew schedule
 source $::env(BELLIS_ROOT)/flow/macro_clock_taps.tcl
 source $::env(BELLIS_ROOT)/flow/port_clock_taps.tcl

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Places of the spare clusters in the routed layout, as a table and a picture with the macros, the
-logic, the north input branch and the spare clusters marked. Given the ECO's layout, the table also
-gives the spares of each cluster that the ECO uses and the function that each serves."""
+"""Places of the spare cells and spare flops in the routed layout, as a table and a picture with the
+macros, the logic, the north input branch, the spare clusters and the spare flops marked. Given the
+ECO's layout, the table also gives the spares that the ECO uses and the function that each serves."""
 
 import argparse
+import os
 import re
 
 import klayout.db as db
@@ -12,9 +13,11 @@ import klayout.lay as lay
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 DIEAREA = re.compile(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 SIZE = re.compile(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)")
-SPARE = re.compile(r"^spare(\d+)_")
-SPARE_CELL = re.compile(r"^(spare\d+)_\d+$")
+CLUSTER_CELL = re.compile(r"^(spare\d+)_(\d+|tie)$")
+FLOP = re.compile(r"^spare_flop_(core|rx[0-3])_(\d+)$")
+FLOP_TIE = re.compile(r"^(spare_flop_(?:core|rx[0-3])_\d+)_tie$")
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+OUTPUTS = ("Y", "QN", "L")
 
 
 def components(path):
@@ -44,6 +47,10 @@ def components(path):
     return cells, die
 
 
+def is_spare(name):
+    return bool(CLUSTER_CELL.match(name) or FLOP.match(name) or FLOP_TIE.match(name))
+
+
 def spare_pins(path):
     pins = {}
     inside = False
@@ -66,7 +73,7 @@ def spare_pins(path):
                 continue
             net = head.split()[1]
             for inst, pin in PIN.findall(head):
-                if SPARE_CELL.match(inst):
+                if is_spare(inst):
                     pins.setdefault(inst, {})[pin] = net
             while not line.rstrip().endswith(";"):
                 line = next(handle)
@@ -75,9 +82,19 @@ def spare_pins(path):
     return pins
 
 
+def tie_net(name):
+    match = CLUSTER_CELL.match(name)
+    if match:
+        return f"{match.group(1)}_low"
+    match = FLOP_TIE.match(name)
+    return f"{match.group(1) if match else name}_low"
+
+
 def function(master, pins, low):
     """What a wired spare computes: inputs on the tie net drop out and joined inputs count once."""
     kind = master.split("x", 1)[0]
+    if kind.startswith(("DFF", "TIE")):
+        return kind
     groups = {"INV": [["A"]], "BUF": [["A"]], "NAND2": [["A", "B"]], "NOR2": [["A", "B"]],
               "AOI22": [["A1", "A2"], ["B1", "B2"]], "OAI22": [["A1", "A2"], ["B1", "B2"]]}[kind]
     if kind in ("INV", "BUF"):
@@ -124,48 +141,76 @@ def main():
     parser.add_argument("--eco-def", help="the ECO's layout, whose spares in use the table lists")
     parser.add_argument("--width", type=int, default=480)
     args = parser.parse_args()
+    if args.eco_def and not os.path.exists(args.eco_def):
+        raise SystemExit(f"no ECO layout at {args.eco_def}")
 
     width, height = macro_size(args.macro_lef)
     cells, die = components(args.def_path)
 
-    # each cluster at the mean place of its cells
-    clusters = {}
+    # clusters at the mean place of their cells
+    members = {}
     for name, (master, x, y, orient) in cells.items():
-        match = SPARE.match(name)
+        match = CLUSTER_CELL.match(name)
         if match:
-            clusters.setdefault(int(match.group(1)), []).append((x, y))
-    if not clusters:
+            members.setdefault(match.group(1), []).append((x, y))
+    if not members:
         raise SystemExit(f"{args.def_path}: no spare cells")
-    # spares in use: an input off the cluster's tie net or the output wired
+    centres = {cluster: (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+               for cluster, places in members.items()}
+
+    def nearest(x, y):
+        return min(((abs(cx - x) + abs(cy - y), cluster) for cluster, (cx, cy) in centres.items()))
+
+    # spares in use: an input off the tie net, the output wired, or a flop's clock moved
     used = {}
     if args.eco_def:
         eco_cells, _ = components(args.eco_def)
-        for name, pins in sorted(spare_pins(args.eco_def).items(), key=lambda item: int(item[0].split("_")[1])):
-            cluster = SPARE_CELL.match(name).group(1)
-            low = f"{cluster}_low"
-            if "Y" in pins or any(net != low for pin, net in pins.items() if pin != "Y"):
-                kind = eco_cells[name][0].split("_", 1)[0]
-                used.setdefault(cluster, []).append(f"{name}:{function(kind, pins, low)}")
+        for name, pins in spare_pins(args.eco_def).items():
+            low = tie_net(name)
+            wired = any(pin in OUTPUTS and pin != "L" for pin in pins)
+            moved = any(net != low for pin, net in pins.items() if pin not in OUTPUTS and pin != "CLK")
+            if wired or moved:
+                used[name] = function(eco_cells[name][0].split("_", 1)[0], pins, low)
+
+    rows = []
+    for name, (master, x, y, orient) in cells.items():
+        cluster_match = CLUSTER_CELL.match(name)
+        flop_match = FLOP.match(name)
+        tie_match = FLOP_TIE.match(name)
+        if cluster_match:
+            cluster = cluster_match.group(1)
+            cx, cy = centres[cluster]
+            distance = abs(cx - x) + abs(cy - y)
+            domain = "any"
+            order = (0, int(cluster[5:]), name)
+        elif flop_match or tie_match:
+            distance, cluster = nearest(x, y)
+            flop = tie_match.group(1) if tie_match else name
+            domain_name, number = FLOP.match(flop).groups()
+            domain = domain_name if flop_match else "any"
+            order = (1, domain_name, int(number), name)
+        else:
+            continue
+        eco = ""
+        if args.eco_def:
+            eco = used.get(name, "")
+        rows.append((order, f"{name},{master},{domain},{x:.3f},{y:.3f},{cluster},{distance:.2f},{eco}"))
 
     with open(args.csv, "w") as out:
-        sources = args.def_path + (f" and {args.eco_def}" if args.eco_def else "")
-        out.write(f"# written by scripts/spare_places.py (make spare-places) from {sources}\n")
-        out.write("cluster,cells,x_um,y_um,spread_um" + (",eco_used,eco_functions" if args.eco_def else "") + "\n")
-        for number in sorted(clusters):
-            places = clusters[number]
-            x = sum(p[0] for p in places) / len(places)
-            y = sum(p[1] for p in places) / len(places)
-            spread = max(abs(p[0] - x) + abs(p[1] - y) for p in places)
-            row = f"spare{number},{len(places)},{x:.2f},{y:.2f},{spread:.2f}"
-            if args.eco_def:
-                functions = used.get(f"spare{number}", [])
-                row += f",{len(functions)},{' '.join(functions)}"
+        if args.eco_def:
+            out.write(f"# written by scripts/spare_places.py (make spare-places) from {args.def_path} "
+                      f"and {args.eco_def}\n")
+        else:
+            out.write(f"# written by scripts/spare_places.py (make spare-places) from {args.def_path}; "
+                      "no ECO layout, so eco_function is empty\n")
+        out.write("spare,kind,domain,x_um,y_um,cluster,cluster_um,eco_function\n")
+        for _, row in sorted(rows):
             out.write(row + "\n")
 
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("spares")
-    kinds = ["die", "macro", "cell", "branch", "spare"]
+    kinds = ["die", "macro", "cell", "branch", "spare", "flop"]
     layers = {kind: layout.layer(number, 0) for number, kind in enumerate(kinds, 1)}
     top.shapes(layers["die"]).insert(db.DBox(die[0], die[1], die[2], die[3]))
     for name, (master, x, y, orient) in cells.items():
@@ -174,11 +219,13 @@ def main():
         if master.startswith("fakeregfile"):
             across, up = (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
             top.shapes(layers["macro"]).insert(db.DBox(x, y, x + across, y + up))
-        elif SPARE.match(name):
+        elif FLOP.match(name):
+            top.shapes(layers["flop"]).insert(db.DBox(x - 1.0, y - 1.0, x + 1.0, y + 1.0))
+        elif CLUSTER_CELL.match(name):
             top.shapes(layers["spare"]).insert(db.DBox(x - 0.8, y - 0.8, x + 0.8, y + 0.8))
         elif name.startswith(("u_config_unit.in_", "u_config_unit.cfg_out_valid", "port_clock_")):
             top.shapes(layers["branch"]).insert(db.DBox(x - 0.8, y - 0.8, x + 0.8, y + 0.8))
-        else:
+        elif not FLOP_TIE.match(name):
             top.shapes(layers["cell"]).insert(db.DBox(x, y, x + 0.4, y + 0.27))
 
     view = lay.LayoutView()
@@ -189,7 +236,7 @@ def main():
     view.cellview(index).layout().assign(layout)
     view.cellview(index).cell_name = "spares"
     colours = {"die": (0x000000, False), "macro": (0x9a9a9a, True), "cell": (0xd8d8d8, True),
-               "branch": (0xd81f1f, True), "spare": (0x1f4fd8, True)}
+               "branch": (0xd81f1f, True), "spare": (0x1f4fd8, True), "flop": (0xe08a00, True)}
     for kind in kinds:
         properties = lay.LayerPropertiesNode()
         properties.source = f"{kinds.index(kind) + 1}/0@{index + 1}"
@@ -201,8 +248,9 @@ def main():
     view.max_hier()
     view.zoom_fit()
     view.save_image(args.png, args.width, int(args.width * (die[3] - die[1]) / (die[2] - die[0])))
-    print(f"{len(clusters)} spare clusters, {sum(len(p) for p in clusters.values())} cells"
-          + (f", {sum(len(f) for f in used.values())} spares used by the ECO" if args.eco_def else ""))
+    flops = sum(1 for name in cells if FLOP.match(name))
+    print(f"{len(members)} spare clusters, {sum(len(p) for p in members.values())} cells, {flops} spare flops"
+          + (f", {len(used)} spares used by the ECO" if args.eco_def else ", no ECO layout"))
 
 
 if __name__ == "__main__":

@@ -14,6 +14,8 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 MACRO_MASTER = "fakeregfile_128x64"
 MACRO_CLOCK_PINS = ("wclk", "rclk")
+# unscanned spare flops: 64 in core logic and 8 in each PHY's logic
+SPARE_FLOPS = 64 + 4 * 8
 
 
 class Unreadable(Exception):
@@ -464,17 +466,21 @@ def check_scan(design, report):
     plain = []
     scan = 0
     kept = 0
+    spares = 0
     for name, (master, *_rest) in design["components"].items():
         if master.startswith("SDF"):
             scan += 1
         elif master.startswith("DFF"):
             if re.search(r"(^|\.)u_reset_sync\w*\.stage", name):
                 kept += 1
+            elif re.fullmatch(r"spare_flop_(core|rx[0-3])_\d+", name):
+                spares += 1
             else:
                 plain.append(name)
     report.check(scan > 0, f"{scan} scan flops")
-    report.check(not plain, f"{len(plain)} plain flops outside the reset synchronizers {plain[:3]}")
+    report.check(not plain, f"{len(plain)} plain flops outside the reset synchronizers and spares {plain[:3]}")
     report.check(kept == 10, f"{kept} reset synchronizer flops kept plain (10)")
+    report.check(spares == SPARE_FLOPS, f"{spares} spare flops kept plain ({SPARE_FLOPS})")
 
 
 def main():

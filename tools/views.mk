@@ -5,8 +5,8 @@ VIEWS_EXE ?= /usr/local/bin/laypnr
 VIEWS_STA_EXE ?= /usr/local/bin/sta
 VIEWS_THREADS ?= 4
 VIEWS_DIR := $(VIEWS_ROOT)/build/views
-# release 2.1: the ECO's layout (make eco)
-VIEWS_FLOW_DIR ?= $(VIEWS_ROOT)/build/eco/flow
+# the flow's routed layout
+VIEWS_FLOW_DIR ?= $(VIEWS_ROOT)/build/flow
 VIEWS_TCL = $(VIEWS_EXE) -exit -no_init -threads $(VIEWS_THREADS)
 VIEWS_RC = $(FLOW_HOME)/platforms/asap7/setRC.tcl
 VIEWS_RCX = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

@@ -8,10 +8,37 @@ no pins. What is seen at the ports and in the registers is given in the interfac
 function, clocking and floorplan in the Bellis-GMP specification. These notes give what the chip must
 supply, how the instances sit in it and what the hand-off views hold.
 
-Every figure names the layout or run that made it. The figures are those of release 2.0: its routed
-layout (run route-2.0, the layout that ``make flow`` builds), its views (``make views``) and the full
-sign-off run on it (signoff-2.0), unless they are marked as release 2.1's. The pin places are those of
-release 1.0 (run route-release), which releases 2.0 and 2.1 keep.
+Every figure names the layout or run that made it. The figures of the sections Release 3.0, Scan, Spare
+cells and Hand-off views are those of release 3.0: its routed layout (run route-3.0, the layout that
+``make flow`` builds), its views (``make views``) and the full sign-off run on it (signoff-3.0). The
+other sections keep release 2.0's figures (run route-2.0, signoff-2.0) where they are marked so, and the
+run record "Release 3.0" gives release 3.0's beside them. The pin places are those of release 1.0 (run
+route-release), which every later release keeps.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new implementation of the block from the released floorplan, as release 2.0 was: new
+synthesis, placement, clock trees, scan chains and routing inside the outline, pins and power grid of
+release 1.0 (run record "Release 3.0"). For the chip:
+
+* The outline, the pins with their places, layers and order, the macro places and orientation and the
+  power grid with its bumps are unchanged. The sign-off run's frozen check compared the ports, pins, pin
+  order and outline with release 1.0's layout and found no change, and ``make footprint-check`` found
+  every macro and every grid strap and via of M5 to M9 where release 1.0 has them.
+* Every view is new and replaces those of release 2.1: the netlist, the abstract's obstructions, the
+  timing models, the parasitics and the scan chains. The chains keep their ports, domains and polarity but
+  hold new flops in a new order (section Scan), so the test program needs new patterns.
+* The PHYs of a group align at every search, after a reset and after a restart, up to a group skew of 428
+  core periods (273.9 ns), against 421.5 (269.8 ns) in release 2.1, and a restart of the search no
+  longer loses the frame whose earliest mark was already written. A restart in the last ten or so cycles
+  before the latest PHY's mark can still lose a frame from a skew of about 418 (interface specification,
+  section Skew, and the specification's known limits).
+* After a realignment the mapper commits Cm = 0 at the next frame start, as the interface specification
+  states, and takes up data only after a whole ODU frame that began aligned. A group that aligns in the
+  middle of an ODU frame therefore delivers data one frame later than in release 2.x.
+* 96 spare flops (64 on the core clock, 8 on each receive clock) join the 900 spare gates (section Spare
+  cells).
 
 Release 2.1
 -----------

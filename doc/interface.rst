@@ -449,8 +449,8 @@ Start and realignment
 ~~~~~~~~~~~~~~~~~~~~~
 
 After power-up, a core reset or a realignment, the block answers stuff words while it aligns and
-measures one frame (two frame starts after a core reset). It then commits ``Cm_ff`` at a frame start
-``t`` and delivers data from frame ``t+1`` on. At a realignment the elastic buffer is emptied. Data
+measures one whole frame that begins aligned (and at least two frame starts after a core reset). It then
+commits ``Cm_ff`` at the frame start ``t`` that ends that frame and delivers data from frame ``t+1`` on. At a realignment the elastic buffer is emptied. Data
 positions of frames whose Cm was already sent are then answered with zero words and set the underflow
 event, and the next commit sends Cm = 0. The gearbox is not emptied (section Data and stuff).
 

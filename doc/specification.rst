@@ -259,7 +259,10 @@ be ready at the position-0 request, so the arithmetic for the commit at the star
 during frame ``t-1``. It starts at the request of position 384, with ``L`` the last complete frame
 (``t-2``) and ``E`` and the fill sampled then, and starts again when the reader passes switching marks.
 At least 92 requests follow position 384, so the result is ready in time. A frame start drops a run
-in progress. A frame shorter than the arithmetic commits the last prepared value again.
+in progress. A frame shorter than the arithmetic commits the last prepared value again. A result counts
+only in a frame that began with the group aligned. A realignment clears it, so the commit after a
+realignment is 0 even when the reader aligns again before position 384 of the same frame, which the
+search can do within a few hundred cycles.
 
 While a switch is pending, the same sequencer makes a second run at the request of position 288 with the
 ``E`` of the other calendar and the plain fill part, and keeps that result for the next commit only. The

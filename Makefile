@@ -210,7 +210,7 @@ ECO_CHECKS = frozen,equiv,placement,macros,grid,routing,antenna,slack
 eco-check:
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(ECO_CHECKS) --out $(SIGNOFF_DIR)/eco
 
-ECO_PICTURE ?= runs/img/$(TOP)_eco.png
+ECO_PICTURE ?= runs/img/$(TOP)_eco_layout.png
 eco-picture:
 	$(PYTHON_EXE) flow/eco_picture.py --start $(ECO_START_DEF) --final $(ECO_FLOW)/$(TOP)_final.def \
 		--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --png $(ECO_PICTURE)

@@ -432,9 +432,9 @@ Scan
 
 The block has full scan with 16 chains, stitched by location after placement. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]`` and is not inverting. No chain crosses a clock tree, and the ten reset
-synchronizer flops are not on the chains.
+synchronizer flops and the 96 spare flops are not on the chains.
 
-.. list-table:: Scan chains (run route-2.0)
+.. list-table:: Scan chains (run route-3.0)
    :header-rows: 1
 
    * - chains
@@ -442,19 +442,19 @@ synchronizer flops are not on the chains.
      - length (flops)
    * - 0 to 7
      - ``clk_core``
-     - 981 (even chains) and 980 (odd chains)
+     - 1,001 (chains 2 and 6: 1,000)
    * - 8 and 9
      - ``clk_rx0``
-     - 1,678 and 1,677
+     - 1,678 and 1,678
    * - 10 and 11
      - ``clk_rx1``
-     - 1,678 and 1,677
+     - 1,678 and 1,678
    * - 12 and 13
      - ``clk_rx2``
-     - 1,678 and 1,677
+     - 1,678 and 1,678
    * - 14 and 15
      - ``clk_rx3``
-     - 1,678 and 1,677
+     - 1,678 and 1,678
 
 In functional mode ``test_mode``, ``scan_en``, the scan inputs and ``clk_test`` are held at 0. In scan
 shift ``test_mode`` and ``scan_en`` are 1, the tester drives ``clk_test`` as the only clock, and the
@@ -466,7 +466,8 @@ block each way.
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree that the flow builds right
 after stitching and keeps out of later repair. Each leaf drives up to 24 pins of consecutive flops of one
 chain, each chain region has its own branch, the 512 clock gates have one more, and one root sits at the
-port. In route-2.0 the tree drives 21,776 pins through 1,070 buffers. The placement flow writes the chain summary (``build/flow/scan_chains.csv``) and the order of every flop on
+port. In route-3.0 the tree drives 21,942 pins (21,776 through 1,070 buffers in route-2.0). The placement
+flow writes the chain summary (``build/flow/scan_chains.csv``) and the order of every flop on
 its chain (``build/flow/scan_chain_order.csv``) for the test program.
 
 Power grid, IR drop and power
@@ -541,37 +542,55 @@ its pins (run signoff-release).
 Spare cells
 -----------
 
-The layout holds 900 spare cells for later changes in metal alone. The flow places them right after
-global placement, ahead of legalization, timing repair and the clock tree, as 90 clusters spread over
-the core outside the macros, so that every region of about 26 x 26 um holds some. A cluster holds two
-INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1 and one BUFx4f, all LVT, and a TIELOx1 that
-holds every spare input low. The outputs are open. The cells of cluster N are named ``spareN_0`` to
-``spareN_8`` and ``spareN_tie``, on the tie net ``spareN_low``, and all of them are dont_touch, so that
-repair neither sizes nor removes them. A change takes a spare's inputs off its tie net and wires its
-output in metal only. There are no spare flops, because a flop off the clock trees would be an
-unclocked register at sign-off, and a scan flop off the chains would fail the scan check.
+The layout holds 900 spare gates and 96 spare flops for later changes in metal alone. The flow places
+them right after global placement, ahead of legalization, timing repair and the clock tree.
 
-The place of every cluster in route-2.0 (the centre of its cells, and their spread from it, in um from
-the die origin) is in ``doc/spare_places.csv``, which ``make spare-places`` writes from the final DEF,
-with a picture of the layout with the clusters marked. Its last two columns give, from the ECO's DEF,
-how many spares of each cluster release 2.1 uses and what each computes.
+The gates stand in 90 clusters spread over the core outside the macros, so that every region of about
+26 x 26 um holds some. A cluster holds two INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1 and
+one BUFx4f, all LVT, and a TIELOx1 that holds every spare input low. The outputs are open. The cells of
+cluster N are named ``spareN_0`` to ``spareN_8`` and ``spareN_tie``, on the tie net ``spareN_low``, and all
+of them are dont_touch, so that repair neither sizes nor removes them.
 
-Release 2.1 uses 28 spares: clusters spare8, spare30, spare50 and spare72 (seven, seven, seven and six
-spares, beside the deskew reader's registers of PHYs 3, 2, 1 and 0) and the AOI22x1 of spare66. 872
-remain: 172 INVx2, 172 NAND2x1, 176 NOR2x1, 86 AOI22x1, 86 OAI22x1 and 90 BUFx4f, and 85 clusters are
-untouched. In the used clusters the tie cells, the BUFx4f and the spares named in the table with no
-function are still free.
+The flops are DFFHQNx1, the kind that the functional registers use, each with D on a tie cell of its own
+(``NAME_tie`` on ``NAME_low``) and QN open. 64 are on the core clock (``spare_flop_core_0`` to ``_63``)
+and 8 on each receive clock (``spare_flop_rx0_0`` to ``spare_flop_rx3_7``). Each domain's registers are
+split into as many parts as it has spare flops, and each flop stands among the registers of its part, so
+that core flops lie with the core logic and receive flops in their PHY's band. Their clock pins join the
+domain's clock before the tree is built, so the tree builder balances them with the domain's registers
+and they count in its skew and insertion figures (skew schedule). They are dont_touch from the tree
+stage on.
+
+The number and kinds follow from the register fixes that a metal change might need. A fix of the deskew
+reader's search or wait per PHY takes up to eight bits of state for each of the four PHYs (a counter of
+the wait or a flag of the window, as the candidates of release 2.1 did), 32 core flops beside the
+reader; a fix of the packer's gearbox count or its issue limit takes up to 16. The 64 core flops cover
+one of each with room for their pipeline. A fix in a receive unit (a lock or CRC counter bit, a held
+flag) takes a few bits per PHY, which the 8 flops of each band cover. A larger change, such as the
+search of release 3.0 with about 40 new registers per PHY, needs a new implementation. The flops have no
+reset: a fix that needs one takes it through a spare gate from the domain's synchronized reset.
+
+The spare flops are not on the scan chains. A spare flop with D tied and QN open holds nothing that a
+chain could test until a change uses it, and a chain through it would need its D on a scan mux that the
+change would then have to break. The scan shift simulation (``make scan-check``) covers the 16 chains,
+which hold every functional register but the reset synchronizers, and not the spare flops. A change that
+uses a spare flop leaves it outside the chains, and its logic stays untested by scan.
+
+A change takes a spare's inputs off its tie net and wires its output in metal only. The place of every
+spare in route-3.0 (in um from the die origin, with the cluster's centre and spread for the gates and the
+domain for the flops) is in ``doc/spare_places.csv``, which ``make spare-places`` writes from the final
+DEF, with a picture of the layout with the spares marked. Its last column gives, from an ECO's DEF where
+one has been built, what each spare computes. Release 3.0 uses none.
 
 .. image:: ../runs/img/bellis_gmp_spares.png
    :width: 300
-   :alt: spare clusters in blue over the placed cells, macros in grey, the north input registers in red
+   :alt: spare clusters and spare flops over the placed cells, macros in grey
 
 Hand-off views
 --------------
 
-``make views`` builds the views into ``build/views/`` from the final layout of release 2.1 that ``make
-eco`` leaves in ``build/eco/flow/`` (``VIEWS_FLOW_DIR=build/flow`` gives release 2.0's). It never
-rebuilds the layout and fails when the layout is missing. Each Liberty and SPEF
+``make views`` builds the views into ``build/views/`` from the flow's final layout in ``build/flow/``
+(``VIEWS_FLOW_DIR`` names another, such as an ECO's). It never rebuilds the layout and fails when the
+layout is missing. Each Liberty and SPEF
 corner is written in a session of its own with only that corner's libraries loaded. The target ends with
 a read-back check (``build/views/check.txt``), which compares the LEF pins with ``doc/pin_order.csv``, the
 model arcs with the port budgets, and the slack of the netlist with its SPEF with the layout's own.
@@ -608,18 +627,14 @@ inputs.
      - ``bellis_gmp.odb``, ``bellis_gmp.def``
      - copies of the final layout
 
-On the views of release 2.0 (route-2.0) every check passed. The LEF holds 1,490 signal pins in the order,
-side and layer of its pin order file, and each model holds 1,110 setup, 1,105 hold and 712
-clock-to-output arcs. The worst setup slack at SS is 22.88 ps from the views against 22.70 ps from the
-layout's own report, and the worst hold slack at FF 13.78 ps against 14.00 ps. Both are the flow's
-own timing of the layout, which read setup 7.1 ps lower and hold 2.4 ps higher than sign-off (+29.8 ps
-and +11.6 ps, run signoff-2.0).
-
-``make views`` from a clean checkout of release 2.1 (run views-2.1) built the views from the ECO's
-layout and passed every check. Every figure of the check equals release 2.0's: the pins, the arcs, each
-port's slack from the models and from the netlist with the port drivers, the worst setup at SS (22.88 ps
-from the views, 22.70 ps from the layout) and hold at FF (13.78 and 14.00 ps), and the configuration
-inputs' 101.4 ps. Only the netlist and the SPEF differ, by the 28 new nets (109,217 nets).
+On the views of release 3.0 (run views-3.0, from route-3.0) every check passed. The LEF holds 1,490
+signal pins in the order, side and layer of its pin order file, and each model holds 1,110 setup, 1,105
+hold and 712 clock-to-output arcs, as in release 2.0. The worst setup slack at SS is 37.76 ps from the
+views against 37.30 ps from the layout's own report, and the worst hold slack at FF 13.81 ps against
+14.10 ps. Both are the flow's own timing of the layout. The configuration inputs keep 68.7 ps of setup
+at SS with the budget's port driver (101.4 ps in release 2.0) and 36.0 ps of hold at FF. The worst port
+input at FF keeps 29.3 ps of hold from the models and 20.2 ps from the netlist with the port drivers, and
+the worst output 37.5 and 39.7 ps.
 
 The views cannot express the following:
 

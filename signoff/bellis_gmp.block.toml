@@ -34,6 +34,11 @@ reason = "Gray row pointers of each deskew macro and the Gray round counter, eac
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["gen_phy[*].u_deskew_buffer.mark_written"]
+reason = "mark toggle of each deskew buffer, flipping once an overhead frame a receive cycle before the mark's row pointer steps, through a two-flop synchronizer beside the pointers; the reader holds its clock of the newest mark at zero for the cycles in which the two may resolve in either order, so no decision rests on their order"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["gen_phy[*].u_rx_unit.calendar_in_use"]
 reason = "calendar in use of each receive unit, a level that changes once per switch, through a two-flop synchronizer so that the mapper's commit sees a switch without the status handshake's delay"
 

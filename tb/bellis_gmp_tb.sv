@@ -1531,13 +1531,22 @@ module bellis_gmp_tb;
 
   task automatic test_switch();
     int switch_frame;
+    int aligned;
+    int equipped;
+    int cm;
+    int fill;
     for (int n = 0; n < 4; n++)
       tx_offset[n] = random_below(100);
     setup_common(481, make_calendar(74, seed, -1), 100.0);
     power_up(4000);
     events_clear();
     cm_expect(74, 74, 1);
-    partial_request(4'b1110, make_calendar(77, seed, -1), 8);
+
+    // the other calendar steps E away from the side of the target that the fill is on. a CR taken
+    // from the decoy word then aims the fill at least 18 words from where it sits, and Cm leaves the
+    // window by two or more, whatever fill the start left
+    group_read(aligned, equipped, cm, fill);
+    partial_request(4'b1110, make_calendar((fill < FILL_TARGET) ? 71 : 77, seed, -1), 8);
     switch_step(74, 77, seed);
     switch_step(77, 74, seed);
     set_rx_ppm(-100.0);

@@ -640,6 +640,32 @@ simulate.
      - fixed
      - ``make restart-skew`` (group ``lategap``, ph2 and ph3 at 428 blocks failed before the fix)
 
+   * - 7
+     - Found by the mutants check of release 3.0: mutant 109 (the row compare of row 90's tag write in
+       PHY 3's buffer stuck at 1) survives. When macro 0, 1 or 2 writes row 90 while macro 3 writes row
+       89, it copies row 89's macro-3 tag over row 90's. That entry is still unread only when macro 3
+       holds all 128 rows, and then the next write of macro 3 overflows and the group realigns, so the
+       wrong tag reaches the ports only if the writer pauses long enough for the reader to release the
+       entry first.
+     - low
+     - No bench step builds a full macro 3 at row 90 with a pause and differing tags. A model check of
+       the buffer with the mutant's register beside it failed on its bad input (the compare of macro 0
+       at row 1) in 23 s, but its proof stayed undecided after 900 s twice, so it is not in the project.
+       In simulation the overwrite of an unread entry was seen only in the overflow step of ``+test=skew``,
+       with equal tags, followed by the realignment.
+     - open
+     - the mutants check (survivor 109)
+   * - 8
+     - Seen in a bounded run of that model, not on the block: a core reset released within about two
+       receive cycles of a receive reset reaches the receive side late, because its synchronizer is held
+       in reset by the receive reset, so the write side is cleared after the read side has left reset.
+       With the model's looser release rule the read pointer ended a row ahead of the write pointer.
+     - low
+     - None yet. Whether the reader releases a row in that window is untested; the core-reset runs
+       release the two resets apart.
+     - open
+     - no run on the block
+
 The review read the requirements, the specification and the change to the three files of the reader, the
 buffer and the top, and worked through a restart one row before and one row after the earliest mark, a
 restart in a marker gap, two restarts in a frame, a receive reset in mid-round, a core reset, the toggle's

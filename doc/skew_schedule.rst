@@ -8,10 +8,10 @@ configuration inputs reach. This document lists each offset as a timing exceptio
 which tap, the path that it serves, its slack and its reason. The limits come from the Bellis-GMP
 specification, section "Clock trees and skew schedule".
 
-The figures below are those of the routed layout of release 2.0 (route-2.0). Release 2.0 is a new
-implementation inside the outline, pins and macro places of release 1.0, with new synthesis, placement,
-clock trees and routing. Its trees and branches were built anew, so no figure of releases 1.0 and 1.1
-carries over.
+The figures below are those of the routed layout of release 3.0 (route-3.0), except where a section
+names release 2.0's layout (route-2.0). Releases 2.0 and 3.0 are new implementations inside the outline,
+pins and macro places of release 1.0, with new synthesis, placement, clock trees and routing, so their
+trees and branches were built anew each time.
 
 Construction
 ------------
@@ -65,13 +65,14 @@ as the macro pins.
 Offsets
 -------
 
-Figures are from run route-2.0, the routed layout of release 2.0 built by ``make flow`` (layout written
-at 2026-12-24 10:36:34 UTC), measured by ``make skew-report``. The wires were extracted from the routed
+Figures are from run route-3.0, the routed layout of release 3.0 built by ``make flow`` (layout written
+at 2026-12-25 06:18:31 UTC in the clean checkout of make signoff, equal to route-3.0), measured by ``make
+skew-report``. The wires were extracted from the routed
 layout once and read back as SPEF, and each corner was timed in a session of its own with only that
 corner's Liberty loaded, in functional mode. Offsets are the range over the branch's pins. Slack is the
 worst over the branch's paths, in ps, with 5% OCV, uncertainty and the derated macro view. Every offset
-lies within the +/-100 ps limit at both corners. At SS the branches lie 54.6 to 86.7 ps ahead, and at
-FF 35.4 to 67.5 ps ahead.
+lies within the +/-100 ps limit at both corners. At SS the branches lie 46.5 to 85.8 ps ahead, and at
+FF 27.5 to 59.2 ps ahead. The 96 spare flops are counted with their domains' registers.
 
 .. list-table::
    :header-rows: 1
@@ -89,105 +90,105 @@ FF 35.4 to 67.5 ps ahead.
      - hold FF
    * - deskew write, PHY 0
      - ``wclk`` of ``gen_phy[0].u_deskew_buffer`` banks 0 to 3
-     - ``macro_clock_tap_0`` behind two delay cells, ``clk_rx0`` mux
+     - ``macro_clock_tap_0`` behind one delay cell, ``clk_rx0`` mux
      - write registers in the pair channels to macro write pins
-     - -70.1 to -61.6
-     - -47.1 to -41.2
-     - 2108.0
-     - 2247.4
-     - 82.4
-     - 21.9
+     - -72.1 to -63.4
+     - -47.4 to -41.2
+     - 2153.5
+     - 2281.0
+     - 85.5
+     - 25.0
    * - deskew write, PHY 1
      - ``wclk`` of ``gen_phy[1].u_deskew_buffer``
      - ``macro_clock_tap_2`` behind one delay cell, ``clk_rx1`` mux
      - as PHY 0
-     - -66.9 to -59.0
-     - -44.1 to -38.8
-     - 2094.7
-     - 2243.4
-     - 83.6
-     - 22.6
+     - -85.8 to -77.7
+     - -58.7 to -53.3
+     - 2094.5
+     - 2244.5
+     - 109.4
+     - 40.5
    * - deskew write, PHY 2
      - ``wclk`` of ``gen_phy[2].u_deskew_buffer``
      - ``macro_clock_tap_4`` behind one delay cell, ``clk_rx2`` mux
      - as PHY 0
-     - -84.7 to -78.9
-     - -55.5 to -52.5
-     - 2100.8
-     - 2249.1
-     - 91.0
-     - 31.9
+     - -77.2 to -71.1
+     - -49.8 to -46.5
+     - 2107.1
+     - 2252.0
+     - 87.4
+     - 25.5
    * - deskew write, PHY 3
      - ``wclk`` of ``gen_phy[3].u_deskew_buffer``
-     - ``macro_clock_tap_6`` behind one delay cell, ``clk_rx3`` mux
+     - ``macro_clock_tap_6`` behind two delay cells, ``clk_rx3`` mux
      - as PHY 0
-     - -73.8 to -73.5
-     - -47.7 to -47.4
-     - 2091.1
-     - 2246.4
-     - 90.9
+     - -70.1 to -69.7
+     - -49.3 to -48.9
+     - 2091.6
+     - 2238.9
+     - 82.9
      - 27.2
    * - deskew read, PHY 0
      - ``rclk`` of ``gen_phy[0].u_deskew_buffer`` banks 0 to 3
-     - ``macro_clock_tap_1`` behind two delay cells, ``clk_core`` mux
+     - ``macro_clock_tap_1`` behind one delay cell, ``clk_core`` mux
      - read address and enable to macro; macro read data to the read registers
-     - -82.0 to -74.4
-     - -65.2 to -60.4
-     - 230.3 / 350.7
-     - 364.3 / 385.8
-     - 101.0 / 95.3
-     - 48.5 / 113.6
+     - -82.4 to -75.5
+     - -59.2 to -55.2
+     - 190.5 / 345.4
+     - 344.0 / 379.1
+     - 97.1 / 95.1
+     - 41.6 / 119.6
    * - deskew read, PHY 1
      - ``rclk`` of ``gen_phy[1].u_deskew_buffer``
      - ``macro_clock_tap_3`` behind one delay cell, ``clk_core`` mux
      - as PHY 0
-     - -86.7 to -79.2
-     - -63.8 to -59.0
-     - 238.1 / 316.4
-     - 380.5 / 365.2
-     - 111.9 / 84.3
-     - 48.3 / 109.6
+     - -69.0 to -62.0
+     - -47.8 to -43.3
+     - 221.3 / 311.2
+     - 381.9 / 355.4
+     - 74.9 / 106.6
+     - 27.2 / 129.6
    * - deskew read, PHY 2
      - ``rclk`` of ``gen_phy[2].u_deskew_buffer``
-     - ``macro_clock_tap_5`` behind one delay cell, ``clk_core`` mux
+     - ``macro_clock_tap_5``, ``clk_core`` mux
      - as PHY 0
-     - -68.2 to -60.3
-     - -47.3 to -42.0
-     - 281.5 / 333.0
-     - 404.3 / 362.1
-     - 83.0 / 96.0
-     - 26.9 / 122.5
+     - -79.4 to -73.2
+     - -46.4 to -42.7
+     - 243.4 / 306.6
+     - 391.4 / 348.6
+     - 100.0 / 97.0
+     - 32.2 / 126.9
    * - deskew read, PHY 3
      - ``rclk`` of ``gen_phy[3].u_deskew_buffer``
      - ``macro_clock_tap_7``, ``clk_core`` mux
      - as PHY 0
-     - -76.3 to -69.8
-     - -48.8 to -45.1
-     - 253.5 / 298.3
-     - 394.5 / 347.9
-     - 97.8 / 97.3
-     - 31.8 / 126.9
+     - -60.5 to -54.5
+     - -34.4 to -31.3
+     - 112.9 / 297.4
+     - 321.6 / 339.3
+     - 77.0 / 114.0
+     - 15.0 / 142.1
    * - elastic buffer
      - ``wclk`` and ``rclk`` of ``u_elastic_buffer`` banks 0 to 3
      - ``macro_clock_tap_8``, ``clk_core`` mux
      - packer to macro write and read pins; macro read data to the mapper
-     - -56.1 to -54.6
-     - -36.4 to -35.4
-     - 111.3 / 291.6
-     - 317.9 / 317.4
-     - 70.9 / 121.6
-     - 14.4 / 142.8
+     - -50.4 to -46.5
+     - -30.8 to -27.5
+     - 133.3 / 299.2
+     - 322.6 / 310.6
+     - 73.5 / 127.0
+     - 14.4 / 148.2
    * - north inputs
      - ``CLK`` of 35 registers of ``u_config_unit``, ``in_data`` (32), ``in_valid``, ``in_last`` and
        ``cfg_out_valid``
      - ``port_clock_tap_0`` behind four delay cells, ``clk_core`` mux
      - configuration inputs to the registers, and the registers onward
-     - -76.2 to -74.3
-     - -67.5 to -65.4
-     - 67.4 / 34.2
-     - 134.8 / 189.4
-     - 36.1 / 41.6
-     - 15.8 / 15.2
+     - -62.0 to -59.6
+     - -54.6 to -52.0
+     - 68.7 / 70.8
+     - 150.0 / 194.9
+     - 40.9 / 40.9
+     - 15.3 / 14.6
 
 Where two slacks are given, the first is for paths into the branch's macros or registers and the second
 for paths out of them. The write side of the deskew macros has no path out.
@@ -208,45 +209,45 @@ as well as its registers. Every skew is within 60 ps and every insertion delay w
      - insertion SS
      - insertion FF
    * - ``clk_core``
-     - 7811
-     - 275.3
-     - 181.5
-     - 18.8
-     - 15.2
-     - 289.2
-     - 191.3
+     - 8037
+     - 256.8
+     - 166.3
+     - 16.2
+     - 15.9
+     - 266.6
+     - 175.2
    * - ``clk_rx0``
-     - 3357
-     - 226.0
-     - 145.2
-     - 13.8
-     - 18.2
-     - 232.7
-     - 155.7
+     - 3366
+     - 215.9
+     - 138.8
+     - 14.7
+     - 10.5
+     - 221.1
+     - 143.8
    * - ``clk_rx1``
-     - 3357
-     - 224.5
-     - 148.3
-     - 25.4
-     - 14.8
-     - 238.5
-     - 155.9
+     - 3366
+     - 244.4
+     - 163.3
+     - 18.5
+     - 19.3
+     - 255.5
+     - 175.2
    * - ``clk_rx2``
-     - 3357
-     - 264.1
-     - 174.7
-     - 10.4
-     - 15.0
-     - 270.1
-     - 183.8
+     - 3366
+     - 258.2
+     - 170.0
+     - 13.4
+     - 14.2
+     - 264.0
+     - 176.2
    * - ``clk_rx3``
-     - 3357
-     - 274.6
-     - 184.9
-     - 11.1
-     - 11.8
-     - 280.6
-     - 190.7
+     - 3366
+     - 285.2
+     - 193.3
+     - 12.8
+     - 18.3
+     - 289.8
+     - 200.6
 
 Reasons
 -------
@@ -286,17 +287,24 @@ Known shortfalls
 Branches short of the planned offset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-In run route-2.0, every pin of the PHY 2 read branch (60.3 to 68.2 ps ahead) and of the elastic buffer
-branch (54.6 to 56.1 ps) comes out short of the planned 70 ps at SS, and so do some pins of the PHY 3
-read branch (69.8 to 76.3 ps). Of the write branches, every pin of PHY 1 (59.0 to 66.9 ps) and some pins
-of PHY 0 (61.6 to 70.1 ps) are short. The other branches lead by up to 86.7 ps (PHY 1 read), which is
-more than the 82 ps at which the construction adds delay cells, though within the limit. The port branch
-lies 74.3 to 76.2 ps ahead, inside its window of 60 to 80 ps. The delay cells are chosen anew in every
-layout run on placement estimates, so the set of short branches can change from run to run.
+In run route-3.0, every pin of the PHY 1 read branch (62.0 to 69.0 ps ahead), of the PHY 3 read branch
+(54.5 to 60.5 ps) and of the elastic buffer branch (46.5 to 50.4 ps) comes out short of the planned 70 ps
+at SS, and so do some pins of the PHY 0 write branch (63.4 to 72.1 ps) and of the PHY 3 write branch
+(69.7 to 70.1 ps). The other branches lead by up to 85.8 ps (PHY 1 write), which is more than the 82 ps
+at which the construction adds delay cells, though within the limit. The port branch lies 59.6 to 62.0 ps
+ahead, 0.4 ps short of its window of 60 to 80 ps at its latest register on the routed wires, and its
+setup at SS is 68.7 ps. Every slack around the short branches is positive (table above). The delay cells
+are chosen anew in every layout run on placement estimates, so the set of short branches changes from run
+to run: in route-2.0 they were the PHY 2 and PHY 3 read branches, the elastic buffer and the PHY 0 and
+PHY 1 write branches.
+
+The causes were traced on route-2.0, and they are the same kinds in route-3.0, where the PHY 3 read and
+elastic buffer branches again hang on the mux output with no delay cell.
 
 A branch is built from the mux output, its own tap buffer and its own small tree, with delay cells ahead
 of the tap where the branch is too early. The mux output is the earliest tap of the tree, so a branch can
-never arrive before the mux plus its own buffer and tree. At SS the ``clk_core`` mux output is reached at
+never arrive before the mux plus its own buffer and tree. In route-2.0, at SS the ``clk_core`` mux output
+is reached at
 85.4 ps and the register tree takes a further 189.9 ps to the nominal latency of 275.3 ps. The short
 branches take the following times from the mux output to their pins at SS (``skew_slow.tsv`` of
 route-2.0, source, tap input and tap output arrivals). The time to the tap input includes the delay

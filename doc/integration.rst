@@ -651,7 +651,7 @@ The views cannot express the following:
 Open items
 ----------
 
-The full sign-off run on the layout of release 2.1 (signoff-2.1) passed every check, frozen and equiv
+The full sign-off run on the layout of release 3.0 (signoff-3.0) passed every check, frozen and equiv
 among them, and the project's own scripts pass, among them the scan shift through all 16 chains on the
 final netlist. These items of the specification's function stay open in ``signoff/pending``:
 
@@ -662,12 +662,9 @@ final netlist. These items of the specification's function stay open in ``signof
   specification, section Calendar switch). A larger switch is carried without loss while the deskew
   buffers hold the excess, but its Cm may take longer than two frames to settle, and a downward one can
   underflow the elastic buffer.
-* The PHYs of a group align at every search only while their group skew stays within 421.5 core
-  periods (269.8 ns), although each deskew buffer holds 512 blocks (328 ns). Up to 428 core periods
-  (273.9 ns) align when the reader finds the latest PHY's mark at once: after a reset, and with the
-  latest PHY at up to 17 slots. After a restart of the search (a receive reset, a realignment or a
-  change of the PHY map) a fully equipped latest PHY's group can miss frames from 423.5 core periods and
-  raise ``skew_alarm`` for up to 14 overhead frames before a marker gap lets it align. A restart that
-  comes after the earliest PHY's mark of a frame loses that frame at any skew and aligns at the next one
-  (interface specification, section Skew). The PCS and the line must keep the skew of a group inside
-  269.8 ns, marker gaps included, for alignment at every search.
+* The PHYs of a group align at every search, after a reset and after a restart, while their group skew
+  stays within 428 core periods (273.9 ns), although each deskew buffer holds 512 blocks (328 ns). A
+  restart in the last ten or so cycles before the latest PHY's mark can lose that frame from a skew of
+  about 418 core periods, and the group then aligns at the next frame (interface specification, section
+  Skew). The PCS and the line must keep the skew of a group inside 273.9 ns, marker gaps included, for
+  alignment at every search.

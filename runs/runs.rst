@@ -44,6 +44,13 @@ signoff-2.0          2026-12-24  sign-off        +29.8     0           +11.6    
 release-2.0          2026-12-24  release         +29.8     0           +11.6    0 short   0          16,349 + 5,618
 eco-2.1              2026-12-24  GDS             +22.7     0           +14.0    0 short   0          16,349 + 5,618
 signoff-2.1          2026-12-25  release         +29.8     0           +11.6    0 short   0          16,349 + 5,618
+synthesis-3.0-a1     2026-12-25  synthesis       -38.3     -601        not run  not run   not run    19,115
+place-3.0-a1         2026-12-25  placement       +15.8     0           -16.5    not run   not run    not read
+route-3.0-a1         2026-12-25  GDS             +26.8     0           +14.1    0 short   0          16,612 + 5,618
+synthesis-3.0        2026-12-25  synthesis       -34.9     -2,893      not run  not run   not run    18,987
+place-3.0            2026-12-25  placement       +16.0     0           -13.7    not run   not run    not read
+route-3.0            2026-12-25  GDS             +37.3     0           +14.1    0 short   0          16,525 + 5,618
+signoff-3.0          2026-12-25  sign-off        +47.3     0           +10.7    0 short   0          16,525 + 5,618
 ===================  ==========  ==============  ========  ==========  =======  ========  =========  =========
 
 The synthesis runs are described in the first synthesis record, the placement trial in its own
@@ -105,3 +112,8 @@ stage's own slack on extracted wires; it adds, removes, resizes and moves no cel
 release 2.0's. signoff-2.1 is the full sign-off run on it with the ECO's configuration and the release
 bars, inside ``make signoff`` from a clean checkout (SIGNOFF PASS, record within 2% of runs/signoff.csv).
 
+synthesis-3.0-a1, place-3.0-a1 and route-3.0-a1 are attempt 1 of the row search (db649e8), and
+synthesis-3.0, place-3.0, route-3.0 and signoff-3.0 the release (run record "Release 3.0", section The
+search). The synthesis estimate of release 3.0 reads worse than attempt 1's in total because its worst
+paths, in the equipped list, vary from one synthesis to the next; the placed and routed slack is better.
+restart-3.0, sweep-3.0, calendar-3.0 and views-3.0 are the simulation runs and the views of that record.

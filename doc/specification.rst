@@ -790,7 +790,7 @@ for that ECO. Release 2.0 builds the second and third from the RTL in a new synt
 tree and routing, inside the same die, pins, pin order, macro places and power grid. The fourth lets the
 deskew reader's backlog skip run on to within two rows of the writer, for finding
 1 of the review of the deskew change and the restarted searches that it fails, recorded in the run record
-Release 2.1. It is a patch in eco/ on release 2.0's RTL, carried into release 2.0's routed layout in metal
+Release 2.1. It was a patch in eco/ on release 2.0's RTL, carried into release 2.0's routed layout in metal
 alone on its spare cells. The fifth replaces that skip by the row search of section Deskew reader, for findings
 1 and 2 of the review of the restart fix, recorded in the run record Release 3.0. Release 3.0 builds it
 from the RTL in a new synthesis, placement, clock tree and routing, inside the same die, pins, pin order,

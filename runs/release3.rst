@@ -87,8 +87,9 @@ sign-off bench, coverage, mutants                      20 of 20; coverage passed
 ``tb/skew_sweep.sh`` (sweep-3.0)                       896 runs, no overflow up to 456; aligned at once
                                                        up to 429, after ``skew_alarm`` in 4 of 8 runs
                                                        from 430 to 433, never from 434
-``make equivalence-bad``                               the netlist with ``odu_valid``'s buffer made an
-                                                       inverter: NOT-EQUIVALENT, exit 1, about 2 min
+``make equivalence-bad``                               route-3.0's netlist with ``odu_valid``'s buffer
+                                                       made an inverter: NOT-EQUIVALENT, exit 1, 3.8 min
+                                                       (release 2.1's ECO netlist: the same in 2 min)
 =====================================================  ================================================
 
 The restart run now starts every case from a group aligned at a lower skew and raises the skew while
@@ -174,8 +175,9 @@ orientation of release 1.0's DEF and every strap and via of the grid from M5 to 
 Sign-off
 --------
 
-``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean checkout of c8bfb92, alone on the machine but
-for the last 12 minutes of its own scripts, built the layout, rebuilt release 1.0's layout from its commit
+``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean checkout of c8bfb92, with a layout check and a
+mutants run of the same design beside it for part of its sign-off run and the CI run beside its last 16
+minutes of own scripts, built the layout, rebuilt release 1.0's layout from its commit
 as the start of the frozen check, and ran the full sign-off (run signoff-3.0)::
 
     PASS  lock         2 of 2 items passed, 0 s
@@ -374,3 +376,38 @@ Views
 integration notes, section Hand-off views). The configuration inputs keep 68.7 ps of setup at SS and
 36.0 ps of hold at FF with the budget's port driver. The worst setup at SS from the views is 37.76 ps
 against the layout's 37.30 ps, and hold at FF 13.81 ps against 14.10 ps. The views took 4 minutes.
+
+Release run
+-----------
+
+RELEASE_RUN_TEXT
+
+CI run
+------
+
+``bash .ci/run`` on a clean clone of 4eaf55c with an empty HOME took 34 minutes (``ci: 33 min`` for ``make
+ci``) and printed ``10 passed, 0 failed``: bench with coverage and mutants, synthesis, the layout to GDS,
+release 1.0's base, the early checks on the placed layout, frozen, placement, macros, grid, routing,
+antenna and slack on the routed layout, the floorplan and scan check, the footprint check, the bump
+sources and equivalence of the routed netlist with the RTL. The commits after 4eaf55c change only
+records, documents and runs/signoff.csv.
+
+Not run or not judged
+---------------------
+
+* No chip-level timing with the views of release 3.0 was run, and the 4 to 6 ps by which the chip's flat
+  timing read a block's hold worse than the block alone, which the 8 ps goal allows for, was not measured
+  again.
+* The race between the mark toggle and the row pointers (design review, review of the row search,
+  finding 1) is fixed by the order of the two, which no RTL run can show, since the simulator's
+  synchronizers resolve at once. Finding 2 has no directed case either.
+* The late search after a realignment just before the latest mark (finding 3) is open and stated as a
+  known limit; no run builds it.
+* Mutant 109 survives with neither a bench step nor a decided proof (finding 7), and the reset corner of
+  finding 8 was seen only in a model, not on the block.
+* The spare flops moved with the repair after the tree (section Spare flops). The metal-only ECO stage has
+  not run on release 3.0, since there is no patch, and mapping a change onto a spare flop is not built.
+* The reset runs made 286 cases against 290 in release 2.1, as their random transfers fell; the count is
+  not judged.
+* Power and IR drop rest on the macro's typical-only view and the 1.8 mW per macro of the specification.
+

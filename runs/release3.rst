@@ -257,8 +257,8 @@ power split: macros / clock tree / registers    156.8 mW of macros           156
 / combinational                                                              (leakage 2.8 mW)
 wire length                                     910,926 um                   919,670 um
 coverage, lines / branches                      99.77% / 98.03%              99.77% / 98.06%
-mutants, all / control                          29 of 30 / 20 of 20          28 of 30 / 19 of 20 (29 of 30
-                                                                             with the testbench of 7f57553)
+mutants, all / control                          29 of 30 / 20 of 20          28 of 30 / 19 of 20; 29 of 30 in
+                                                                             release-3.0 (testbench of 7f57553)
 DRC, router, opens and shorts                   0, 0, 0 and 0                0, 0, 0 and 0
 ==============================================  ===========================  ===========================
 
@@ -380,7 +380,49 @@ against the layout's 37.30 ps, and hold at FF 13.81 ps against 14.10 ps. The vie
 Release run
 -----------
 
-RELEASE_RUN_TEXT
+``signoff run signoff/bellis_gmp.toml --release`` in the same checkout, moved on to 0f71748 (which adds
+the testbench step for mutant 27, the figures of signoff-3.0 in runs/signoff.csv and documents), on the
+same layout with the release bars and those figures as the record (run release-3.0), alone on the
+machine, 46 minutes::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 46 s
+    PASS  size         2 of 2 items passed, 46 s
+    PASS  structure    6 of 6 items passed, 56 s
+    PASS  grid         7 of 7 items passed, 76 s
+    PASS  design       14 of 14 items passed, 88 s
+    PASS  bench        20 of 20 items passed, 106 s
+    PASS  macros       7 of 7 items passed, 112 s
+    PASS  equiv        6 of 6 items passed, 187 s
+    PASS  coverage     3 of 3 items passed, 208 s
+    PASS  crossings    12 of 12 items passed, 223 s
+    PASS  frozen       4 of 4 items passed, 276 s
+    PASS  parasitics   3 of 3 items passed, 342 s
+    PASS  electrical   13 of 13 items passed, 343 s
+    PASS  slack        45 of 45 items passed, 350 s
+    PASS  corners      11 of 11 items passed, 351 s
+    PASS  lvs          7 of 7 items passed, 450 s
+    PASS  power        8 of 8 items passed, 931 s
+    PASS  rtl          7 of 7 items passed, 984 s
+    PASS  routing      6 of 6 items passed, 1065 s
+    PASS  gatesim      24 of 24 items passed, 1082 s
+    PASS  drc          3 of 3 items passed, 1085 s
+    PASS  ir           2 of 2 items passed, 1091 s
+    PASS  mutants      2 of 2 items passed, 1238 s
+    PASS  exceptions   3 of 3 items passed, 2760 s
+    PASS  clocks       22 of 22 items passed, 2761 s
+    PASS  constrained  19 of 19 items passed, 2761 s
+    PASS  sdc          25 of 25 items passed, 2762 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bellis_gmp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Mutants read 29 of 30 and 19 of 20 there, with survivors 21 (proved by ``make mutant-proof``) and 109
+(open, design review finding 7). Setup at SS (+47.3 ps) and hold at FF (+10.7 ps) equal signoff-3.0's.
 
 CI run
 ------

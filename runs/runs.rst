@@ -51,6 +51,7 @@ synthesis-3.0        2026-12-25  synthesis       -34.9     -2,893      not run  
 place-3.0            2026-12-25  placement       +16.0     0           -13.7    not run   not run    not read
 route-3.0            2026-12-25  GDS             +37.3     0           +14.1    0 short   0          16,525 + 5,618
 signoff-3.0          2026-12-25  sign-off        +47.3     0           +10.7    0 short   0          16,525 + 5,618
+release-3.0          2026-12-25  release         +47.3     0           +10.7    0 short   0          16,525 + 5,618
 ===================  ==========  ==============  ========  ==========  =======  ========  =========  =========
 
 The synthesis runs are described in the first synthesis record, the placement trial in its own

@@ -117,7 +117,15 @@ and the derived size limit (6 slots up and 3 down at the highest rate) is unchan
 
 The mutants check drew a different set on the new RTL. Survivor 21 is the known one, which ``make
 mutant-proof`` proves changes no output. Survivors 27 (``request_q`` of PHY 0's receive unit stuck at 1
-in the detect branch) and 109 (the row compare of one tag row stuck at 1) are new: MUTANT_TEXT
+in the detect branch) and 109 (the row compare of one tag row stuck at 1) are new. For 27 the switch test now
+loads the other calendar with E stepped away from the side of the target that the fill is on, so a CR
+taken from a word with ``pcs_valid`` low moves Cm out of its window whatever fill the start left. The
+mutant, rebuilt in a copy of the RTL, failed the new step (two frames with Cm outside its window), and
+the release run below caught it (29 of 30). For 109 no bench step was written. It overwrites the macro-3 tag of row 90 in PHY
+3's buffer only in a write in which macro 3 writes row 89, and that entry is still unread only when macro
+3 holds all 128 rows. A model check of the buffer with the mutant's register beside it failed on its bad
+input in 23 s, but the proof itself was still undecided after 900 s in two runs, so it was not added to
+the project. 109 stays a survivor, and finding 7 of the design review keeps it open.
 
 Design review
 -------------

@@ -133,7 +133,7 @@ ci: tools-present
 # the whole sign-off run and the project's own scripts, outside CI; earlier releases sign off from their
 # own commits. SIGNOFF_RUN_ARGS=--record writes the run's figures
 OWN_CHECKS = flow-route-report flow-check scan-check reset-check reset-runs calendar-switch power-sources-check \
-	skew-report footprint-check marker-gaps restart-skew core-reset-phase mutant-proof
+	skew-report footprint-check marker-gaps restart-skew core-reset-phase reset-together mutant-proof
 signoff: flow $(BASE_DEF)
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
@@ -232,7 +232,7 @@ ECO_BENCH_RUNS = BENCH_RUNS_FILES="$(ECO_BENCH_FILES)" BENCH_RUNS_DIR=$(ECO_DIR)
 ECO_SCAN = SCAN_DB=$(ECO_FLOW)/$(TOP)_final.odb DFT_DIR=$(ECO_DIR)/dft
 
 .PHONY: eco-bench eco-route-report eco-scan-check eco-reset-check eco-reset-runs eco-calendar-switch \
-	eco-marker-gaps eco-restart-skew eco-restart-skew-bad eco-core-reset-phase eco-skew-report
+	eco-marker-gaps eco-restart-skew eco-restart-skew-bad eco-core-reset-phase eco-reset-together eco-skew-report
 
 eco-bench: eco-src
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/ci_eco_bench
@@ -246,7 +246,8 @@ eco-scan-check:
 eco-reset-check:
 	$(MAKE) --no-print-directory reset-check RTL_FILES="$(ECO_RTL_FILES)" DFT_DIR=$(ECO_DIR)/dft
 
-eco-reset-runs eco-calendar-switch eco-marker-gaps eco-restart-skew eco-restart-skew-bad eco-core-reset-phase:
+eco-reset-runs eco-calendar-switch eco-marker-gaps eco-restart-skew eco-restart-skew-bad eco-core-reset-phase \
+	eco-reset-together:
 	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_BENCH_RUNS)
 
 eco-skew-report:

@@ -678,14 +678,15 @@ the timing and area of the new logic, short test spacings in depth or ``LANES`` 
 Directed runs
 -------------
 
-Five sets of runs go beyond the twelve sign-off runs of the testbench. They build the same testbench top
+Six sets of runs go beyond the twelve sign-off runs of the testbench. They build the same testbench top
 with the RTL of the design description and run in four states, or from a random start of every register
 and macro word of the block. Each run prints one line per case, ``case NAME: PASS`` or ``case NAME:
 FAIL`` with its reason and figures, and a count line. A set passes only when its failing cases are
 exactly those that ``signoff/pending`` lists under the set's key. A failing case that is not listed, a
 listed case that passed or did not run, a run that exits with an error or prints no ``BENCH PASS`` line,
 and a missing or doubled case all fail the set. A row of ``signoff/pending`` is the key, one or more case lists
-``GROUP:ITEMS``, where the items are names or integer ranges, and then the reason.
+``GROUP:ITEMS``, where the items are names, integers or integer ranges (an integer may be negative, as in
+``-32--20``), and then the reason.
 
 Each target has an ``eco-`` twin (``make eco-restart-skew`` and so on) that runs the same cases on the
 patched copy of the sources that the metal-only ECO stage builds. Release 2.1 signed off through them.
@@ -716,9 +717,14 @@ Release 3.0 carries no patch, so ``make signoff`` runs the targets themselves.
    * - ``make core-reset-phase``
      - ``+test=core_reset``, a core reset at 16 phases of each receive clock, 64 cases
      - 5 s
-   * - ``make calendar-switch-bad``, ``make reset-runs-bad``, ``make marker-gaps-bad``
+   * - ``make reset-together``
+     - ``+test=reset_together``, the core reset with each receive reset and with all four, released at 65
+       offsets, one run per case, 325 cases
+     - 2 to 4 min
+   * - ``make calendar-switch-bad``, ``make reset-runs-bad``, ``make marker-gaps-bad``,
+       ``make reset-together-bad``
      - the checks fed wrong rows and bad inputs, each of which must fail
-     - 0 s, 11 s and 8 s
+     - 0 s, 11 s, 8 s and 3 s
 
 The cases watch the block from its ports, except for a probe that is built only for these runs. It
 reads the elastic buffer's fill, overflow and underflow and the deskew overflow flags in every core
@@ -884,3 +890,122 @@ phase, so the release is not swept against the receive clocks. The crossing runs
 status handshakes and the write pointer of PHY 1 only, and the read row pointer and round counter crossings
 are not swept. The calendar sweep runs each step size at one of four switch phases and one seed, and the
 stale calendar frames that the deskew buffers absorb are seen only through the fill and the overflow flags.
+
+Resets released together
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=reset_together`` asserts ``rst_core_n`` together with one receive reset (``+target=phy0`` to
+``phy3``) or with all four (``+target=all``) for 41 ns, the minimum length (specification, section
+Minimum reset length), and releases them ``+offset`` core periods apart. The offsets run from -32, with
+the receive reset released 8 receive cycles before the core reset, to +32, with the core reset released
+first, in steps of one core period. Each of the 325 cases is a run of its own from random register and
+macro contents. Its seed is 100 times the target's number (``phy0`` is 1 and ``all`` is 5) plus the
+offset plus 33, and draws the group's end of the ppm range (+100 or -100), the phase of each receive
+clock, each PHY's offset of 0 to 199 blocks and the start, all of which the log prints. An idle start
+holds every reset pin low from the random start, and the receive resets outside the target rise with
+the core reset. A start in traffic brings the group up first and asserts the pair at a random point of
+an overhead frame while data is checked.
+
+.. list-table:: Pass rules of a reset_together case
+   :header-rows: 1
+
+   * - rule
+     - check
+   * - 1, relock and alignment
+     - the reader aligns within 10 overhead frames of the later release
+   * - 2, no row read before it is written
+     - the row check below finds no read or release of a row that was not written since both sides of
+       its buffer were last cleared
+   * - 3, data against the model
+     - the first data word lies in the third ODU frame that starts after the alignment (the second or the
+       fourth when the alignment falls within 8 cycles of a frame start), and from it on every block is
+       checked in order for 20 frames, every stuff word is zero, the JC bytes encode the Cm, the previous
+       Cm and the sum of Cn, and Cm lies within one word of ``L x E x 33 / 2560`` rounded either way
+   * - 4, elastic buffer
+     - no overflow or underflow in any core cycle from the core reset's release on, and neither event bit
+       at the end
+   * - 5, no unknown control output
+     - ``odu_valid``, ``odu_jc``, ``cfg_in_ready``, ``cfg_out_valid`` and ``cfg_out_last`` are known in every
+       core cycle while ``rst_core_n`` is high
+
+The specification gives no single relock time, so rule 1 takes it from the lock rules (interface
+specification, section Frame and multiframe). A PHY locks at the third overhead that it counts and is
+ready at the fourth good overhead with the frame index known. The multiframe starts within three
+overheads of the lock, so the PHY is ready by the ninth overhead at the latest. The first overhead that
+counts comes within one overhead frame of the release, because the settings refresh either moves a
+single candidate or restarts the search (specification, section Resets). The receive unit writes its
+first mark at the overhead that makes it ready, and the group aligns on the marks of that frame
+(interface specification, section Skew), which gives 9 overhead frames plus the refresh, the skew and the
+status crossing, under 10.
+
+The row check is built with the probes. For each macro of each deskew buffer it keeps the set of rows
+written (``bank_write`` and ``bank_row``) since both sides were last cleared (``write_clear`` and
+``read_clear``), and the read side takes a row out of the set when it releases it. In every core cycle a
+``read_enable`` of ``read_row``, or a ``release_row`` of the row that ``read_rows`` points at, must find its
+row in the set. A receive reset clears the write side first, and the read side goes on with rows that it
+already holds until the reset level reaches it, so accesses within 4 core cycles and 1 receive cycle of
+the start of a write side's clear, before the read side is cleared, are not judged. The search's reads of
+the header and mark store (``peek_row``) are not tracked, and the check compares no data.
+
+Rule 5 is weak in these runs. The block is simulated in two states from its random start, and the
+simulator then gives a known value even where the RTL assigns an unknown one, so an unknown output cannot
+arise inside the block. The four-state reset check (``make reset-check``) covers unknown outputs after a
+reset, at one order of release.
+
+The runs use an overhead spacing of 1,001 blocks and 77 slots, as ``+test=start`` and the core reset runs
+do. Lock and readiness count overheads, so the bound of rule 1 is the same in overhead frames at any
+spacing. The spacing stays above the reader's wait of 429 cycles, so marks of neighbouring frames never
+pair, and the offsets of the PHYs stay far inside the tolerated skew. One overhead in 1,001 blocks makes
+``Cm_ff`` run about 0.47 words a frame above the rate at 77 slots, which the fill part holds within its
+dead band. The marker gaps are not applied.
+
+On the RTL of release 3.0 (run reset-together-3.0, ``make reset-together``) all 325 cases pass, and
+``signoff/pending`` holds no ``reset_together`` row. The runs took 129 to 234 s on 4 cores, with the
+machine shared.
+
+.. list-table:: Run reset-together-3.0
+   :header-rows: 1
+
+   * - target
+     - cases passed
+     - aligned after (overhead frames)
+     - first data frame after the alignment
+     - row reads and releases checked per case
+   * - ``phy0``
+     - 65 of 65
+     - 5.07 to 9.10
+     - 2 or 3
+     - 37,118 to 37,207 and 40,533 to 66,628
+   * - ``phy1``
+     - 65 of 65
+     - 5.06 to 9.04
+     - 2 or 3
+     - 37,118 to 37,215 and 40,525 to 65,233
+   * - ``phy2``
+     - 65 of 65
+     - 5.08 to 9.14
+     - 2 or 3
+     - 37,118 to 37,215 and 40,544 to 67,266
+   * - ``phy3``
+     - 65 of 65
+     - 5.07 to 9.14
+     - 3
+     - 37,126 to 37,207 and 40,537 to 68,184
+   * - ``all``
+     - 65 of 65
+     - 5.13 to 9.13
+     - 3
+     - 37,122 to 37,215 and 40,544 to 53,720
+
+The idle starts aligned after 7.00 to 7.18 overhead frames and the starts in traffic after 5.06 to 9.14,
+and the fill stayed at or below 85 words. ``make reset-together-bad`` runs four cases, each drawn with a
+start in traffic, on a copy of the deskew buffer whose ``write_clear`` leaves out ``core_in_reset``, so
+that a read side leaves the core reset while the write side of a PHY whose own receive reset was not
+asserted still holds its pointers. Each fails on rule 2 (for ``phy0`` at offset -1, PHY 1 macro 0 released
+row 0 with the write side at 113 rows and the read side at 0), and the deskew buffer's own assertions
+fail too. On all 325 cases that copy failed 128, every case with a start in traffic and a single receive
+reset, 80 of them on rule 2 and the other 48 on rule 1 alone. A copy whose ``read_clear`` leaves out
+``rx_in_reset`` passed all 325 cases, because in this set the core reset clears every read side and the
+receive reset holds its write side at zero until both are released. That copy is caught by a receive
+reset alone: ``+test=rmin`` with seeds 1 and 2 on it brought no traffic back after the first receive
+reset, and the buffer's own assertions failed.

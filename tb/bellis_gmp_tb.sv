@@ -479,6 +479,7 @@ module bellis_gmp_tb;
   bit  framer_on = 1'b0;
   bit  framer_restart = 1'b0;
   int  framer_cycle = 0;
+  int  framer_frames = 0;
   int  framer_next = 0;
   int  framer_corrupt_pos = -1;
   bit  core_quiet = 1'b1;
@@ -858,6 +859,8 @@ module bellis_gmp_tb;
       end
       request_history[1]  = request && !core_quiet;
       position_history[1] = framer_next;
+      if (request && framer_next == 0)
+        framer_frames++;
       if (request)
         framer_next++;
     end
@@ -3710,6 +3713,333 @@ module bellis_gmp_tb;
     $display("core_reset: %0d cases, %0d passed, %0d failed", cases_run, cases_run - cases_failed, cases_failed);
   endtask
 
+  // resets together
+
+  // rows of each deskew macro written since both sides of its buffer were last cleared. the read
+  // side takes a row out when it releases it, so that a later read needs a new write. a receive
+  // reset clears the write side first, and the read side goes on with rows that it already holds
+  // until the reset level reaches it, within 4 core cycles and 1 receive cycle (specification,
+  // section Minimum reset length), so its accesses in that time are not judged
+`ifdef BENCH_PROBES
+  localparam realtime ROW_CROSSING_NS = 4 * 0.64 + 2.56;
+
+  logic [127:0] row_written [4][4];
+  bit           row_write_cleared [4];
+  bit           row_read_cleared [4];
+  bit           write_in_clear [4];
+  realtime      write_clear_first [4];
+  realtime      write_clear_last [4];
+  realtime      read_clear_last [4];
+  int           row_faults = 0;
+  string        row_first_fault = "";
+  longint       row_reads = 0;
+  longint       row_releases = 0;
+
+  function automatic void row_fault(input int n, input int m, input string access, input int row,
+                                    input logic [7:0] write_rows, input logic [7:0] read_rows);
+    string message = $sformatf("phy %0d macro %0d %s of row %0d before it was written (write rows %0d, read rows %0d; write side out of reset for %0.2f ns, read side for %0.2f ns)",
+                               n, m, access, row, write_rows, read_rows, $realtime - write_clear_last[n],
+                               $realtime - read_clear_last[n]);
+    row_faults++;
+    if (row_faults == 1)
+      row_first_fault = message;
+    if (row_faults <= 4)
+      $display("row check at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : gen_row_check
+    always @(posedge dut.gen_phy[n].u_deskew_buffer.clk_write) begin
+      if (dut.gen_phy[n].u_deskew_buffer.write_clear) begin
+        if (!write_in_clear[n])
+          write_clear_first[n] = $realtime;
+        write_in_clear[n] = 1'b1;
+        row_write_cleared[n] = 1'b1;
+        write_clear_last[n] = $realtime;
+        for (int m = 0; m < 4; m++)
+          row_written[n][m] = '0;
+      end else begin
+        write_in_clear[n] = 1'b0;
+        for (int m = 0; m < 4; m++)
+          if (dut.gen_phy[n].u_deskew_buffer.bank_write[m])
+            row_written[n][m][dut.gen_phy[n].u_deskew_buffer.bank_row[m]] = 1'b1;
+      end
+    end
+
+    always @(posedge dut.gen_phy[n].u_deskew_buffer.clk_read) begin
+      if (dut.gen_phy[n].u_deskew_buffer.read_clear) begin
+        row_read_cleared[n] = 1'b1;
+        read_clear_last[n] = $realtime;
+        for (int m = 0; m < 4; m++)
+          row_written[n][m] = '0;
+      end else if (row_write_cleared[n] && row_read_cleared[n] &&
+                   !(write_clear_first[n] > read_clear_last[n] &&
+                     $realtime - write_clear_first[n] <= ROW_CROSSING_NS)) begin
+        for (int m = 0; m < 4; m++) begin
+          automatic logic [6:0] read_row = dut.gen_phy[n].u_deskew_buffer.read_row[m];
+          automatic logic [6:0] release_row = dut.gen_phy[n].u_deskew_buffer.read_rows[m][6:0];
+          automatic logic [7:0] write_rows = dut.gen_phy[n].u_deskew_buffer.write_rows[m];
+          automatic logic [7:0] read_rows = dut.gen_phy[n].u_deskew_buffer.read_rows[m];
+          assert (!dut.gen_phy[n].u_deskew_buffer.read_enable[m] || row_written[n][m][read_row])
+          else row_fault(n, m, "read", read_row, write_rows, read_rows);
+          assert (!dut.gen_phy[n].u_deskew_buffer.release_row[m] || row_written[n][m][release_row])
+          else row_fault(n, m, "release", release_row, write_rows, read_rows);
+          row_reads += dut.gen_phy[n].u_deskew_buffer.read_enable[m];
+          row_releases += dut.gen_phy[n].u_deskew_buffer.release_row[m];
+          if (dut.gen_phy[n].u_deskew_buffer.release_row[m])
+            row_written[n][m][release_row] = 1'b0;
+        end
+      end
+    end
+  end
+`else
+  int     row_faults = 0;
+  string  row_first_fault = "";
+  longint row_reads = 0;
+  longint row_releases = 0;
+`endif
+
+  // control outputs once the core reset pin is high
+  bit    x_check_on = 1'b0;
+  int    x_faults = 0;
+  string x_first_fault = "";
+
+  always @(negedge clk_core)
+    if (x_check_on && rst_core_n === 1'b1 &&
+        $isunknown({odu_valid, odu_jc, cfg_in_ready, cfg_out_valid, cfg_out_last})) begin
+      x_faults++;
+      if (x_faults == 1)
+        x_first_fault = $sformatf("odu_valid %b, odu_jc %h, cfg_in_ready %b, cfg_out_valid %b, cfg_out_last %b at %0.2f ns",
+                                  odu_valid, odu_jc, cfg_in_ready, cfg_out_valid, cfg_out_last, $realtime);
+    end
+
+  // the core reset and the receive resets of `rx` fall together and are held for the minimum
+  // length; the earlier rises then, and the later `offset` core periods after it (the receive
+  // resets later for a positive offset). the receive resets of `others` rise with the core reset
+  task automatic reset_pair(input logic [3:0] rx, input logic [3:0] others, input int offset,
+                            output realtime core_release, output realtime rx_release);
+    core_quiet  = 1'b1;
+    quiet_edges = 0;
+    rst_core_n  = 1'b0;
+    for (int k = 1; k <= 6; k++)
+      request_history[k] = 1'b0;
+    cm_frame = 0;
+    cm_next  = 0;
+    stream_reset();
+    for (int n = 0; n < 4; n++)
+      if (rx[n])
+        rst_rx_n[n] = 1'b0;
+    #(reset_length);
+
+    if (offset < 0) begin
+      for (int n = 0; n < 4; n++)
+        if (rx[n])
+          rst_rx_n[n] = 1'b1;
+      rx_release = $realtime;
+      #(-offset * core_period);
+    end
+    rst_core_n = 1'b1;
+    for (int n = 0; n < 4; n++)
+      if (others[n])
+        rst_rx_n[n] = 1'b1;
+    core_release = $realtime;
+    if (offset >= 0) begin
+      #(offset * core_period);
+      for (int n = 0; n < 4; n++)
+        if (rx[n])
+          rst_rx_n[n] = 1'b1;
+      rx_release = $realtime;
+    end
+  endtask
+
+  // the core reset and the receive resets of +target (phy0 to phy3, or all) asserted together and
+  // released +offset core periods apart, from a random start of registers and macro contents. the
+  // seed draws the ppm end, the receive clock phases, the phys' offsets and whether the resets hit
+  // the block at power-up (idle) or while it delivers data (traffic)
+  task automatic test_reset_together();
+    localparam int SPACING = 1001;
+    // a phy locks at the third overhead that it counts and is ready at the fourth good one with the
+    // frame index known, which is at most the ninth, because the multiframe starts within three
+    // overheads of the lock. the first overhead that counts comes within a frame of the release, and
+    // the group aligns on the marks of the frame in which the last phy became ready
+    localparam int ALIGN_FRAMES = 10;
+    localparam int DATA_FRAMES = 20;
+    string      target = "all";
+    int         offset = 0;
+    logic [3:0] rx;
+    logic [3:0] others;
+    real        ppm;
+    bit         traffic;
+    realtime    core_release;
+    realtime    rx_release;
+    realtime    late_release;
+    realtime    frame_time;
+    realtime    limit;
+    real        ready_frames [4];
+    real        aligned_frames = -1.0;
+    int         align_frame;
+    int         align_phase = -1;
+    int         data_frame = -1;
+    int         words_before;
+    longint     blocks_before;
+    int         row_faults_before;
+    longint     reads_before;
+    longint     releases_before;
+    bit         aligned;
+    logic [7:0] events;
+    logic [31:0] status;
+    string      reasons = "";
+    string      data_reasons = "";
+    string      line;
+    string      group;
+    void'($value$plusargs("target=%s", target));
+    void'($value$plusargs("offset=%d", offset));
+    group = {"reset_together/", target};
+    if (!PROBES_BUILT) begin
+      fail("the reader and row probes are not built in (BENCH_PROBES)");
+      return;
+    end
+    if (target == "all")
+      rx = 4'b1111;
+    else if (target.len() == 4 && target.substr(0, 2) == "phy" && target[3] >= "0" && target[3] <= "3")
+      rx = 4'b0001 << (target[3] - "0");
+    else begin
+      fail($sformatf("unknown target %s", target));
+      return;
+    end
+
+    // draws
+    ppm = (random_below(2) == 0) ? 100.0 : -100.0;
+    traffic = random_below(2);
+    others = traffic ? 4'b0000 : ~rx;
+    for (int n = 0; n < 4; n++)
+      tx_offset[n] = random_below(200);
+    setup_common(SPACING, make_calendar(77, seed, -1), ppm);
+    $display("reset_together: target %s, offset %0d core periods (%s), seed %0d: %s start, %s ppm, receive clock phases %0.3f %0.3f %0.3f %0.3f ns, phys %0d %0d %0d %0d blocks behind",
+             target, offset, (offset < 0) ? "receive reset released first" : (offset > 0) ?
+             "core reset released first" : "released together", seed, traffic ? "traffic" : "idle",
+             (ppm > 0.0) ? "+100" : "-100",
+             rx_phase[0], rx_phase[1], rx_phase[2], rx_phase[3], tx_offset[0], tx_offset[1], tx_offset[2],
+             tx_offset[3]);
+    start_state_check();
+    reset_pins_fall();
+    streams_start(spacing_now);
+    streams_on = 1'b1;
+    clocks_on  = 1'b1;
+    framer_on  = 1'b1;
+    restart_allowed = 1'b1;
+
+    // power-up, then a point in the traffic
+    if (traffic) begin
+      #(reset_length);
+      rst_core_n = 1'b1;
+      for (int n = 0; n < 4; n++)
+        rst_rx_n[n] = 1'b1;
+      settings_after_reset();
+      settle(3000, 500, "power-up");
+      core_cycles(random_below(SPACING));
+      #((random32() % 640) / 1000.0);
+    end
+
+    // resets
+    restart_allowed = 1'b0;
+    cm_check_on = 1'b0;
+    words_before = data_words;
+    blocks_before = blocks_checked;
+    row_faults_before = row_faults;
+    reads_before = row_reads;
+    releases_before = row_releases;
+    x_faults = 0;
+    probe_clear();
+    probe_on = 1'b1;
+    x_check_on = 1'b1;
+    case_start();
+    fork
+      reset_pair(rx, others, offset, core_release, rx_release);
+      settings_after_reset();
+    join
+    late_release = (core_release > rx_release) ? core_release : rx_release;
+    frame_time = SPACING * core_period;
+
+    // relock and alignment
+    for (int n = 0; n < 4; n++)
+      ready_frames[n] = -1.0;
+    limit = late_release + ALIGN_FRAMES * frame_time;
+    while (!reader_aligned() && $realtime < limit) begin
+      @(negedge clk_core);
+      for (int n = 0; n < 4; n++)
+        if (rx[n] && ready_frames[n] < 0.0 && dut.phy_ready[n] === 1'b1)
+          ready_frames[n] = ($realtime - late_release) / frame_time;
+    end
+    aligned = reader_aligned();
+    if (aligned)
+      aligned_frames = ($realtime - late_release) / frame_time;
+    else
+      reasons = {reasons, $sformatf(", rule 1: not aligned within %0d overhead frames", ALIGN_FRAMES)};
+
+    // data from the first data frame on. the frame that follows the alignment is measured, Cm is
+    // committed at the start of the next and data flows in the one after, the third frame to
+    // start after the alignment. the mapper takes a request through registers and the probe sees
+    // the alignment half a cycle late, so one within eight cycles of a frame start may count for
+    // either frame
+    if (aligned) begin
+      align_frame = framer_frames;
+      align_phase = framer_cycle;
+      while (data_words == words_before && framer_frames < align_frame + 5)
+        @(negedge clk_core);
+      if (data_words == words_before) begin
+        data_reasons = ", rule 3: no data word within five odu frames of the alignment";
+      end else begin
+        data_frame = framer_frames - align_frame;
+        if (!(data_frame == 3 || (data_frame == 2 && align_phase <= 8) ||
+              (data_frame == 4 && framer_length - align_phase <= 8)))
+          data_reasons = {data_reasons, $sformatf(", rule 3: first data word in odu frame %0d after the alignment, %0d cycles into a frame",
+                                                  data_frame, align_phase)};
+        cm_expect(77, 77, 1);
+        wait_frames(DATA_FRAMES);
+        cm_check_on = 1'b0;
+        if (blocks_checked - blocks_before < 2000)
+          data_reasons = {data_reasons, $sformatf(", rule 3: %0d blocks checked", blocks_checked - blocks_before)};
+      end
+    end
+    probe_on = 1'b0;
+    x_check_on = 1'b0;
+    events_read(events);
+    reg_read(REG_PHY_STATUS, status);
+
+    if (row_faults != row_faults_before)
+      reasons = {reasons, $sformatf(", rule 2: %0d row reads or releases before the write (%s)",
+                                    row_faults - row_faults_before, row_first_fault)};
+    reasons = {reasons, data_reasons};
+    if (case_errors > 0)
+      reasons = {reasons, $sformatf(", rule 3: %0d errors (%s)", case_errors, case_reason)};
+    if (probe_overflows > 0 || probe_underflows > 0 || events[EV_OVERFLOW] || events[EV_UNDERFLOW])
+      reasons = {reasons, $sformatf(", rule 4: elastic buffer overflow in %0d cycles, underflow in %0d cycles, events %b",
+                                    probe_overflows, probe_underflows, events)};
+    if (x_faults > 0)
+      reasons = {reasons, $sformatf(", rule 5: %0d cycles with an unknown control output (%s)", x_faults,
+                                    x_first_fault)};
+
+    line = $sformatf("seed %0d, %s start, %s ppm; core release %0.2f ns, receive release %0.2f ns; ready after",
+                     seed, traffic ? "traffic" : "idle", (ppm > 0.0) ? "+100" : "-100", core_release, rx_release);
+    for (int n = 0; n < 4; n++)
+      if (rx[n])
+        line = {line, $sformatf(" %0.2f", ready_frames[n])};
+    line = {line, $sformatf(" and aligned after %0.2f overhead frames (limit %0d); aligned %0d cycles into an odu frame, first data word in odu frame %0d counted from it; %0d blocks checked; %0d row reads and %0d releases checked; fill %0d..%0d; events %b; deskew overflow %b (%0d cycles)",
+                            aligned_frames, ALIGN_FRAMES, align_phase, data_frame, blocks_checked - blocks_before,
+                            row_reads - reads_before, row_releases - releases_before,
+                            probe_fill_low, probe_fill_high, events, status[19:16], probe_deskew_overflows)};
+    cases_run++;
+    case_open = 1'b0;
+    if (reasons.len() == 0) begin
+      $display("case %s:%0d: PASS %s", group, offset, line);
+    end else begin
+      cases_failed++;
+      $display("case %s:%0d: FAIL %s; %s", group, offset, reasons.substr(2, reasons.len() - 1), line);
+    end
+    $display("reset_together: %0d cases, %0d passed, %0d failed", cases_run, cases_run - cases_failed,
+             cases_failed);
+  endtask
+
   // main
 
   initial begin
@@ -3747,6 +4077,7 @@ module bellis_gmp_tb;
     case (test_name)
       "switch", "marks", "resets": limit_us = 200;
       "cswitch", "rmin", "rcross", "racc", "mgaps", "restart_skew", "core_reset": limit_us = 20000;
+      "reset_together": limit_us = 400;
       default: limit_us = 120;
     endcase
     fork
@@ -3778,13 +4109,14 @@ module bellis_gmp_tb;
       "mgaps":     test_marker_gaps();
       "restart_skew": test_restart_skew();
       "core_reset": test_core_reset_phase();
+      "reset_together": test_reset_together();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("%s: %0d blocks checked, %0d data words, %0d stuff words, %0d frames", test_name, blocks_checked,
              data_words, stuff_words, frames_seen);
     if (blocks_checked == 0 && test_name != "config" && test_name != "skew" && test_name != "skew_point" &&
-        test_name != "restart_skew")
+        test_name != "restart_skew" && test_name != "reset_together")
       fail("no block checked");
     if (errors != 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);

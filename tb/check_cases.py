@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Compares the failing cases of swept testbench runs with their row in signoff/pending.
 
-A row is the key, one or more case lists GROUP:ITEMS (ITEMS a comma list of names or integer ranges
-a-b), and a reason. A calendar switch case is named RATE/up:dE or RATE/down:dE.
+A row is the key, one or more case lists GROUP:ITEMS (ITEMS a comma list of names, integers or integer
+ranges a-b, where an integer may be negative, as in -32--20), and a reason. A calendar switch case is
+named RATE/up:dE or RATE/down:dE.
 """
 import argparse
 import re
@@ -13,6 +14,7 @@ CASE = re.compile(r"^case (\S+?)(?: (\d+)->(\d+))?: (PASS|FAIL)\b(.*)$")
 COUNT = re.compile(r"^(.+): (\d+) cases, (\d+) passed, (\d+) failed$")
 SWEEP = re.compile(r"^calendar switch: (L\d+), capacity (\d+) slots, steps (\d+) to (\d+) of (\d+)$")
 LIST = re.compile(r"^([A-Za-z0-9_/.]+):([A-Za-z0-9_.,\-]+)$")
+NUMBER = re.compile(r"-?\d+")
 
 
 def expand(token):
@@ -22,7 +24,7 @@ def expand(token):
     group, items = match.groups()
     cases = []
     for item in items.split(","):
-        bounds = re.fullmatch(r"(\d+)-(\d+)", item)
+        bounds = re.fullmatch(r"(-?\d+)-(-?\d+)", item)
         if bounds:
             low, high = int(bounds.group(1)), int(bounds.group(2))
             if low > high:
@@ -63,8 +65,8 @@ def compact(cases):
         groups.setdefault(group, []).append(item)
     tokens = []
     for group in sorted(groups):
-        numbers = sorted(int(item) for item in groups[group] if item.isdigit())
-        names = sorted(item for item in groups[group] if not item.isdigit())
+        numbers = sorted(int(item) for item in groups[group] if NUMBER.fullmatch(item))
+        names = sorted(item for item in groups[group] if not NUMBER.fullmatch(item))
         parts = []
         while numbers:
             low = high = numbers.pop(0)

@@ -254,3 +254,70 @@ core-reset-phase:
 core-reset-phase-check:
 	python3 tb/check_cases.py --key core_reset_step --pending $(TB_PENDING) --summary $(CORE_RESET_DIR)/summary.txt \
 		$(CORE_RESET_LOGS)
+
+.PHONY: reset-together reset-together-check reset-together-bad
+
+# the core reset with one receive reset (phy0 to phy3) or all four, asserted together for 41 ns and
+# released at every offset from 32 core periods (8 receive cycles) with the receive side first to 32
+# with the core first, one run per case from random register and macro contents. the seed of a case
+# is 100 per target (phy0 first) plus the offset plus 33, and draws its ppm end, receive clock phases
+# and start
+RESET_TOGETHER_DIR = $(BENCH_RUNS_DIR)/reset_together
+RESET_TOGETHER_TARGETS = phy0 phy1 phy2 phy3 all
+RESET_TOGETHER_OFFSETS = $(shell seq -32 32)
+RESET_TOGETHER_RUNS = $(foreach target,$(RESET_TOGETHER_TARGETS),\
+	$(foreach offset,$(RESET_TOGETHER_OFFSETS),$(target)_$(offset)))
+RESET_TOGETHER_LOGS = $(foreach run,$(RESET_TOGETHER_RUNS),$(RESET_TOGETHER_DIR)/$(run).log)
+reset_together_index = $(if $(filter all,$(1)),5,$(patsubst phy%,%,$(1)) + 1)
+reset_together_seed = $$(( 100 * ($(call reset_together_index,$(word 1,$(1)))) + $(word 2,$(1)) + 33 ))
+reset_together_args = +test=reset_together +target=$(word 1,$(1)) +offset=$(word 2,$(1)) \
+	+seed=$(call reset_together_seed,$(1)) --two-state=random:$(call reset_together_seed,$(1)) \
+	--two-state-module $(TOP)
+
+$(RESET_TOGETHER_DIR)/%.log:
+	timeout $(BENCH_RUNS_WALL_S) $(BENCH_RUNS_SIM) -f $(dir $@)files.f --top bellis_gmp_tb \
+		$(call reset_together_args,$(subst _, ,$(notdir $*))) > $@.tmp 2>&1; echo $$? > $(basename $@).rc; \
+		mv $@.tmp $@
+
+reset-together:
+	rm -rf $(RESET_TOGETHER_DIR) && mkdir -p $(RESET_TOGETHER_DIR)
+	printf '%s\n' $(BENCH_RUNS_FILES) > $(RESET_TOGETHER_DIR)/files.f
+	@start=$$(date +%s); \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(BENCH_RUNS_JOBS) $(RESET_TOGETHER_LOGS); \
+		echo "reset-together: runs took $$(( $$(date +%s) - start )) s"
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-together-check
+
+reset-together-check:
+	python3 tb/check_cases.py --key reset_together --pending $(TB_PENDING) \
+		--summary $(RESET_TOGETHER_DIR)/summary.txt $(RESET_TOGETHER_LOGS)
+
+# a copy of the deskew buffer whose write side the core reset no longer clears, so that a read side
+# leaves the core reset while the write side of a phy whose own receive reset was not asserted still
+# holds its pointers. each run draws a start in traffic and must fail the check against no listed
+# case with the row check's reason. then the logs of the last run against a wrong row, which must fail
+RESET_TOGETHER_BAD_RUNS = phy0_-1 phy1_-30 phy2_2 phy3_9
+RESET_TOGETHER_BAD_BUFFER = $(filter %deskew_buffer.sv,$(BENCH_RUNS_FILES))
+
+reset-together-bad:
+	rm -rf $(RESET_TOGETHER_DIR)/bad && mkdir -p $(RESET_TOGETHER_DIR)/bad
+	test -f "$(RESET_TOGETHER_BAD_BUFFER)"
+	sed 's/assign write_clear = !rst_write_n || core_in_reset;/assign write_clear = !rst_write_n;/' \
+		$(RESET_TOGETHER_BAD_BUFFER) > $(RESET_TOGETHER_DIR)/bad/deskew_buffer.sv
+	! cmp -s $(RESET_TOGETHER_BAD_BUFFER) $(RESET_TOGETHER_DIR)/bad/deskew_buffer.sv
+	printf '%s\n' $(patsubst $(RESET_TOGETHER_BAD_BUFFER),$(RESET_TOGETHER_DIR)/bad/deskew_buffer.sv,$(BENCH_RUNS_FILES)) \
+		> $(RESET_TOGETHER_DIR)/bad/files.f
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(BENCH_RUNS_JOBS) \
+		$(foreach run,$(RESET_TOGETHER_BAD_RUNS),$(RESET_TOGETHER_DIR)/bad/$(run).log)
+	: > $(RESET_TOGETHER_DIR)/bad/pending_none
+	@for run in $(RESET_TOGETHER_BAD_RUNS); do \
+		if python3 tb/check_cases.py --key reset_together --pending $(RESET_TOGETHER_DIR)/bad/pending_none \
+			--summary $(RESET_TOGETHER_DIR)/bad/$$run.summary $(RESET_TOGETHER_DIR)/bad/$$run.log \
+			> $(RESET_TOGETHER_DIR)/bad/$$run.check 2>&1; then \
+			echo "reset-together-bad: $$run passed with a bad input"; exit 1; fi; \
+		if ! grep -q 'not listed.*rule 2: .* before it was written' $(RESET_TOGETHER_DIR)/bad/$$run.check; then \
+			echo "reset-together-bad: $$run failed without the row check's reason"; exit 1; fi; \
+		echo "reset-together-bad: $$run failed as it must:"; \
+		grep 'not listed' $(RESET_TOGETHER_DIR)/bad/$$run.check | cut -c1-240; \
+	done
+	python3 tb/check_cases.py --key reset_together --pending $(TB_PENDING) \
+		--summary $(RESET_TOGETHER_DIR)/bad/summary.txt --bad $(RESET_TOGETHER_DIR)/bad $(RESET_TOGETHER_LOGS)

@@ -609,8 +609,8 @@ simulate.
        ten cycles of a 20,461-cycle frame at skews from 418, so the limit is stated in the
        specification (section Known limits) instead.
      - open
-     - no run: the case needs a realignment timed to a cycle before the latest mark, which no port of the
-       block gives the testbench
+     - ``make realign-window`` (section Realignment window), which times the realignment to the cycle
+       with the testbench's own prediction of the latest mark at its port
    * - 4
      - The specification still held a placeholder for the run figures, the known limits described the
        restart of release 2.1, and the age's shortfall was given as four cycles in one place and five
@@ -678,7 +678,7 @@ the timing and area of the new logic, short test spacings in depth or ``LANES`` 
 Directed runs
 -------------
 
-Six sets of runs go beyond the twelve sign-off runs of the testbench. They build the same testbench top
+Seven sets of runs go beyond the twelve sign-off runs of the testbench. They build the same testbench top
 with the RTL of the design description and run in four states, or from a random start of every register
 and macro word of the block. Each run prints one line per case, ``case NAME: PASS`` or ``case NAME:
 FAIL`` with its reason and figures, and a count line. A set passes only when its failing cases are
@@ -688,7 +688,7 @@ and a missing or doubled case all fail the set. A row of ``signoff/pending`` is 
 ``GROUP:ITEMS``, where the items are names, integers or integer ranges (an integer may be negative, as in
 ``-32--20``), and then the reason.
 
-Each target has an ``eco-`` twin (``make eco-restart-skew`` and so on) that runs the same cases on the
+Each target but ``make realign-window`` has an ``eco-`` twin (``make eco-restart-skew`` and so on) that runs the same cases on the
 patched copy of the sources that the metal-only ECO stage builds. Release 2.1 signed off through them.
 Release 3.0 carries no patch, so ``make signoff`` runs the targets themselves.
 
@@ -721,10 +721,14 @@ Release 3.0 carries no patch, so ``make signoff`` runs the targets themselves.
      - ``+test=reset_together``, the core reset with each receive reset and with all four, released at 65
        offsets, one run per case, 325 cases
      - 2 to 4 min
+   * - ``make realign-window``
+     - ``+test=restart_skew`` with ``+restart_cycle``, a realignment at every core cycle from 40 before
+       to 5 after the latest PHY's overhead, 408 to 428 blocks, 506 cases
+     - 15 min
    * - ``make calendar-switch-bad``, ``make reset-runs-bad``, ``make marker-gaps-bad``,
-       ``make reset-together-bad``
+       ``make reset-together-bad``, ``make realign-window-bad``
      - the checks fed wrong rows and bad inputs, each of which must fail
-     - 0 s, 11 s, 8 s and 3 s
+     - 0 s, 11 s, 8 s, 3 s and 20 s
 
 The cases watch the block from its ports, except for a probe that is built only for these runs. It
 reads the elastic buffer's fill, overflow and underflow and the deskew overflow flags in every core
@@ -740,6 +744,66 @@ testbench's skew limit, over three gap periods. A case fails on any elastic buff
 overflow, realignment, deskew overflow or data error, and the key is ``elastic_underflow``. The bad
 input is the sweep's gap in every frame. The runs and their figures are in the run record Elastic
 buffer underflow with marker gaps.
+
+Realignment window
+~~~~~~~~~~~~~~~~~~
+
+``make realign-window`` restarts the search of an aligned group by a change of the PHY map and back, as
+the ``phase`` group of ``make restart-skew`` does, and places the reader's ``realign`` pulse at a chosen
+core cycle against the latest PHY's overhead. Cycle 0 is the first rising edge of the core clock after
+the rising edge of the latest PHY's receive clock at which its port samples the word that holds the
+overhead. The testbench predicts that edge from the stream's state, counting held words and marker gaps,
+and starts the map write 9.5 core periods ahead of the wanted pulse. Each case prints the reference edge,
+its prediction and the cycle that the pulse reached, and a case whose pulse misses its cycle fails. The
+specification names other causes of a realignment (a PHY that stops being ready, a deskew overflow, a
+receive reset, a change of ``oh_rounds``, a mark mismatch and a rebuilt equipped list), and only the map
+change is run.
+
+The cases cover cycles -40 to 5 at 408 to 428 blocks in steps of 2, 506 runs. The group aligns from reset
+at 400 blocks and is raised to the case's skew while aligned, and the latest PHY carries 20 slots. Each
+run draws the receive clocks' phase (-0.96 to 1.60 ns against the latest PHY) and ppm (-100 to +100)
+from its seed, skew x 100 + cycle + 50. The periodic marker gaps are left out, because they move the
+skew by up to 20 blocks from one frame to the next. A case fails when the group does not align on the
+frame of the reference mark, and the reason says whether ``skew_alarm`` was seen. The key is
+``realign_window``, and ``tb/window_table.py`` prints the lost cycles per skew, the frame's skew at the
+ports and the cycle at which the search took the latest PHY's mark.
+
+On the RTL of release 3.0 the runs took 891 s on four jobs, and 505 of the 506 cases kept the frame. The
+search took the latest PHY's mark 27 or 28 cycles after the reference edge in every case, which is when
+the mark reaches the reader, with an age of 0. The lost case (428 blocks, cycle -14) had a frame skew of
+429.30 core periods at the ports, and its seed lost the frame with ``skew_alarm`` at every restart cycle
+from -30 to 5, so the loss follows the skew and not the restart.
+
+.. list-table:: Realignment window, release 3.0 (make realign-window)
+   :header-rows: 1
+
+   * - blocks
+     - frame skew at the ports
+     - cycles that lost the frame
+   * - 408 and 410
+     - 405.51 to 409.44
+     - none
+   * - 412 and 414
+     - 409.48 to 413.42
+     - none
+   * - 416 and 418
+     - 413.51 to 417.45
+     - none
+   * - 420 and 422
+     - 417.66 to 421.48
+     - none
+   * - 424 and 426
+     - 421.65 to 425.49
+     - none
+   * - 428
+     - 425.79 to 429.46
+     - -14 (429.30, with ``skew_alarm``)
+
+The late find of finding 3 lies after this window. In 36 further runs of the same testbench at 418, 424
+and 428 blocks, with the realign at cycles 10 to 32 in steps of 2, the search took the mark late from
+cycle 12, by one cycle at cycles 12 to 14 and by up to 16 at cycle 32. Frames were lost without ``skew_alarm`` from cycle 16 at a
+skew of 426.56, from cycle 18 at 425.40 and at cycle 28 at 414.50, and kept up to cycle 26 at 415.35.
+These runs are not part of the target and have no row.
 
 Calendar switch sweep
 ~~~~~~~~~~~~~~~~~~~~~

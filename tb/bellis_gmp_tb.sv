@@ -327,6 +327,7 @@ module bellis_gmp_tb;
   int    frame_gap_to = -1;
   int    gap_cycles_seen [4];
   realtime emit_time [4];
+  realtime rx_fall_time [4];
   bit    probe_on = 1'b0;
   int    decoy_frame [4];
   int    spacing_now = 241;
@@ -447,6 +448,7 @@ module bellis_gmp_tb;
         if (probe_on && !valid)
           gap_cycles_seen[n]++;
       end
+      rx_fall_time[n] = $realtime;
     end
 
   end
@@ -2220,6 +2222,7 @@ module bellis_gmp_tb;
   real     mark_log_skew [$];
   realtime mark_log_time [$];
   bit      mark_log_ready [$];
+  int      mark_log_frame [$];
   realtime frame_mark_time [4][16];
   bit      frame_mark_ready [4][16];
   int      frame_mark_seen [4][16] = '{default: '{default: -1}};
@@ -2245,6 +2248,7 @@ module bellis_gmp_tb;
     mark_log_skew.push_back(($realtime - first) / core_period);
     mark_log_time.push_back($realtime);
     mark_log_ready.push_back(ready);
+    mark_log_frame.push_back(frame);
   endfunction
 
   for (genvar n = 0; n < 4; n++) begin : gen_oh_time
@@ -3203,6 +3207,9 @@ module bellis_gmp_tb;
   realtime realign_time [$];
   bit      realign_in_late_gap;
   realtime map_change_time [$];
+  realtime late_mark_taken;
+  int      late_mark_age;
+  int      set_wait;
   logic [7:0] map_seen;
   int      step_failures;
   bit      step_check_on = 1'b0;
@@ -3237,6 +3244,17 @@ module bellis_gmp_tb;
         map_change_time.push_back($realtime);
         map_seen = dut.phy_map;
       end
+
+      // the restarted search's first mark of the latest phy, and the longest wait of its first set
+      if (reader_realign_time >= 0.0 && late_mark_taken < 0.0 &&
+          dut.u_deskew_reader.at_mark[skew_late] === 1'b1) begin
+        late_mark_taken = $realtime;
+        late_mark_age = dut.u_deskew_reader.wait_time[skew_late];
+      end
+      if (reader_realign_time >= 0.0 && set_wait < 0 && dut.u_deskew_reader.all_marks === 1'b1)
+        for (int k = 0; k < 4; k++)
+          if (int'(dut.u_deskew_reader.wait_time[k]) > set_wait)
+            set_wait = dut.u_deskew_reader.wait_time[k];
     end
 
   // the step rule of the read row pointers on the write side, as the deskew buffer states it, so
@@ -3294,6 +3312,83 @@ module bellis_gmp_tb;
       @(negedge clk_core);
   endtask
 
+  // the reference cycle of a restart timed to the latest phy's mark: the first rising edge of
+  // clk_core after the rising edge of that phy's receive clock at which its port samples the word
+  // holding its overhead of reference_frame
+  realtime core_rise_time;
+  int      reference_frame = -1;
+  realtime reference_edge = -1.0;
+
+  always @(posedge clk_core) begin
+    core_rise_time = $realtime;
+    if (reference_frame >= 0 && reference_edge < 0.0 &&
+        frame_mark_seen[skew_late][reference_frame % 16] == reference_frame &&
+        frame_mark_time[skew_late][reference_frame % 16] < $realtime)
+      reference_edge = $realtime;
+  end
+
+  // the time at which port n will sample the word holding its overhead of `frame`, stepped on from
+  // the stream's state after its last receive clock fall through held words and marker gaps.
+  // negative once that word has gone out
+  function automatic realtime overhead_port_time(input int n, input int frame);
+    int cycle = tx_cycle[n];
+    int hold = tx_hold[n];
+    int at_frame = tx_frame[n];
+    int position = tx_position[n];
+    int spacing = int'(tx_plan[n].spacing);
+    for (int c = 1; c <= 4096; c++) begin
+      cycle++;
+      if (hold > 0) begin
+        hold--;
+        continue;
+      end
+      if (gap_period > 0 && ((cycle + gap_phase[n]) % gap_period) < 5)
+        continue;
+      if (at_frame > frame || (at_frame == frame && position > 0))
+        return -1.0;
+      if (at_frame == frame || (at_frame == frame - 1 && position + 4 > spacing))
+        return rx_fall_time[n] + (2 * c + 1) * rx_half[n];
+      position += 4;
+      if (position >= spacing) begin
+        position -= spacing;
+        at_frame++;
+      end
+    end
+    return -1.0;
+  endfunction
+
+  // a map write started at a falling core edge shows as the reader's realign this many core
+  // periods later
+  localparam real MAP_RESTART_DELAY = 9.5;
+
+  // returns at the falling core edge at which a map write must start for the realign to fall
+  // `cycle` core cycles after the reference edge of `frame`, or at once if that falling edge has
+  // passed
+  task automatic wait_restart_cycle(input int frame, input int cycle, output realtime port_time,
+                                    output realtime edge_time);
+    realtime call_time;
+    longint  steps;
+    while (blocks_past_overhead(skew_late, frame) < -400)
+      @(negedge clk_core);
+    // the word can be out of the stream and not yet sampled for half a receive cycle
+    forever begin
+      port_time = overhead_port_time(skew_late, frame);
+      if (port_time < 0.0 && frame_mark_seen[skew_late][frame % 16] == frame)
+        port_time = frame_mark_time[skew_late][frame % 16];
+      if (port_time >= 0.0) begin
+        steps = longint'($floor((port_time - core_rise_time) / core_period + 1.0e-6)) + 1;
+        edge_time = core_rise_time + steps * core_period;
+        call_time = edge_time + (cycle - MAP_RESTART_DELAY) * core_period;
+        if ($realtime > call_time - core_period / 4.0)
+          return;
+      end else if (blocks_past_overhead(skew_late, frame) > 400) begin
+        edge_time = -1.0;
+        return;
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
   // slots 0 to count-1 of one port
   function automatic logic [19:0] first_slots(input int count);
     return 20'((64'd1 << count) - 1);
@@ -3344,7 +3439,9 @@ module bellis_gmp_tb;
   // nor the latest (+restart=rx) or by a change of the phy map and back (+restart=map).
   // +restart_second puts the map back that many periods after the overhead instead of at once,
   // and +late_gap restarts in a marker gap that the latest phy takes that many blocks before its
-  // overhead
+  // overhead. +restart_cycle places the realign of a map change at that core cycle from the
+  // reference edge of the latest phy's overhead, and the case then fails when that frame is lost.
+  // +clock_draw takes the clock phase and ppm from the seed
   task automatic test_restart_skew();
     int               blocks = SKEW_LIMIT;
     int               start_blocks = -1;
@@ -3366,6 +3463,16 @@ module bellis_gmp_tb;
     int               gaps = 1;
     int               window = 20;
     string            group = "restart";
+    int               restart_cycle = 0;
+    bit               cycle_given;
+    int               cycle_reached = 0;
+    realtime          predicted_port = -1.0;
+    realtime          predicted_edge = -1.0;
+    realtime          late_port = -1.0;
+    real              reference_skew = -1.0;
+    bit               frame_lost = 1'b0;
+    bit               alarm_seen;
+    string            window_note = "";
     int               middle [2];
     int               total;
     int               restart_frame;
@@ -3412,6 +3519,16 @@ module bellis_gmp_tb;
     void'($value$plusargs("gaps=%d", gaps));
     void'($value$plusargs("window=%d", window));
     void'($value$plusargs("group=%s", group));
+    cycle_given = $value$plusargs("restart_cycle=%d", restart_cycle);
+    if ($test$plusargs("clock_draw")) begin
+      phase = -0.96 + random_below(2561) / 1000.0;
+      ppm = random_below(201) - 100;
+      $display("clock draw from seed %0d: phase %0.3f ns, %0.0f ppm", seed, phase, ppm);
+    end
+    if (cycle_given && restart != "map") begin
+      fail("+restart_cycle needs +restart=map");
+      return;
+    end
     if (!PROBES_BUILT) begin
       fail("the reader probe is not built in (BENCH_PROBES)");
       return;
@@ -3498,6 +3615,9 @@ module bellis_gmp_tb;
     reader_alarms = 0;
     reader_realigns = 0;
     reader_realign_time = -1.0;
+    late_mark_taken = -1.0;
+    late_mark_age = -1;
+    set_wait = -1;
     realign_time.delete();
     realign_in_late_gap = 1'b0;
     map_watch_start();
@@ -3510,6 +3630,20 @@ module bellis_gmp_tb;
       while (frame_gap_taken[skew_late] != restart_frame - 1)
         @(negedge clk_core);
       core_cycles(4);
+    end else if (cycle_given) begin
+      // the frame is logged from here, so that it counts whichever side of the restart its last
+      // mark falls
+      while (blocks_past_overhead(skew_late, restart_frame) < -400)
+        @(negedge clk_core);
+      mark_log_skew.delete();
+      mark_log_time.delete();
+      mark_log_ready.delete();
+      mark_log_frame.delete();
+      mark_log_on = 1'b1;
+      reference_edge = -1.0;
+      reference_frame = restart_frame;
+      wait_restart_cycle(restart_frame, restart_cycle + ((bad_input == "offcycle") ? 1 : 0), predicted_port,
+                         predicted_edge);
     end else if (early_gap != 0) begin
       // counted in the earliest phy's blocks, so that the restart follows its gap
       while (blocks_past_overhead(skew_early, restart_frame) < restart_at)
@@ -3519,10 +3653,13 @@ module bellis_gmp_tb;
     end
 
     // restart
-    mark_log_skew.delete();
-    mark_log_time.delete();
-    mark_log_ready.delete();
-    mark_log_on = 1'b1;
+    if (!cycle_given) begin
+      mark_log_skew.delete();
+      mark_log_time.delete();
+      mark_log_ready.delete();
+      mark_log_frame.delete();
+      mark_log_on = 1'b1;
+    end
     aligned_at_restart = reader_aligned() && reader_realigns == 0;
     if (bad_input == "norestart") begin
       core_cycles(40);
@@ -3555,6 +3692,22 @@ module bellis_gmp_tb;
     if (late_gap > 0)
       restart_note = {restart_note, realign_in_late_gap ? "; in the latest phy's gap" :
                       "; outside the latest phy's gap"};
+
+    // the reference edge and the cycle that the realign reached
+    if (cycle_given) begin
+      limit = $realtime + 200 * core_period;
+      while (reference_edge < 0.0 && $realtime < limit)
+        @(negedge clk_core);
+      if (frame_mark_seen[skew_late][restart_frame % 16] == restart_frame)
+        late_port = frame_mark_time[skew_late][restart_frame % 16];
+      if (reference_edge >= 0.0 && reader_realign_time >= 0.0)
+        cycle_reached = int'((reader_realign_time - reference_edge) / core_period);
+      window_note = $sformatf("latest phy %0d samples its overhead of frame %0d at %0.3f ns (predicted %0.3f); reference edge %0.3f ns (predicted %0.3f); realign at cycle %s of it",
+                              skew_late, restart_frame, late_port, predicted_port, reference_edge, predicted_edge,
+                              (reference_edge >= 0.0 && reader_realign_time >= 0.0) ?
+                              $sformatf("%0d", cycle_reached) : "none");
+      $display("restart cycle %0d: %s", restart_cycle, window_note);
+    end
 
     // realignment, up to the window of overhead frames (and the relock of a receive reset)
     limit = $realtime + (window + ((restart == "rx") ? 8 : 0)) * spacing * core_period;
@@ -3599,6 +3752,8 @@ module bellis_gmp_tb;
       last_mark = i;
     end
     for (int i = 0; i <= last_mark; i++) begin
+      if (cycle_given && mark_log_frame[i] == restart_frame)
+        reference_skew = mark_log_skew[i];
       if (mark_log_skew[i] > highest_skew)
         highest_skew = mark_log_skew[i];
       if (aligned_again && i == last_mark) begin
@@ -3609,7 +3764,7 @@ module bellis_gmp_tb;
           band_skew = mark_log_skew[i];
           marks_judged++;
         end
-        if (aligned_again && mark_log_skew[i] <= 428.0) begin
+        if (aligned_again && mark_log_skew[i] <= 428.0 && !(cycle_given && mark_log_frame[i] == restart_frame)) begin
           marks_missed++;
           if (lowest_missed < 0.0 || mark_log_skew[i] < lowest_missed)
             lowest_missed = mark_log_skew[i];
@@ -3638,6 +3793,22 @@ module bellis_gmp_tb;
       reasons = {reasons, $sformatf(", second map change not within 16 periods from %0d", restart_second)};
     if (late_gap > 0 && !realign_in_late_gap)
       reasons = {reasons, ", restart outside the latest phy's gap"};
+
+    // the frame of the reference mark is kept only when the group aligns on it
+    alarm_seen = reader_alarms > 0 || events[EV_SKEW];
+    if (cycle_given) begin
+      if (reference_edge >= 0.0 && late_mark_taken >= 0.0)
+        window_note = {window_note, $sformatf("; the search took the latest phy's mark at cycle %0d with age %0d; longest wait of the first set %0d",
+                                              int'((late_mark_taken - reference_edge) / core_period), late_mark_age,
+                                              set_wait)};
+      else
+        window_note = {window_note, "; the search took no mark of the latest phy"};
+      if (reference_edge < 0.0 || reader_realign_time < 0.0 || cycle_reached != restart_cycle)
+        reasons = {reasons, $sformatf(", restart not at cycle %0d", restart_cycle)};
+      frame_lost = reader_realigns > 0 && !(aligned_again && last_mark >= 0 && mark_log_frame[last_mark] == restart_frame);
+      if (frame_lost)
+        reasons = {reasons, alarm_seen ? ", frame lost with skew_alarm" : ", frame lost without skew_alarm"};
+    end
     judge_start_sequence(reasons, commit_note);
     if (status[19:16] != 0 || probe_deskew_overflows > 0)
       reasons = {reasons, $sformatf(", deskew overflow in %0d cycles", probe_deskew_overflows)};
@@ -3646,7 +3817,7 @@ module bellis_gmp_tb;
     if (marks_judged > 0 && band_skew <= 428.0) begin
       if (!aligned_again)
         reasons = {reasons, ", not aligned again"};
-      if ((reader_alarms > 0 || events[EV_SKEW]) && highest_skew <= 428.0)
+      if (alarm_seen && highest_skew <= 428.0 && !frame_lost)
         reasons = {reasons, ", skew_alarm"};
     end else if (marks_judged > 0 && band_skew >= 434.0) begin
       if (aligned_again)
@@ -3660,13 +3831,17 @@ module bellis_gmp_tb;
                      (mark_log_skew.size() > 0) ? mark_log_skew[$] : -1.0, aligned_at_restart, restart_note,
                      aligned_again, frames_taken, reader_alarms, events, reader_realigns, commit_note,
                      status[19:16], reset_aligned, reset_events, blocks_checked);
+    if (cycle_given)
+      line = $sformatf("frame %0d %s, skew of that frame %0.2f; %s; %s", restart_frame, frame_lost ? "lost" : "kept",
+                       reference_skew, window_note, line);
     cases_run++;
     case_open = 1'b0;
     if (reasons.len() == 0) begin
-      $display("case %s:%0d: PASS %s", group, blocks, line);
+      $display("case %s:%0d: PASS %s", group, cycle_given ? restart_cycle : blocks, line);
     end else begin
       cases_failed++;
-      $display("case %s:%0d: FAIL %s; %s", group, blocks, reasons.substr(2, reasons.len() - 1), line);
+      $display("case %s:%0d: FAIL %s; %s", group, cycle_given ? restart_cycle : blocks,
+               reasons.substr(2, reasons.len() - 1), line);
     end
     $display("restart_skew: %0d cases, %0d passed, %0d failed", cases_run, cases_run - cases_failed, cases_failed);
   endtask

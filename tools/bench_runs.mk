@@ -321,3 +321,66 @@ reset-together-bad:
 	done
 	python3 tb/check_cases.py --key reset_together --pending $(TB_PENDING) \
 		--summary $(RESET_TOGETHER_DIR)/bad/summary.txt --bad $(RESET_TOGETHER_DIR)/bad $(RESET_TOGETHER_LOGS)
+
+.PHONY: realign-window realign-window-check realign-window-bad
+
+# a change of the phy map whose realign falls 40 core cycles before to 5 after the reference edge
+# of the latest phy's overhead (the first core clock rise after its port samples the word holding
+# it), one run per skew and cycle, from a group aligned at 400 blocks with the latest phy at 20
+# slots. each run draws its clock phase and ppm from its own seed, skew x 100 + cycle + 50. the
+# periodic marker gaps are left out, because they move the skew by up to 20 blocks from frame to
+# frame and the case's skew would then not be the skew of the frame at the restart
+WINDOW_DIR = $(BENCH_RUNS_DIR)/realign_window
+WINDOW_SKEWS = 408 410 412 414 416 418 420 422 424 426 428
+WINDOW_CYCLES = $(shell seq -40 5)
+WINDOW_LOGS = $(foreach skew,$(WINDOW_SKEWS),$(foreach cycle,$(WINDOW_CYCLES),$(WINDOW_DIR)/s$(skew)_c$(cycle).log))
+window_skew = $(patsubst s%,%,$(word 1,$(1)))
+window_cycle = $(patsubst c%,%,$(word 2,$(1)))
+window_args = +test=restart_skew +group=window/$(call window_skew,$(1)) +skew_blocks=$(call window_skew,$(1)) \
+	+restart=map +start_blocks=400 +gaps=0 +restart_cycle=$(call window_cycle,$(1)) +clock_draw \
+	+seed=$$(( $(call window_skew,$(1)) * 100 + $(call window_cycle,$(1)) + 50 ))
+
+$(WINDOW_DIR)/%.log:
+	timeout $(BENCH_RUNS_WALL_S) $(BENCH_RUNS_SIM) -f $(dir $@)files.f --top bellis_gmp_tb \
+		$(call window_args,$(subst _, ,$(notdir $*))) $(if $(filter bad,$(notdir $(@D))),+bad=$(call window_bad_input,$(notdir $*))) \
+		> $@.tmp 2>&1; echo $$? > $(basename $@).rc; mv $@.tmp $@
+
+realign-window:
+	rm -rf $(WINDOW_DIR) && mkdir -p $(WINDOW_DIR)
+	printf '%s\n' $(BENCH_RUNS_FILES) > $(WINDOW_DIR)/files.f
+	@start=$$(date +%s); \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(BENCH_RUNS_JOBS) $(WINDOW_LOGS); \
+		echo "realign-window: runs took $$(( $$(date +%s) - start )) s"
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) realign-window-check
+
+realign-window-check:
+	python3 tb/window_table.py --skews $(WINDOW_SKEWS) --cycles $(firstword $(WINDOW_CYCLES)) $(lastword $(WINDOW_CYCLES)) \
+		--table $(WINDOW_DIR)/table.txt $(WINDOW_LOGS)
+	python3 tb/check_cases.py --key realign_window --pending $(TB_PENDING) --summary $(WINDOW_DIR)/summary.txt \
+		$(WINDOW_LOGS)
+
+# two runs with a bad input, each of which must fail the check against no listed case with its own
+# reason: a case that makes no restart, and a map write started a cycle late, whose realign misses
+# its cycle. then the logs of the last run against two wrong rows, each of which must fail the check
+WINDOW_BAD_RUNS = s418_c-10 s428_c-3
+window_bad_input = $(if $(filter s418_c-10,$(1)),norestart,offcycle)
+window_bad_reason = $(if $(filter s418_c-10,$(1)),no search restarted,restart not at cycle)
+
+realign-window-bad:
+	rm -rf $(WINDOW_DIR)/bad && mkdir -p $(WINDOW_DIR)/bad
+	printf '%s\n' $(BENCH_RUNS_FILES) > $(WINDOW_DIR)/bad/files.f
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(BENCH_RUNS_JOBS) \
+		$(foreach run,$(WINDOW_BAD_RUNS),$(WINDOW_DIR)/bad/$(run).log)
+	: > $(WINDOW_DIR)/bad/pending_none
+	@$(foreach run,$(WINDOW_BAD_RUNS),\
+		if python3 tb/check_cases.py --key realign_window --pending $(WINDOW_DIR)/bad/pending_none \
+			--summary $(WINDOW_DIR)/bad/$(run).summary $(WINDOW_DIR)/bad/$(run).log \
+			> $(WINDOW_DIR)/bad/$(run).check 2>&1; then \
+			echo "realign-window-bad: $(run) passed with a bad input"; exit 1; fi; \
+		if ! grep -q 'not listed.*$(call window_bad_reason,$(run))' $(WINDOW_DIR)/bad/$(run).check; then \
+			echo "realign-window-bad: $(run) failed without the reason '$(call window_bad_reason,$(run))'"; \
+			exit 1; fi; \
+		echo "realign-window-bad: $(run) failed as it must:"; \
+		grep 'not listed' $(WINDOW_DIR)/bad/$(run).check | cut -c1-160;)
+	python3 tb/check_cases.py --key realign_window --pending $(TB_PENDING) --summary $(WINDOW_DIR)/bad/summary.txt \
+		--bad $(WINDOW_DIR)/bad $(WINDOW_LOGS)

@@ -215,21 +215,29 @@ eco-picture:
 	$(PYTHON_EXE) flow/eco_picture.py --start $(ECO_START_DEF) --final $(ECO_FLOW)/$(TOP)_final.def \
 		--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --png $(ECO_PICTURE)
 
-# a moved filler and a resized spare must each fail the report
+# a moved filler, a resized spare and a resized spare flop must each fail the report
 eco-report-bad:
 	sed -e '0,/^\(    - FILLER_.* PLACED ( \)\([0-9]*\) /s//\11\2 /' $(ECO_FLOW)/$(TOP)_final.def \
 		> $(ECO_RUN)/bad_moved.def
 	! python3 flow/eco_report.py --start $(ECO_START_DEF) --final $(ECO_RUN)/bad_moved.def \
 		--spares $(ECO_RUN)/spares.tsv --out $(ECO_RUN)/bad_moved.txt
+	grep -q '^cells_moved 1$$' $(ECO_RUN)/bad_moved.txt
 	sed -e 's/^\(    - spare0_0 \)INVx2_ASAP7_75t_L/\1INVx3_ASAP7_75t_L/' $(ECO_FLOW)/$(TOP)_final.def > $(ECO_RUN)/bad_resized.def
 	! python3 flow/eco_report.py --start $(ECO_START_DEF) --final $(ECO_RUN)/bad_resized.def \
 		--spares $(ECO_RUN)/spares.tsv --out $(ECO_RUN)/bad_resized.txt
+	grep -q '^cells_resized 1$$' $(ECO_RUN)/bad_resized.txt
+	sed -e 's/^\(    - spare_flop_core_0 \)DFFHQNx1_ASAP7_75t_L/\1DFFHQNx2_ASAP7_75t_L/' $(ECO_FLOW)/$(TOP)_final.def \
+		> $(ECO_RUN)/bad_resized_flop.def
+	! python3 flow/eco_report.py --start $(ECO_START_DEF) --final $(ECO_RUN)/bad_resized_flop.def \
+		--spares $(ECO_RUN)/spares.tsv --out $(ECO_RUN)/bad_resized_flop.txt
+	grep -q '^cells_resized 1$$' $(ECO_RUN)/bad_resized_flop.txt
 
 # the bench checks and the project's own scripts on the patched RTL and the ECO's layout
 ECO_BENCH_FILES = $(ECO_RTL_FILES) $(addprefix $(ECO_SRC)/,macros/fakeregfile_128x64.sv tests/reset_x/icg_model.sv \
 	tb/cell_models.sv tb/bellis_gmp_tb.sv)
 ECO_BENCH_RUNS = BENCH_RUNS_FILES="$(ECO_BENCH_FILES)" BENCH_RUNS_DIR=$(ECO_DIR)/bench_runs
-ECO_SCAN = SCAN_DB=$(ECO_FLOW)/$(TOP)_final.odb DFT_DIR=$(ECO_DIR)/dft
+ECO_SCAN = SCAN_DB=$(ECO_FLOW)/$(TOP)_final.odb DFT_DIR=$(ECO_DIR)/dft \
+	SCAN_CHAINS=$(ECO_START_FLOW)/scan_chains.csv SCAN_ORDER=$(ECO_START_FLOW)/scan_chain_order.csv
 
 .PHONY: eco-bench eco-route-report eco-scan-check eco-reset-check eco-reset-runs eco-calendar-switch \
 	eco-marker-gaps eco-restart-skew eco-restart-skew-bad eco-core-reset-phase eco-reset-together eco-skew-report

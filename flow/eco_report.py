@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Cells added, removed, resized and moved between the start and the ECO's layout (fill and taps
-included), nets whose pins or wires changed, and the spare cells that the ECO uses. Exits 1 when a
-cell was added, removed, resized or moved, or when the spares in use differ from the mapping."""
+included), nets whose pins or wires changed, and the spare cells and flops that the ECO uses. Exits 1
+when a cell was added, removed, resized or moved, or when the spares in use differ from the mapping."""
 
 import argparse
 import csv
@@ -13,6 +13,7 @@ from collections import defaultdict
 COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 SPARE = re.compile(r"^(spare\d+)_(\d+)$")
+SPARE_FLOP = re.compile(r"^spare_flop_([a-z]+\d*)_(\d+)$")
 
 
 def read_def(path):
@@ -79,16 +80,21 @@ def main():
     rewired = sorted(n for n in set(start_nets) & set(final_nets) if start_nets[n][0] != final_nets[n][0])
     rerouted = sorted(n for n in set(start_nets) & set(final_nets) if start_nets[n][1] != final_nets[n][1])
 
-    # a spare is in use once an input leaves its cluster's tie net or its output is wired
+    # a spare is in use once an input leaves its cluster's tie net or its output is wired, a spare
+    # flop once D leaves its own tie net or QN is wired
     used = []
+    flops = []
     for name, (master, *_rest) in sorted(final_cells.items()):
-        match = SPARE.match(name)
-        if not match:
-            continue
-        low = f"{match.group(1)}_low"
         pins = final_pins.get(name, {})
-        if "Y" in pins or any(net != low for pin, net in pins.items() if pin != "Y"):
-            used.append((match.group(1), master, name, pins))
+        match = SPARE.match(name)
+        if match:
+            low = f"{match.group(1)}_low"
+            if "Y" in pins or any(net != low for pin, net in pins.items() if pin != "Y"):
+                used.append((match.group(1), master, name, pins))
+            continue
+        match = SPARE_FLOP.match(name)
+        if match and ("QN" in pins or pins.get("D") != f"{name}_low"):
+            flops.append((match.group(1), master, name, pins))
 
     mapped = {}
     tied = []
@@ -98,7 +104,7 @@ def main():
                 tied.append(f"{row['serves']} ({row['cluster']}_low)")
                 continue
             mapped[row["instance"]] = row
-    mismatch = sorted(set(mapped) ^ {name for _, _, name, _ in used})
+    mismatch = sorted(set(mapped) ^ {name for _, _, name, _ in used + flops})
 
     lines = [
         f"start {args.start}",
@@ -112,6 +118,7 @@ def main():
         f"nets_rewired {len(rewired)}",
         f"nets_rerouted {len(rerouted)}",
         f"spares_used {len(used)}",
+        f"flops_used {len(flops)}",
     ]
     lines.append("added:")
     lines += [f"  {name} {final_cells[name][0]}" for name in added]
@@ -131,6 +138,12 @@ def main():
         row = mapped.get(name)
         function = f"{row['patch_gate']}, {row['serves']}" if row else "not in the mapping"
         lines.append(f"  {cluster} {master} {name} {wiring} : {function}")
+    lines.append("spare flops used (domain, kind, instance, pins, function):")
+    for domain, master, name, pins in flops:
+        wiring = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
+        row = mapped.get(name)
+        function = f"{row['patch_gate']}, {row['serves']}" if row else "not in the mapping"
+        lines.append(f"  {domain} {master} {name} {wiring} : {function}")
     lines.append("changed pins on a tie net:")
     lines += [f"  {entry}" for entry in tied]
     lines.append("spares that the layout and the mapping disagree on:")
@@ -138,7 +151,7 @@ def main():
 
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:11]))
+    print("\n".join(lines[:12]))
     failed = [label for label, items in (("added", added), ("removed", removed), ("resized", resized),
                                          ("moved", moved)) if items]
     if failed or mismatch:

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Maps the gates of a synthesized patch onto free spare cells of a routed layout and writes the
-layout session's edit script, the table of spares used and the pins that the ECO wires. A binding
-with 'loads' stands for the pins that the bound pin's net drives, scan inputs excepted, listed from
-the layout; --resolve writes the binding so listed and stops."""
+"""Maps the gates and registers of a synthesized patch onto free spare cells and spare flops of a
+routed layout and writes the layout session's edit script, the table of spares used and the pins that
+the ECO wires. A binding with 'loads' stands for the pins that the bound pin's net drives, scan inputs
+excepted, listed from the layout; a binding with 'clock' names a register clock pin whose clock tree
+the patch's registers share. --resolve writes the binding so listed and stops."""
 
 import argparse
 import re
@@ -33,7 +34,23 @@ KINDS = {
 TIE_LOW = "TIELOx1_ASAP7_75t_L"
 OUTPUTS = {"Y"}
 SCAN_INPUTS = {"SI"}
-REACH = ("pin", "loads")
+REACH = ("pin", "loads", "clock")
+
+# spare flops: D on a tie net of its own, QN open, CLK on its domain's clock tree, which the ECO
+# never touches. A register of the patch is written as this cell and keeps its clock pin's net.
+FLOP = "DFFHQNx1_ASAP7_75t_L"
+FLOP_NAME = re.compile(r"spare_flop_([a-z]+\d*)_(\d+)$")
+FLOP_DATA = {"D": ("D",)}
+FLOP_CLOCK = "CLK"
+
+# clock tree cells that the domain's root is found through, by their pins on clock nets: buffers and
+# inverters (A to Y) and clock gates (CLK to GCLK). A clock mux, with two clock inputs, or a port
+# ends the search.
+TREE_PINS = {"Y": "A", "GCLK": "CLK"}
+
+
+def output_pin(cell):
+    return "QN" if cell == FLOP else "Y"
 
 
 def def_name(name):
@@ -85,11 +102,12 @@ def read_layout(path, drivers):
     places = {}
     spare_pins = defaultdict(dict)
     loads = {}
+    clock_nets = defaultdict(list)
     section = None
     net = None
     header = None
     component = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-    spare_pin = re.compile(r"\(\s*(spare\d+_(?:\d+|tie))\s+(\w+)\s*\)")
+    spare_pin = re.compile(r"\(\s*(spare\d+_(?:\d+|tie)|spare_flop_[a-z]+\d*_\d+(?:_tie)?)\s+(\w+)\s*\)")
     connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
     units = 1000
     with open(path) as handle:
@@ -118,10 +136,47 @@ def read_layout(path, drivers):
                         for pin in pins:
                             if pin in drivers:
                                 loads[pin] = (net, [other for other in pins if other != pin])
+                        if "USE CLOCK" in line:
+                            clock_nets[net] = pins
                         header = None
                 for inst, pin in spare_pin.findall(line):
                     spare_pins[inst][pin] = net
-    return places, spare_pins, loads
+    return places, spare_pins, loads, clock_nets
+
+
+def clock_roots(clock_nets):
+    """The root of each register clock pin's tree, by (instance, pin): the first net upwards whose
+    driver is no tree cell."""
+    net_of = {}
+    clock_pins = defaultdict(set)
+    for net, pins in clock_nets.items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+            clock_pins[inst].add(pin)
+    driver_of = {}
+    for (inst, pin), net in net_of.items():
+        if pin in TREE_PINS and clock_pins[inst] == {pin, TREE_PINS[pin]}:
+            driver_of[net] = (inst, pin)
+    roots = {}
+
+    def root(net):
+        seen = set()
+        while net in driver_of and net not in seen:
+            seen.add(net)
+            inst, pin = driver_of[net]
+            above = net_of.get((inst, TREE_PINS[pin]))
+            if above is None:
+                break
+            net = above
+        return net
+
+    for net, pins in clock_nets.items():
+        top = None
+        for inst, pin in pins:
+            if pin == FLOP_CLOCK:
+                top = top or root(net)
+                roots[(inst, pin)] = top
+    return roots
 
 
 def resolve_bind(bind, loads):
@@ -157,29 +212,42 @@ def main():
     parser.add_argument("--table")
     parser.add_argument("--through")
     parser.add_argument("--reads", help="pins that the patch reads, for timing the paths that start there")
+    parser.add_argument("--flops", help="spare flops in use, each with the clock pin that it shares a tree with")
     parser.add_argument("--resolve", help="write the binding one pin a line and stop")
     args = parser.parse_args()
 
     bind = read_bind(args.bind)
-    places, spare_pins, loads = read_layout(args.layout, {(plain(i), p) for _, i, p, r in bind if r == "loads"})
+    places, spare_pins, loads, clock_nets = read_layout(
+        args.layout, {(plain(i), p) for _, i, p, r in bind if r == "loads"})
+    clocks = {port: (inst, pin) for port, inst, pin, reach in bind if reach == "clock"}
+    bind = [line for line in bind if line[3] != "clock"]
     bind, moved = resolve_bind(bind, loads)
+    roots = clock_roots(clock_nets)
+    for port, (inst, pin) in clocks.items():
+        if (plain(inst), pin) not in roots:
+            sys.exit(f"eco_spares: {inst}/{pin} is no register clock pin on a clock net")
     if args.resolve:
         with open(args.resolve, "w") as out:
             out.write(f"# written by flow/eco_spares.py from {args.bind} and {args.layout}\n")
             out.write("\n".join(f"{port} {inst} {pin}" for port, inst, pin in bind) + "\n")
-        print(f"eco_spares: {len(bind)} bound pins, {sum(len(v) for v in moved.values())} of them loads")
+            out.write("".join(f"{port} {inst} {pin} clock\n" for port, (inst, pin) in clocks.items()))
+        print(f"eco_spares: {len(bind)} bound pins, {sum(len(v) for v in moved.values())} of them loads, "
+              f"{len(clocks)} clocks")
         return
     if not (args.gates and args.edits and args.table and args.through):
         sys.exit("eco_spares: --gates, --edits, --table and --through are needed for the edits")
 
     top, ports, gates, assigns = read_gates(args.gates)
 
-    for port, inst, pin in bind:
+    for port, inst, pin in bind + [(port, inst, pin) for port, (inst, pin) in clocks.items()]:
         if port not in ports:
             sys.exit(f"eco_spares: {port} is no port of {top}")
         if plain(inst) not in places:
             sys.exit(f"eco_spares: no instance {inst} in {args.layout}")
-    unbound = sorted(p for p in ports if p not in {port for port, _, _ in bind})
+    for port in clocks:
+        if ports[port] != "input":
+            sys.exit(f"eco_spares: clock {port} is no input of {top}")
+    unbound = sorted(p for p in ports if p not in {port for port, _, _ in bind} | set(clocks))
     if unbound:
         sys.exit(f"eco_spares: ports without a layout pin: {' '.join(unbound)}")
 
@@ -202,6 +270,23 @@ def main():
     if not clusters:
         sys.exit(f"eco_spares: no spare cluster in {args.layout}")
 
+    # free spare flops: D on its own tie net, QN open, and the clock pin on a tree
+    flop_roots = {}
+    for name, (master, x, y) in places.items():
+        match = FLOP_NAME.match(name)
+        if not match or master != FLOP:
+            continue
+        pins = spare_pins.get(name, {})
+        root = roots.get((name, FLOP_CLOCK))
+        if root is None:
+            sys.exit(f"eco_spares: spare flop {name} has no clock tree")
+        flop_roots[name] = (match.group(1), root)
+        if pins.get("D") == f"{name}_low" and "QN" not in pins:
+            free[FLOP].append((name, match.group(1), x, y))
+    for domain in {domain for domain, _ in flop_roots.values()}:
+        if len({root for d, root in flop_roots.values() if d == domain}) != 1:
+            sys.exit(f"eco_spares: the spare flops of {domain} hang on more than one clock tree")
+
     # nets of the patch: driven by a port, a gate or a tie cell
     driver = {}
     for port, direction in ports.items():
@@ -213,10 +298,10 @@ def main():
         if gate["cell"] == TIE_LOW:
             low_nets.update(gate["pins"].values())
             continue
-        if gate["cell"] not in KINDS:
+        if gate["cell"] not in KINDS and gate["cell"] != FLOP:
             sys.exit(f"eco_spares: {gate['name']} is a {gate['cell']}, which no spare kind serves")
         logic.append(gate)
-        driver[gate["pins"]["Y"]] = ("gate", gate["name"])
+        driver[gate["pins"][output_pin(gate["cell"])]] = ("gate", gate["name"])
     alias = {}
     for left, right in assigns:
         right = right.strip()
@@ -232,13 +317,35 @@ def main():
             net = alias[net]
         return net
 
+    # each register's clock is a bound clock port, and its tree that of the bound pin
+    flop_root = {}
+    for gate in logic:
+        if gate["cell"] != FLOP:
+            continue
+        clock = resolve(gate["pins"].get(FLOP_CLOCK, ""))
+        if clock not in clocks:
+            sys.exit(f"eco_spares: the clock of register {gate['name']} is no port bound with 'clock'")
+        if resolve(gate["pins"].get("D", "")) in low_nets:
+            sys.exit(f"eco_spares: register {gate['name']} has a constant D")
+        inst, pin = clocks[clock]
+        flop_root[gate["name"]] = roots[(plain(inst), pin)]
+
+    def data_pins(gate):
+        return {pin: net for pin, net in gate["pins"].items()
+                if not (gate["cell"] == FLOP and pin == FLOP_CLOCK)}
+
+    for gate in logic:
+        for pin, net in data_pins(gate).items():
+            if resolve(net) in clocks:
+                sys.exit(f"eco_spares: clock {resolve(net)} reaches {gate['name']}/{pin}, which is no register clock")
+
     # places: bound pins are fixed, gates settle at the mean of what they connect
     fixed = defaultdict(list)
     for port, inst, pin in bind:
         fixed[port].append(places[plain(inst)][1:])
     members = defaultdict(list)
     for gate in logic:
-        for pin, net in gate["pins"].items():
+        for pin, net in data_pins(gate).items():
             members[resolve(net)].append(gate["name"])
     position = {}
     anchors = [p for points in fixed.values() for p in points]
@@ -248,7 +355,7 @@ def main():
     for _ in range(100):
         for gate in logic:
             points = []
-            for net in {resolve(n) for n in gate["pins"].values()}:
+            for net in {resolve(n) for n in data_pins(gate).values()}:
                 points += fixed.get(net, [])
                 points += [position[g] for g in members[net] if g != gate["name"]]
             if points:
@@ -260,20 +367,20 @@ def main():
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
     def fixed_distance(gate):
-        points = [p for net in gate["pins"].values() for p in fixed.get(resolve(net), [])]
+        points = [p for net in data_pins(gate).values() for p in fixed.get(resolve(net), [])]
         return min((distance(position[gate["name"]], p) for p in points), default=1e9)
 
     # the changed pins that each gate feeds
     readers = defaultdict(list)
     for gate in logic:
-        for pin, net in gate["pins"].items():
-            if pin != "Y":
+        for pin, net in data_pins(gate).items():
+            if pin != output_pin(gate["cell"]):
                 readers[resolve(net)].append(gate)
     feeds = {}
 
     def cone(gate):
         if gate["name"] not in feeds:
-            output = resolve(gate["pins"]["Y"])
+            output = resolve(gate["pins"][output_pin(gate["cell"])])
             pins = {f"{inst}/{pin}" for port, inst, pin in bind if resolve(port) == output}
             for reader in readers[output]:
                 pins |= cone(reader)
@@ -285,7 +392,7 @@ def main():
 
     def level(gate):
         if gate["name"] not in levels:
-            output = resolve(gate["pins"]["Y"])
+            output = resolve(gate["pins"][output_pin(gate["cell"])])
             later = [level(reader) for reader in readers[output]]
             levels[gate["name"]] = 1 + min(later) if later else 0
         return levels[gate["name"]]
@@ -294,10 +401,15 @@ def main():
     for gate in sorted(logic, key=lambda gate: (level(gate), fixed_distance(gate), gate["name"])):
         target = position[gate["name"]]
         options = []
-        for rank, realization in enumerate(KINDS[gate["cell"]]):
-            for spare in free[realization[0]]:
-                cost = distance((spare[2], spare[3]), target) + rank * STAND_IN_UM
-                options.append((cost, spare[0], spare, realization))
+        if gate["cell"] == FLOP:
+            for spare in free[FLOP]:
+                if flop_roots[spare[0]][1] == flop_root[gate["name"]]:
+                    options.append((distance((spare[2], spare[3]), target), spare[0], spare, (FLOP, FLOP_DATA, [])))
+        else:
+            for rank, realization in enumerate(KINDS[gate["cell"]]):
+                for spare in free[realization[0]]:
+                    cost = distance((spare[2], spare[3]), target) + rank * STAND_IN_UM
+                    options.append((cost, spare[0], spare, realization))
         if not options:
             sys.exit(f"eco_spares: no free spare left for {gate['name']} ({gate['cell']})")
         _, _, choice, realization = min(options, key=lambda option: option[:2])
@@ -320,31 +432,39 @@ def main():
         if ports[port] == "input" and port not in handle:
             handle[port] = f"in{len(handle)}"
             lines.append(f"set {handle[port]} [eco_pin_net {{{def_name(inst)}}} {pin}]")
-    for net in sorted({resolve(g["pins"]["Y"]) for g in logic}):
+    for net in sorted({resolve(g["pins"][output_pin(g["cell"])]) for g in logic}):
         handle[net] = f"net{len(handle)}"
         name = f"eco_{top}_" + re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")
         lines.append(f"set {handle[net]} [eco_new_net {name}]")
 
     table = [("cluster", "kind", "instance", "serves", "patch_gate", "distance_um")]
     through = []
+    flops = []
     for gate in logic:
         (spare, cluster, x, y), (kind, pin_map, ties) = assigned[gate["name"]]
-        for pin, net in gate["pins"].items():
+        out_pin = output_pin(gate["cell"])
+        if kind == FLOP:
+            inst, pin = clocks[resolve(gate["pins"][FLOP_CLOCK])]
+            lines.append(f"eco_check_clock {spare} {{{def_name(inst)}}} {pin}")
+            flops.append(f"{spare} {def_name(inst)} {pin}")
+        for pin, net in data_pins(gate).items():
             net = resolve(net)
-            if pin != "Y" and pin not in pin_map:
+            if pin != out_pin and pin not in pin_map:
                 sys.exit(f"eco_spares: pin {pin} of {gate['cell']} has no pin on {kind}")
-            for target in ("Y",) if pin == "Y" else pin_map[pin]:
+            for target in (out_pin,) if pin == out_pin else pin_map[pin]:
                 if net in low_nets:
                     lines.append(f"eco_connect {spare} {target} [eco_low {cluster}]")
                 else:
                     lines.append(f"eco_connect {spare} {target} ${handle[net]}")
         for pin in ties:
             lines.append(f"eco_connect {spare} {pin} [eco_low {cluster}]")
-        through.append(f"{spare} Y")
-        output = resolve(gate["pins"]["Y"])
+        if kind == FLOP:
+            through.append(f"{spare} D")
+        through.append(f"{spare} {out_pin}")
+        output = resolve(gate["pins"][out_pin])
         drives = [f"{inst}/{pin}" for port, inst, pin in bind if port == output]
         serves = ("drives " if drives else "feeds ") + ",".join(sorted(drives or cone(gate)))
-        reach = [distance((x, y), p) for net in gate["pins"].values() for p in fixed.get(resolve(net), [])]
+        reach = [distance((x, y), p) for net in data_pins(gate).values() for p in fixed.get(resolve(net), [])]
         table.append((cluster, kind, spare, serves, f"{gate['name']} {gate['cell']}",
                       f"{max(reach):.1f}" if reach else "-"))
     for port, inst, pin in bind:
@@ -369,12 +489,15 @@ def main():
         out.write("\n".join("\t".join(row) for row in table) + "\n")
     with open(args.through, "w") as out:
         out.write("\n".join(dict.fromkeys(through)) + "\n")
+    if args.flops:
+        with open(args.flops, "w") as out:
+            out.write("".join(f"{line}\n" for line in flops))
     if args.reads:
         with open(args.reads, "w") as out:
             reads = [f"{def_name(inst)} {pin}" for port, inst, pin in bind if ports[port] == "input"]
             out.write("\n".join(dict.fromkeys(reads)) + "\n")
-    used = len(logic)
-    print(f"eco_spares: {used} gates on spares, {sum(1 for r in table[1:] if r[1].startswith('TIELO'))} pins tied low")
+    print(f"eco_spares: {len(logic) - len(flops)} gates on spares, {len(flops)} registers on spare flops, "
+          f"{sum(1 for r in table[1:] if r[1].startswith('TIELO'))} pins tied low")
 
 
 if __name__ == "__main__":

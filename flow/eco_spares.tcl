@@ -66,6 +66,51 @@ proc eco_check_loads { name pin expected } {
   }
 }
 
+# root of a clock pin's tree, up through cells with one clock input, as in flow/eco_spares.py
+proc eco_clock_root { iterm } {
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    set above ""
+    foreach driver [$net getITerms] {
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      set clock_inputs {}
+      foreach input [[$driver getInst] getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK" } {
+          lappend clock_inputs [$input getNet]
+        }
+      }
+      if { [llength $clock_inputs] == 1 } {
+        set above [lindex $clock_inputs 0]
+      }
+    }
+    if { $above eq "" } {
+      return $net
+    }
+    set net $above
+  }
+  return $net
+}
+
+# a spare flop serves a register only on the clock tree of the register's bound clock pin
+proc eco_check_clock { flop name pin } {
+  set spare [eco_root_name [eco_iterm $flop CLK]]
+  set bound [eco_root_name [eco_iterm $name $pin]]
+  if { $spare ne $bound } {
+    utl::error FLW 330 "$flop hangs on the clock tree of $spare, $name/$pin on that of $bound"
+  }
+  utl::info FLW 329 "$flop and $name/$pin share the clock tree of $spare"
+}
+
+proc eco_root_name { iterm } {
+  set root [eco_clock_root $iterm]
+  if { $root eq "NULL" } {
+    utl::error FLW 328 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is open"
+  }
+  return [$root getName]
+}
+
 # Spares and their tie nets are dont_touch, which refuses a new connection, so the flag is lifted
 # around each one and set again.
 proc eco_connect { name pin net } {

@@ -14,11 +14,11 @@ ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_RTL_FILES = $$(python3 -c "import json; print(' '.join('$(ECO_SRC)/' + f for f in json.load(open('$(ECO_SRC)/design.json'))['files']))")
 
-# gate-level patch, its binding to layout pins, and the cells that the spare kinds can serve
+# gate-level patch, its binding to layout pins, and the cells that the spare kinds and flops can serve
 ECO_GATES ?= $(firstword $(wildcard $(ECO_ROOT)/eco/*.sv))
 ECO_BIND ?= $(firstword $(wildcard $(ECO_ROOT)/eco/*.bind))
 ECO_GATES_TOP ?= $(basename $(notdir $(ECO_GATES)))
-ECO_CELLS = $(foreach cell,INVx2 BUFx4f NAND2x1 NOR2x1 AOI22x1 OAI22x1 AOI21x1 OAI21x1 TIELOx1,$(cell)_ASAP7_75t_L)
+ECO_CELLS = $(foreach cell,INVx2 BUFx4f NAND2x1 NOR2x1 AOI22x1 OAI22x1 AOI21x1 OAI21x1 TIELOx1 DFFHQNx1,$(cell)_ASAP7_75t_L)
 # the setup goal (15 ps) and the delay that the mapping does not see, the spares' wires and their
 # load on the flops' QN pins: a chain mapped at 62 ps took 130 ps in the layout
 ECO_MAP_MARGIN ?= 90
@@ -62,7 +62,7 @@ eco-synth: eco-src
 # the binding one pin a line, with the loads that a net gives up listed from the start layout
 eco-bind:
 	test -s $(ECO_START_DB) || { echo "eco: no start layout at $(ECO_START_DB)"; exit 1; }
-	mkdir -p $(ECO_RUN)
+	mkdir -p $(ECO_RUN) $(ROUTE_DIR)
 	python3 $(ECO_ROOT)/flow/eco_spares.py --bind $(ECO_BIND) --def $(ECO_START_DEF) --resolve $(ECO_RUN)/bind.txt
 
 # arrival and required times of the patch's ports in the start layout
@@ -85,7 +85,7 @@ eco-map: eco-budget
 eco-edits: eco-map
 	python3 $(ECO_ROOT)/flow/eco_spares.py --gates $(ECO_RUN)/gates.v --bind $(ECO_BIND) --def $(ECO_START_DEF) \
 		--edits $(ECO_RUN)/edits.tcl --table $(ECO_RUN)/spares.tsv --through $(ECO_RUN)/through.txt \
-		--reads $(ECO_RUN)/reads.txt
+		--reads $(ECO_RUN)/reads.txt --flops $(ECO_RUN)/flops.txt
 
 # edits and routing of the touched nets in one router session; ECO_CLEARED names further nets whose
 # wires are taken up, for a router that stops on pins it cannot reach (DRT-1231)
@@ -114,7 +114,7 @@ eco-final:
 eco-timing:
 	test -s $(ECO_FLOW)/bellis_gmp_final.odb || { echo "eco: no ECO layout at $(ECO_FLOW)"; exit 1; }
 	$(ECO_LIBS) ECO_DB=$(ECO_FLOW)/bellis_gmp_final.odb ECO_THROUGH=$(ECO_RUN)/through.txt \
-		ECO_TIMING_PATHS=$(ECO_RUN)/timing_paths.txt \
+		ECO_TIMING_PATHS=$(ECO_RUN)/timing_paths.txt ECO_FLOPS=$(ECO_RUN)/flops.txt \
 		$(ECO_TCL) $(ECO_ROOT)/tools/eco_timing.tcl > $(ECO_RUN)/timing.log 2>&1; status=$$?; \
 		grep -E '^(layout|eco) |FLW-034' $(ECO_RUN)/timing.log; exit $$status
 

@@ -16,13 +16,18 @@ extract_parasitics -for_timing -ext_model_file $::env(ROUTE_RCX)
 set block [ord::get_db_block]
 set arrival [dict create]
 set required [dict create]
+set clock_ports {}
 set source [open $::env(ECO_BIND)]
 while { [gets $source line] >= 0 } {
   set line [string trim [lindex [split $line #] 0]]
   if { $line eq "" } {
     continue
   }
-  lassign $line port name pin
+  lassign $line port name pin reach
+  if { $reach eq "clock" } {
+    lappend clock_ports $port
+    continue
+  }
   set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
   if { $inst eq "NULL" } {
     utl::error FLW 351 "no instance $name in the layout"
@@ -57,12 +62,17 @@ while { [gets $source line] >= 0 } {
 }
 close $source
 
-# one virtual clock of a period past every required time, so that both count from its edge; the
-# outputs are due earlier by the mapping margin, the setup goal and what wires and load will add
+# one clock of a period past every required time, so that both count from its edge; the outputs
+# are due earlier by the mapping margin, the setup goal and what wires and load will add. The clock
+# is virtual unless the patch has registers, whose clock port then carries it
 set margin $::env(ECO_MAP_MARGIN)
 set period [expr { ceil([tcl::mathfunc::max {*}[dict values $required]] / 100.0) * 100.0 }]
 set out [open $::env(ECO_BUDGET) w]
-puts $out "create_clock -name eco_budget -period $period"
+if { [llength $clock_ports] > 0 } {
+  puts $out "create_clock -name eco_budget -period $period \[get_ports {$clock_ports}\]"
+} else {
+  puts $out "create_clock -name eco_budget -period $period"
+}
 dict for {port value} $arrival {
   puts $out [format "set_input_delay -clock eco_budget %.1f \[get_ports {%s}\]" $value $port]
 }

@@ -1,7 +1,7 @@
 lassign $argv top source netlist liberty_dir cells budget
 
-# the cells that a spare kind can serve, at the slow corner
-foreach group {INVBUF SIMPLE AO OA} {
+# the cells that a spare kind or a spare flop can serve, at the slow corner
+foreach group {INVBUF SIMPLE AO OA SEQ} {
   read_liberty [glob $liberty_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
 }
 set_dont_use *

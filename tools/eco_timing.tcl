@@ -113,6 +113,64 @@ foreach goal { {slow max setup_ss_func 15} {fast min hold_ff_func 8} {shift_fast
   report_checks -through $worst_pin -path_delay $delay -scenes $scene -fields {capacitance slew fanout} \
     -digits 1 -no_line_splits >> $::env(ECO_TIMING_PATHS)
 }
+# clock arrival of each spare flop in use against the registers of its domain and the register
+# whose clock pin the patch was bound to, in the functional mode
+if { [info exists ::env(ECO_FLOPS)] } {
+  source $::env(BELLIS_ROOT)/flow/clock_sinks.tcl
+  set flops {}
+  set source [open $::env(ECO_FLOPS)]
+  while { [gets $source line] >= 0 } {
+    if { [string trim $line] ne "" } {
+      lappend flops $line
+    }
+  }
+  close $source
+  if { [llength $flops] == 0 } {
+    puts "eco clock no spare flop in use"
+  }
+  set domain_arrivals [dict create]
+  foreach entry $flops {
+    lassign $entry flop name pin
+    set flop_pin [get_pins -quiet [list "$flop/CLK"]]
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if { [llength $flop_pin] != 1 || $inst eq "NULL" } {
+      utl::error FLW 344 "no clock pin on $flop or no instance $name"
+    }
+    set bound_pin [get_pins -of_objects [get_cells [list [$inst getName]]] -filter "name == $pin"]
+    foreach corner {slow fast} {
+      set arrival [clock_sink_arrival $flop_pin $corner]
+      set bound [clock_sink_arrival $bound_pin $corner]
+      if { [llength $arrival] != 2 || [llength $bound] != 2 } {
+        utl::error FLW 345 "no clock arrival on $flop/CLK or $name/$pin at $corner"
+      }
+      lassign $arrival clock time
+      if { [lindex $bound 0] ne $clock } {
+        utl::error FLW 346 "$flop is clocked by $clock, $name/$pin by [lindex $bound 0]"
+      }
+      if { ![dict exists $domain_arrivals $clock $corner] } {
+        set times {}
+        foreach register [register_clock_pins $clock] {
+          set register_arrival [clock_sink_arrival $register $corner]
+          if { [llength $register_arrival] == 2 } {
+            lappend times [lindex $register_arrival 1]
+          }
+        }
+        dict set domain_arrivals $clock $corner $times
+      }
+      set times [dict get $domain_arrivals $clock $corner]
+      set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+      set min [tcl::mathfunc::min {*}$times]
+      set max [tcl::mathfunc::max {*}$times]
+      puts [format "eco clock %-5s %-20s %-8s %7.1f ps, bound register %7.1f ps (%+.1f), %d registers %.1f to %.1f ps, mean %.1f (%+.1f)" \
+        $corner $flop $clock $time [lindex $bound 1] [expr { $time - [lindex $bound 1] }] [llength $times] $min $max \
+        $mean [expr { $time - $mean }]]
+    }
+  }
+}
+
 if { $missed > 0 } {
   utl::error FLW 343 "$missed ECO timing figures missing or below their goals"
 }

@@ -38,8 +38,10 @@ MUTANTS ?= 1
 BENCH_CHECKS = lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 # release 3.0 is a new synthesis, placement, clock tree and routing inside the released footprint, so CI
-# judges the RTL, builds the layout and judges it against release 1.0's layout, which make base rebuilds
-CI_STEPS = bench synth flow base early layout-check flow-check footprint-check power-sources-check equivalence
+# judges the RTL, builds the layout and judges it against release 1.0's layout, which make base rebuilds,
+# and runs the metal-only ECO stage on its trial patch
+CI_STEPS = bench synth flow base early layout-check flow-check footprint-check power-sources-check equivalence \
+	eco-trial
 
 .PHONY: all synth lint bench flow early early-synth layout-check ci signoff clean
 
@@ -214,6 +216,17 @@ ECO_PICTURE ?= runs/img/$(TOP)_eco_layout.png
 eco-picture:
 	$(PYTHON_EXE) flow/eco_picture.py --start $(ECO_START_DEF) --final $(ECO_FLOW)/$(TOP)_final.def \
 		--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --png $(ECO_PICTURE)
+
+# the stage on its one-register trial patch from the flow's layout, in a folder of its own: no cell
+# added, removed, resized or moved, one spare flop in use, and each bad layout fails the report
+ECO_TRIAL_DIR = $(abspath $(BUILD))/eco_trial
+ECO_TRIAL = ECO_DIR=$(ECO_TRIAL_DIR) ECO_PATCHES=$(abspath tests/eco_trial/1_core_reset_stage3.patch) \
+	ECO_GATES=$(abspath tests/eco_trial/core_reset_stage3.sv) ECO_BIND=$(abspath tests/eco_trial/core_reset_stage3.bind)
+.PHONY: eco-trial
+eco-trial:
+	$(MAKE) --no-print-directory eco $(ECO_TRIAL)
+	grep -q '^flops_used 1$$' $(ECO_TRIAL_DIR)/run/eco_report.txt
+	$(MAKE) --no-print-directory eco-report-bad $(ECO_TRIAL)
 
 # a moved filler, a resized spare and a resized spare flop must each fail the report
 eco-report-bad:

@@ -223,11 +223,13 @@ module bellis_gmp_tb;
     return {2'(port), 16'(frame), 11'(round), 5'(slot)};
   endfunction
 
-  // a slot block: the id in payload bits 41..8, check bits around it; one block in 16 is a
-  // control block (type 1E) so that the sync header travels both ways
+  // a slot block: the id in payload bits 41..8, check bits around it; one block in control_period
+  // (16 unless a step changes it) is a control block (type 1E) so that the sync header travels both ways
+  int control_period = 16;
+
   function automatic logic [65:0] slot_block(input logic [33:0] id);
     logic [63:0] h = mix(id);
-    logic        control = (h[3:0] == 4'h0);
+    logic        control = (int'(h[3:0]) % control_period == 0);
     logic [63:0] payload = {h[63:42], id, control ? 8'h1E : h[15:8]};
     return {payload, control ? 2'b10 : 2'b01};
   endfunction
@@ -315,6 +317,7 @@ module bellis_gmp_tb;
   int    tx_position [4];
   int    tx_offset [4];
   int    tx_hold [4];
+  int    hold_at [4];
   int    tx_cycle [4];
   plan_t tx_plan [4];
   bit    crc_bad [4][1024];
@@ -363,6 +366,11 @@ module bellis_gmp_tb;
       tx_frame[n]++;
     end
     return block;
+  endfunction
+
+  // blocks sent on port n since the streams started, counted from frame 0 at a fixed spacing
+  function automatic int stream_index(input int n);
+    return tx_frame[n] * int'(tx_plan[n].spacing) + tx_position[n];
   endfunction
 
   function automatic int frame_latest();
@@ -417,6 +425,8 @@ module bellis_gmp_tb;
         valid = 1'b1;
         if (tx_hold[n] > 0) begin
           tx_hold[n]--;
+          valid = 1'b0;
+        end else if (hold_at[n] >= 0 && stream_index(n) >= hold_at[n]) begin
           valid = 1'b0;
         end else if (frame_gap_at[n] >= 0 && tx_frame[n] >= frame_gap_from && tx_frame[n] <= frame_gap_to &&
                      tx_frame[n] != frame_gap_taken[n] && tx_position[n] >= frame_gap_at[n]) begin
@@ -488,6 +498,7 @@ module bellis_gmp_tb;
   int  quiet_edges = 0;
   int  release_edges = 0;
   bit  manual_framer = 1'b0;
+  bit  framer_paused = 1'b0;
 
   always @(posedge clk_core)
     if (!rst_core_n)
@@ -830,7 +841,7 @@ module bellis_gmp_tb;
     if (manual_framer) begin
       for (int k = 1; k <= 6; k++)
         request_history[k] = 1'b0;
-    end else if (framer_on && !(core_quiet && rst_core_n)) begin
+    end else if (framer_on && !framer_paused && !(core_quiet && rst_core_n)) begin
       if (framer_restart) begin
         framer_restart = 1'b0;
         framer_cycle   = 0;
@@ -1411,6 +1422,174 @@ module bellis_gmp_tb;
     crc_errors_hold({8'(crc_count[3]), 8'(crc_count[2]), 8'(crc_count[1]), 8'(crc_count[0])}, 8);
     wait_blocks(2000, "after switch");
     check_final("lock");
+    full_macro_tags();
+  endtask
+
+  // full macro at a tag row
+
+  // mark bit and sync header that port n's deskew buffer stores for block `index` of its stream
+  function automatic logic [2:0] stored_tag(input int n, input int index);
+    int          frame = index / spacing_now;
+    int          position = index % spacing_now;
+    logic [65:0] block;
+    if (position == 0)
+      return {2'b10, plan_at(frame).calendar};
+    block = slot_block(block_id(n, frame, (position - 1) / 20, (position - 1) % 20));
+    return {1'b0, block[1:0]};
+  endfunction
+
+`ifdef BENCH_PROBES
+  // macro 3 of port 3 writes row 89 beside a row-90 write of macro 0 while its own row 90 is unread
+  // and holds another tag
+  function automatic bit probe_tag_overwrite();
+    return dut.gen_phy[3].u_deskew_buffer.bank_write[3] && dut.gen_phy[3].u_deskew_buffer.bank_row[3] == 7'd89 &&
+           dut.gen_phy[3].u_deskew_buffer.bank_write[0] && dut.gen_phy[3].u_deskew_buffer.bank_row[0] == 7'd90 &&
+           dut.gen_phy[3].u_deskew_buffer.read_rows[3][6:0] == 7'd90 &&
+           dut.gen_phy[3].u_deskew_buffer.gen_row[90].row_tags[3] != dut.gen_phy[3].u_deskew_buffer.bank_tag[3];
+  endfunction
+`else
+  function automatic bit probe_tag_overwrite();
+    return 1'b0;
+  endfunction
+`endif
+
+  // port 3 keeps every block, so its entry e is stream block first + e, in macro e mod 4 at row
+  // (e / 4) mod 128. the other ports stop in the middle of a round, which stops the reader at port 3's
+  // first entry of that round, and port 3 writes on until macro 3 holds all 128 rows. port 3 then
+  // stops after the batch that writes macro 3 at row 89 and macros 0 to 2 at row 90, and the reader
+  // reads macro 3's row 90 before port 3 goes on. port 3 and row 90 are those of finding 7 of the
+  // review of the row search in the design review
+  task automatic full_macro_tags();
+    localparam int PORT = 3;
+    localparam int ROW  = 90;
+    localparam int LEAD = 380;
+    logic [3:0][19:0] cal = make_calendar(57, seed, PORT);
+    plan_t       entry = plan[plan.size() - 1];
+    int          spacing = spacing_now;
+    int          first = -1;
+    int          lap = -1;
+    int          round_start = -1;
+    int          straddle_last = -1;
+    int          hold_cycles = 0;
+    bit          built = 1'b0;
+    logic [31:0] status;
+    cal[PORT] = 20'hFFFFF;
+
+    // core reset with the new calendar, port 3 ahead of the others
+    // port 3 leads by 380 blocks, inside the tolerated skew, so that the other ports need to stop for
+    // only about 35 receive cycles. one slot block in two is a control block, so that most pairs of
+    // entries differ in their tags
+    core_quiet  = 1'b1;
+    quiet_edges = 0;
+    rst_core_n  = 1'b0;
+    for (int k = 1; k <= 6; k++)
+      request_history[k] = 1'b0;
+    cm_frame = 0;
+    cm_next  = 0;
+    stream_reset();
+    restart_allowed = 1'b1;
+    control_period = 2;
+    entry.first_frame = frame_latest() + 1;
+    entry.cal_a = cal;
+    entry.cal_b = cal;
+    entry.request = '0;
+    plan.push_back(entry);
+    for (int n = 0; n < 4; n++)
+      if (n != PORT && stream_index(PORT) - stream_index(n) < LEAD)
+        tx_hold[n] = (LEAD - stream_index(PORT) + stream_index(n)) / 4;
+    wait_tx_frame(entry.first_frame + 4);
+
+    // the write side starts at the first mark after the reset, so the reset ends about 30 receive
+    // cycles before an overhead block of port 3 in lane 3. every later batch of port 3 then begins
+    // with macro 1, and the batch of entries 357 to 360 writes rows 89 and 90 together
+    while (first < 0) begin
+      int index;
+      int next_overhead;
+      @(posedge clk_rx[PORT]);
+      index = stream_index(PORT);
+      next_overhead = (index + spacing - 1) / spacing * spacing;
+      if ((next_overhead - index) % 4 == 3 && next_overhead - index >= 100 && next_overhead - index < 160)
+        first = next_overhead;
+    end
+    rst_core_n = 1'b1;
+    settings_after_reset();
+    settle(2000, 600, "full macro set-up");
+
+    // lap whose macro-3 entry at row 90 has another tag than the macro-3 entry at row 89 a lap later,
+    // with a round of port 3 starting after row 90 of macros 0 to 2 and before row 90 of macro 3
+    for (int j = 1; j < 400 && lap < 0; j++) begin
+      int overwrite = first + 512 * (j + 1) + 4 * (ROW - 1) + 3;
+      int last = 4 * ROW + 2 - (overwrite - stream_index(PORT)) % 4;
+      int others = 0;
+      for (int n = 0; n < 4; n++)
+        if (n != PORT && stream_index(n) > others)
+          others = stream_index(n);
+      if (last == 4 * ROW - 1 || stored_tag(PORT, overwrite) == stored_tag(PORT, first + 512 * j + 4 * ROW + 3))
+        continue;
+      for (int entry_row = last + 1; entry_row <= 4 * ROW + 3 && lap < 0; entry_row++) begin
+        int index = first + 512 * j + entry_row;
+        int position = index % spacing;
+        if (position > 20 && (position - 1) % 20 == 0 && index > others + 200) begin
+          lap = j;
+          round_start = index;
+          straddle_last = first + 512 * (j + 1) + last;
+        end
+      end
+    end
+    if (lap < 0) begin
+      fail("full macro: no lap with differing tags at a round start");
+      return;
+    end
+    $display("full macro: entry 0 at block %0d, lap %0d, round start at entry %0d, tags %b and %b", first, lap,
+             round_start - first - 512 * lap, stored_tag(PORT, first + 512 * lap + 4 * ROW + 3),
+             stored_tag(PORT, first + 512 * (lap + 1) + 4 * (ROW - 1) + 3));
+
+    // other ports held mid-round
+    // the framer waits while the reader stands, because the elastic buffer would run empty
+    restart_allowed = 1'b0;
+    for (int n = 0; n < 4; n++)
+      if (n != PORT)
+        hold_at[n] = round_start + 10;
+    while (!framer_paused) begin
+      @(posedge clk_core);
+      for (int n = 0; n < 4; n++)
+        if (n != PORT && stream_index(n) >= hold_at[n])
+          framer_paused = 1'b1;
+    end
+
+    // port 3 held after the batch of rows 89 and 90, the others released three cycles later
+    hold_at[PORT] = straddle_last + 1;
+    while (stream_index(PORT) < hold_at[PORT]) begin
+      @(posedge clk_rx[PORT]);
+      hold_cycles++;
+      built |= probe_tag_overwrite();
+    end
+    repeat (3) begin
+      @(posedge clk_rx[PORT]);
+      hold_cycles++;
+      built |= probe_tag_overwrite();
+    end
+    for (int n = 0; n < 4; n++)
+      if (n != PORT)
+        hold_at[n] = -1;
+    framer_paused = 1'b0;
+
+    // port 3 held as long as the others, which restores the skew
+    repeat (hold_cycles) begin
+      @(posedge clk_rx[PORT]);
+      built |= probe_tag_overwrite();
+    end
+    hold_at[PORT] = -1;
+
+    wait_blocks(3000, "after the full macro");
+    reg_read(REG_PHY_STATUS, status);
+    $display("full macro: ports held %0d receive cycles, overwrite seen by the probe %0d, deskew overflow %b",
+             hold_cycles, built, status[19:16]);
+    if (PROBES_BUILT && !built)
+      fail("full macro: no write beside an unread row of another tag");
+    if (status[19:16] != 0)
+      fail($sformatf("full macro: deskew overflow %b", status[19:16]));
+    check_final("full macro");
   endtask
 
   // a change of E beyond the supported switch step is made while the core is in reset, so that
@@ -4238,6 +4417,7 @@ module bellis_gmp_tb;
       gap_phase[n] = 0;
       frame_gap_at[n] = -1;
       frame_gap_taken[n] = -1;
+      hold_at[n] = -1;
       decoy_frame[n] = -1;
       phy_number_sent[n] = 8'(n);
     end

@@ -3506,15 +3506,31 @@ module bellis_gmp_tb;
       reference_edge = $realtime;
   end
 
+  function automatic bit overhead_on_port(input int n);
+    if (pcs_valid[n] !== 1'b1)
+      return 1'b0;
+    for (int k = 0; k < 4; k++)
+      if (pcs_data[n][66*k +: 14] == {4'h5, 8'h4B, 2'b10})
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // the time at which port n will sample the word holding its overhead of `frame`, stepped on from
   // the stream's state after its last receive clock fall through held words and marker gaps.
-  // negative once that word has gone out
+  // negative once that word has been sampled
   function automatic realtime overhead_port_time(input int n, input int frame);
     int cycle = tx_cycle[n];
     int hold = tx_hold[n];
     int at_frame = tx_frame[n];
     int position = tx_position[n];
     int spacing = int'(tx_plan[n].spacing);
+
+    // the stream state has already passed a word driven at the last fall, and the port samples it
+    // half a receive cycle later. a map write due in that half cycle would otherwise wait for the
+    // sample and land up to two core cycles late
+    if (at_frame == frame && frame_mark_seen[n][frame % 16] != frame && overhead_on_port(n))
+      return rx_fall_time[n] + rx_half[n];
+
     for (int c = 1; c <= 4096; c++) begin
       cycle++;
       if (hold > 0) begin
@@ -3549,7 +3565,6 @@ module bellis_gmp_tb;
     longint  steps;
     while (blocks_past_overhead(skew_late, frame) < -400)
       @(negedge clk_core);
-    // the word can be out of the stream and not yet sampled for half a receive cycle
     forever begin
       port_time = overhead_port_time(skew_late, frame);
       if (port_time < 0.0 && frame_mark_seen[skew_late][frame % 16] == frame)

@@ -324,15 +324,15 @@ reset-together-bad:
 
 .PHONY: realign-window realign-window-check realign-window-bad
 
-# a change of the phy map whose realign falls 40 core cycles before to 5 after the reference edge
+# a change of the phy map whose realign falls 40 core cycles before to 45 after the reference edge
 # of the latest phy's overhead (the first core clock rise after its port samples the word holding
-# it), one run per skew and cycle, from a group aligned at 400 blocks with the latest phy at 20
+# it), past the point where the earliest mark's wait runs out, one run per skew and cycle, from a group aligned at 400 blocks with the latest phy at 20
 # slots. each run draws its clock phase and ppm from its own seed, skew x 100 + cycle + 50. the
 # periodic marker gaps are left out, because they move the skew by up to 20 blocks from frame to
 # frame and the case's skew would then not be the skew of the frame at the restart
 WINDOW_DIR = $(BENCH_RUNS_DIR)/realign_window
 WINDOW_SKEWS = 408 410 412 414 416 418 420 422 424 426 428
-WINDOW_CYCLES = $(shell seq -40 5)
+WINDOW_CYCLES = $(shell seq -40 45)
 WINDOW_LOGS = $(foreach skew,$(WINDOW_SKEWS),$(foreach cycle,$(WINDOW_CYCLES),$(WINDOW_DIR)/s$(skew)_c$(cycle).log))
 window_skew = $(patsubst s%,%,$(word 1,$(1)))
 window_cycle = $(patsubst c%,%,$(word 2,$(1)))
@@ -384,3 +384,18 @@ realign-window-bad:
 		grep 'not listed' $(WINDOW_DIR)/bad/$(run).check | cut -c1-160;)
 	python3 tb/check_cases.py --key realign_window --pending $(TB_PENDING) --summary $(WINDOW_DIR)/bad/summary.txt \
 		--bad $(WINDOW_DIR)/bad $(WINDOW_LOGS)
+
+.PHONY: full-macro
+
+# the lock run with the probes, whose full-macro step must see the write beside an unread row of
+# another tag, so that the sign-off bench's step still builds the case that it was written for
+FULL_MACRO_DIR = $(BENCH_RUNS_DIR)/full_macro
+
+full-macro:
+	rm -rf $(FULL_MACRO_DIR) && mkdir -p $(FULL_MACRO_DIR)
+	printf '%s\n' $(BENCH_RUNS_FILES) > $(FULL_MACRO_DIR)/files.f
+	timeout $(BENCH_RUNS_WALL_S) $(BENCH_RUNS_SIM) -f $(FULL_MACRO_DIR)/files.f --top bellis_gmp_tb +test=lock +seed=1 \
+		> $(FULL_MACRO_DIR)/lock.log 2>&1 || { tail -5 $(FULL_MACRO_DIR)/lock.log; exit 1; }
+	grep '^full macro:' $(FULL_MACRO_DIR)/lock.log
+	grep -q '^full macro: .*overwrite seen by the probe 1' $(FULL_MACRO_DIR)/lock.log
+	tail -1 $(FULL_MACRO_DIR)/lock.log | grep -qx 'BENCH PASS'

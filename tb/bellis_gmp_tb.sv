@@ -4335,9 +4335,11 @@ module bellis_gmp_tb;
     limit = late_release + ALIGN_FRAMES * frame_time;
     while (!reader_aligned() && $realtime < limit) begin
       @(negedge clk_core);
+`ifdef BENCH_PROBES
       for (int n = 0; n < 4; n++)
         if (rx[n] && ready_frames[n] < 0.0 && dut.phy_ready[n] === 1'b1)
           ready_frames[n] = ($realtime - late_release) / frame_time;
+`endif
     end
     aligned = reader_aligned();
     if (aligned)

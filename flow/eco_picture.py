@@ -12,7 +12,7 @@ DIEAREA = re.compile(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(
 COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 SIZE = re.compile(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)")
-SPARE = re.compile(r"^(spare\d+)_\d+$")
+SPARE = re.compile(r"^(spare\d+)_\d+$|^(spare_flop_\w+_\d+)$")
 
 
 def read_def(path):
@@ -95,7 +95,10 @@ def main():
     for (inst, pin), net in after.items():
         match = SPARE.match(inst)
         if match:
-            if net != f"{match.group(1)}_low":
+            # a spare flop's clock pin is on its domain's tree from the start
+            if match.group(2) and pin != "D":
+                continue
+            if net != f"{match.group(1) or match.group(2)}_low":
                 used.add(inst)
         elif inst != "PIN" and before.get((inst, pin)) != net and not inst.endswith("_tie"):
             moved.add(inst)

@@ -135,7 +135,8 @@ ci: tools-present
 # the whole sign-off run and the project's own scripts, outside CI; earlier releases sign off from their
 # own commits. SIGNOFF_RUN_ARGS=--record writes the run's figures
 OWN_CHECKS = flow-route-report flow-check scan-check reset-check reset-runs calendar-switch power-sources-check \
-	skew-report footprint-check marker-gaps restart-skew core-reset-phase reset-together mutant-proof
+	skew-report footprint-check marker-gaps restart-skew core-reset-phase reset-together realign-window full-macro \
+	mutant-proof
 signoff: flow $(BASE_DEF)
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \

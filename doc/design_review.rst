@@ -603,14 +603,19 @@ simulate.
        with ``skew_alarm`` when the earliest mark is held first and without it when that mark is found
        stale.
      - medium
-     - None in release 3.0. A fix judges a set by the ages of its marks: it holds timeouts while a PHY
-       without a mark still reads a backlog and aligns when the oldest age less the youngest is 428 or
-       less, with a comparison across the four PHYs beside the reader's worst paths. The window is about
-       ten cycles of a 20,461-cycle frame at skews from 418, so the limit is stated in the
-       specification (section Known limits) instead.
-     - open
-     - ``make realign-window`` (section Realignment window), which times the realignment to the cycle
-       with the testbench's own prediction of the latest mark at its port
+     - Measured on the block, the late find exists but loses no frame. A restart up to 11 cycles after
+       the latest PHY's overhead at its port takes that mark as it reaches the reader, 27 or 28 cycles
+       after the edge, and later restarts take it up to 13 cycles after it arrives. Every frame of 428
+       core periods or less was kept when the restart came less than 441.0 core periods after the
+       earliest PHY's overhead at its port. Later restarts lost it without ``skew_alarm``, from an edge
+       between 441.0 and 446.2 that follows the clock phases, because the earliest mark, dropped by the
+       restart and found again after its own PHY's unread entries, was older than the wait. A candidate that holds the timeouts while a PHY without a mark still reads
+       two or more rows behind its writer (140 cells and 5 registers more at synthesis) lost exactly the
+       same cases, so nothing is fixed. The limit is restated with the measured edge in the
+       specification (section Known limits).
+     - closed by run
+     - ``make realign-window`` (section Realignment window, run window-3.0: 946 cases, the lost ones
+       listed under ``realign_window``)
    * - 4
      - The specification still held a placeholder for the run figures, the known limits described the
        restart of release 2.1, and the age's shortfall was given as four cycles in one place and five
@@ -648,23 +653,33 @@ simulate.
        wrong tag reaches the ports only if the writer pauses long enough for the reader to release the
        entry first.
      - low
-     - No bench step builds a full macro 3 at row 90 with a pause and differing tags. A model check of
-       the buffer with the mutant's register beside it failed on its bad input (the compare of macro 0
-       at row 1) in 23 s, but its proof stayed undecided after 900 s twice, so it is not in the project.
-       In simulation the overwrite of an unread entry was seen only in the overflow step of ``+test=skew``,
-       with equal tags, followed by the realignment.
-     - open
-     - the mutants check (survivor 109)
+     - A step of the lock run builds the case from the ports. After a core reset timed so that port 3's
+       write batches begin with macro 1, ports 0 to 2 and the framer pause in mid-round while port 3
+       writes on until macro 3 holds all 128 rows, and port 3 stops after the batch that writes macro 3
+       at row 89 beside row 90 of the other macros, in a lap whose tags at rows 89 and 90 differ. The
+       reader then reads row 90, and every block is checked. The mutant fails the run with a corrupted
+       block of port 3, and the RTL passes. The step rests on the write side starting at the first
+       mark after a core reset and on one PCS word making one write batch, so ``make full-macro`` runs
+       the lock run with the probes and fails unless the probe saw the write beside an unread row of
+       another tag. With the round start moved one round later the probe check failed and the mutant
+       was no longer caught.
+     - fixed in the testbench
+     - the lock run of the sign-off bench (mutant 109 fails it, seen with the mutant rebuilt in a copy of
+       the RTL and with the sign-off mutant's own netlist) and ``make full-macro``
    * - 8
      - Seen in a bounded run of that model, not on the block: a core reset released within about two
        receive cycles of a receive reset reaches the receive side late, because its synchronizer is held
        in reset by the receive reset, so the write side is cleared after the read side has left reset.
        With the model's looser release rule the read pointer ended a row ahead of the write pointer.
      - low
-     - None yet. Whether the reader releases a row in that window is untested; the core-reset runs
-       release the two resets apart.
-     - open
-     - no run on the block
+     - None needed on the block. A receive unit writes no entry until it has locked again, at least three
+       overheads after its release, so the write side's second clear never meets a written row, and a
+       read side that leaves reset first holds write pointers of zero. The model let the write side write
+       at once. The specification states the release rule as built (section Resets).
+     - closed by run
+     - ``make reset-together`` (run reset-together-3.0: 325 of 325 cases, every offset from 8 receive
+       cycles before to 8 after, for each PHY and all four, with the row check of every buffer); its bad
+       input, a write side that the core reset does not clear, fails the row check
 
 The review read the requirements, the specification and the change to the three files of the reader, the
 buffer and the top, and worked through a restart one row before and one row after the earliest mark, a
@@ -675,11 +690,17 @@ frame-end mark check from the row read, the stale rule and its suppressed alarm,
 mark can still be passed. It found no further fault in them. It did not simulate, and it did not examine
 the timing and area of the new logic, short test spacings in depth or ``LANES`` below 4.
 
+Findings 3, 7 and 8 were then run on the block with release 3.0's RTL (run record Resets together and the
+realignment window): the resets released together at every offset up to 8 receive cycles
+(``make reset-together``), restarts at every core cycle from 40 before to 45 after the latest PHY's
+overhead at its port (``make realign-window``) and a lock run that fills macro 3 (``make full-macro``).
+None of them found a fault of the block, so no RTL change followed and there was no patch to review.
+
 Directed runs
 -------------
 
-Seven sets of runs go beyond the twelve sign-off runs of the testbench. They build the same testbench top
-with the RTL of the design description and run in four states, or from a random start of every register
+Seven sets of runs and one more lock run go beyond the twelve sign-off runs of the testbench. They build
+the same testbench top with the RTL of the design description and run in four states, or from a random start of every register
 and macro word of the block. Each run prints one line per case, ``case NAME: PASS`` or ``case NAME:
 FAIL`` with its reason and figures, and a count line. A set passes only when its failing cases are
 exactly those that ``signoff/pending`` lists under the set's key. A failing case that is not listed, a
@@ -688,9 +709,10 @@ and a missing or doubled case all fail the set. A row of ``signoff/pending`` is 
 ``GROUP:ITEMS``, where the items are names, integers or integer ranges (an integer may be negative, as in
 ``-32--20``), and then the reason.
 
-Each target but ``make realign-window`` has an ``eco-`` twin (``make eco-restart-skew`` and so on) that runs the same cases on the
-patched copy of the sources that the metal-only ECO stage builds. Release 2.1 signed off through them.
-Release 3.0 carries no patch, so ``make signoff`` runs the targets themselves.
+Each target but ``make realign-window`` and ``make full-macro`` has an ``eco-`` twin (``make
+eco-restart-skew`` and so on) that runs the same cases on the patched copy of the sources that the
+metal-only ECO stage builds. Release 2.1 signed off through them. Release 3.0 carries no patch, so ``make
+signoff`` runs the targets themselves.
 
 .. list-table:: Directed run targets
    :header-rows: 1
@@ -723,8 +745,12 @@ Release 3.0 carries no patch, so ``make signoff`` runs the targets themselves.
      - 2 to 4 min
    * - ``make realign-window``
      - ``+test=restart_skew`` with ``+restart_cycle``, a realignment at every core cycle from 40 before
-       to 5 after the latest PHY's overhead, 408 to 428 blocks, 506 cases
-     - 15 min
+       to 45 after the latest PHY's overhead, 408 to 428 blocks, 946 cases
+     - 25 min
+   * - ``make full-macro``
+     - ``+test=lock`` with the probes, whose full-macro step must see a write beside an unread row of
+       another tag (finding 7 of the review of the row search)
+     - 1 min
    * - ``make calendar-switch-bad``, ``make reset-runs-bad``, ``make marker-gaps-bad``,
        ``make reset-together-bad``, ``make realign-window-bad``
      - the checks fed wrong rows and bad inputs, each of which must fail
@@ -759,51 +785,60 @@ specification names other causes of a realignment (a PHY that stops being ready,
 receive reset, a change of ``oh_rounds``, a mark mismatch and a rebuilt equipped list), and only the map
 change is run.
 
-The cases cover cycles -40 to 5 at 408 to 428 blocks in steps of 2, 506 runs. The group aligns from reset
-at 400 blocks and is raised to the case's skew while aligned, and the latest PHY carries 20 slots. Each
-run draws the receive clocks' phase (-0.96 to 1.60 ns against the latest PHY) and ppm (-100 to +100)
-from its seed, skew x 100 + cycle + 50. The periodic marker gaps are left out, because they move the
-skew by up to 20 blocks from one frame to the next. A case fails when the group does not align on the
-frame of the reference mark, and the reason says whether ``skew_alarm`` was seen. The key is
+The cases cover cycles -40 to 45 at 408 to 428 blocks in steps of 2, 946 runs. Cycles -40 to 5 span the
+last cycles before the latest mark reaches the port and the first after it, and the later cycles reach
+past the point at which the mark reaches the reader and the earliest mark's wait runs out. The group
+aligns from reset at 400 blocks and is raised to the case's skew while aligned, and the latest PHY
+carries 20 slots. Each run draws the receive clocks' phase (-0.96 to 1.60 ns against the latest PHY) and
+ppm (-100 to +100) from its seed, skew x 100 + cycle + 50. The periodic marker gaps are left out, because
+they move the skew by up to 20 blocks from one frame to the next. A case fails when the group does not
+align on the frame of the reference mark, and the reason says whether ``skew_alarm`` was seen. Each case
+also prints how long after the earliest PHY's overhead at its port the restart came. The key is
 ``realign_window``, and ``tb/window_table.py`` prints the lost cycles per skew, the frame's skew at the
 ports and the cycle at which the search took the latest PHY's mark.
 
-On the RTL of release 3.0 the runs took 891 s on four jobs, and 505 of the 506 cases kept the frame. The
-search took the latest PHY's mark 27 or 28 cycles after the reference edge in every case, which is when
-the mark reaches the reader, with an age of 0. The lost case (428 blocks, cycle -14) had a frame skew of
-429.30 core periods at the ports, and its seed lost the frame with ``skew_alarm`` at every restart cycle
-from -30 to 5, so the loss follows the skew and not the restart.
+On the RTL of release 3.0 (run window-3.0) 731 of the 946 cases kept the frame. Every pulse reached its
+cycle. The search took the latest PHY's mark 27 or 28 cycles after the reference edge, which is when the
+mark reaches the reader, for restarts up to cycle 11. Later restarts took it up to 13 cycles after that,
+the most for restarts at cycles 27 to 29, as the search first read that PHY's unread entries. No lost
+frame follows from that late find. Every frame of 428 core periods or less was kept when the restart came
+less than 441.0 core periods after the earliest PHY's overhead at its port, and frames were lost without
+``skew_alarm`` from an edge between 441.0 and 446.2 on, which follows the clock phases. There the
+earliest PHY's mark, dropped by the restart and found again after that PHY's own unread entries, is
+older than the wait and is discarded as stale. Twelve lost cases at 428 blocks had frame skews of 428.08
+to 429.30 at the ports, above the 428 that must align, and 7 of them raised ``skew_alarm``.
 
-.. list-table:: Realignment window, release 3.0 (make realign-window)
+.. list-table:: Realignment window, release 3.0 (run window-3.0)
    :header-rows: 1
 
    * - blocks
      - frame skew at the ports
-     - cycles that lost the frame
-   * - 408 and 410
+     - first cycle that lost the frame
+   * - 408, 410
      - 405.51 to 409.44
-     - none
-   * - 412 and 414
+     - 39, 40
+   * - 412, 414
      - 409.48 to 413.42
-     - none
-   * - 416 and 418
+     - 32, 32
+   * - 416, 418
      - 413.51 to 417.45
-     - none
-   * - 420 and 422
+     - 26, 28
+   * - 420, 422
      - 417.66 to 421.48
-     - none
-   * - 424 and 426
+     - 23, 20
+   * - 424, 426
      - 421.65 to 425.49
-     - none
+     - 18, 16
    * - 428
      - 425.79 to 429.46
-     - -14 (429.30, with ``skew_alarm``)
+     - -14 (429.30, with ``skew_alarm``), then 13 and from 15
 
-The late find of finding 3 lies after this window. In 36 further runs of the same testbench at 418, 424
-and 428 blocks, with the realign at cycles 10 to 32 in steps of 2, the search took the mark late from
-cycle 12, by one cycle at cycles 12 to 14 and by up to 16 at cycle 32. Frames were lost without ``skew_alarm`` from cycle 16 at a
-skew of 426.56, from cycle 18 at 425.40 and at cycle 28 at 414.50, and kept up to cycle 26 at 415.35.
-These runs are not part of the target and have no row.
+In every row the lost cycles run on to cycle 45, with a few kept cycles just after the first lost one
+where the drawn phases put the edge later. A candidate that holds the timeouts while a PHY without a mark
+still reads two or more rows behind its writer, and aligns a mark found meanwhile only if it is no
+younger than the time that the oldest wait has run over, lost exactly the same cases (140 cells and 5
+registers more at synthesis), because the losses come from the stale earliest mark and not from a
+timeout.
 
 Calendar switch sweep
 ~~~~~~~~~~~~~~~~~~~~~

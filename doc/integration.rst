@@ -31,14 +31,20 @@ release 1.0 (run record "Release 3.0"). For the chip:
   hold new flops in a new order (section Scan), so the test program needs new patterns.
 * The PHYs of a group align at every search, after a reset and after a restart, up to a group skew of 428
   core periods (273.9 ns), against 421.5 (269.8 ns) in release 2.1, and a restart of the search no
-  longer loses the frame whose earliest mark was already written. A restart in the last ten or so cycles
-  before the latest PHY's mark can still lose a frame from a skew of about 418 (interface specification,
-  section Skew, and the specification's known limits).
+  longer loses the frame whose earliest mark was already written. A restart that comes 441 to 446 core
+  periods or more after the earliest PHY's overhead reached its port still loses that frame (interface
+  specification, section Skew, and the specification's known limits).
 * After a realignment the mapper commits Cm = 0 at the next frame start, as the interface specification
   states, and takes up data only after a whole ODU frame that began aligned. A group that aligns in the
   middle of an ODU frame therefore delivers data one frame later than in release 2.x.
 * 96 spare flops (64 on the core clock, 8 on each receive clock) join the 900 spare gates (section Spare
   cells).
+
+After the release, resets released together at every offset up to 8 receive cycles and restarts at every
+core cycle around the latest PHY's overhead were run on release 3.0's RTL (run record Resets together
+and the realignment window). Neither found a fault of the block, so its views, masks and spares stand as
+released. The specification now states the reset release rule as built and the measured edge of a late
+restart, and the testbench gained a step that builds a full deskew macro.
 
 Release 2.1
 -----------
@@ -404,7 +410,10 @@ Resets
 The five resets (``rst_core_n`` and ``rst_rx0_n`` to ``rst_rx3_n``) are active low and may be asserted
 asynchronously. Each is released inside the block through a two-flop synchronizer on its own clock, so
 the chip need not synchronize them. Every reset must be held low for at least 41 ns (16 receive cycles,
-64 core cycles), alone or together, and they may be released in any order. The clock of a domain must
+64 core cycles), alone or together, and they may be released in any order and at any distance. A side
+that leaves its reset first is cleared again once its peer's reset level reaches it, and nothing crosses
+in between (run reset-together-3.0: the core reset with each receive reset and with all four, released
+up to 8 receive cycles apart either way). The clock of a domain must
 run while its reset is low, so that the reset reaches every register (Bellis-GMP specification, sections
 Resets and Minimum reset length).
 
@@ -579,7 +588,13 @@ A change takes a spare's inputs off its tie net and wires its output in metal on
 spare in route-3.0 (in um from the die origin, with the cluster's centre and spread for the gates and the
 domain for the flops) is in ``doc/spare_places.csv``, which ``make spare-places`` writes from the final
 DEF, with a picture of the layout with the spares marked. Its last column gives, from an ECO's DEF where
-one has been built, what each spare computes. Release 3.0 uses none.
+one has been built, what each spare computes. Release 3.0 uses none, and all 900 spare gates and 96
+spare flops remain.
+
+The ECO stage (``make eco``) maps a register of a change onto the nearest free spare flop whose clock
+pin lies on the register's own tree, and leaves that clock net as it is. A trial with one register in the
+``clk_rx0`` domain (``make eco-trial``, run record Resets together and the realignment window) added,
+moved and resized no cell, and the flop's clock arrived within 1.2 ps of its neighbour's at SS and FF.
 
 .. image:: ../runs/img/bellis_gmp_spares.png
    :width: 300
@@ -664,7 +679,7 @@ final netlist. These items of the specification's function stay open in ``signof
   underflow the elastic buffer.
 * The PHYs of a group align at every search, after a reset and after a restart, while their group skew
   stays within 428 core periods (273.9 ns), although each deskew buffer holds 512 blocks (328 ns). A
-  restart in the last ten or so cycles before the latest PHY's mark can lose that frame from a skew of
-  about 418 core periods, and the group then aligns at the next frame (interface specification, section
-  Skew). The PCS and the line must keep the skew of a group inside 273.9 ns, marker gaps included, for
-  alignment at every search.
+  restart that comes 441 to 446 core periods or more after the earliest PHY's overhead reached its port
+  loses that frame without ``skew_alarm``, and the group then aligns at the next frame (interface
+  specification, section Skew). The PCS and the line must keep the skew of a group inside 273.9 ns,
+  marker gaps included, for alignment at every search.

@@ -275,8 +275,8 @@ others. The wait is counted from the cycle in which the earliest PHY's mark arri
 when the reader finds the latest PHY's mark. After a reset the reader finds each mark within a cycle of
 its arrival. After a restart of the search (a realignment, a mark that waited in vain, a receive reset
 or a change of the PHY map) every PHY's search reads its backlog in order and passes no written mark, and
-a mark found in the backlog is timed from its arrival, so the outcome of a frame does not depend on where
-the restart falls.
+a mark found in the backlog is timed from its arrival, so the outcome of a frame depends on where the
+restart falls only as the end of this section states.
 
 The outcomes below were measured on the RTL of release 3.0 at the specified overhead spacing with the
 specified marker gaps (run restart-3.0 of the run record Release 3.0), and at the short test spacing (run
@@ -295,9 +295,13 @@ sweep-3.0). Each frame in which the group is ready at all four overheads is one 
    * - 434 (277.8 ns) or more
      - raises ``skew_alarm`` and never aligns
 
-A restart that comes 428 core periods or more after the earliest PHY's mark of a frame, before the group
-has aligned on that frame, loses the frame, since its wait is over. The marks of that frame that still
-wait then raise no ``skew_alarm``.
+A restart that comes 441 to 446 core periods or more after the earliest PHY's overhead of a frame reached
+its port, the edge depending on the clock phases, before the group has aligned on that frame, loses the
+frame. The restart drops the marks that wait, and the earliest PHY's mark, found again after that PHY's
+unread entries, is then older than the wait. The marks of that frame raise no ``skew_alarm``. Every
+earlier restart, from 40 core cycles before the latest PHY's overhead reaches its port on, kept every
+frame of 428 core periods or less (run window-3.0 of the run record Resets together and the realignment
+window).
 
 ``skew_alarm`` is raised only when the waiting PHY was ready for the whole wait, and a skew beyond the
 range may also raise ``mark_mismatch``.
@@ -626,6 +630,11 @@ meets the first edge closely. From the fourth rising edge of ``clk_core`` after 
 every request is answered, and ``cfg_in_ready`` rises one cycle after the reset ends inside the block. Requests at the
 first three edges may be dropped without an answer. The same holds for the PCS words after a receive
 reset. After a core reset every register holds its reset value.
+
+Resets asserted together may be released in any order and at any distance. Each side that leaves its
+reset first is held cleared again once it sees its peer's reset level, two or three of its own cycles
+after its release, until two or three cycles after the peer's release (specification, section Resets).
+The group then relocks and aligns as after power-up.
 
 Where requests meet
 -------------------

@@ -382,11 +382,14 @@ mark (458.5 without the gap). The pacing stays per round, and the buffer is not 
 The reader measures the skew as the wait, in core cycles, between finding the first and the last head
 mark, counted from the earliest mark's age. After a reset each buffer begins with a mark, so the wait
 follows the skew at the ports within one cycle. After a restart of the search each PHY reads its backlog a
-row a cycle and finds its marks in order. The earliest PHY's mark is timed from its arrival, as after a
-reset. The search gains three entries a cycle on its writer, so it catches up within about a dozen cycles
-of a realignment, which leaves the unread last round of up to 40 entries, and from then on it finds the
-latest PHY's mark within a cycle of its arrival. A restart in those cycles before the latest mark can lose
-the frame from a skew of about 418 (section Known limits). A mark is discarded at a wait of 429 cycles. The wait was derived for the
+row a cycle and finds its marks in order, each timed from its arrival as after a reset. The search gains
+three entries a cycle on its writer, so a fully equipped PHY's unread entries, up to the last round of 40,
+take it about a dozen cycles. A mark reaches the reader 27 or 28 core cycles after its overhead reaches
+the port. A restart up to 11 cycles after the latest PHY's overhead reached its port finds that PHY's mark
+as it arrives, and a later one up to 13 cycles after it arrives (run window-3.0 of the run record Resets
+together and the realignment window). A restart drops the marks that the search holds, so the earliest
+PHY's mark is found again only after that PHY's own unread entries, and a restart that comes late in its
+wait loses the frame (section Known limits). A mark is discarded at a wait of 429 cycles. The wait was derived for the
 search of earlier releases, which found a mark up to five cycles late after a restart, with four periods
 of margin below the first overflow:
 
@@ -642,8 +645,19 @@ level, clears the write side of its buffer and its round counter, and writes not
 after the core leaves reset. Lock, spacing, calendars and CRC counts in the receive units are kept. ``cfg_in_ready``, ``cfg_out_valid``
 and ``odu_valid`` are low, and ``odu_data`` and ``odu_jc`` are zero, while the core is in reset.
 
-Resets together clear everything, and their order of release does not matter. Each side of every
-crossing waits until both sides are out of reset. After either side of a toggle handshake leaves reset,
+Resets together clear everything, and their order of release does not matter. The release rule is
+built from the two reset levels. Each receive domain samples the core's reset level through a two-flop
+synchronizer that its own reset holds at 0, and the core samples each receive reset level the same way.
+The write side of deskew buffer N is cleared while receive reset N is asserted in its domain or the core
+reset level is seen there, and the read side while the core reset is asserted or receive reset N's
+level is seen in the core. A side that leaves its reset before its peer therefore sees the peer's level
+two or three of its cycles later and is cleared a second time, until two or three cycles after the peer's
+release. Nothing crosses in that gap. A receive unit writes no entry until it has locked again, at least
+three overheads after its release, and the read side holds write pointers of zero until the write side
+writes. So no row is read before it is written and no pointer is left stale, whichever reset is released
+first and however close the releases are (run reset-together-3.0 of the run record Resets together and
+the realignment window: every offset from 8 receive cycles before to 8 after, for each PHY and for all
+four). After either side of a toggle handshake leaves reset,
 the sender waits 16 of its cycles, sends every setting or status again, and the receiver holds its copy
 invalid until that refresh arrives. The outcome therefore never depends on the number of earlier
 transfers.
@@ -1005,11 +1019,12 @@ Known limits
   open.
 * A skew from 429 to 433 core periods can raise ``skew_alarm`` and still align, because a mark is timed
   up to two cycles short of its arrival. No buffer overflows in that range.
-* A restart that comes in the last ten or so cycles before the latest PHY's mark can lose that frame from
-  a skew of about 418 core periods, with ``skew_alarm``, because the restarted search must first read the
-  latest PHY's unread last round (20 to 40 entries) before it reaches the mark (section Deskew and the
-  tolerated skew). A restart that comes 428 cycles or more after the earliest PHY's mark loses the frame
-  without ``skew_alarm``. The group aligns at the next frame in both cases.
+* A restart that comes 441 to 446 core periods or more after the earliest PHY's overhead reached its
+  port, the edge depending on the clock phases, loses that frame without ``skew_alarm``. The restart
+  drops the marks that the search holds, and the search finds the earliest PHY's mark again only after
+  that PHY's unread entries, by when the mark is older than the wait. Every earlier restart, from 40
+  cycles before the latest PHY's overhead at its port on, kept every frame of 428 core periods or less
+  (run window-3.0, 408 to 428 blocks). The group aligns at the next frame.
 * ``Cm_ff`` rests on the frame before last and on the fill at position 384, not at the commit. A framer
   whose frame length changes from frame to frame is followed one frame late, and the fill part absorbs
   the difference. With irregular request gaps the fill was seen to wander from 64 to 116 words.

@@ -52,6 +52,7 @@ place-3.0            2026-12-25  placement       +16.0     0           -13.7    
 route-3.0            2026-12-25  GDS             +37.3     0           +14.1    0 short   0          16,525 + 5,618
 signoff-3.0          2026-12-25  sign-off        +47.3     0           +10.7    0 short   0          16,525 + 5,618
 release-3.0          2026-12-25  release         +47.3     0           +10.7    0 short   0          16,525 + 5,618
+eco-trial            2026-12-25  GDS             +37.3     0           +14.1    0 short   0          16,525 + 5,618
 ===================  ==========  ==============  ========  ==========  =======  ========  =========  =========
 
 The synthesis runs are described in the first synthesis record, the placement trial in its own
@@ -118,3 +119,8 @@ synthesis-3.0, place-3.0, route-3.0 and signoff-3.0 the release (run record "Rel
 search). The synthesis estimate of release 3.0 reads worse than attempt 1's in total because its worst
 paths, in the equipped list, vary from one synthesis to the next; the placed and routed slack is better.
 restart-3.0, sweep-3.0, calendar-3.0 and views-3.0 are the simulation runs and the views of that record.
+
+eco-trial is the metal-only ECO stage's trial of a register on a spare flop (``make eco-trial``) on
+route-3.0, with the stage's own slack on extracted wires; it is no release, and its area is route-3.0's.
+It and the simulation runs reset-together-3.0 and window-3.0 on release 3.0's RTL are described in the
+run record "Resets together and the realignment window" (runs/reset_window.rst).

@@ -394,6 +394,17 @@ module config_unit #(
     end
   end
 
+  // deskew overflow per phy, held until a core reset
+  logic [3:0] overflow_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_held <= '0;
+    end else begin
+      overflow_held <= overflow_held | overflow_seen;
+    end
+  end
+
   // sticky events
   logic [7:0] event_seen;
   logic [7:0] events;
@@ -468,7 +479,7 @@ module config_unit #(
       ADDR_PHY_MAP:     read_value = {24'd0, phy_map};
       ADDR_PHY_NUMBER:  read_value = phy_number_expected;
       ADDR_FILL_TARGET: read_value = {24'd0, fill_target};
-      ADDR_PHY_STATUS:  read_value = {12'd0, overflow_seen, number_mismatch, phy_calendar, phy_ready, phy_locked};
+      ADDR_PHY_STATUS:  read_value = {12'd0, overflow_held, number_mismatch, phy_calendar, phy_ready, phy_locked};
       ADDR_CRC_ERRORS:  read_value = crc_errors;
       ADDR_CALENDAR_0:  read_value = {cal_b[0][11:0], cal_a[0]};
       ADDR_CALENDAR_1:  read_value = {cal_b[1][11:0], cal_a[1]};

@@ -100,6 +100,8 @@ module deskew_reader #(
   logic [3:0]           mark_toggle_last;
   logic [3:0][8:0]      mark_clock;
   logic [3:0][2:0]      mark_hold;
+  logic [3:0][3:0][7:0] newest_rows;
+  logic [8:0]           wait_limit;
   logic [10:0]          oh_rounds_q;
   logic [10:0]          oh_rounds_less;
   logic                 oh_rounds_one;
@@ -119,6 +121,8 @@ module deskew_reader #(
       mark_toggle_last <= '0;
       mark_clock <= '1;
       mark_hold <= '0;
+      newest_rows <= '0;
+      wait_limit <= 9'(TOLERATED_SKEW - 1);
       oh_rounds_q <= '0;
       oh_rounds_less <= '0;
       oh_rounds_one <= 1'b0;
@@ -134,11 +138,14 @@ module deskew_reader #(
       mark_toggle_q <= mark_toggle;
       mark_toggle_last <= mark_toggle_q;
       // the toggle arrives three to five cycles ahead of the mark's row, so the clock starts four
-      // cycles late and never reads above the time since the row arrived
+      // cycles late and never reads above the time since the row arrived. the row counts that come
+      // in with the toggle do not yet hold the mark, and every older mark is at least 81 blocks
+      // back, so they part the newest mark from all older ones
       for (int k = 0; k < 4; k++) begin
         if (mark_toggle_q[k] != mark_toggle_last[k]) begin
           mark_clock[k] <= '0;
           mark_hold[k] <= 3'd4;
+          newest_rows[k] <= written_q[k];
         end else if (mark_hold[k] != 3'd0) begin
           mark_hold[k] <= mark_hold[k] - 3'd1;
         end else if (mark_clock[k] != 9'h1ff) begin
@@ -146,6 +153,13 @@ module deskew_reader #(
         end
       end
       oh_rounds_q <= oh_rounds;
+      // the wait is 429 cycles, or 40 cycles a round (two frames less two blocks) where that is
+      // shorter, so that a head mark never waits until a mark four frames later arrives
+      if (oh_rounds_q >= 11'd11) begin
+        wait_limit <= 9'(TOLERATED_SKEW - 1);
+      end else begin
+        wait_limit <= 9'({oh_rounds_q[3:0], 5'b00000} + {2'b00, oh_rounds_q[3:0], 3'b000} - 9'd1);
+      end
       oh_rounds_less <= oh_rounds - 11'd1;
       oh_rounds_one <= (oh_rounds == 11'd1);
       oh_stable <= (oh_rounds == oh_rounds_q);
@@ -178,6 +192,7 @@ module deskew_reader #(
   logic [3:0][8:0] window_count;
   logic [3:0][8:0] window_age;
   logic [3:0]      window_stale;
+  logic [3:0][3:0] window_newest;
   logic            probe_tag_valid;
   logic [1:0]      probe_tag_frame;
 
@@ -191,6 +206,7 @@ module deskew_reader #(
   logic [3:0][7:0] window_row_q;
   logic [3:0][8:0] window_age_q;
   logic [3:0]      window_stale_q;
+  logic [3:0][3:0] window_newest_q;
   logic            peek_tag_valid;
   logic [1:0]      peek_tag_frame;
 
@@ -229,7 +245,8 @@ module deskew_reader #(
   // age of a mark in the window, in core cycles at least. the rows written after the row count for
   // a mark of any frame, less one row for the write batch that holds the mark, and the cycles since
   // the newest mark arrived for the newest, which the rows understate by a marker gap that follows
-  // it. either alone can make the row stale
+  // it. either alone can make the row stale. only the newest mark is timed: an older one is at
+  // least a frame old, longer than the wait, so it is stale at any spacing
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       if (row_exists[k][3] && (row_distance[k][3] >= 8'd2)) begin
@@ -238,7 +255,12 @@ module deskew_reader #(
         window_count[k] = '0;
       end
       window_age[k] = (window_count[k] > mark_clock[k]) ? window_count[k] : mark_clock[k];
-      window_stale[k] = (window_count[k] >= 9'(TOLERATED_SKEW - 1)) || (mark_clock[k] >= 9'(TOLERATED_SKEW - 1));
+      window_stale[k] = (window_count[k] >= wait_limit) || (mark_clock[k] >= wait_limit);
+      for (int m = 0; m < 4; m++) begin
+        logic [7:0] newest_distance;
+        newest_distance = probe[k][9:2] - newest_rows[k][m];
+        window_newest[k][m] = !newest_distance[7];
+      end
     end
   end
 
@@ -257,6 +279,7 @@ module deskew_reader #(
       window_row_q <= '0;
       window_age_q <= '0;
       window_stale_q <= '0;
+      window_newest_q <= '0;
       peek_tag_valid <= 1'b0;
       peek_tag_frame <= '0;
       mark_tag_valid <= 1'b0;
@@ -273,6 +296,7 @@ module deskew_reader #(
         window_row_q[k] <= probe[k][9:2];
         window_age_q[k] <= window_age[k];
         window_stale_q[k] <= window_stale[k];
+        window_newest_q[k] <= window_newest[k];
       end
       peek_tag_valid <= probe_tag_valid;
       peek_tag_frame <= probe_tag_frame;
@@ -289,6 +313,7 @@ module deskew_reader #(
   logic [3:0]      result_valid;
   logic [3:0]      take_mark;
   logic [3:0][3:0] window_marks;
+  logic [3:0][3:0] fresh_marks;
   logic [3:0][1:0] mark_place;
   logic [3:0][3:0] discard_entry;
   logic [3:0]      stale_drop;
@@ -308,23 +333,25 @@ module deskew_reader #(
   // apart each time and never all hold a mark together
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      timeout[k] = at_mark[k] && (wait_time[k] >= 9'(TOLERATED_SKEW - 1));
+      timeout[k] = at_mark[k] && (wait_time[k] >= wait_limit);
     end
   end
 
   assign restart_search = searching && !all_marks && (|timeout);
 
-  // a window stops at its first mark, which becomes the head. a mark whose whole row is older than
-  // the wait cannot align, so it is discarded with its row instead of restarting the other phys
+  // a window stops at the phy's newest mark, which becomes the head. older marks, and a newest mark
+  // whose row is older than the wait, cannot align, so they are discarded with the entries before
+  // the head instead of restarting the other phys
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int m = 0; m < 4; m++) begin
         window_marks[k][m] = window_q[k][m] && peek_tags_q[k][m][2];
+        fresh_marks[k][m] = window_marks[k][m] && window_newest_q[k][m] && !window_stale_q[k];
       end
-      mark_place[k] = window_marks[k][0] ? 2'd0 : window_marks[k][1] ? 2'd1 : window_marks[k][2] ? 2'd2 : 2'd3;
+      mark_place[k] = fresh_marks[k][0] ? 2'd0 : fresh_marks[k][1] ? 2'd1 : fresh_marks[k][2] ? 2'd2 : 2'd3;
       result_valid[k] = live[k] && (|window_q[k]);
-      take_mark[k] = result_valid[k] && (|window_marks[k]) && !window_stale_q[k] && !flush[k];
-      stale_drop[k] = searching && result_valid[k] && (|window_marks[k]) && window_stale_q[k];
+      take_mark[k] = result_valid[k] && (|fresh_marks[k]) && !flush[k];
+      stale_drop[k] = searching && result_valid[k] && (|(window_marks[k] & ~fresh_marks[k]));
       for (int m = 0; m < 4; m++) begin
         discard_entry[k][m] = searching && !reset_q[k] && result_valid[k] && window_q[k][m] && (!take_mark[k] || (2'(m) < mark_place[k]));
       end

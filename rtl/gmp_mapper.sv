@@ -537,7 +537,6 @@ module gmp_mapper (
       sample_target   <= '0;
       sample_aim      <= '0;
       sample_correct  <= 1'b0;
-      sample_known    <= 1'b0;
       sample_other    <= 1'b0;
       sample_bias     <= 1'b0;
       sample_equipped <= '0;
@@ -546,7 +545,6 @@ module gmp_mapper (
       sample_fill     <= eb_fill;
       sample_target   <= fill_target;
       sample_correct  <= run_frame & running;
-      sample_known    <= length_known & aligned_frame;
       sample_other    <= other_start;
       sample_bias     <= switch_pending & (switch_bias != '0) & ~other_start & ~calendar_switch;
       if (other_start) begin
@@ -563,6 +561,16 @@ module gmp_mapper (
       end else begin
         sample_aim <= aim_high[8] ? 8'hff : aim_high[7:0];
       end
+    end
+  end
+
+  // a realignment voids the run in progress, even when the reader aligns again before its result
+  // is stored, so that the commit after it is 0
+  always_ff @(posedge clk) begin
+    if (!rst_n || !aligned) begin
+      sample_known <= 1'b0;
+    end else if (run_start) begin
+      sample_known <= length_known & aligned_frame;
     end
   end
 

@@ -2388,6 +2388,233 @@ module bellis_gmp_tb;
     check_final("marks");
   endtask
 
+  // short overhead spacings
+
+  // every reset asserted and the streams started again at `spacing` on calendar `cal`, with a framer
+  // frame of `length` cycles. the core leaves reset and the spacing is programmed, then port `early`
+  // leaves its receive reset `lead` overhead frames before the others
+  task automatic short_start(input int spacing, input logic [3:0][19:0] cal, input int length, input int early,
+                             input int lead);
+    plan_t entry;
+    core_quiet  = 1'b1;
+    quiet_edges = 0;
+    rst_core_n  = 1'b0;
+    for (int n = 0; n < 4; n++)
+      rst_rx_n[n] = 1'b0;
+    for (int k = 1; k <= 6; k++)
+      request_history[k] = 1'b0;
+    cm_frame = 0;
+    cm_next  = 0;
+    stream_reset();
+    entry.cal_a       = cal;
+    entry.cal_b       = cal;
+    entry.calendar    = 1'b0;
+    entry.request     = '0;
+    entry.spacing     = 16'(spacing);
+    entry.first_frame = 0;
+    plan.delete();
+    plan.push_back(entry);
+    spacing_now   = spacing;
+    framer_length = length;
+    streams_start(spacing);
+    streams_on = 1'b1;
+    clocks_on  = 1'b1;
+    #50;
+    rst_core_n = 1'b1;
+    framer_on  = 1'b1;
+    restart_allowed = 1'b1;
+    program_settings(32'hE4, 32'h03020100);
+    rst_rx_n[early] = 1'b1;
+    repeat (lead * spacing / 4)
+      @(posedge clk_rx[early]);
+    for (int n = 0; n < 4; n++)
+      rst_rx_n[n] = 1'b1;
+  endtask
+
+  // group skew at the ports in core periods, between the edges that sample the overheads of the next
+  // frame, which must stay below `limit`
+  task automatic short_skew(input string where, input real limit);
+    int      frame = frame_latest() + 1;
+    realtime seen [4];
+    realtime first;
+    realtime last;
+    real     skew;
+    fork
+      begin wait_overhead_next(0, frame); seen[0] = $realtime; end
+      begin wait_overhead_next(1, frame); seen[1] = $realtime; end
+      begin wait_overhead_next(2, frame); seen[2] = $realtime; end
+      begin wait_overhead_next(3, frame); seen[3] = $realtime; end
+    join
+    first = seen[0];
+    last  = seen[0];
+    for (int n = 1; n < 4; n++) begin
+      if (seen[n] < first)
+        first = seen[n];
+      if (seen[n] > last)
+        last = seen[n];
+    end
+    skew = (last - first) / core_period;
+    $display("%s: group skew %0.2f core periods", where, skew);
+    if (skew >= limit)
+      fail($sformatf("%s: group skew %0.2f core periods, not below %0.1f", where, skew, limit));
+  endtask
+
+  task automatic short_ready(input int frames, input string where);
+    logic [31:0] status;
+    realtime     limit = $realtime + frames * spacing_now * core_period;
+    do
+      reg_read(REG_PHY_STATUS, status);
+    while (status[7:0] != 8'hFF && $realtime < limit);
+    if (status[7:0] != 8'hFF)
+      fail($sformatf("%s: phy_status %h after %0d overhead frames, not all locked and ready", where, status,
+                     frames));
+  endtask
+
+  task automatic short_aligned(input int frames, input string where, output bit aligned);
+    int          group_aligned;
+    logic [31:0] group;
+    logic [31:0] status;
+    logic [7:0]  value;
+    realtime     start = $realtime;
+    wait_aligned(frames * spacing_now, group_aligned);
+    aligned = group_aligned != 0;
+    if (aligned) begin
+      $display("%s: aligned %0.0f core periods after every phy was ready", where, ($realtime - start) / core_period);
+      return;
+    end
+    reg_read(REG_GROUP, group);
+    reg_read(REG_PHY_STATUS, status);
+    events_read(value);
+    fail($sformatf("%s: not aligned %0d overhead frames after every phy was ready: group_status %h, Cm %0d, phy_status %h, events %b",
+                   where, frames, group, group[16:8], status, value));
+  endtask
+
+  // the gearbox remainder from before a realignment leads the first data word, so the checker may
+  // find its place anew in the first two words of the first data frame. from the third word on every
+  // block must follow in order without an event. the check stops at its first error, so that a step
+  // that pairs the wrong frames does not flood the log
+  task automatic short_data(input string where, input int blocks);
+    int      first = data_frames;
+    int      words;
+    int      errors_before;
+    longint  checked;
+    realtime limit = $realtime + 20000.0;
+    restart_allowed = 1'b1;
+    restarts = 0;
+    while (data_frames == first && $realtime < limit)
+      @(negedge clk_core);
+    words = data_words;
+    while (data_words < words + 2 && $realtime < limit)
+      @(negedge clk_core);
+    restart_allowed = 1'b0;
+    if (data_words < words + 2) begin
+      fail($sformatf("%s: no data within 20 us", where));
+      return;
+    end
+    events_clear();
+    checked = blocks_checked;
+    errors_before = errors;
+    while (blocks_checked < checked + blocks && errors == errors_before && $realtime < limit)
+      @(negedge clk_core);
+    if (errors != errors_before) begin
+      restart_allowed = 1'b1;
+      restarts = 0;
+      $display("%s: data check stopped at its first error", where);
+      return;
+    end
+    if (blocks_checked < checked + blocks)
+      fail($sformatf("%s: %0d of %0d blocks checked within 20 us", where, blocks_checked - checked, blocks));
+    events_expect_quiet(where);
+    $display("%s: %0d blocks checked after %0d restarts, Cm %0d", where, blocks_checked - checked, restarts,
+             cm_frame);
+  endtask
+
+  // port 1 leaves its receive reset four frames before the others, so that its first mark could wait
+  // for their marks of the frame with the same frame index four frames later
+  task automatic short_lead(input int spacing, input real skew_limit, input string where);
+    bit aligned;
+    short_start(spacing, make_calendar(7, 0, -1), FULL_FRAME, 1, 4);
+    short_ready(24, where);
+    short_aligned(10, where, aligned);
+    if (aligned)
+      short_data(where, 400);
+    short_skew(where, skew_limit);
+  endtask
+
+  task automatic test_short_spacing();
+    bit          aligned;
+    int          frame;
+    bit          lost;
+    logic [31:0] status;
+
+    // equal clock phases, so that an offset of 4N blocks is a skew of 4N core periods
+    set_rx_ppm(0.0);
+    for (int n = 0; n < 4; n++)
+      rx_phase[n] = 1.1;
+
+    // one slot a port at 201 blocks
+    tx_offset = '{0, 8, 20, 32};
+    short_start(201, make_calendar(4, 0, -1), 477, 0, 0);
+    short_ready(16, "201 blocks");
+    short_aligned(10, "201 blocks", aligned);
+    if (aligned)
+      short_data("201 blocks", 400);
+    short_skew("201 blocks", 40.0);
+
+    // port 3 in receive reset for 30 frames
+    // the reset starts at port 3's overhead of a frame of index 3, after which release 3.0's reader never
+    // aligned again. a start 200 to 600 blocks later made it pair frames 16 apart instead
+    frame = (tx_frame[3] + 5) / 4 * 4 + 3;
+    restart_allowed = 1'b1;
+    while (stream_index(3) < frame * 201)
+      @(posedge clk_rx[3]);
+    rst_rx_n[3] = 1'b0;
+    while (stream_index(3) < (frame + 30) * 201)
+      @(posedge clk_rx[3]);
+    rst_rx_n[3] = 1'b1;
+    short_ready(16, "port 3 reset for 30 frames");
+    // the newest marks of one frame pair within two frames, so ten leave room for a lost search
+    short_aligned(10, "port 3 reset for 30 frames", aligned);
+    if (aligned)
+      short_data("port 3 reset for 30 frames", 400);
+
+    // three missing overheads of port 1 at 201 blocks
+    tx_offset = '{0, 8, 20, 32};
+    short_start(201, make_calendar(4, 0, -1), 1265, 0, 0);
+    short_ready(16, "201 blocks, framer frame 1265");
+    short_aligned(10, "201 blocks, framer frame 1265", aligned);
+    if (aligned)
+      short_data("201 blocks, framer frame 1265", 400);
+    frame = (tx_frame[1] + 5) / 4 * 4;
+    for (int i = 0; i < 3; i++)
+      oh_removed[1][(frame + i) % 1024] = 1'b1;
+    restart_allowed = 1'b1;
+    lost = 1'b0;
+    while (!lost && !overhead_sent(1, frame + 5)) begin
+      reg_read(REG_PHY_STATUS, status);
+      lost = !status[1];
+      core_cycles(30);
+    end
+    if (!lost)
+      fail("phy 1 still locked after three missing overhead blocks");
+    wait_tx_frame(frame + 3);
+    for (int i = 0; i < 3; i++)
+      oh_removed[1][(frame + i) % 1024] = 1'b0;
+    short_ready(16, "port 1 relocked");
+    short_aligned(10, "port 1 relocked", aligned);
+    if (aligned)
+      short_data("port 1 relocked", 400);
+
+    // port 1 four frames early at 81 and 101 blocks
+    tx_offset = '{8, 8, 0, 4};
+    short_lead(81, 20.0, "81 blocks, port 1 early");
+    short_lead(101, 20.0, "101 blocks, port 1 early");
+
+    // port 3 40 blocks behind, just under half the spacing
+    tx_offset = '{0, 0, 0, 40};
+    short_lead(81, 40.5, "81 blocks, port 3 late by 40");
+  endtask
+
   // overhead sampling times at the pcs ports, for the skew of the sweep
   realtime oh_sampled [4];
   real     port_skew = 0.0;
@@ -4473,6 +4700,7 @@ module bellis_gmp_tb;
       "config":    test_config();
       "start":     test_start();
       "marks":     test_marks();
+      "short_spacing": test_short_spacing();
       "skew_point": test_skew_point();
       "cswitch":   test_calendar_switch();
       "rmin":      test_reset_min();

@@ -41,7 +41,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=lock", "+test=calendars", "+test=switch", "+test=skew",
                  "+test=late_phy", "+test=ppm", "+test=framer", "+test=resets", "+test=config",
-                 "+test=start", "+test=marks"]
+                 "+test=start", "+test=marks", "+test=short_spacing"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bellis_model.py",

@@ -2279,6 +2279,266 @@ module bellis_gmp_tb;
     check_final("config");
   endtask
 
+  // frame start requests as the block samples them
+  realtime frame_request_time = -1.0;
+
+  always @(posedge clk_core)
+    if (odu_req === 1'b1 && odu_pos == 9'd0)
+      frame_request_time = $realtime;
+
+  // a write whose last word goes out at the falling edge after rising edge c takes effect at rising
+  // edge c + WRITE_TAKEN_CYCLES. This is the config unit's pipeline, which the interface leaves open,
+  // so it only names the placement; the precondition is checked from register reads
+  localparam int WRITE_TAKEN_CYCLES = 5;
+
+  // phy_map and the matching phy_number in one packet. The last word waits at the pins for the
+  // framer's next position-384 request, so that the new map is taken WRITE_TAKEN_CYCLES + delay
+  // cycles after the block samples that request
+  task automatic map_write_at_prepare(input logic [7:0] map, input int delay, output realtime request_time);
+    logic [31:0] numbers;
+    logic [31:0] words [3];
+    logic [31:0] reply [$];
+    for (int k = 0; k < 4; k++)
+      numbers[8*k +: 8] = phy_number_sent[map[2*k +: 2]];
+    tag = (tag + 1) % 256;
+    words[0] = header(1, tag, REG_PHY_MAP, 2);
+    words[1] = 32'(map);
+    words[2] = numbers;
+    @(negedge clk_core);
+    for (int i = 0; i < 2; i++) begin
+      cfg_in_data  = words[i];
+      cfg_in_last  = 1'b0;
+      cfg_in_valid = 1'b1;
+      while (cfg_in_ready !== 1'b1)
+        @(negedge clk_core);
+      @(negedge clk_core);
+    end
+    cfg_in_valid = 1'b0;
+
+    do
+      @(posedge clk_core);
+    while (!(odu_req === 1'b1 && odu_pos == 9'd384));
+    request_time = $realtime;
+    repeat (delay + 1)
+      @(negedge clk_core);
+    cfg_in_data  = words[2];
+    cfg_in_last  = 1'b1;
+    cfg_in_valid = 1'b1;
+    if (cfg_in_ready !== 1'b1)
+      fail("map write: cfg_in_ready low for the last word");
+    @(negedge clk_core);
+    cfg_in_valid = 1'b0;
+    cfg_in_last  = 1'b0;
+    cfg_in_data  = 32'(random32());
+    cfg_reply(reply);
+    if (reply.size() != 1 || reply[0] !== {4'h9, 4'h0, 8'(tag), REG_PHY_MAP, 8'd2})
+      fail($sformatf("map write answered %p", reply));
+    set_phy_map(map);
+  endtask
+
+  // core reset on a new calendar, in both calendars, which the PHYs send from the reset on
+  task automatic reset_on_calendar(input logic [3:0][19:0] cal);
+    plan_t entry = plan[plan.size() - 1];
+    restart_allowed = 1'b1;
+    core_quiet  = 1'b1;
+    quiet_edges = 0;
+    rst_core_n  = 1'b0;
+    for (int k = 1; k <= 6; k++)
+      request_history[k] = 1'b0;
+    cm_frame = 0;
+    cm_next  = 0;
+    stream_reset();
+    entry.first_frame = frame_latest() + 1;
+    entry.cal_a = cal;
+    entry.cal_b = cal;
+    entry.request = '0;
+    plan.push_back(entry);
+    wait_tx_frame(entry.first_frame + 4);
+    rst_core_n = 1'b1;
+    set_phy_map(8'hE4);
+    settings_after_reset();
+  endtask
+
+  // the framer is held through a core reset and let go so that, ten frames on, the overheads of one
+  // frame reach the ports around its position-384 request. A new map taken just after that request
+  // realigns the group inside the arithmetic for the next commit, and the reader aligns again on
+  // those overheads' marks before the arithmetic ends
+  task automatic realign_case(input int slots, input int delay, input logic [7:0] map, input int salt);
+    localparam int FRAMES = 10;
+    localparam int LEAD = 2;
+    logic [3:0][19:0] cal = make_calendar(slots, seed + salt, -1);
+    int          rate = cm_rate(slots);
+    int          target_frame = -1;
+    realtime     release_time;
+    realtime     predicted;
+    realtime     request_time;
+    realtime     limit;
+    realtime     unaligned_at = -1.0;
+    realtime     aligned_by = -1.0;
+    realtime     frame_at;
+    realtime     first_mark;
+    realtime     last_mark;
+    int          aligned;
+    int          equipped;
+    int          cm;
+    int          fill;
+    int          fill_reads = 0;
+    int          fill_high = 0;
+    int          frames;
+    int          sent [5];
+    int          words_from;
+    longint      blocks_from;
+    int          first_blocks;
+    int          floor_blocks;
+    logic [7:0]  value;
+    string       reads_note;
+    string       where = $sformatf("realign E %0d write at c+%0d", slots, WRITE_TAKEN_CYCLES + delay);
+
+    // core reset on the new calendar with the framer held
+    framer_paused = 1'b1;
+    reset_on_calendar(cal);
+
+    // framer release, from the earliest port's overhead of the frame chosen. The framer asks for
+    // position 384 between 384 and 386 cycles into its frame, so the request is predicted at 385 and
+    // that overhead comes LEAD cycles before it
+    core_cycles(20);
+    for (int frame = frame_latest() + 1; target_frame < 0 && frame < frame_latest() + 30; frame++) begin
+      realtime mark = -1.0;
+      for (int n = 0; n < 4; n++) begin
+        realtime port_time = overhead_port_time(n, frame);
+        if (port_time >= 0.0 && (mark < 0.0 || port_time < mark))
+          mark = port_time;
+      end
+      release_time = mark + (LEAD - 0.5 - FULL_FRAME * FRAMES - 385) * core_period;
+      if (mark >= 0.0 && release_time > $realtime + 4 * core_period)
+        target_frame = frame;
+    end
+    if (target_frame < 0) begin
+      fail($sformatf("%s: no overhead found for the framer's release", where));
+      return;
+    end
+    while ($realtime < release_time - core_period / 2.0)
+      @(negedge clk_core);
+    framer_paused = 1'b0;
+    predicted = $realtime + (FULL_FRAME * FRAMES + 385.5) * core_period;
+
+    // group delivering, then the write
+    while ($realtime < predicted - 700 * core_period)
+      @(negedge clk_core);
+    if (!stream_locked || good_run < 500 || cm_frame == 0)
+      fail($sformatf("%s: group not delivering before the write (Cm %0d, %0d blocks in order)", where, cm_frame,
+                     good_run));
+    events_clear();
+    while ($realtime < predicted - 40 * core_period)
+      @(negedge clk_core);
+    frames = frames_seen;
+    map_write_at_prepare(map, delay, request_time);
+    if (request_time < predicted - 4 * core_period || request_time > predicted + 4 * core_period)
+      fail($sformatf("%s: position-384 request at %0.1f cycles from its prediction", where,
+                     (request_time - predicted) / core_period));
+
+    // realignment and alignment again, both seen in reads answered before the arithmetic ends
+    limit = request_time + 120 * core_period;
+    while (aligned_by < 0.0 && $realtime < limit) begin
+      group_read(aligned, equipped, cm, fill);
+      if (aligned == 0 && unaligned_at < 0.0)
+        unaligned_at = $realtime;
+      else if (aligned == 1 && unaligned_at >= 0.0)
+        aligned_by = $realtime;
+    end
+    first_mark = -1.0;
+    last_mark = -1.0;
+    for (int n = 0; n < 4; n++)
+      if (frame_mark_seen[n][target_frame % 16] == target_frame) begin
+        realtime mark = frame_mark_time[n][target_frame % 16];
+        if (first_mark < 0.0 || mark < first_mark)
+          first_mark = mark;
+        if (mark > last_mark)
+          last_mark = mark;
+      end
+    reads_note = $sformatf("unaligned read by %s, aligned read by %s",
+                           (unaligned_at < 0.0) ? "none" : $sformatf("%0.1f", (unaligned_at - request_time) / core_period),
+                           (aligned_by < 0.0) ? "none" : $sformatf("%0.1f", (aligned_by - request_time) / core_period));
+    if (unaligned_at < 0.0 || aligned_by < 0.0 || aligned_by > request_time + 58 * core_period)
+      fail($sformatf("%s: precondition not met, group not seen to realign and align again within 58 cycles of the position-384 request (%s)",
+                     where, reads_note));
+
+    // no release in the frame after the realignment, so the elastic buffer stays empty. Only reads
+    // answered before the next frame start request count
+    while (frames_seen < frames + 1)
+      @(negedge clk_core);
+    sent[0] = cm_next;
+    frame_at = frame_request_time;
+    while (frames_seen < frames + 2) begin
+      group_read(aligned, equipped, cm, fill);
+      if (frame_request_time == frame_at) begin
+        fill_reads++;
+        if (fill > fill_high)
+          fill_high = fill;
+      end
+    end
+    sent[1] = cm_next;
+
+    // data from the first frame with Cm_ff. The gearbox keeps up to 255 bits of the run before the
+    // realignment, which lead its first word, so the checker may restart within two words
+    while (frames_seen < frames + 3)
+      @(negedge clk_core);
+    sent[2] = cm_next;
+    blocks_from = blocks_checked;
+    words_from = data_words;
+    while (data_words < words_from + 2 && frames_seen < frames + 4)
+      @(negedge clk_core);
+    restart_allowed = 1'b0;
+    while (frames_seen < frames + 4)
+      @(negedge clk_core);
+    first_blocks = stream_locked ? int'((good_run < blocks_checked - blocks_from) ? good_run :
+                                       blocks_checked - blocks_from) : 0;
+    sent[3] = cm_next;
+    while (frames_seen < frames + 5)
+      @(negedge clk_core);
+    sent[4] = cm_next;
+    events_read(value);
+
+    $display("%s: map %h; overheads at the ports from %0.1f to %0.1f, %s cycles from the position-384 request; Cm sent %0d %0d %0d %0d %0d (Cm_ff %0d); fill in the frame after the realignment up to %0d in %0d reads; %0d blocks in order in the first data frame; events %b",
+             where, map, (first_mark - request_time) / core_period, (last_mark - request_time) / core_period, reads_note,
+             sent[0], sent[1], sent[2], sent[3], sent[4], (FULL_FRAME * slots * 33) / 2560, fill_high, fill_reads,
+             first_blocks, value);
+    if (sent[0] != 0)
+      fail($sformatf("%s: Cm %0d committed at the first frame start after the realignment, expected 0", where, sent[0]));
+    if (fill_reads == 0 || fill_high != 0)
+      fail($sformatf("%s: elastic buffer fill up to %0d in %0d reads of the frame after the realignment, expected no release",
+                     where, fill_high, fill_reads));
+    if (sent[1] != (FULL_FRAME * slots * 33) / 2560)
+      fail($sformatf("%s: Cm %0d committed after the first whole frame aligned, expected Cm_ff %0d", where, sent[1],
+                     (FULL_FRAME * slots * 33) / 2560));
+    for (int i = 2; i < 5; i++)
+      if (sent[i] < rate - 1 || sent[i] > rate + 2)
+        fail($sformatf("%s: Cm %0d committed %0d frames after the realignment, outside %0d..%0d", where, sent[i], i + 1,
+                       rate - 1, rate + 2));
+    floor_blocks = (sent[1] * 256 - 255) / 66 - 1;
+    if (first_blocks < floor_blocks)
+      fail($sformatf("%s: %0d blocks in order in the first data frame (Cm %0d), expected %0d or more", where,
+                     first_blocks, sent[1], floor_blocks));
+    if (value[EV_UNDERFLOW] || value[EV_OVERFLOW] || !value[EV_REALIGN])
+      fail($sformatf("%s: events %b, expected the realignment without an elastic buffer error", where, value));
+  endtask
+
+  task automatic test_realign_commit();
+    int          slots [8] = '{10, 40, 17, 33, 24, 29, 14, 37};
+    logic [7:0]  maps [8] = '{8'h1B, 8'h4E, 8'h93, 8'hD8, 8'h39, 8'h8D, 8'h72, 8'hB1};
+    int          late = random_below(4);
+    int          early = (late + 1 + random_below(3)) % 4;
+    // the latest phy 8 blocks and 2.4 ns behind the earliest, about 12 core periods at the ports
+    for (int n = 0; n < 4; n++)
+      tx_offset[n] = (n == late) ? 8 : (n == early) ? 0 : random_below(9);
+    setup_common(481, make_calendar(slots[0], seed, -1), 0.0);
+    rx_phase[early] = 0.3;
+    rx_phase[late]  = 2.7;
+    power_up(2000);
+    foreach (slots[i])
+      realign_case(slots[i], i % 4, maps[i], i);
+  endtask
+
   task automatic start_check(input string where);
     int aligned;
     int equipped;
@@ -4698,6 +4958,7 @@ module bellis_gmp_tb;
       "framer":    test_framer();
       "resets":    test_resets();
       "config":    test_config();
+      "realign_commit": test_realign_commit();
       "start":     test_start();
       "marks":     test_marks();
       "short_spacing": test_short_spacing();

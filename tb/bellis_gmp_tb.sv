@@ -2539,6 +2539,120 @@ module bellis_gmp_tb;
       realign_case(slots[i], i % 4, maps[i], i);
   endtask
 
+  // deskew overflow flags as the core sees them, for the runs built with the probes
+  logic [3:0] overflow_flags = '0;
+
+`ifdef BENCH_PROBES
+  always @(posedge clk_core)
+    if (rst_core_n)
+      overflow_flags |= dut.deskew_overflow_seen;
+`endif
+
+  // the framer stops for 3,000 cycles, so the reader holds at the high mark and the fully equipped
+  // port's deskew buffer overflows. phy_status is read every 30 cycles until 3,000 cycles after the
+  // framer goes on, with group_status between, and a core reset ends the case
+  task automatic overflow_case(input int slots, input int full_port, input int salt);
+    localparam int PAUSE = 3000;
+    logic [3:0][19:0] cal = make_calendar(slots - 20, seed + salt, full_port);
+    string       where = $sformatf("overflow E %0d, phy %0d full", slots, full_port);
+    realtime     start;
+    realtime     next;
+    int          first_set [4] = '{-1, -1, -1, -1};
+    int          cleared [4] = '{-1, -1, -1, -1};
+    int          reads = 0;
+    int          unaligned = -1;
+    int          aligned_again = -1;
+    int          aligned;
+    int          equipped;
+    int          cm;
+    int          fill;
+    logic [31:0] status;
+    logic [7:0]  value;
+    logic [3:0]  read_set = '0;
+    int          fill_high = 0;
+    cal[full_port] = 20'hFFFFF;
+    reset_on_calendar(cal);
+    settle(3000, 1000, where);
+    events_clear();
+    reg_read(REG_PHY_STATUS, status);
+    if (status[19:16] != 0)
+      fail($sformatf("%s: deskew overflow %b before the framer stops", where, status[19:16]));
+
+    overflow_flags = '0;
+    restart_allowed = 1'b1;
+    restarts = 0;
+    start = $realtime;
+    fork
+      begin
+        framer_paused = 1'b1;
+        core_cycles(PAUSE);
+        framer_paused = 1'b0;
+      end
+      while ($realtime < start + 2 * PAUSE * core_period) begin
+        int cycle;
+        next = $realtime + 30 * core_period;
+        reg_read(REG_PHY_STATUS, status);
+        cycle = int'(($realtime - start) / core_period);
+        reads++;
+        for (int n = 0; n < 4; n++)
+          if (status[16 + n] && first_set[n] < 0)
+            first_set[n] = cycle;
+          else if (!status[16 + n] && first_set[n] >= 0 && cleared[n] < 0)
+            cleared[n] = cycle;
+        read_set |= status[19:16];
+        group_read(aligned, equipped, cm, fill);
+        cycle = int'(($realtime - start) / core_period);
+        if (read_set == 0 && fill > fill_high)
+          fill_high = fill;
+        if (aligned == 0 && read_set != 0 && unaligned < 0)
+          unaligned = cycle;
+        else if (aligned == 1 && unaligned >= 0 && aligned_again < 0)
+          aligned_again = cycle;
+        while ($realtime < next)
+          @(negedge clk_core);
+      end
+    join
+    events_read(value);
+
+    $display("%s: %0d reads of phy_status; overflow bits first read set at cycles %0d %0d %0d %0d of the stop (phys 0 to 3, -1 never), read clear again at %0d %0d %0d %0d; fill up to %0d before the overflow; group unaligned by %0d, aligned again by %0d; events %b",
+             where, reads, first_set[0], first_set[1], first_set[2], first_set[3], cleared[0], cleared[1], cleared[2],
+             cleared[3], fill_high, unaligned, aligned_again, value);
+    if (first_set[full_port] < 0)
+      fail($sformatf("%s: precondition not met, the full phy's deskew overflow was never read set", where));
+    if (unaligned < 0 || aligned_again < 0 || !value[EV_REALIGN])
+      fail($sformatf("%s: precondition not met, the group was not seen to realign and align again after the overflow (unaligned by %0d, aligned by %0d, events %b)",
+                     where, unaligned, aligned_again, value));
+    for (int n = 0; n < 4; n++)
+      if (cleared[n] >= 0)
+        fail($sformatf("%s: phy %0d deskew overflow read set at cycle %0d and clear at cycle %0d, before any core reset",
+                       where, n, first_set[n], cleared[n]));
+    if (PROBES_BUILT && read_set != overflow_flags)
+      fail($sformatf("%s: deskew overflow read %b, flags seen by the core %b", where, read_set, overflow_flags));
+    $display("%s: deskew overflow read set for phys %b%s", where, read_set,
+             PROBES_BUILT ? $sformatf(", flags seen by the core %b", overflow_flags) : "");
+
+    // cleared by a core reset
+    fork
+      reset_pulse(1'b1, 4'b0000, 41.0);
+      settings_after_reset();
+    join
+    reg_read(REG_PHY_STATUS, status);
+    if (status[19:16] != 0)
+      fail($sformatf("%s: deskew overflow %b after a core reset", where, status[19:16]));
+  endtask
+
+  task automatic test_overflow_held();
+    int slots [3] = '{20, 48, 77};
+    int full_port = random_below(4);
+    for (int n = 0; n < 4; n++)
+      tx_offset[n] = random_below(40);
+    setup_common(1001, make_calendar(20, seed, -1), 0.0);
+    power_up(0);
+    foreach (slots[i])
+      overflow_case(slots[i], (full_port + i) % 4, i);
+    settle(3000, 1000, "after the last overflow");
+  endtask
+
   task automatic start_check(input string where);
     int aligned;
     int equipped;
@@ -4959,6 +5073,7 @@ module bellis_gmp_tb;
       "resets":    test_resets();
       "config":    test_config();
       "realign_commit": test_realign_commit();
+      "overflow_held": test_overflow_held();
       "start":     test_start();
       "marks":     test_marks();
       "short_spacing": test_short_spacing();

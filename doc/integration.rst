@@ -433,7 +433,9 @@ The chip brings a group up as follows:
    multiframe, and Start and realignment).
 
 A core reset alone returns every register to its reset value, so the settings must be written again,
-while the receive units keep their lock. A receive reset alone makes that PHY relock and the group
+while the receive units keep their lock at the reset spacing. At another spacing the refresh after the
+reset brings 20,461, unless ``oh_spacing`` has been written by then, and the units search again until it
+is written. A receive reset alone makes that PHY relock and the group
 realign. What each reset clears is in the Bellis-GMP specification (section Resets).
 
 Scan

@@ -271,16 +271,18 @@ The skew between two PHYs is the time between the rising receive-clock edges tha
 blocks of one frame, in core periods of 640 ps, and the skew of the group is that between its first and
 its last PHY in the frame. Alignment-marker gaps are part of it, so the skew of a group changes by up to
 20 blocks from one overhead frame to the next. Each PHY's head mark waits at most 429 core cycles for the
-others. The wait is counted from the cycle in which the earliest PHY's mark arrived in the core, and ends
+others, or 40 cycles for each round of the overhead spacing where that is shorter (spacings below 221
+blocks). The wait is counted from the cycle in which the earliest PHY's mark arrived in the core, and ends
 when the reader finds the latest PHY's mark. After a reset the reader finds each mark within a cycle of
 its arrival. After a restart of the search (a realignment, a mark that waited in vain, a receive reset
-or a change of the PHY map) every PHY's search reads its backlog in order and passes no written mark, and
-a mark found in the backlog is timed from its arrival, so the outcome of a frame depends on where the
-restart falls only as the end of this section states.
+or a change of the PHY map) every PHY's search reads its backlog in order, takes only the PHY's newest
+mark and times it from its arrival, so the outcome of a frame depends on where the restart falls only as
+the end of this section states.
 
-The outcomes below were measured on the RTL of release 3.0 at the specified overhead spacing with the
-specified marker gaps (run restart-3.0 of the run record Release 3.0), and at the short test spacing (run
-sweep-3.0). Each frame in which the group is ready at all four overheads is one search.
+The outcomes below were measured at the specified overhead spacing with the specified marker gaps
+(runs restart-3.0 and restart-3.1), and at an overhead spacing of 1,001 blocks (runs sweep-3.0 and
+sweep-3.1). Each frame in which the group is ready at all four overheads is one search. At an overhead
+spacing below 857 blocks, a group skew of less than half the spacing aligns.
 
 .. list-table:: Skew of the group in one frame
    :header-rows: 1
@@ -300,8 +302,9 @@ its port, the edge depending on the clock phases, before the group has aligned o
 frame. The restart drops the marks that wait, and the earliest PHY's mark, found again after that PHY's
 unread entries, is then older than the wait. The marks of that frame raise no ``skew_alarm``. Every
 earlier restart, from 40 core cycles before the latest PHY's overhead reaches its port on, kept every
-frame of 428 core periods or less (run window-3.0 of the run record Resets together and the realignment
-window).
+frame of 428 core periods or less (runs window-3.0 and window-3.1). A restart of a group that is
+delivering aligns at the first frame whose marks the reader has not yet passed, or at the frame after it
+in the late case above.
 
 ``skew_alarm`` is raised only when the waiting PHY was ready for the whole wait, and a skew beyond the
 range may also raise ``mark_mismatch``.
@@ -345,8 +348,9 @@ Requests and answers
 If ``odu_req`` is high in cycle ``c`` (sampled at the rising edge of ``clk_core`` that ends cycle ``c``),
 its answer is presented during cycle ``c+6`` and sampled by the framer at the edge that ends cycle
 ``c+6``. In that cycle ``odu_valid`` is high and ``odu_data`` holds the word. ``odu_valid`` is high in no
-other cycle. Requests may come in every cycle or with any gaps. When ``odu_valid`` is low, ``odu_data`` is
-to be ignored.
+other cycle. Requests may come in every cycle or with gaps. The elastic buffer is held clear of underflow
+while, at every request, the requests of the frame stay within 12 of an even spread of its 476 requests
+over its L cycles. When ``odu_valid`` is low, ``odu_data`` is to be ignored.
 
 A frame starts with the request of position 0. Within a frame the requests carry increasing positions,
 each exactly once. A request whose ``odu_pos`` is not the expected one sets the sequence error event. A
@@ -370,7 +374,8 @@ stream bits ``256w`` to ``256w+255`` with stream bit ``256w`` in word bit 0. Ove
 unequipped slots never appear. The delivered stream restarts at a calendar round after every start.
 After a core reset the first data word begins with bit 0 of the first block of a round. After a
 realignment the gearbox keeps the bits it held (fewer than 256), so the first data word begins with
-them, followed by the first block of a round. A testbench therefore finds the round start by searching
+them, followed by the first block of a round. They are the tail of what the reader last issued, with
+zeros for the blocks of a port whose receive reset caused the realignment. A testbench therefore finds the round start by searching
 the first data word.
 
 JC bytes
@@ -424,12 +429,13 @@ switching marks:
    ``fill_target`` register (reset 72).
 #. If ``|err| > 40``, the correction is ``floor(|err| / 8)`` with the sign of ``err``. Otherwise it is
    +1 for ``err > 2``, -1 for ``err < -2`` and 0 else. The correction is 0 unless the reader was
-   delivering through the whole frame in which the fill was sampled.
+   delivering through the whole frame in which the fill was sampled. A release at once comes a cycle
+   after the frame start, so that frame does not count and the next commit has no fill part.
 #. Cm is ``Cm_ff`` plus the correction, clamped to 0 to 476.
 
 Until ``L`` is known, and while the group is not aligned, Cm is 0 and the residual is 0. The first
 commit of a start uses ``Cm_ff`` alone. A frame too short for the arithmetic commits the previous result
-again. For ``E`` = 77 and ``L`` = 478 the commits give 474, 474, 475 (residuals 1,158, 2,316, 914).
+again, and the residual stays as it was. For ``E`` = 77 and ``L`` = 478 the commits give 474, 474, 475 (residuals 1,158, 2,316, 914).
 
 A switch is pending while every PHY sends CR and the calendar not in use has another ``E``, until
 the reader passes the switching marks. While a switch is pending the steps above also run at the
@@ -455,8 +461,8 @@ Start and realignment
 After power-up, a core reset or a realignment, the block answers stuff words while it aligns and
 measures one whole frame that begins aligned (and at least two frame starts after a core reset). It then
 commits ``Cm_ff`` at the frame start ``t`` that ends that frame and delivers data from frame ``t+1`` on. At a realignment the elastic buffer is emptied. Data
-positions of frames whose Cm was already sent are then answered with zero words and set the underflow
-event, and the next commit sends Cm = 0. The gearbox is not emptied (section Data and stuff).
+positions of frames whose Cm was already sent are then answered with zero words without reading the
+buffer, so they set no underflow event, and the next commit sends Cm = 0. The gearbox is not emptied (section Data and stuff).
 
 Configuration port
 ------------------
@@ -536,12 +542,14 @@ packet with an error changes no register. A packet is always consumed up to and 
 
 Finished responses wait in a queue of four. Outside reset, ``cfg_in_ready`` is low only in these cases:
 
-* from the header of a read until the last word of its response has been offered, so that a later write
-  never changes the data of an earlier read,
+* from the second cycle after the header of a read until the last data word of its response has been
+  read from the registers, which can be before that word is offered, so that a later write never
+  changes the data of an earlier read. A read that fails its checks holds it for three cycles,
 * while the queue has no room for a response to every packet still being checked, the word at the pins
   and one more.
 
-``cfg_in_ready`` is a register, so a word offered in the cycle after it falls waits.
+``cfg_in_ready`` is a register, so a word offered in the cycle after it falls waits. The word offered in
+the cycle right after a read's header is still taken.
 
 Registers
 ~~~~~~~~~
@@ -582,7 +590,7 @@ Registers are 32 bits. Bits outside a register's fields read as 0 and are ignore
      - ``phy_status``
      - RO
      - 3:0 locked per port, 7:4 ready, 11:8 calendar in use, 15:12 PHY number differs from the expected
-       number of its place (locked ports only), 19:16 deskew overflow seen
+       number of its place (locked ports only), 19:16 deskew overflow seen, held until a core reset
    * - 0x09
      - ``crc_errors``
      - RO
@@ -612,8 +620,8 @@ which is 0 after a core reset, until the refresh that follows a receive reset ar
 while the group is aligned and ``E`` exceeds the cap of the built ``LANES`` value: 77, 60 and 40 for 4, 3
 and 2 lanes. ``group_status`` reads ``E`` as 0 while the group is not aligned.
 
-Writing ``oh_spacing`` while the PHYs are locked makes them search again at once and relock at the new
-spacing, and the group realigns. ``fill_target`` takes effect at the next sample, at position 384. ``phy_map`` must be a permutation of the ports. ``phy_map`` and ``phy_number`` are meant to be written
+Writing a new ``oh_spacing`` value while the PHYs are locked makes them search again at once and relock
+at the new spacing, and the group realigns. A write of the value in use changes nothing. ``fill_target`` takes effect at the next sample, at position 384. ``phy_map`` must be a permutation of the ports. ``phy_map`` and ``phy_number`` are meant to be written
 before the group is brought up. A change of ``phy_map`` while aligned makes the group realign, and the
 data delivered around it is undefined.
 
@@ -649,8 +657,8 @@ Where requests meet
      - Never issued by the design. The macro model returns unknown data and reports an error.
    * - a configuration write and a read of one register
      - Packets are handled strictly in order, so a read after a write returns the written value and a
-       read before it the old value. ``cfg_in_ready`` stays low from a read's header until its response
-       has been offered, so a write behind a read never reaches the read's data.
+       read before it the old value. ``cfg_in_ready`` stays low from a read's header until its data have
+       been read from the registers, so a write behind a read never reaches the read's data.
    * - a response word and ``cfg_out_ready`` low
      - The word stays offered unchanged, and later responses wait in the queue.
    * - a write to ``events`` and a new event of the same bit in one cycle
@@ -674,7 +682,8 @@ Where requests meet
      - ``mark_mismatch`` is flagged. At alignment, a mark one frame behind another is discarded and the
        others wait. At a frame end, delivery stops and the reader realigns at the first set that agrees.
    * - a write of ``oh_spacing`` while the group is aligned
-     - Every PHY searches again at the new spacing and the group realigns. ``oh_rounds`` follows 16
+     - Writing a new ``oh_spacing`` value makes every PHY search again at the new spacing and the group
+       realigns. A write of the value in use changes nothing. ``oh_rounds`` follows 16
        cycles after the write.
    * - a status change and its read through ``phy_status``
      - The order is free within the crossing delay (a few receive cycles). A read returns either value.

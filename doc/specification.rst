@@ -84,12 +84,16 @@ In search, the first block of the word that matches the overhead pattern (contro
 type 0x4B, O code 0x5) is taken as a candidate, and the next overhead is expected ``oh_spacing`` blocks
 later. Three consecutive hits lock the unit, and in lock three consecutive misses at the expected
 position return it to search. The CRC plays no part in lock. The overhead fields are read only from the
-overhead that completes the lock and from overheads in lock. A hit with a bad CRC-16 steps the unit's
-CRC error counter (saturating at 255), and its fields are ignored. The CR bit of a good overhead is
+overhead that completes the lock and from overheads in lock. An overhead in lock, or the one that
+completes it, with a bad CRC-16 steps the unit's CRC error counter (saturating at 255), and its fields
+are ignored. Hits in search are not counted. The CR bit of a good overhead is
 kept like C and reaches the core with the status.
 
 The unit keeps the spacing in use while its copy of the settings is invalid, so a core reset alone does
-not disturb the lock. A new ``oh_spacing`` value sends the unit back to search at once, unless the unit
+not disturb the lock at the reset spacing. At another spacing the refresh after the reset brings 20,461,
+unless ``oh_spacing`` has been written by then, and the units search again until it is written. A new
+``oh_spacing`` value sends the unit back to search at once, and a write of the value in use changes
+nothing, unless the unit
 holds a single candidate. A single hit has judged no spacing, so the candidate is kept and its next
 overhead is expected at the new spacing from it (section Resets).
 
@@ -150,21 +154,26 @@ does not yet show, because each macro's pointer crosses on its own. The probe ru
 result, so that a search reads up to four entries a cycle and gains three a cycle on a fully equipped
 writer. No written mark is passed, however long the backlog after a restart.
 
+A search takes only its PHY's newest mark. The write side flips a mark toggle with each mark that it
+writes, and the toggle crosses with the write pointers a receive cycle ahead of the mark's row. The
+reader keeps the macros' row counts that arrive with each toggle. The newest mark lies at or beyond them
+in its macro and every older mark before them, because marks are at least 81 blocks apart. An older
+mark is at least an overhead frame old, longer than the wait, so it is discarded with the entries before
+the head at every spacing.
+
 Each PHY has its own wait timer, started when its head becomes a mark. The timer starts from the mark's
-age, so that a mark found late by a restarted search is timed from its arrival. The age is the larger of
-two figures taken when the row is read: four entries for each row that the row's last macro holds after
-it, and the core cycles since the PHY's newest mark arrived. The rows fall short of the time when a marker
-gap follows the mark, and the cycles fall short for a mark older than the newest, so each is a lower
-bound. The write side flips a mark toggle with each mark that it writes, and the toggle crosses with the
-write pointers, so that it arrives in the cycle that shows the mark's row. The newest mark is therefore
-timed as after a reset, one cycle after its arrival. A mark whose timer reaches 428 (a wait of 429 core
-cycles) without the other three is discarded, with every other head mark, and each search goes on from
-the entry after its head. The reader flags ``skew_alarm`` when it discards such a mark while all four
+age, so that a mark found late by a restarted search is timed from its arrival. The age is the core
+cycles since the PHY's newest mark arrived, and at least four entries for each row that the row's last
+macro holds after it. The mark's row arrives with the toggle, so the newest mark is timed as after a
+reset, one cycle after its arrival. The wait is 429 core cycles, or 40 cycles for each round of the
+overhead spacing where that is shorter (spacings below 221 blocks, 160 cycles at 81 blocks). A mark
+whose timer reaches the end of the wait without the other three is discarded, with every other head
+mark, and each search goes on from the entry after its head. The reader flags ``skew_alarm`` when it discards such a mark while all four
 PHYs were ready for the whole wait. A PHY that is not ready, has overflowed or is in reset discards its
 head mark at once and takes no mark while it stays so.
 
-A mark whose row is already 428 cycles old when the search reads it can never align. It is discarded with
-its row while the other PHYs go on, and the marks of its frame that still wait raise no ``skew_alarm`` when
+A mark whose row is already as old as the wait when the search reads it, or that is not its PHY's newest,
+can never align. It is discarded with the entries before the head while the other PHYs go on, and the marks of its frame that still wait raise no ``skew_alarm`` when
 they time out, because their frame was lost to the late search and not to the skew.
 
 When all four heads are marks and all four PHYs are ready, the reader reads the four marks and checks
@@ -262,7 +271,8 @@ At least 92 requests follow position 384, so the result is ready in time. A fram
 in progress. A frame shorter than the arithmetic commits the last prepared value again. A result counts
 only in a frame that began with the group aligned. A realignment clears it, so the commit after a
 realignment is 0 even when the reader aligns again before position 384 of the same frame, which the
-search can do within a few hundred cycles.
+search can do within a few hundred cycles. A realignment also voids a run in progress, even when the
+reader aligns again before the run ends, and this holds for the run at position 288 as well.
 
 While a switch is pending, the same sequencer makes a second run at the request of position 288 with the
 ``E`` of the other calendar and the plain fill part, and keeps that result for the next commit only. The
@@ -425,13 +435,15 @@ gap and round pacing (20 entries each), the write batch, the round step and the 
 (4 each), the reader's pipeline (7), the mark (1) and the read pointers' synchronizer (9). Release 1.0
 aligned 403 core periods (257.9 ns) with a wait of 404 cycles and 78 entries of budget.
 
-Marks of different frames never pair. The skew is far less than the 20,461-block spacing of the marks,
-each PHY's timer discards a mark that waits longer than 429 cycles, and the reader compares the frame
-index of the four marks at alignment. At short test spacings, where the spacing falls below the timer,
-a set can still hold marks of neighbouring frames. The reader then discards only the marks that are one
-frame behind, so the others wait for their partners instead of the set moving on by a frame and pairing
-the same way again. This also covers a reset released between the PHYs' marks of one frame, where the
-PHYs start writing one frame apart.
+Marks of different frames never pair. Each search takes only its PHY's newest mark, each PHY's timer
+discards a mark at the end of the wait, and the reader compares the frame index of the four marks at
+alignment. The frame index counts four frames, and a mark four frames later arrives four spacings after
+its partner less the skew. The wait is at most two spacings less two cycles, so for any skew shorter than
+the wait that comes after the wait has ended. At a spacing below 857 blocks, a group skew of less than
+half the spacing therefore aligns. A set can still hold marks of neighbouring frames, for example after a PHY's mark is lost. The
+reader then discards only the marks that are one frame behind, so the others wait for their partners
+instead of the set moving on by a frame and pairing the same way again. This also covers a reset
+released between the PHYs' marks of one frame, where the PHYs start writing one frame apart.
 
 Elastic buffer fill
 -------------------
@@ -558,7 +570,8 @@ in steps:
    fill starts near the target (69 words at the first data frame in ``+test=start``).
 
 The fill part joins from the first commit whose fill sample was taken in a frame that the reader ran
-through.
+through. A release at once comes a cycle after the frame start, so that frame does not count and the next
+commit has no fill part.
 
 Error handling
 --------------
@@ -571,10 +584,11 @@ other frame changes nothing but the PHY's error count, because its fields are ig
 in lock also writes its mark, with the held C, so a single miss does not by itself break the alignment.
 
 At a realignment the mapper stops, empties the elastic buffer and answers the remaining data positions
-of frames whose Cm was already sent with zero words, which sets the underflow event.
+of frames whose Cm was already sent with zero words. It does not read the buffer for them, so they set
+no underflow event.
 
 Every buffer error is flagged and sticky in the events register: deskew overflow (per PHY, in the PHY
-status), skew alarm, mark mismatch, realignment, elastic buffer overflow and underflow, framer sequence
+status, held until a core reset), skew alarm, mark mismatch, realignment, elastic buffer overflow and underflow, framer sequence
 error, a calendar above the cap, and a PHY number that differs from the expected one for its place.
 
 Clocks and modes
@@ -642,7 +656,9 @@ spacing in use must take its reset value.
 A core reset alone clears the deskew read sides, the reader, the packer, the elastic buffer, the mapper
 and the config unit, whose registers return to their reset values. Each receive unit sees the reset
 level, clears the write side of its buffer and its round counter, and writes nothing until its next mark
-after the core leaves reset. Lock, spacing, calendars and CRC counts in the receive units are kept. ``cfg_in_ready``, ``cfg_out_valid``
+after the core leaves reset. Lock, spacing, calendars and CRC counts in the receive units are kept at
+the reset spacing. At another spacing the refresh after the reset brings 20,461, unless ``oh_spacing``
+has been written by then, and the units search again until it is written. ``cfg_in_ready``, ``cfg_out_valid``
 and ``odu_valid`` are low, and ``odu_data`` and ``odu_jc`` are zero, while the core is in reset.
 
 Resets together clear everything, and their order of release does not matter. The release rule is
@@ -1031,5 +1047,7 @@ Known limits
 * Near 77 slots the fill recovers by one word a frame inside the band, so an excursion takes tens of
   frames to recentre.
 * The gearbox is not emptied at a realignment, so up to 255 bits of the old stream lead the first data
-  word after it.
-* ``phy_map`` may not be changed while the group is aligned, and must be a permutation of the ports.
+  word after it. They are the tail of what the reader last issued, with zeros for the blocks of a port
+  whose receive reset caused the realignment.
+* ``phy_map`` must be a permutation of the ports. A change while the group is aligned makes it realign,
+  and the data delivered around it is undefined.

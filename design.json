@@ -41,8 +41,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=lock", "+test=calendars", "+test=switch", "+test=skew",
                  "+test=late_phy", "+test=ppm", "+test=framer", "+test=resets", "+test=config",
-                 "+test=start", "+test=marks", "+test=short_spacing", "+test=realign_commit",
-                 "+test=overflow_held"]
+                 "+test=start", "+test=marks"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bellis_model.py",

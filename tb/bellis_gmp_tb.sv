@@ -400,6 +400,10 @@ module bellis_gmp_tb;
     return tx_frame[n] > frame || (tx_frame[n] == frame && tx_position[n] > 0);
   endfunction
 
+  // a restarted bench sets new phases from a common time, at a falling edge
+  bit      clock_rephase [4];
+  realtime rephase_time;
+
   for (genvar n = 0; n < 4; n++) begin : gen_phy
 
     initial begin
@@ -411,6 +415,10 @@ module bellis_gmp_tb;
         #(edge_time - $realtime);
         clk_rx[n] = ~clk_rx[n];
         edge_time = edge_time + rx_half[n];
+        if (clock_rephase[n] && !clk_rx[n]) begin
+          clock_rephase[n] = 1'b0;
+          edge_time = rephase_time + rx_phase[n];
+        end
       end
     end
 
@@ -5012,6 +5020,48 @@ module bellis_gmp_tb;
              cases_failed);
   endtask
 
+  // a second test in one run starts from the bench's power-on state, with every reset asserted and the
+  // framer stopped
+  task automatic bench_restart();
+    core_quiet  = 1'b1;
+    quiet_edges = 0;
+    rst_core_n  = 1'b0;
+    framer_on      = 1'b0;
+    framer_paused  = 1'b0;
+    manual_framer  = 1'b0;
+    framer_length  = FULL_FRAME;
+    restart_allowed = 1'b0;
+    control_period = 16;
+    cm_check_on = 1'b0;
+    set_rx_ppm(0.0);
+    set_phy_map(8'hE4);
+    for (int n = 0; n < 4; n++) begin
+      rst_rx_n[n]  = 1'b0;
+      rx_phase[n]  = 0.0;
+      pcs_valid[n] = 1'b0;
+      pcs_data[n]  = '0;
+      tx_offset[n] = 0;
+      tx_hold[n]   = 0;
+      gap_phase[n] = 0;
+      frame_gap_at[n] = -1;
+      frame_gap_taken[n] = -1;
+      hold_at[n] = -1;
+      decoy_frame[n] = -1;
+      phy_number_sent[n] = 8'(n);
+    end
+    for (int k = 1; k <= 6; k++) begin
+      request_history[k]  = 1'b0;
+      position_history[k] = 0;
+    end
+    cm_frame = 0;
+    cm_next  = 0;
+    stream_reset();
+    rephase_time = 2.56 * (longint'($realtime / 2.56) + 8);
+    for (int n = 0; n < 4; n++)
+      clock_rephase[n] = 1'b1;
+    #(rephase_time + 10.0 - $realtime);
+  endtask
+
   // main
 
   initial begin
@@ -5071,11 +5121,23 @@ module bellis_gmp_tb;
       "ppm":       test_ppm();
       "framer":    test_framer();
       "resets":    test_resets();
-      "config":    test_config();
+      "config": begin
+        test_config();
+        bench_restart();
+        test_overflow_held();
+      end
+      "start": begin
+        test_start();
+        bench_restart();
+        test_realign_commit();
+      end
+      "marks": begin
+        test_marks();
+        bench_restart();
+        test_short_spacing();
+      end
       "realign_commit": test_realign_commit();
       "overflow_held": test_overflow_held();
-      "start":     test_start();
-      "marks":     test_marks();
       "short_spacing": test_short_spacing();
       "skew_point": test_skew_point();
       "cswitch":   test_calendar_switch();

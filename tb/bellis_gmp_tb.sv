@@ -2997,6 +2997,123 @@ module bellis_gmp_tb;
     short_lead(81, 40.5, "81 blocks, port 3 late by 40");
   endtask
 
+  // the largest group skew at the ports over four frames, each taken as short_skew takes it. four
+  // frames put the overhead in every lane of its word at an odd spacing. each port follows its own
+  // frames, because a late port's overhead can share a word time with the others' next one. the
+  // first frame is two ahead, so that no port's word of it can go out before the wait starts
+  task automatic short_skew_largest(output real largest);
+    int      first = frame_latest() + 2;
+    realtime seen [4][4];
+    realtime earliest;
+    realtime latest;
+    fork
+      for (int i = 0; i < 4; i++) begin wait_overhead_next(0, first + i); seen[0][i] = $realtime; end
+      for (int i = 0; i < 4; i++) begin wait_overhead_next(1, first + i); seen[1][i] = $realtime; end
+      for (int i = 0; i < 4; i++) begin wait_overhead_next(2, first + i); seen[2][i] = $realtime; end
+      for (int i = 0; i < 4; i++) begin wait_overhead_next(3, first + i); seen[3][i] = $realtime; end
+    join
+    largest = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      earliest = seen[0][i];
+      latest   = seen[0][i];
+      for (int n = 1; n < 4; n++) begin
+        if (seen[n][i] < earliest)
+          earliest = seen[n][i];
+        if (seen[n][i] > latest)
+          latest = seen[n][i];
+      end
+      if ((latest - earliest) / core_period > largest)
+        largest = (latest - earliest) / core_period;
+    end
+  endtask
+
+  // one port +skew_blocks behind the other three at +spacing, with its clock edge +skew_phase ns
+  // before theirs, as +test=skew_point puts it. the group must align from power-up and again after a
+  // receive reset of the fully equipped port
+  task automatic test_short_skew();
+    int               spacing = 81;
+    int               blocks = -1;
+    real              phase = 0.0;
+    int               late;
+    int               early;
+    logic [3:0][19:0] cal;
+    int               frame;
+    int               start;
+    int               held;
+    string            where;
+    bit               aligned;
+    bit               all_aligned = 1'b1;
+    bit               data_ok = 1'b1;
+    int               errors_before;
+    real              skew;
+    real              largest = 0.0;
+    void'($value$plusargs("spacing=%d", spacing));
+    void'($value$plusargs("skew_blocks=%d", blocks));
+    void'($value$plusargs("skew_phase=%f", phase));
+    if (blocks < 0)
+      blocks = spacing / 2 / 4 * 4;
+    if (spacing < 81 || spacing > 20461 || spacing % 20 != 1 || phase <= -2.5 ||
+        phase >= 2.5) begin
+      fail($sformatf("short_skew: spacing %0d, skew %0d blocks, phase %0.2f ns out of range", spacing, blocks,
+                     phase));
+      return;
+    end
+
+    // the late port and the calendar follow the seed. E is 40, and the port after the late one
+    // carries 20 of them
+    late  = random_below(4);
+    early = (late + 1) % 4;
+    cal = make_calendar(20, seed, early);
+    cal[early] = 20'hFFFFF;
+    set_rx_ppm(0.0);
+    for (int n = 0; n < 4; n++) begin
+      tx_offset[n] = (n == late) ? blocks : 0;
+      rx_phase[n]  = (n == late) ? 2.6 : 2.6 + phase;
+    end
+    $display("short_skew: port %0d late by %0d blocks, phase %0.2f ns, port %0d fully equipped, E %0d", late,
+             blocks, phase, early, equipped_count(cal));
+
+    // from power-up
+    short_start(spacing, cal, FULL_FRAME, early, 0);
+    short_ready(16, "power-up");
+    short_aligned(10, "power-up", aligned);
+    all_aligned &= aligned;
+    errors_before = errors;
+    if (aligned)
+      short_data("power-up", 400);
+    data_ok &= aligned && errors == errors_before;
+    short_skew_largest(skew);
+    if (skew > largest)
+      largest = skew;
+
+    // receive reset of the fully equipped port for three to five frames, from a point in the frame
+    // drawn from the seed
+    held  = 3 + random_below(3);
+    frame = tx_frame[early] + 2;
+    start = frame * spacing + random_below(spacing);
+    where = $sformatf("port %0d reset for %0d frames", early, held);
+    restart_allowed = 1'b1;
+    while (stream_index(early) < start)
+      @(posedge clk_rx[early]);
+    rst_rx_n[early] = 1'b0;
+    while (stream_index(early) < start + held * spacing)
+      @(posedge clk_rx[early]);
+    rst_rx_n[early] = 1'b1;
+    short_ready(16, where);
+    short_aligned(10, where, aligned);
+    all_aligned &= aligned;
+    errors_before = errors;
+    if (aligned)
+      short_data(where, 400);
+    data_ok &= aligned && errors == errors_before;
+    short_skew_largest(skew);
+    if (skew > largest)
+      largest = skew;
+
+    $display("short_skew: spacing %0d skew %0.2f core periods: %s, %s", spacing, largest,
+             all_aligned ? "aligned" : "not aligned", data_ok ? "data ok" : "data error");
+  endtask
+
   // overhead sampling times at the pcs ports, for the skew of the sweep
   realtime oh_sampled [4];
   real     port_skew = 0.0;
@@ -5139,6 +5256,7 @@ module bellis_gmp_tb;
       "realign_commit": test_realign_commit();
       "overflow_held": test_overflow_held();
       "short_spacing": test_short_spacing();
+      "short_skew": test_short_skew();
       "skew_point": test_skew_point();
       "cswitch":   test_calendar_switch();
       "rmin":      test_reset_min();

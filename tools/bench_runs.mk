@@ -399,3 +399,95 @@ full-macro:
 	grep '^full macro:' $(FULL_MACRO_DIR)/lock.log
 	grep -q '^full macro: .*overwrite seen by the probe 1' $(FULL_MACRO_DIR)/lock.log
 	tail -1 $(FULL_MACRO_DIR)/lock.log | grep -qx 'BENCH PASS'
+
+.PHONY: short-skew short-skew-check short-skew-bad
+
+# group skew at short overhead spacings, one run per spacing, skew and seed, each aligning from
+# power-up and after a receive reset of the fully equipped phy. a run is S<spacing>_<blocks>_<phase>_<seed>,
+# with the late phy's offset in blocks and +skew_phase in ns. one skew is the multiple of 4 blocks
+# nearest a quarter of the spacing, the other the largest multiple of 4 below half of it, widened by the
+# phase to 0.47 core periods under half. seeds 1 to 4 make ports 0, 3, 2 and 1 late
+SHORT_SKEW_DIR = $(BENCH_RUNS_DIR)/short_skew
+SHORT_SKEW_QUARTER = 81_20_0 101_24_0 141_36_0 201_52_0 241_60_0 401_100_0 601_152_0 841_212_0
+SHORT_SKEW_HALF = 81_40_-0.30 101_48_-1.58 141_68_-1.58 201_100_-0.30 241_120_-0.30 401_200_-0.30 601_300_-0.30 \
+	841_420_-0.30
+SHORT_SKEW_RUNS = $(foreach point,$(SHORT_SKEW_QUARTER),$(foreach seed,1 2,S$(point)_$(seed))) \
+	$(foreach point,$(SHORT_SKEW_HALF),$(foreach seed,3 4,S$(point)_$(seed)))
+short_skew_args = +test=short_skew +spacing=$(patsubst S%,%,$(word 1,$(1))) +skew_blocks=$(word 2,$(1)) \
+	+skew_phase=$(word 3,$(1)) +seed=$(word 4,$(1))
+
+$(SHORT_SKEW_DIR)/%.log:
+	start=$$(date +%s.%N); \
+	timeout $(BENCH_RUNS_WALL_S) $(BENCH_RUNS_SIM) -f $(dir $@)files.f --top bellis_gmp_tb \
+		$(call short_skew_args,$(subst _, ,$(notdir $*))) > $@.tmp 2>&1; echo $$? > $(basename $@).rc; \
+		echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f\n", $$2 - $$1 }' > $(basename $@).wall; mv $@.tmp $@
+
+short-skew:
+	rm -rf $(SHORT_SKEW_DIR) && mkdir -p $(SHORT_SKEW_DIR)
+	printf '%s\n' $(BENCH_RUNS_FILES) > $(SHORT_SKEW_DIR)/files.f
+	@start=$$(date +%s); \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(BENCH_RUNS_JOBS) \
+			$(foreach run,$(SHORT_SKEW_RUNS),$(SHORT_SKEW_DIR)/$(run).log); \
+		echo "short-skew: runs took $$(( $$(date +%s) - start )) s"
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) short-skew-check
+
+# a run passes with exit status 0, BENCH PASS and exactly one summary line, which must name the run's
+# spacing, a skew below half of it, and say aligned and data ok. a missing log fails
+SHORT_SKEW_CHECK_DIR = $(SHORT_SKEW_DIR)
+SHORT_SKEW_CHECK_RUNS = $(SHORT_SKEW_RUNS)
+
+short-skew-check:
+	@failed=0; table=$(SHORT_SKEW_CHECK_DIR)/table.txt; \
+	printf '%-20s %7s %8s  %-28s %7s\n' run spacing skew result wall | tee $$table; \
+	for run in $(SHORT_SKEW_CHECK_RUNS); do \
+		log=$(SHORT_SKEW_CHECK_DIR)/$$run.log; spacing=$${run#S}; spacing=$${spacing%%_*}; \
+		if [ ! -f $$log ]; then printf '%-20s FAIL, no log\n' $$run | tee -a $$table; failed=1; continue; fi; \
+		row=$$(awk -v run=$$run -v spacing=$$spacing \
+			-v rc="$$(cat $(SHORT_SKEW_CHECK_DIR)/$$run.rc 2>/dev/null || echo missing)" \
+			-v wall="$$(cat $(SHORT_SKEW_CHECK_DIR)/$$run.wall 2>/dev/null || echo -)" ' \
+			/^BENCH PASS$$/ { passed = 1 } \
+			/^short_skew: spacing / { lines++; summary = $$0 } \
+			END { \
+				skew = "-"; result = "unparsed"; \
+				if (rc != "0") reason = reason ", exit status " rc; \
+				if (!passed) reason = reason ", no BENCH PASS"; \
+				if (lines != 1 || summary !~ /^short_skew: spacing [0-9]+ skew [0-9]+\.[0-9]+ core periods: (not )?aligned, data (ok|error)$$/) \
+					reason = reason ", " lines + 0 " summary lines, none parsed"; \
+				else { \
+					split(summary, word, " "); skew = word[5]; result = substr(summary, index(summary, "periods: ") + 9); \
+					if (word[3] != spacing) reason = reason ", spacing " word[3]; \
+					if (skew + 0 >= spacing / 2) reason = reason ", skew not below half the spacing"; \
+					if (result != "aligned, data ok") reason = reason ", " result; \
+				} \
+				printf "%-20s %7s %8s  %-28s %5s s  %s\n", run, spacing, skew, result, wall, \
+					reason == "" ? "PASS" : "FAIL" reason; \
+				exit reason != ""; \
+			}' $$log) || failed=1; \
+		echo "$$row" | tee -a $$table; \
+	done; \
+	if [ $$failed != 0 ]; then echo "short-skew: FAIL"; exit 1; fi; \
+	echo "short-skew: every run aligned and delivered its data"
+
+# a copy of the deskew reader that takes any mark as the head, not only its phy's newest, which pairs
+# marks four frames apart after the receive reset at 81 blocks, must fail the check with a data error
+# at a skew below half the spacing, and a list that names a run without a log must fail it too
+SHORT_SKEW_BAD_READER = $(filter %deskew_reader.sv,$(BENCH_RUNS_FILES))
+short_skew_comma := ,
+short_skew_bad_case = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) short-skew-check \
+		SHORT_SKEW_CHECK_DIR=$(SHORT_SKEW_DIR)/bad SHORT_SKEW_CHECK_RUNS=$(1) > $(SHORT_SKEW_DIR)/bad/$(1).check 2>&1; then \
+		echo "short-skew-bad: the check passed on $(1)"; exit 1; fi; \
+	if ! grep -q '^$(1) .*$(2)' $(SHORT_SKEW_DIR)/bad/$(1).check; then \
+		echo "short-skew-bad: the check failed on $(1) without the reason '$(2)'"; exit 1; fi; \
+	echo "short-skew-bad: the check failed on $(1) as it must:"; grep 'FAIL' $(SHORT_SKEW_DIR)/bad/$(1).check
+
+short-skew-bad:
+	rm -rf $(SHORT_SKEW_DIR)/bad && mkdir -p $(SHORT_SKEW_DIR)/bad
+	test -f "$(SHORT_SKEW_BAD_READER)"
+	sed 's/window_newest\[k\]\[m\] = !newest_distance\[7\];/window_newest[k][m] = 1'"'"'b1;/' \
+		$(SHORT_SKEW_BAD_READER) > $(SHORT_SKEW_DIR)/bad/deskew_reader.sv
+	! cmp -s $(SHORT_SKEW_BAD_READER) $(SHORT_SKEW_DIR)/bad/deskew_reader.sv
+	printf '%s\n' $(patsubst $(SHORT_SKEW_BAD_READER),$(SHORT_SKEW_DIR)/bad/deskew_reader.sv,$(BENCH_RUNS_FILES)) \
+		> $(SHORT_SKEW_DIR)/bad/files.f
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SHORT_SKEW_DIR)/bad/S81_40_-0.30_3.log
+	@$(call short_skew_bad_case,S81_40_-0.30_3,  FAIL$(short_skew_comma) exit status 1$(short_skew_comma) no BENCH PASS$(short_skew_comma) aligned$(short_skew_comma) data error$$)
+	@$(call short_skew_bad_case,S81_40_-0.30_4,no log)

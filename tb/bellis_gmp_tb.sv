@@ -3047,6 +3047,8 @@ module bellis_gmp_tb;
     int               errors_before;
     real              skew;
     real              largest = 0.0;
+    string            alignment;
+    string            data;
     void'($value$plusargs("spacing=%d", spacing));
     void'($value$plusargs("skew_blocks=%d", blocks));
     void'($value$plusargs("skew_phase=%f", phase));
@@ -3110,8 +3112,15 @@ module bellis_gmp_tb;
     if (skew > largest)
       largest = skew;
 
-    $display("short_skew: spacing %0d skew %0.2f core periods: %s, %s", spacing, largest,
-             all_aligned ? "aligned" : "not aligned", data_ok ? "data ok" : "data error");
+    // words set apart from the display, because Verilator pads the shorter literal of a choice with
+    // spaces to the width of the longer, and the line must parse
+    alignment = "not aligned";
+    if (all_aligned)
+      alignment = "aligned";
+    data = "data error";
+    if (data_ok)
+      data = "data ok";
+    $display("short_skew: spacing %0d skew %0.2f core periods: %s, %s", spacing, largest, alignment, data);
   endtask
 
   // overhead sampling times at the pcs ports, for the skew of the sweep

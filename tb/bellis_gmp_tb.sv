@@ -3049,6 +3049,7 @@ module bellis_gmp_tb;
     real              largest = 0.0;
     string            alignment;
     string            data;
+    logic [31:0]      status;
     void'($value$plusargs("spacing=%d", spacing));
     void'($value$plusargs("skew_blocks=%d", blocks));
     void'($value$plusargs("skew_phase=%f", phase));
@@ -3077,13 +3078,17 @@ module bellis_gmp_tb;
 
     // from power-up
     short_start(spacing, cal, FULL_FRAME, early, 0);
-    short_ready(16, "power-up");
-    short_aligned(10, "power-up", aligned);
+    where = "power-up";
+    short_ready(16, where);
+    short_aligned(10, where, aligned);
     all_aligned &= aligned;
     errors_before = errors;
     if (aligned)
-      short_data("power-up", 400);
+      short_data(where, 400);
     data_ok &= aligned && errors == errors_before;
+    reg_read(REG_PHY_STATUS, status);
+    if (status[19:16] != 0)
+      fail($sformatf("%s: deskew overflow seen, phy_status %h", where, status));
     short_skew_largest(skew);
     if (skew > largest)
       largest = skew;
@@ -3108,6 +3113,9 @@ module bellis_gmp_tb;
     if (aligned)
       short_data(where, 400);
     data_ok &= aligned && errors == errors_before;
+    reg_read(REG_PHY_STATUS, status);
+    if (status[19:16] != 0)
+      fail($sformatf("%s: deskew overflow seen, phy_status %h", where, status));
     short_skew_largest(skew);
     if (skew > largest)
       largest = skew;

@@ -136,7 +136,7 @@ ci: tools-present
 # own commits. SIGNOFF_RUN_ARGS=--record writes the run's figures
 OWN_CHECKS = flow-route-report flow-check scan-check reset-check reset-runs calendar-switch power-sources-check \
 	skew-report footprint-check marker-gaps restart-skew core-reset-phase reset-together realign-window full-macro \
-	mutant-proof
+	short-skew mutant-proof
 signoff: flow $(BASE_DEF)
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(LAYOUT_VARS) $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \

@@ -435,11 +435,13 @@ gap and round pacing (20 entries each), the write batch, the round step and the 
 (4 each), the reader's pipeline (7), the mark (1) and the read pointers' synchronizer (9). Release 1.0
 aligned 403 core periods (257.9 ns) with a wait of 404 cycles and 78 entries of budget.
 
-Marks of different frames never pair. Each search takes only its PHY's newest mark, each PHY's timer
+Marks of different frames never pair while the group skew is shorter than the wait. Each search takes
+only its PHY's newest mark, each PHY's timer
 discards a mark at the end of the wait, and the reader compares the frame index of the four marks at
 alignment. The frame index counts four frames, and a mark four frames later arrives four spacings after
 its partner less the skew. The wait is at most two spacings less two cycles, so for any skew shorter than
-the wait that comes after the wait has ended. At a spacing below 857 blocks, a group skew of less than
+the wait that comes after the wait has ended. A skew longer than the wait cannot align, and one near four
+frames looks the same as a short skew the other way, since the frame index cannot tell them apart. At a spacing below 857 blocks, a group skew of less than
 half the spacing therefore aligns. A set can still hold marks of neighbouring frames, for example after a PHY's mark is lost. The
 reader then discards only the marks that are one frame behind, so the others wait for their partners
 instead of the set moving on by a frame and pairing the same way again. This also covers a reset

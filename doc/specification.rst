@@ -148,24 +148,25 @@ Deskew reader
 
 A search starts after reset, after every realignment, after a mark that waited in vain and after a set of
 marks that cannot be sorted by frame. Each PHY's search reads one row of the flop store a cycle, the
-written entries of that row from its probe on, and stops at the first mark among them, which becomes the
-head. The entries before it are released. The read ends at the first entry that its macro's write pointer
-does not yet show, because each macro's pointer crosses on its own. The probe runs one row ahead of the
-result, so that a search reads up to four entries a cycle and gains three a cycle on a fully equipped
-writer. No written mark is passed, however long the backlog after a restart.
+written entries of that row from its probe on, and stops at the PHY's newest mark among them, which
+becomes the head. The entries before it, older marks included, are released. The read ends at the first
+entry that its macro's write pointer does not yet show, because each macro's pointer crosses on its own.
+The probe runs one row ahead of the result, so that a search reads up to four entries a cycle and gains
+three a cycle on a fully equipped writer. The newest mark is never passed, however long the backlog
+after a restart.
 
-A search takes only its PHY's newest mark. The write side flips a mark toggle with each mark that it
-writes, and the toggle crosses with the write pointers a receive cycle ahead of the mark's row. The
-reader keeps the macros' row counts that arrive with each toggle. The newest mark lies at or beyond them
-in its macro and every older mark before them, because marks are at least 81 blocks apart. An older
-mark is at least an overhead frame old, longer than the wait, so it is discarded with the entries before
-the head at every spacing.
+The write side flips a mark toggle with each mark that it writes, and the toggle crosses with the write
+pointers a receive cycle ahead of the mark's row, so it reaches the reader three to five cycles before the
+row. The reader keeps the macros' row counts that arrive with each toggle. The newest mark lies at or
+beyond them in its macro and every older mark before them, because marks are at least 81 blocks apart.
+An older mark is a frame or more older than the newest, so it could pair only with marks of another
+frame.
 
 Each PHY has its own wait timer, started when its head becomes a mark. The timer starts from the mark's
 age, so that a mark found late by a restarted search is timed from its arrival. The age is the core
-cycles since the PHY's newest mark arrived, and at least four entries for each row that the row's last
-macro holds after it. The mark's row arrives with the toggle, so the newest mark is timed as after a
-reset, one cycle after its arrival. The wait is 429 core cycles, or 40 cycles for each round of the
+cycles since the PHY's newest mark arrived, counted from four cycles after its toggle, and at least four
+entries for each row that the row's last macro holds after it. The newest mark is therefore timed as after
+a reset, up to two cycles short of its arrival (section Known limits). The wait is 429 core cycles, or 40 cycles for each round of the
 overhead spacing where that is shorter (spacings below 221 blocks, 160 cycles at 81 blocks). A mark
 whose timer reaches the end of the wait without the other three is discarded, with every other head
 mark, and each search goes on from the entry after its head. The reader flags ``skew_alarm`` when it discards such a mark while all four
@@ -173,8 +174,10 @@ PHYs were ready for the whole wait. A PHY that is not ready, has overflowed or i
 head mark at once and takes no mark while it stays so.
 
 A mark whose row is already as old as the wait when the search reads it, or that is not its PHY's newest,
-can never align. It is discarded with the entries before the head while the other PHYs go on, and the marks of its frame that still wait raise no ``skew_alarm`` when
-they time out, because their frame was lost to the late search and not to the skew.
+can never align. It is discarded with the entries before the head while the other PHYs go on. Marks that
+wait at that time raise no ``skew_alarm`` when they time out, because their frame may have been lost to
+the late search and not to the skew. After a restart with a backlog this also holds for marks of a newer
+frame.
 
 When all four heads are marks and all four PHYs are ready, the reader reads the four marks and checks
 that their calendar select and frame index agree. If they agree and the equipped list of that calendar
@@ -392,15 +395,16 @@ mark (458.5 without the gap). The pacing stays per round, and the buffer is not 
 The reader measures the skew as the wait, in core cycles, between finding the first and the last head
 mark, counted from the earliest mark's age. After a reset each buffer begins with a mark, so the wait
 follows the skew at the ports within one cycle. After a restart of the search each PHY reads its backlog a
-row a cycle and finds its marks in order, each timed from its arrival as after a reset. The search gains
+row a cycle, passes its older marks and times its newest mark from its arrival as after a reset. The search gains
 three entries a cycle on its writer, so a fully equipped PHY's unread entries, up to the last round of 40,
 take it about a dozen cycles. A mark reaches the reader 27 or 28 core cycles after its overhead reaches
 the port. A restart up to 11 cycles after the latest PHY's overhead reached its port finds that PHY's mark
 as it arrives, and a later one up to 13 cycles after it arrives (run window-3.0 of the run record Resets
-together and the realignment window). A restart drops the marks that the search holds, so the earliest
+together and the realignment window, and run window-3.1 of the run record Release 3.1 with the same
+cases lost). A restart drops the marks that the search holds, so the earliest
 PHY's mark is found again only after that PHY's own unread entries, and a restart that comes late in its
-wait loses the frame (section Known limits). A mark is discarded at a wait of 429 cycles. The wait was derived for the
-search of earlier releases, which found a mark up to five cycles late after a restart, with four periods
+wait loses the frame (section Known limits). At the specified spacing a mark is discarded at a wait of 429
+cycles (section Deskew reader). The wait was derived for the search of earlier releases, which found a mark up to five cycles late after a restart, with four periods
 of margin below the first overflow:
 
     wait = 437.5 - 4 - 5 ≈ 429 core cycles
@@ -411,11 +415,11 @@ wait and the aim of 428 core periods (273.9 ns) are kept, and the first skew tha
 at 434.
 
 The marker gaps change the group's skew by up to 20 blocks from one overhead frame to the next, and
-each frame in which the group is ready is a search of its own. As built in release 3.0, every frame whose
-group skew is 428 core periods or less aligns at its own search, after a reset and after a restart,
-whatever the PHY map and wherever the restart falls against the marks, and no such frame raises
-``skew_alarm`` (run restart-3.0 of the run record Release 3.0, at the specified overhead spacing and
-marker gaps). That run holds 309 cases: a receive reset with the latest PHY at 20 and at 17 slots, at
+each frame in which the group is ready is a search of its own. As built in releases 3.0 and 3.1, every
+frame whose group skew is 428 core periods or less aligns at its own search, after a reset and after a
+restart, whatever the PHY map and wherever the restart falls against the marks, and no such frame raises
+``skew_alarm`` (runs restart-3.0 and restart-3.1 of the run records Release 3.0 and Release 3.1, at the specified overhead spacing and
+marker gaps). Each run holds 309 cases: a receive reset with the latest PHY at 20 and at 17 slots, at
 three clock phases and at 0 and +/-100 ppm; changes of the PHY map 10 to 50 core periods after the
 earliest mark, one row before it, in the latest PHY's marker gap and twice within a frame; skews of 300 to
 428 blocks that must align and of 440 to 600 that must not. Every case passes. At the short test spacing
@@ -436,16 +440,15 @@ gap and round pacing (20 entries each), the write batch, the round step and the 
 aligned 403 core periods (257.9 ns) with a wait of 404 cycles and 78 entries of budget.
 
 Marks of different frames never pair while the group skew is shorter than the wait. Each search takes
-only its PHY's newest mark, each PHY's timer
-discards a mark at the end of the wait, and the reader compares the frame index of the four marks at
-alignment. The frame index counts four frames, and a mark four frames later arrives four spacings after
+only its PHY's newest mark, each PHY's timer discards a mark at the end of the wait, and the reader
+compares the frame index of the four marks at alignment. The frame index counts four frames, and a mark four frames later arrives four spacings after
 its partner less the skew. The wait is at most two spacings less two cycles, so for any skew shorter than
 the wait that comes after the wait has ended. A skew longer than the wait cannot align, and one near four
-frames looks the same as a short skew the other way, since the frame index cannot tell them apart. At a spacing below 857 blocks, a group skew of less than
-half the spacing therefore aligns. A set can still hold marks of neighbouring frames, for example after a PHY's mark is lost. The
-reader then discards only the marks that are one frame behind, so the others wait for their partners
-instead of the set moving on by a frame and pairing the same way again. This also covers a reset
-released between the PHYs' marks of one frame, where the PHYs start writing one frame apart.
+frames looks the same as a short skew the other way, since the frame index cannot tell them apart
+(section Known limits). A set can still hold marks of neighbouring frames, for example after a PHY's
+mark is lost. The reader then discards only the marks that are one frame behind, so the others wait for
+their partners instead of the set moving on by a frame and pairing the same way again. This also covers
+a reset released between the PHYs' marks of one frame, where the PHYs start writing one frame apart.
 
 Elastic buffer fill
 -------------------
@@ -811,7 +814,7 @@ outline was then refit once more to the placed cell area of the frozen design, t
 placement repair included, and that placement reached 66.00% (run: routed layout of the frozen RTL).
 The die, 159.678 x 206.820 um or 33,024 um2, is fixed from here on, and the sign-off configuration holds
 it as two goals. After the freeze an RTL change needs a reason from a report, a review or a failing test,
-recorded in runs/. Five such changes have been made. The first is the calendar switch of section
+recorded in runs/. Six such changes have been made. The first is the calendar switch of section
 Calendar switch (CR into the core, the pending aim and the commit for the other calendar), for the open
 item of switches larger than 3 slots and the directed switch sweep that fails them, recorded in
 the run record Calendar switch after the freeze. The second keeps the first overhead after a receive reset (section Resets),
@@ -826,7 +829,10 @@ Release 2.1. It was a patch in eco/ on release 2.0's RTL, carried into release 2
 alone on its spare cells. The fifth replaces that skip by the row search of section Deskew reader, for findings
 1 and 2 of the review of the restart fix, recorded in the run record Release 3.0. Release 3.0 builds it
 from the RTL in a new synthesis, placement, clock tree and routing, inside the same die, pins, pin order,
-macro places and power grid.
+macro places and power grid. The sixth mends three faults seen at the ports (the newest-mark rule and the
+wait at short spacings of section Deskew reader, the mapper's run after a realignment and the held deskew
+overflow bits), recorded in the run record Release 3.1. Its 157 new registers are more than the 96 spare flops
+reach, so release 3.1 is again a new implementation inside the same footprint.
 
 From west to east the block follows the data:
 
@@ -1042,7 +1048,12 @@ Known limits
   drops the marks that the search holds, and the search finds the earliest PHY's mark again only after
   that PHY's unread entries, by when the mark is older than the wait. Every earlier restart, from 40
   cycles before the latest PHY's overhead at its port on, kept every frame of 428 core periods or less
-  (run window-3.0, 408 to 428 blocks). The group aligns at the next frame.
+  (runs window-3.0 and window-3.1, 408 to 428 blocks). The group aligns at the next frame.
+* At overhead spacings below 221 blocks the wait is two spacings less two cycles. A group skew of more
+  than two spacings can then pair marks four frames apart without an event, because the two-bit frame
+  index cannot tell such a skew from a short one the other way. A skew from one spacing up to the wait
+  can fail to align again after a receive reset, with sets whose frame indices lie two apart and
+  without ``skew_alarm``. Only a group skew of less than half the spacing is held at these spacings.
 * ``Cm_ff`` rests on the frame before last and on the fill at position 384, not at the commit. A framer
   whose frame length changes from frame to frame is followed one frame late, and the fill part absorbs
   the difference. With irregular request gaps the fill was seen to wander from 64 to 116 words.

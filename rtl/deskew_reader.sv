@@ -245,8 +245,8 @@ module deskew_reader #(
   // age of a mark in the window, in core cycles at least. the rows written after the row count for
   // a mark of any frame, less one row for the write batch that holds the mark, and the cycles since
   // the newest mark arrived for the newest, which the rows understate by a marker gap that follows
-  // it. either alone can make the row stale. only the newest mark is timed: an older one is at
-  // least a frame old, longer than the wait, so it is stale at any spacing
+  // it. either alone can make the row stale. only the newest mark is taken: an older one is a
+  // frame or more older than the newest, so it could pair only with marks of another frame
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       if (row_exists[k][3] && (row_distance[k][3] >= 8'd2)) begin

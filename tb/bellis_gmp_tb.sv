@@ -5157,6 +5157,7 @@ module bellis_gmp_tb;
   // a second test in one run starts from the bench's power-on state, with every reset asserted and the
   // framer stopped
   task automatic bench_restart();
+    realtime restart_time;
     core_quiet  = 1'b1;
     quiet_edges = 0;
     rst_core_n  = 1'b0;
@@ -5190,7 +5191,8 @@ module bellis_gmp_tb;
     cm_frame = 0;
     cm_next  = 0;
     stream_reset();
-    rephase_time = 2.56 * (longint'($realtime / 2.56) + 8);
+    restart_time = $realtime;
+    rephase_time = 2.56 * $floor(restart_time / 2.56) + 20.48;
     for (int n = 0; n < 4; n++)
       clock_rephase[n] = 1'b1;
     #(rephase_time + 10.0 - $realtime);

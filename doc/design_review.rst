@@ -696,10 +696,132 @@ realignment window): the resets released together at every offset up to 8 receiv
 overhead at its port (``make realign-window``) and a lock run that fills macro 3 (``make full-macro``).
 None of them found a fault of the block, so no RTL change followed and there was no patch to review.
 
+.. list-table:: Faults seen at the ports after release 3.0
+   :header-rows: 1
+   :widths: 4 30 8 30 8 20
+
+   * - 
+     - failing case
+     - severity
+     - fix or reason
+     - status
+     - covered by
+   * - 1
+     - At overhead spacings of 201 blocks and below, marks of different frames paired, or the group never
+       aligned again. A mark read from a backlog was timed by a lower bound (the rows written after it,
+       or the cycles since the PHY's newest mark) that could fall short by whole frames, and the wait of
+       429 cycles held marks four frames apart with the same frame index. Seen: no alignment for 2,000
+       framer frames after a 30-frame receive reset of one port at 201 blocks with one slot a port;
+       frames four apart paired after three missing overheads at 201 blocks and after one port left
+       reset four frames early at 81 and 101 blocks, with interleaved data and no event.
+     - high
+     - The reader latches the macros' row counts at each mark toggle and takes only each PHY's newest
+       mark, releasing older ones, and the wait is 40 cycles a round where that is shorter than 429
+       (specification, sections Deskew reader and Deskew and the tolerated skew).
+     - fixed
+     - ``+test=marks`` (its second part, short_spacing: five steps fail on release 3.0 and pass) and
+       ``make short-skew`` (32 runs at 81 to 841 blocks, skews to just under half the spacing)
+   * - 2
+     - A realignment during the 58-cycle arithmetic from position 384, aligned again before it ended,
+       committed the Cm of the run that began before it (62 to 246 in the cases seen), released the
+       reader in that frame and underflowed the elastic buffer. The run at position 288 had the same
+       cause.
+     - high
+     - ``sample_known`` is held at 0 while the group is not aligned, so the run's result does not count
+       and the commit after the realignment is 0.
+     - fixed
+     - ``+test=start`` (its second part, realign_commit: eight cases, a change of ``phy_map`` taken 5 to 8
+       cycles after the position-384 request; all fail on release 3.0 and pass)
+   * - 3
+     - The deskew overflow bits of ``phy_status`` read the write side's flag, which clears at the next
+       mark, so a poll every 30 cycles saw the bit set for 150 to 900 cycles and then clear without a
+       reset.
+     - medium
+     - A register in the config unit holds each bit until a core reset.
+     - fixed
+     - ``+test=config`` (its second part, overflow_held: three cases of a 3,000-cycle framer stop; all
+       fail on release 3.0 and pass)
+
+The change of these three faults was read against the requirements, the specification and the three RTL
+files (review of the release 3.1 change):
+
+.. list-table:: Review of the release 3.1 change
+   :header-rows: 1
+   :widths: 4 30 8 30 8 20
+
+   * - 
+     - failing case
+     - severity
+     - fix or reason
+     - status
+     - covered by
+   * - 1
+     - Below 221 blocks the wait is two spacings less two cycles, so a group skew above two spacings
+       can pair marks four frames apart: at 201 blocks with 420 blocks of skew, and at 81 blocks with
+       172, the group aligned on frames four apart without ``skew_alarm``.
+     - medium
+     - None in the RTL. The frame index counts four frames, so a skew near four frames cannot be told
+       from a short skew the other way. A check on the spread of the heads' ages would move the edge but
+       not remove it below 127 blocks. The block holds a group skew of less than half the spacing at
+       these spacings, and the specification states the limit (section Known limits).
+     - open (known limit)
+     - probe runs of ``+test=short_skew`` at 201/420 and 81/172
+   * - 2
+     - At 81 blocks, skews from 100 to 156 core periods aligned from power-up but not again within ten
+       frames of a 3 to 5 frame receive reset, with sets whose frame indices lay two apart and no
+       ``skew_alarm``. Release 3.0 failed the same way at 100 and 172.
+     - low
+     - None. Such skews are beyond half the spacing. The specification states the limit (section Known
+       limits).
+     - open (known limit)
+     - probe runs of ``+test=short_skew`` at 81 blocks
+   * - 3
+     - The documents cited runs on release 3.1 that had not been made, and a statement on which frame a
+       restart aligns on had no run behind it.
+     - medium
+     - The runs were made and recorded (run record Release 3.1). The statement rests on the restart and
+       realignment window runs, whose judgement is whether the frame of the restart is kept.
+     - fixed
+     - restart-3.1, window-3.1, sweep-3.1
+   * - 4
+     - The specification gave the toggle both as a receive cycle ahead of the mark's row and as arriving
+       with it, gave an older mark as older than the wait (false below 429 blocks, where the wait is
+       longer than a frame), and kept sentences of the old search.
+     - low
+     - Restated: the toggle comes three to five cycles ahead of the row, the age counts from four cycles
+       after it, and an older mark is released because it is a frame or more older than the newest.
+     - fixed
+     - no run; the corrected text
+   * - 5
+     - Each older mark that a search releases sets the stale flag, which mutes ``skew_alarm`` for every
+       mark then waiting, also of a newer frame, while the specification limited the muting to the
+       stale mark's frame.
+     - low
+     - None in the RTL. The reader cannot tell which frame a waiting mark belongs to. The specification
+       now states the muting as built (section Deskew reader). No missed alarm was shown.
+     - open
+     - no run
+   * - 6
+     - A head's wait stands still for the four or five cycles of each failed check of a set, which
+       could erode the margin of the rule on marks four frames apart at a skew just under the wait.
+     - low
+     - None. At 81 blocks, skews of 148 to 156 showed no wrong pairing.
+     - open
+     - probe runs of ``+test=short_skew``
+
+The review worked through the newest-mark test with the toggle and the row pointers resolving either
+way, a PHY of no slot and of 20, the 8-bit row wrap, receive and core resets with and without a toggle
+change, overflow and the write side's drop, a toggle between the probe and the result, the wait against
+``oh_rounds``, ``sample_known`` at a realignment in the cycle of a run's start, during a run and at the
+run at position 288, and the held overflow bits across receive resets. It found no fault in them. It ran
+the sign-off tests of the testbench and 56 short-spacing runs at 81 to 841 blocks. It did not simulate
+``LANES`` = 2, marker gaps at short spacings, the run at position 288 or a restart sweep with a backlog,
+and did not examine scan or the timing of the new compare logic.
+
 Directed runs
 -------------
 
-Seven sets of runs and one more lock run go beyond the twelve sign-off runs of the testbench. They build
+Eight sets of runs and one more lock run go beyond the twelve sign-off runs of the testbench. They build
 the same testbench top with the RTL of the design description and run in four states, or from a random start of every register
 and macro word of the block. Each run prints one line per case, ``case NAME: PASS`` or ``case NAME:
 FAIL`` with its reason and figures, and a count line. A set passes only when its failing cases are
@@ -709,10 +831,10 @@ and a missing or doubled case all fail the set. A row of ``signoff/pending`` is 
 ``GROUP:ITEMS``, where the items are names, integers or integer ranges (an integer may be negative, as in
 ``-32--20``), and then the reason.
 
-Each target but ``make realign-window`` and ``make full-macro`` has an ``eco-`` twin (``make
+Each target but ``make realign-window``, ``make full-macro`` and ``make short-skew`` has an ``eco-`` twin (``make
 eco-restart-skew`` and so on) that runs the same cases on the patched copy of the sources that the
-metal-only ECO stage builds. Release 2.1 signed off through them. Release 3.0 carries no patch, so ``make
-signoff`` runs the targets themselves.
+metal-only ECO stage builds. Release 2.1 signed off through them. Releases 3.0 and 3.1 carry no patch, so
+``make signoff`` runs the targets themselves.
 
 .. list-table:: Directed run targets
    :header-rows: 1
@@ -751,10 +873,15 @@ signoff`` runs the targets themselves.
      - ``+test=lock`` with the probes, whose full-macro step must see a write beside an unread row of
        another tag (finding 7 of the review of the row search)
      - 1 min
+   * - ``make short-skew``
+     - ``+test=short_skew`` at overhead spacings of 81 to 841 blocks, at about a quarter of the spacing
+       and just under half of it, two seeds each, from power-up and after a receive reset, 32 runs. It
+       passes only when every run aligns and delivers its data in order; there is no pending key
+     - 11 s
    * - ``make calendar-switch-bad``, ``make reset-runs-bad``, ``make marker-gaps-bad``,
-       ``make reset-together-bad``, ``make realign-window-bad``
+       ``make reset-together-bad``, ``make realign-window-bad``, ``make short-skew-bad``
      - the checks fed wrong rows and bad inputs, each of which must fail
-     - 0 s, 11 s, 8 s, 3 s and 20 s
+     - 0 s, 11 s, 8 s, 3 s, 20 s and a few seconds
 
 The cases watch the block from its ports, except for a probe that is built only for these runs. It
 reads the elastic buffer's fill, overflow and underflow and the deskew overflow flags in every core

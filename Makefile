@@ -37,11 +37,9 @@ include tools/tools.mk
 MUTANTS ?= 1
 BENCH_CHECKS = lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
-# release 3.0 is a new synthesis, placement, clock tree and routing inside the released footprint, so CI
-# judges the RTL, builds the layout and judges it against release 1.0's layout, which make base rebuilds,
-# and runs the metal-only ECO stage on its trial patch
-CI_STEPS = bench synth flow base early layout-check flow-check footprint-check power-sources-check equivalence \
-	eco-trial
+# release 3.1 is a new synthesis, placement, clock tree and routing inside the released footprint, so CI
+# judges the RTL, builds the layout and judges it against release 1.0's layout, which make base rebuilds
+CI_STEPS = bench synth flow base early layout-check flow-check footprint-check power-sources-check equivalence
 
 .PHONY: all synth lint bench flow early early-synth layout-check ci signoff clean
 
@@ -219,7 +217,8 @@ eco-picture:
 		--macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --png $(ECO_PICTURE)
 
 # the stage on its one-register trial patch from the flow's layout, in a folder of its own: no cell
-# added, removed, resized or moved, one spare flop in use, and each bad layout fails the report
+# added, removed, resized or moved, one spare flop in use, and each bad layout fails the report. The
+# bind names gates of release 3.0's netlist, so the trial runs at a commit that builds that layout
 ECO_TRIAL_DIR = $(abspath $(BUILD))/eco_trial
 ECO_TRIAL = ECO_DIR=$(ECO_TRIAL_DIR) ECO_PATCHES=$(abspath tests/eco_trial/1_core_reset_stage3.patch) \
 	ECO_GATES=$(abspath tests/eco_trial/core_reset_stage3.sv) ECO_BIND=$(abspath tests/eco_trial/core_reset_stage3.bind)

@@ -4369,6 +4369,95 @@ module bellis_gmp_tb;
       reasons = {reasons, $sformatf(", %0d underflow cycles in frames committed after a realignment", outside)};
   endfunction
 
+  // phy 0 earliest and fully equipped, the others 404 to 424 blocks behind. a map change restarts
+  // the search +late_restart core periods after phy 0's port samples its overhead, so that phy 0's
+  // newest mark is older than the wait when the search finds it while the other phys' marks of that
+  // frame are still unread. that frame is lost without skew_alarm, and the group aligns at the next.
+  // the map writes from 430 to 467 periods found phy 0's mark stale with these skews. earlier ones
+  // keep the frame, and later ones come after the reader has passed the marks
+  task automatic test_late_restart();
+    int               late_blocks = 424;
+    int               restart_after = 448;
+    logic [3:0][19:0] cal = '0;
+    int               restart_frame;
+    real              write_offset;
+    realtime          limit;
+    int               aligned;
+    int               equipped;
+    int               cm;
+    int               fill;
+    int               early_ports = 0;
+    int               late_ports = 0;
+    bit               frame_kept = 1'b0;
+    logic [7:0]       value;
+    logic [31:0]      status;
+    void'($value$plusargs("late_restart=%d", restart_after));
+    skew_early = 0;
+    skew_late  = 1 + random_below(3);
+    tx_offset[0] = 0;
+    for (int n = 1; n < 4; n++)
+      tx_offset[n] = (n == skew_late) ? late_blocks : late_blocks - random_below(21);
+    cal[0] = first_slots(20);
+    for (int n = 1; n < 4; n++)
+      cal[n] = first_slots(19);
+    setup_common(1001, cal, 0.0);
+    rx_phase[skew_late] = 2.6;
+    rx_phase[0] = 3.4;
+    power_up(3000);
+    events_clear();
+
+    // restart
+    restart_frame = tx_frame[0] + 2;
+    restart_allowed = 1'b1;
+    restarts = 0;
+    wait_past_overhead(restart_frame, restart_after);
+    write_offset = ($realtime - oh_sampled[0]) / core_period;
+    reg_write(REG_PHY_MAP, 32'hD8);
+    reg_write(REG_PHY_MAP, 32'hE4);
+
+    // the group must align again only once every phy's overhead of the next frame has reached its
+    // port, and no block of the lost frame may come out
+    limit = $realtime + 3 * spacing_now * core_period;
+    aligned = 0;
+    while (aligned == 0 && $realtime < limit) begin
+      group_read(aligned, equipped, cm, fill);
+      if (stream_locked && last_frame == restart_frame)
+        frame_kept = 1'b1;
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (frame_mark_seen[n][(restart_frame + 1) % 16] != restart_frame + 1)
+        early_ports++;
+      if (frame_mark_seen[n][(restart_frame + 2) % 16] == restart_frame + 2)
+        late_ports++;
+    end
+    limit = $realtime + 4 * spacing_now * core_period;
+    while (!(restarts > 0 && stream_locked && good_run >= 2000) && $realtime < limit) begin
+      @(negedge clk_core);
+      if (stream_locked && last_frame == restart_frame)
+        frame_kept = 1'b1;
+    end
+    restart_allowed = 1'b0;
+    events_read(value);
+    reg_read(REG_PHY_STATUS, status);
+    $display("late restart: map write %0.1f periods after phy 0's overhead of frame %0d (latest phy %0d); aligned %0d, with %0d overheads of frame %0d still to come and %0d of frame %0d seen; blocks of frame %0d %s; events %b, deskew overflow %b",
+             write_offset, restart_frame, skew_late, aligned, early_ports, restart_frame + 1, late_ports,
+             restart_frame + 2, restart_frame, frame_kept ? "delivered" : "none", value, status[19:16]);
+    if (aligned == 0 || early_ports > 0 || late_ports > 0)
+      fail($sformatf("late restart: aligned %0d, not at frame %0d (%0d of its overheads still to come, %0d of the frame after seen)",
+                     aligned, restart_frame + 1, early_ports, late_ports));
+    if (frame_kept)
+      fail($sformatf("late restart: blocks of frame %0d delivered after phy 0's mark was found stale", restart_frame));
+    if (!(restarts > 0 && stream_locked && good_run >= 2000))
+      fail("late restart: no data after the realignment");
+    if (value[EV_SKEW])
+      fail($sformatf("late restart: skew_alarm for the lost frame (events %b)", value));
+    if (!value[EV_REALIGN] || value[EV_MISMATCH] || value[EV_OVERFLOW] || status[19:16] != 0)
+      fail($sformatf("late restart: events %b, deskew overflow %b", value, status[19:16]));
+    events_clear();
+    wait_blocks(3000, "after the late restart");
+    check_final("late restart");
+  endtask
+
   // the group aligns from reset with the latest phy +start_blocks behind the earliest, the skew is
   // then raised to +skew_blocks while aligned if that is larger, and the search is restarted
   // +restart_at core periods after the port samples the earliest phy's overhead of a later frame
@@ -5252,7 +5341,11 @@ module bellis_gmp_tb;
       "lock":      test_lock();
       "calendars": test_calendars();
       "switch":    test_switch();
-      "skew":      test_skew();
+      "skew": begin
+        test_skew();
+        bench_restart();
+        test_late_restart();
+      end
       "late_phy":  test_late_phy();
       "ppm":       test_ppm();
       "framer":    test_framer();
@@ -5273,6 +5366,7 @@ module bellis_gmp_tb;
         test_short_spacing();
       end
       "realign_commit": test_realign_commit();
+      "late_restart": test_late_restart();
       "overflow_held": test_overflow_held();
       "short_spacing": test_short_spacing();
       "short_skew": test_short_skew();

@@ -4389,6 +4389,7 @@ module bellis_gmp_tb;
     int               early_ports = 0;
     int               late_ports = 0;
     bit               frame_kept = 1'b0;
+    string            kept_word;
     logic [7:0]       value;
     logic [31:0]      status;
     void'($value$plusargs("late_restart=%d", restart_after));
@@ -4439,9 +4440,10 @@ module bellis_gmp_tb;
     restart_allowed = 1'b0;
     events_read(value);
     reg_read(REG_PHY_STATUS, status);
+    kept_word = frame_kept ? "delivered" : "none";
     $display("late restart: map write %0.1f periods after phy 0's overhead of frame %0d (latest phy %0d); aligned %0d, with %0d overheads of frame %0d still to come and %0d of frame %0d seen; blocks of frame %0d %s; events %b, deskew overflow %b",
              write_offset, restart_frame, skew_late, aligned, early_ports, restart_frame + 1, late_ports,
-             restart_frame + 2, restart_frame, frame_kept ? "delivered" : "none", value, status[19:16]);
+             restart_frame + 2, restart_frame, kept_word, value, status[19:16]);
     if (aligned == 0 || early_ports > 0 || late_ports > 0)
       fail($sformatf("late restart: aligned %0d, not at frame %0d (%0d of its overheads still to come, %0d of the frame after seen)",
                      aligned, restart_frame + 1, early_ports, late_ports));

@@ -26,6 +26,7 @@ for file in $files; do
   sources="$sources $out/rtl/$(basename "$file")"
 done
 verilator --binary --timing -j $jobs --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 1000 \
+  --output-groups 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top bellis_gmp_tb -Mdir "$out/obj" $sources macros/fakeregfile_128x64.sv tests/reset_x/icg_model.sv \
   tb/cell_models.sv tb/bellis_gmp_tb.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 

@@ -808,6 +808,19 @@ files (review of the release 3.1 change):
      - None. At 81 blocks, skews of 148 to 156 showed no wrong pairing.
      - open
      - probe runs of ``+test=short_skew``
+   * - 7
+     - Found by the mutants check on release 3.1's RTL: mutant 106 (``window_stale_q[0]`` stuck at 0
+       where a newest mark is judged fresh) survives, so no sign-off run made PHY 0 find its newest mark
+       only after it was older than the wait.
+     - low
+     - The skew run ends with a late restart. PHY 0 is earliest and fully equipped, the others 404 to
+       424 blocks behind, and a change of the PHY map 448 core periods after PHY 0's overhead reached
+       its port restarts the search. The frame must be lost, the group must align at the next frame
+       without ``skew_alarm``, and checked data must follow. The mutant aligned on the lost frame. Only
+       writes from 430 to 467 core periods reach the rule in this set-up, and a write outside that
+       range would pass on both without a sign at the ports.
+     - fixed in the testbench
+     - the skew run of the sign-off bench (mutants 29 of 30 and 20 of 20, survivor 21 only)
 
 The review worked through the newest-mark test with the toggle and the row pointers resolving either
 way, a PHY of no slot and of 20, the 8-bit row wrap, receive and core resets with and without a toggle

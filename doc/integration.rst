@@ -8,12 +8,31 @@ no pins. What is seen at the ports and in the registers is given in the interfac
 function, clocking and floorplan in the Bellis-GMP specification. These notes give what the chip must
 supply, how the instances sit in it and what the hand-off views hold.
 
-Every figure names the layout or run that made it. The figures of the sections Release 3.0, Scan, Spare
-cells and Hand-off views are those of release 3.0: its routed layout (run route-3.0, the layout that
-``make flow`` builds), its views (``make views``) and the full sign-off run on it (signoff-3.0). The
+Every figure names the layout or run that made it. The figures of the sections Release 3.1, Scan, Spare
+cells and Hand-off views are those of release 3.1: its routed layout (run route-3.1, the layout that
+``make flow`` builds), its views (``make views``) and the full sign-off run on it (signoff-3.1). The
 other sections keep release 2.0's figures (run route-2.0, signoff-2.0) where they are marked so, and the
-run record "Release 3.0" gives release 3.0's beside them. The pin places are those of release 1.0 (run
+run records "Release 3.0" and "Release 3.1" give the later releases' beside them. The pin places are those of release 1.0 (run
 route-release), which every later release keeps.
+
+Release 3.1
+-----------
+
+Release 3.1 is a new implementation of the block from the released floorplan, as release 3.0 was, with
+three mends of the RTL (run record "Release 3.1"). For the chip:
+
+* The outline, the pins with their places, layers and order, the macro places and orientation and the
+  power grid with its bumps are unchanged, as the frozen check and ``make footprint-check`` found.
+* Every view is new and replaces those of release 3.0, and the scan chains hold new flops in a new order
+  (section Scan), so the test program needs new patterns.
+* At the specified overhead spacing the PHYs align as in release 3.0. At test spacings below 221 blocks
+  the reader's wait is 40 cycles a round, and a group skew of less than half the spacing aligns, also
+  after a long receive reset, without pairing marks of different frames.
+* A realignment during the mapper's per-frame arithmetic sends Cm = 0 at the next frame start, and data
+  come one whole ODU frame after the group aligned again, as the interface specification states.
+* The deskew overflow bits of ``phy_status`` stay set until a core reset, so a poll no longer misses an
+  overflow.
+* 96 spare flops and 900 spare gates are placed again (section Spare cells). None is in use.
 
 Release 3.0
 -----------
@@ -42,9 +61,8 @@ release 1.0 (run record "Release 3.0"). For the chip:
 
 After the release, resets released together at every offset up to 8 receive cycles and restarts at every
 core cycle around the latest PHY's overhead were run on release 3.0's RTL (run record Resets together
-and the realignment window). Neither found a fault of the block, so its views, masks and spares stand as
-released. The specification now states the reset release rule as built and the measured edge of a late
-restart, and the testbench gained a step that builds a full deskew macro.
+and the realignment window). Neither found a fault of the block. Release 3.1 replaces release 3.0's
+views, masks and spares.
 
 Release 2.1
 -----------
@@ -445,7 +463,7 @@ The block has full scan with 16 chains, stitched by location after placement. Ch
 ``scan_in[i]`` to ``scan_out[i]`` and is not inverting. No chain crosses a clock tree, and the ten reset
 synchronizer flops and the 96 spare flops are not on the chains.
 
-.. list-table:: Scan chains (run route-3.0)
+.. list-table:: Scan chains (run route-3.1)
    :header-rows: 1
 
    * - chains
@@ -453,16 +471,16 @@ synchronizer flops and the 96 spare flops are not on the chains.
      - length (flops)
    * - 0 to 7
      - ``clk_core``
-     - 1,001 (chains 2 and 6: 1,000)
+     - 1,020 (chains 0, 3 and 6: 1,021)
    * - 8 and 9
      - ``clk_rx0``
-     - 1,678 and 1,678
+     - 1,679 and 1,677
    * - 10 and 11
      - ``clk_rx1``
      - 1,678 and 1,678
    * - 12 and 13
      - ``clk_rx2``
-     - 1,678 and 1,678
+     - 1,679 and 1,677
    * - 14 and 15
      - ``clk_rx3``
      - 1,678 and 1,678
@@ -477,7 +495,7 @@ block each way.
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree that the flow builds right
 after stitching and keeps out of later repair. Each leaf drives up to 24 pins of consecutive flops of one
 chain, each chain region has its own branch, the 512 clock gates have one more, and one root sits at the
-port. In route-3.0 the tree drives 21,942 pins (21,776 through 1,070 buffers in route-2.0). The placement
+port. In route-3.1 the tree drives 22,099 pins through 1,086 buffers (21,942 in route-3.0). The placement
 flow writes the chain summary (``build/flow/scan_chains.csv``) and the order of every flop on
 its chain (``build/flow/scan_chain_order.csv``) for the test program.
 
@@ -577,7 +595,8 @@ the wait or a flag of the window, as the candidates of release 2.1 did), 32 core
 reader; a fix of the packer's gearbox count or its issue limit takes up to 16. The 64 core flops cover
 one of each with room for their pipeline. A fix in a receive unit (a lock or CRC counter bit, a held
 flag) takes a few bits per PHY, which the 8 flops of each band cover. A larger change, such as the
-search of release 3.0 with about 40 new registers per PHY, needs a new implementation. The flops have no
+search of release 3.0 with about 40 new registers per PHY or the 157 registers of release 3.1's mends,
+needs a new implementation. The flops have no
 reset: a fix that needs one takes it through a spare gate from the domain's synchronized reset.
 
 The spare flops are not on the scan chains. A spare flop with D tied and QN open holds nothing that a
@@ -587,16 +606,18 @@ which hold every functional register but the reset synchronizers, and not the sp
 uses a spare flop leaves it outside the chains, and its logic stays untested by scan.
 
 A change takes a spare's inputs off its tie net and wires its output in metal only. The place of every
-spare in route-3.0 (in um from the die origin, with the cluster's centre and spread for the gates and the
+spare in route-3.1 (in um from the die origin, with the cluster's centre and spread for the gates and the
 domain for the flops) is in ``doc/spare_places.csv``, which ``make spare-places`` writes from the final
 DEF, with a picture of the layout with the spares marked. Its last column gives, from an ECO's DEF where
-one has been built, what each spare computes. Release 3.0 uses none, and all 900 spare gates and 96
+one has been built, what each spare computes. Release 3.1 uses none, and all 900 spare gates and 96
 spare flops remain.
 
 The ECO stage (``make eco``) maps a register of a change onto the nearest free spare flop whose clock
 pin lies on the register's own tree, and leaves that clock net as it is. A trial with one register in the
-``clk_rx0`` domain (``make eco-trial``, run record Resets together and the realignment window) added,
-moved and resized no cell, and the flop's clock arrived within 1.2 ps of its neighbour's at SS and FF.
+``clk_rx0`` domain on release 3.0's layout (``make eco-trial`` at e676c5d, run record Resets together and
+the realignment window) added, moved and resized no cell, and the flop's clock arrived within 1.2 ps of
+its neighbour's at SS and FF. Its bind names gates of release 3.0's netlist, so it does not run on
+release 3.1's layout.
 
 .. image:: ../runs/img/bellis_gmp_spares.png
    :width: 300
@@ -644,14 +665,14 @@ inputs.
      - ``bellis_gmp.odb``, ``bellis_gmp.def``
      - copies of the final layout
 
-On the views of release 3.0 (run views-3.0, from route-3.0) every check passed. The LEF holds 1,490
+On the views of release 3.1 (run views-3.1, from route-3.1) every check passed. The LEF holds 1,490
 signal pins in the order, side and layer of its pin order file, and each model holds 1,110 setup, 1,105
-hold and 712 clock-to-output arcs, as in release 2.0. The worst setup slack at SS is 37.76 ps from the
-views against 37.30 ps from the layout's own report, and the worst hold slack at FF 13.81 ps against
-14.10 ps. Both are the flow's own timing of the layout. The configuration inputs keep 68.7 ps of setup
-at SS with the budget's port driver (101.4 ps in release 2.0) and 36.0 ps of hold at FF. The worst port
-input at FF keeps 29.3 ps of hold from the models and 20.2 ps from the netlist with the port drivers, and
-the worst output 37.5 and 39.7 ps.
+hold and 712 clock-to-output arcs, as in release 3.0. The worst setup slack at SS is 23.02 ps from the
+views against 23.00 ps from the layout's own report, and the worst hold slack at FF 14.06 ps against
+14.00 ps. Both are the flow's own timing of the layout. The configuration inputs keep 96.6 ps of setup
+at SS with the budget's port driver (68.7 ps in release 3.0) and 29.3 ps of hold at FF. The worst port
+input at FF keeps 29.3 ps of hold from the models and 19.8 ps from the netlist with the port drivers, and
+the worst output 35.6 and 44.2 ps.
 
 The views cannot express the following:
 
@@ -668,7 +689,7 @@ The views cannot express the following:
 Open items
 ----------
 
-The full sign-off run on the layout of release 3.0 (signoff-3.0) passed every check, frozen and equiv
+The full sign-off run on the layout of release 3.1 (signoff-3.1) passed every check, frozen and equiv
 among them, and the project's own scripts pass, among them the scan shift through all 16 chains on the
 final netlist. These items of the specification's function stay open in ``signoff/pending``:
 

@@ -165,13 +165,14 @@ frame.
 Each PHY has its own wait timer, started when its head becomes a mark. The timer starts from the mark's
 age, so that a mark found late by a restarted search is timed from its arrival. The age is the core
 cycles since the PHY's newest mark arrived, counted from four cycles after its toggle, and at least four
-entries for each row that the row's last macro holds after it. The newest mark is therefore timed as after
-a reset, up to two cycles short of its arrival (section Known limits). The wait is 429 core cycles, or 40 cycles for each round of the
-overhead spacing where that is shorter (spacings below 221 blocks, 160 cycles at 81 blocks). A mark
-whose timer reaches the end of the wait without the other three is discarded, with every other head
-mark, and each search goes on from the entry after its head. The reader flags ``skew_alarm`` when it discards such a mark while all four
-PHYs were ready for the whole wait. A PHY that is not ready, has overflowed or is in reset discards its
-head mark at once and takes no mark while it stays so.
+entries for each row that the row's last macro holds after it. The newest mark is therefore timed as
+after a reset, up to two cycles short of its arrival (section Known limits). The wait is 429 core cycles,
+or 40 cycles for each round of the overhead spacing where that is shorter (spacings below 221 blocks, 160
+cycles at 81 blocks). A mark whose timer reaches the end of the wait without the other three is
+discarded, with every other head mark, and each search goes on from the entry after its head. The reader
+flags ``skew_alarm`` when it discards such a mark while all four PHYs were ready for the whole wait. A
+PHY that is not ready, has overflowed or is in reset discards its head mark at once and takes no mark
+while it stays so.
 
 A mark whose row is already as old as the wait when the search reads it, or that is not its PHY's newest,
 can never align. It is discarded with the entries before the head while the other PHYs go on. Marks that
@@ -266,16 +267,16 @@ applied only when the reader ran through the whole frame in which the fill was s
 clamped to 0 to 476. While the reader is not running, Cm is 0. The exact rules, with rounding, are in the interface
 specification (section Cm).
 
-The multiply and divides are sequential, never one long path, and take 58 cycles. The result must
-be ready at the position-0 request, so the arithmetic for the commit at the start of frame ``t`` runs
-during frame ``t-1``. It starts at the request of position 384, with ``L`` the last complete frame
-(``t-2``) and ``E`` and the fill sampled then, and starts again when the reader passes switching marks.
-At least 92 requests follow position 384, so the result is ready in time. A frame start drops a run
-in progress. A frame shorter than the arithmetic commits the last prepared value again. A result counts
-only in a frame that began with the group aligned. A realignment clears it, so the commit after a
-realignment is 0 even when the reader aligns again before position 384 of the same frame, which the
-search can do within a few hundred cycles. A realignment also voids a run in progress, even when the
-reader aligns again before the run ends, and this holds for the run at position 288 as well.
+The multiply and divides are sequential, never one long path, and take 58 cycles. The result must be
+ready at the position-0 request, so the arithmetic for the commit at the start of frame ``t`` runs during
+frame ``t-1``. It starts at the request of position 384, with ``L`` the last complete frame (``t-2``) and
+``E`` and the fill sampled then, and starts again when the reader passes switching marks. At least 92
+requests follow position 384, so the result is ready in time. A frame start drops a run in progress. A
+frame shorter than the arithmetic commits the last prepared value again. A result counts only in a frame
+that began with the group aligned. A realignment clears it, so the commit after a realignment is 0 even
+when the reader aligns again before position 384 of the same frame, which the search can do within a few
+hundred cycles. A realignment also voids a run in progress, even when the reader aligns again before the
+run ends, and this holds for the run at position 288 as well.
 
 While a switch is pending, the same sequencer makes a second run at the request of position 288 with the
 ``E`` of the other calendar and the plain fill part, and keeps that result for the next commit only. The
@@ -394,18 +395,18 @@ mark (458.5 without the gap). The pacing stays per round, and the buffer is not 
 
 The reader measures the skew as the wait, in core cycles, between finding the first and the last head
 mark, counted from the earliest mark's age. After a reset each buffer begins with a mark, so the wait
-follows the skew at the ports within one cycle. After a restart of the search each PHY reads its backlog a
-row a cycle, passes its older marks and times its newest mark from its arrival as after a reset. The search gains
-three entries a cycle on its writer, so a fully equipped PHY's unread entries, up to the last round of 40,
-take it about a dozen cycles. A mark reaches the reader 27 or 28 core cycles after its overhead reaches
-the port. A restart up to 11 cycles after the latest PHY's overhead reached its port finds that PHY's mark
-as it arrives, and a later one up to 13 cycles after it arrives (run window-3.0 of the run record Resets
-together and the realignment window, and run window-3.1 of the run record Release 3.1 with the same
-cases lost). A restart drops the marks that the search holds, so the earliest
-PHY's mark is found again only after that PHY's own unread entries, and a restart that comes late in its
-wait loses the frame (section Known limits). At the specified spacing a mark is discarded at a wait of 429
-cycles (section Deskew reader). The wait was derived for the search of earlier releases, which found a mark up to five cycles late after a restart, with four periods
-of margin below the first overflow:
+follows the skew at the ports within one cycle. After a restart of the search each PHY reads its backlog
+a row a cycle, passes its older marks and times its newest mark from its arrival as after a reset. The
+search gains three entries a cycle on its writer, so a fully equipped PHY's unread entries, up to the
+last round of 40, take it about a dozen cycles. A mark reaches the reader 27 or 28 core cycles after its
+overhead reaches the port. A restart up to 11 cycles after the latest PHY's overhead reached its port
+finds that PHY's mark as it arrives, and a later one up to 13 cycles after it arrives (run window-3.0 of
+the run record Resets together and the realignment window, and run window-3.1 of the run record Release
+3.1 with the same cases lost). A restart drops the marks that the search holds, so the earliest PHY's
+mark is found again only after that PHY's own unread entries, and a restart that comes late in its wait
+loses the frame (section Known limits). At the specified spacing a mark is discarded at a wait of 429
+cycles (section Deskew reader). The wait was derived for the search of earlier releases, which found a
+mark up to five cycles late after a restart, with four periods of margin below the first overflow:
 
     wait = 437.5 - 4 - 5 ≈ 429 core cycles
 
@@ -414,17 +415,18 @@ skew that can align falls to about 430 core periods and the margin below the fir
 wait and the aim of 428 core periods (273.9 ns) are kept, and the first skew that must never align stays
 at 434.
 
-The marker gaps change the group's skew by up to 20 blocks from one overhead frame to the next, and
-each frame in which the group is ready is a search of its own. As built in releases 3.0 and 3.1, every
-frame whose group skew is 428 core periods or less aligns at its own search, after a reset and after a
-restart, whatever the PHY map and wherever the restart falls against the marks, and no such frame raises
-``skew_alarm`` (runs restart-3.0 and restart-3.1 of the run records Release 3.0 and Release 3.1, at the specified overhead spacing and
-marker gaps). Each run holds 309 cases: a receive reset with the latest PHY at 20 and at 17 slots, at
-three clock phases and at 0 and +/-100 ppm; changes of the PHY map 10 to 50 core periods after the
-earliest mark, one row before it, in the latest PHY's marker gap and twice within a frame; skews of 300 to
-428 blocks that must align and of 440 to 600 that must not. Every case passes. At the short test spacing
-(run sweep-3.0, 896 runs) the group aligned at once up to 429 core periods, after ``skew_alarm`` in half
-the runs from 430 to 433 and never from 434, and no deskew buffer overflowed up to 456.
+The marker gaps change the group's skew by up to 20 blocks from one overhead frame to the next, and each
+frame in which the group is ready is a search of its own. As built in releases 3.0 and 3.1, every frame
+whose group skew is 428 core periods or less aligns at its own search, after a reset and after a restart,
+whatever the PHY map and wherever the restart falls against the marks, and no such frame raises
+``skew_alarm`` (runs restart-3.0 and restart-3.1 of the run records Release 3.0 and Release 3.1, at the
+specified overhead spacing and marker gaps). Each run holds 309 cases: a receive reset with the latest
+PHY at 20 and at 17 slots, at three clock phases and at 0 and +/-100 ppm; changes of the PHY map 10 to 50
+core periods after the earliest mark, one row before it, in the latest PHY's marker gap and twice within
+a frame; skews of 300 to 428 blocks that must align and of 440 to 600 that must not. Every case passes.
+At an overhead spacing of 1,001 blocks (runs sweep-3.0 and sweep-3.1, 896 runs each, the same outcome)
+the group aligned at once up to 429 core periods, after ``skew_alarm`` in half the runs from 430 to 433
+and never from 434, and no deskew buffer overflowed up to 456.
 
 Releases before 3.0 skipped the backlog after a restart, releasing rows without reading their marks. A
 restart after the earliest PHY's mark then lost that frame at any skew, and a fully equipped latest PHY's
@@ -441,14 +443,15 @@ aligned 403 core periods (257.9 ns) with a wait of 404 cycles and 78 entries of 
 
 Marks of different frames never pair while the group skew is shorter than the wait. Each search takes
 only its PHY's newest mark, each PHY's timer discards a mark at the end of the wait, and the reader
-compares the frame index of the four marks at alignment. The frame index counts four frames, and a mark four frames later arrives four spacings after
-its partner less the skew. The wait is at most two spacings less two cycles, so for any skew shorter than
-the wait that comes after the wait has ended. A skew longer than the wait cannot align, and one near four
-frames looks the same as a short skew the other way, since the frame index cannot tell them apart
-(section Known limits). A set can still hold marks of neighbouring frames, for example after a PHY's
-mark is lost. The reader then discards only the marks that are one frame behind, so the others wait for
-their partners instead of the set moving on by a frame and pairing the same way again. This also covers
-a reset released between the PHYs' marks of one frame, where the PHYs start writing one frame apart.
+compares the frame index of the four marks at alignment. The frame index counts four frames, and a mark
+four frames later arrives four spacings after its partner less the skew. The wait is at most two spacings
+less two cycles, so for any skew shorter than the wait that comes after the wait has ended. A skew longer
+than the wait cannot align, and one near four frames looks the same as a short skew the other way, since
+the frame index cannot tell them apart (section Known limits). A set can still hold marks of neighbouring
+frames, for example after a PHY's mark is lost. The reader then discards only the marks that are one
+frame behind, so the others wait for their partners instead of the set moving on by a frame and pairing
+the same way again. This also covers a reset released between the PHYs' marks of one frame, where the
+PHYs start writing one frame apart.
 
 Elastic buffer fill
 -------------------

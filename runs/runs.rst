@@ -53,6 +53,10 @@ route-3.0            2026-12-25  GDS             +37.3     0           +14.1    
 signoff-3.0          2026-12-25  sign-off        +47.3     0           +10.7    0 short   0          16,525 + 5,618
 release-3.0          2026-12-25  release         +47.3     0           +10.7    0 short   0          16,525 + 5,618
 eco-trial            2026-12-25  GDS             +37.3     0           +14.1    0 short   0          16,525 + 5,618
+synthesis-3.1        2026-12-25  synthesis       -12.4     -198        not run  not run   not run    19,095
+route-3.1            2026-12-25  GDS             +23.0     0           +14.0    0 short   0          16,763 + 5,618
+signoff-3.1          2026-12-25  sign-off        +32.9     0           +10.6    0 short   0          16,763 + 5,618
+release-3.1          2026-12-25  release         +32.9     0           +10.6    0 short   0          16,763 + 5,618
 ===================  ==========  ==============  ========  ==========  =======  ========  =========  =========
 
 The synthesis runs are described in the first synthesis record, the placement trial in its own
@@ -124,3 +128,9 @@ eco-trial is the metal-only ECO stage's trial of a register on a spare flop (``m
 route-3.0, with the stage's own slack on extracted wires; it is no release, and its area is route-3.0's.
 It and the simulation runs reset-together-3.0 and window-3.0 on release 3.0's RTL are described in the
 run record "Resets together and the realignment window" (runs/reset_window.rst).
+
+synthesis-3.1, route-3.1, signoff-3.1 and release-3.1 are release 3.1 (run record "Release 3.1"):
+route-3.1 is the layout that ``make flow`` builds from its RTL, with the flow's own slack on extracted
+wires, signoff-3.1 the full sign-off run on it inside ``make signoff`` from a clean checkout, and
+release-3.1 the run with the release bars on the same layout. restart-3.1, window-3.1, sweep-3.1,
+calendar-3.1, short-skew-3.1 and views-3.1 are the simulation runs and the views of that record.

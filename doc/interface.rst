@@ -366,17 +366,16 @@ Payload word ``j`` is ``odu_pos + 1`` (1 to 476). For the frame's Cm, word ``j``
 words. The decision is equal to a sigma-delta accumulator that starts at 0 with the position-0 request
 and adds Cm modulo 476 at each request, with data when the new value is below Cm.
 
-Data words carry the group's equipped blocks in group calendar order. For each frame and round, the
-order is slot position ``p`` from 0 to 19 and, within it, place ``k`` from 0 to 3 with port
-``phy_map[k]``, taking the block wherever slot ``p`` of that port is equipped in the calendar in use.
-The blocks form one bit stream, each block's bit 0 (sync header bit 0) first. Data word ``w`` holds
-stream bits ``256w`` to ``256w+255`` with stream bit ``256w`` in word bit 0. Overhead blocks and
-unequipped slots never appear. The delivered stream restarts at a calendar round after every start.
-After a core reset the first data word begins with bit 0 of the first block of a round. After a
-realignment the gearbox keeps the bits it held (fewer than 256), so the first data word begins with
-them, followed by the first block of a round. They are the tail of what the reader last issued, with
-zeros for the blocks of a port whose receive reset caused the realignment. A testbench therefore finds the round start by searching
-the first data word.
+Data words carry the group's equipped blocks in group calendar order. For each frame and round, the order
+is slot position ``p`` from 0 to 19 and, within it, place ``k`` from 0 to 3 with port ``phy_map[k]``,
+taking the block wherever slot ``p`` of that port is equipped in the calendar in use. The blocks form one
+bit stream, each block's bit 0 (sync header bit 0) first. Data word ``w`` holds stream bits ``256w`` to
+``256w+255`` with stream bit ``256w`` in word bit 0. Overhead blocks and unequipped slots never appear.
+The delivered stream restarts at a calendar round after every start. After a core reset the first data
+word begins with bit 0 of the first block of a round. After a realignment the gearbox keeps the bits it
+held (fewer than 256), so the first data word begins with them, followed by the first block of a round.
+They are the tail of what the reader last issued, with zeros for the blocks of a port whose receive reset
+caused the realignment. A testbench therefore finds the round start by searching the first data word.
 
 JC bytes
 ~~~~~~~~
@@ -433,9 +432,10 @@ switching marks:
    after the frame start, so that frame does not count and the next commit has no fill part.
 #. Cm is ``Cm_ff`` plus the correction, clamped to 0 to 476.
 
-Until ``L`` is known, and while the group is not aligned, Cm is 0 and the residual is 0. The first
-commit of a start uses ``Cm_ff`` alone. A frame too short for the arithmetic commits the previous result
-again, and the residual stays as it was. For ``E`` = 77 and ``L`` = 478 the commits give 474, 474, 475 (residuals 1,158, 2,316, 914).
+Until ``L`` is known, and while the group is not aligned, Cm is 0 and the residual is 0. The first commit
+of a start uses ``Cm_ff`` alone. A frame too short for the arithmetic commits the previous result again,
+and the residual stays as it was. For ``E`` = 77 and ``L`` = 478 the commits give 474, 474, 475
+(residuals 1,158, 2,316, 914).
 
 A switch is pending while every PHY sends CR and the calendar not in use has another ``E``, until
 the reader passes the switching marks. While a switch is pending the steps above also run at the
@@ -458,11 +458,12 @@ correction toward the aim, which is at most 19 words with the fill inside its ba
 Start and realignment
 ~~~~~~~~~~~~~~~~~~~~~
 
-After power-up, a core reset or a realignment, the block answers stuff words while it aligns and
-measures one whole frame that begins aligned (and at least two frame starts after a core reset). It then
-commits ``Cm_ff`` at the frame start ``t`` that ends that frame and delivers data from frame ``t+1`` on. At a realignment the elastic buffer is emptied. Data
-positions of frames whose Cm was already sent are then answered with zero words without reading the
-buffer, so they set no underflow event, and the next commit sends Cm = 0. The gearbox is not emptied (section Data and stuff).
+After power-up, a core reset or a realignment, the block answers stuff words while it aligns and measures
+one whole frame that begins aligned (and at least two frame starts after a core reset). It then commits
+``Cm_ff`` at the frame start ``t`` that ends that frame and delivers data from frame ``t+1`` on. At a
+realignment the elastic buffer is emptied. Data positions of frames whose Cm was already sent are then
+answered with zero words without reading the buffer, so they set no underflow event, and the next commit
+sends Cm = 0. The gearbox is not emptied (section Data and stuff).
 
 Configuration port
 ------------------
@@ -544,7 +545,7 @@ Finished responses wait in a queue of four. Outside reset, ``cfg_in_ready`` is l
 
 * from the second cycle after the header of a read until the last data word of its response has been
   read from the registers, which can be before that word is offered, so that a later write never
-  changes the data of an earlier read. A read that fails its checks holds it for three cycles,
+  changes the data of an earlier read (a read that fails its checks holds it for three cycles),
 * while the queue has no room for a response to every packet still being checked, the word at the pins
   and one more.
 
@@ -621,9 +622,10 @@ while the group is aligned and ``E`` exceeds the cap of the built ``LANES`` valu
 and 2 lanes. ``group_status`` reads ``E`` as 0 while the group is not aligned.
 
 Writing a new ``oh_spacing`` value while the PHYs are locked makes them search again at once and relock
-at the new spacing, and the group realigns. A write of the value in use changes nothing. ``fill_target`` takes effect at the next sample, at position 384. ``phy_map`` must be a permutation of the ports. ``phy_map`` and ``phy_number`` are meant to be written
-before the group is brought up. A change of ``phy_map`` while aligned makes the group realign, and the
-data delivered around it is undefined.
+at the new spacing, and the group realigns. A write of the value in use changes nothing. ``fill_target``
+takes effect at the next sample, at position 384. ``phy_map`` must be a permutation of the ports.
+``phy_map`` and ``phy_number`` are meant to be written before the group is brought up. A change of
+``phy_map`` while aligned makes the group realign, and the data delivered around it is undefined.
 
 Resets at the ports
 -------------------

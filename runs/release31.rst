@@ -316,12 +316,27 @@ Mutants read 29 of 30 and 20 of 20 there, with survivor 21 alone, which ``make m
 changes no output. Setup at SS (+32.9 ps) and hold at FF (+10.6 ps) equal signoff-3.1's.
 
 
+CI run
+------
+
+``bash .ci/run`` on a clean clone of b4fc4bc with an empty HOME, alone on the machine, took 36 minutes
+(``ci: 35 min`` for ``make ci``) and printed ``10 passed, 0 failed``: bench with coverage and mutants
+(mutants 29 of 30 and 20 of 20, survivor 21), synthesis, the layout to GDS, release 1.0's base, the
+early checks on the placed layout, frozen, placement, macros, grid, routing, antenna and slack on the
+routed layout, the floorplan and scan check, the footprint check, the bump sources and equivalence of
+the routed netlist with the RTL (EQUIVALENT, exit 0). The ECO trial is no longer a CI step (README).
+
 Not run or not judged
 ---------------------
 
 * No chip-level timing with the views of release 3.1 was run.
-* The mutant check leaves survivor 106 of the draw on this RTL until its bench step (above). Survivor 21
-  is the one that ``make mutant-proof`` proves changes no output.
+* signoff-3.1 ran before the late restart step and left survivor 106, which release-3.1 and CI catch.
+  The step reaches the stale rule only for map writes from 430 to 467 core periods in its set-up, and
+  nothing at the ports shows a write outside that range. Survivor 21 is the one that ``make
+  mutant-proof`` proves changes no output.
+* The short-spacing tests use two seeds a point, one calendar draw and the reset of one port, and the
+  realign_commit test places the ``phy_map`` write through a configuration latency that it measured once
+  and does not check (design review, sections on the release 3.1 change).
 * ``LANES`` = 2, marker gaps at short spacings and a restart sweep with a backlog at short spacings were
   not simulated. The short-spacing runs use 0 ppm and equal phases for the ports in step.
 * At spacings below 221 blocks a skew above two spacings can pair marks four frames apart, and a skew

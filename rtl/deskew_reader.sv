@@ -319,6 +319,7 @@ module deskew_reader #(
   logic [3:0]      stale_drop;
   logic            stale_seen;
   logic [3:0]      timeout;
+  logic [3:0]      head_older;
   logic [3:0]      drop_mark;
   logic [3:0]      drop_release;
   logic            start_read;
@@ -341,9 +342,14 @@ module deskew_reader #(
 
   // a window stops at the phy's newest mark, which becomes the head. older marks, and a newest mark
   // whose row is older than the wait, cannot align, so they are discarded with the entries before
-  // the head instead of restarting the other phys
+  // the head instead of restarting the other phys. a head that waits is released as soon as the
+  // phy's mark toggle announces a newer mark, by the same row test, since from then on it could
+  // pair only with marks of another frame
   always_comb begin
     for (int k = 0; k < 4; k++) begin
+      logic [7:0] head_distance;
+      head_distance = head[k][9:2] - newest_rows[k][head[k][1:0]];
+      head_older[k] = head_distance[7];
       for (int m = 0; m < 4; m++) begin
         window_marks[k][m] = window_q[k][m] && peek_tags_q[k][m][2];
         fresh_marks[k][m] = window_marks[k][m] && window_newest_q[k][m] && !window_stale_q[k];
@@ -355,7 +361,7 @@ module deskew_reader #(
       for (int m = 0; m < 4; m++) begin
         discard_entry[k][m] = searching && !reset_q[k] && result_valid[k] && window_q[k][m] && (!take_mark[k] || (2'(m) < mark_place[k]));
       end
-      drop_mark[k] = at_mark[k] && (flush[k] || restart_search) && !all_marks;
+      drop_mark[k] = at_mark[k] && (flush[k] || restart_search || head_older[k]) && !all_marks;
       drop_release[k] = searching && !reset_q[k] && drop_mark[k];
     end
   end

@@ -433,9 +433,10 @@ switching marks:
 #. Cm is ``Cm_ff`` plus the correction, clamped to 0 to 476.
 
 Until ``L`` is known, and while the group is not aligned, Cm is 0 and the residual is 0. The first commit
-of a start uses ``Cm_ff`` alone. A frame too short for the arithmetic commits the previous result again,
-and the residual stays as it was. For ``E`` = 77 and ``L`` = 478 the commits give 474, 474, 475
-(residuals 1,158, 2,316, 914).
+of a start uses ``Cm_ff`` alone. When the request that starts the next frame comes fewer than 60 cycles
+after the request of position 384, the frame is too short for the arithmetic. It commits the previous
+result again, and the residual stays as it was. For ``E`` = 77 and ``L`` = 478 the commits give 474, 474,
+475 (residuals 1,158, 2,316, 914).
 
 A switch is pending while every PHY sends CR and the calendar not in use has another ``E``, until
 the reader passes the switching marks. While a switch is pending the steps above also run at the

@@ -92,10 +92,9 @@ kept like C and reaches the core with the status.
 The unit keeps the spacing in use while its copy of the settings is invalid, so a core reset alone does
 not disturb the lock at the reset spacing. At another spacing the refresh after the reset brings 20,461,
 unless ``oh_spacing`` has been written by then, and the units search again until it is written. A new
-``oh_spacing`` value sends the unit back to search at once, and a write of the value in use changes
-nothing, unless the unit
-holds a single candidate. A single hit has judged no spacing, so the candidate is kept and its next
-overhead is expected at the new spacing from it (section Resets).
+``oh_spacing`` value sends the unit back to search at once, unless the unit holds a single candidate. A
+write of the value in use changes nothing. A single hit has judged no spacing, so the candidate is kept
+and its next overhead is expected at the new spacing from it (section Resets).
 
 The frame index counts the overhead frames of the multiframe. It is set to 0 at a good overhead with OMF
 set and steps modulo 4 at every other overhead in lock, a missed one included. The calendars A and B are
@@ -267,16 +266,17 @@ applied only when the reader ran through the whole frame in which the fill was s
 clamped to 0 to 476. While the reader is not running, Cm is 0. The exact rules, with rounding, are in the interface
 specification (section Cm).
 
-The multiply and divides are sequential, never one long path, and take 58 cycles. The result must be
-ready at the position-0 request, so the arithmetic for the commit at the start of frame ``t`` runs during
-frame ``t-1``. It starts at the request of position 384, with ``L`` the last complete frame (``t-2``) and
-``E`` and the fill sampled then, and starts again when the reader passes switching marks. At least 92
-requests follow position 384, so the result is ready in time. A frame start drops a run in progress. A
-frame shorter than the arithmetic commits the last prepared value again. A result counts only in a frame
-that began with the group aligned. A realignment clears it, so the commit after a realignment is 0 even
-when the reader aligns again before position 384 of the same frame, which the search can do within a few
-hundred cycles. A realignment also voids a run in progress, even when the reader aligns again before the
-run ends, and this holds for the run at position 288 as well.
+The multiply and divides are sequential, never one long path, and take 58 cycles, which end 60 cycles
+after the request of position 384. The result must be ready at the position-0 request, so the arithmetic
+for the commit at the start of frame ``t`` runs during frame ``t-1``. It starts at the request of position
+384, with ``L`` the last complete frame (``t-2``) and ``E`` and the fill sampled then, and starts again
+when the reader passes switching marks. At least 92 requests follow position 384, so the result is ready
+in time. A frame start drops a run in progress. A frame shorter than the arithmetic commits the last
+prepared value again. A result counts only in a frame that began with the group aligned. A realignment
+clears it, so the commit after a realignment is 0 even when the reader aligns again before position 384 of
+the same frame, which the search can do within a few hundred cycles. A realignment also voids a run in
+progress, even when the reader aligns again before the run ends, and this holds for the run at position
+288 as well.
 
 While a switch is pending, the same sequencer makes a second run at the request of position 288 with the
 ``E`` of the other calendar and the plain fill part, and keeps that result for the next commit only. The

@@ -468,9 +468,10 @@ short-skew-check:
 	if [ $$failed != 0 ]; then echo "short-skew: FAIL"; exit 1; fi; \
 	echo "short-skew: every run aligned and delivered its data"
 
-# a copy of the deskew reader that takes any mark as the head, not only its phy's newest, which pairs
-# marks four frames apart after the receive reset at 81 blocks, must fail the check with a data error
-# at a skew below half the spacing, and a list that names a run without a log must fail it too
+# a copy of the deskew reader that takes any mark as the head, not only its phy's newest, and keeps a
+# waiting head past its phy's next mark, which pairs marks four frames apart after the receive reset at
+# 81 blocks, must fail the check with a data error at a skew below half the spacing, and a list that
+# names a run without a log must fail it too
 SHORT_SKEW_BAD_READER = $(filter %deskew_reader.sv,$(BENCH_RUNS_FILES))
 short_skew_comma := ,
 short_skew_bad_case = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) short-skew-check \
@@ -483,11 +484,46 @@ short_skew_bad_case = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_
 short-skew-bad:
 	rm -rf $(SHORT_SKEW_DIR)/bad && mkdir -p $(SHORT_SKEW_DIR)/bad
 	test -f "$(SHORT_SKEW_BAD_READER)"
-	sed 's/window_newest\[k\]\[m\] = !newest_distance\[7\];/window_newest[k][m] = 1'"'"'b1;/' \
+	sed -e 's/window_newest\[k\]\[m\] = !newest_distance\[7\];/window_newest[k][m] = 1'"'"'b1;/' \
+		-e 's/head_older\[k\] = head_distance\[7\];/head_older[k] = 1'"'"'b0;/' \
 		$(SHORT_SKEW_BAD_READER) > $(SHORT_SKEW_DIR)/bad/deskew_reader.sv
+	test $$(diff $(SHORT_SKEW_BAD_READER) $(SHORT_SKEW_DIR)/bad/deskew_reader.sv | grep -c '^>') -eq 2
 	! cmp -s $(SHORT_SKEW_BAD_READER) $(SHORT_SKEW_DIR)/bad/deskew_reader.sv
 	printf '%s\n' $(patsubst $(SHORT_SKEW_BAD_READER),$(SHORT_SKEW_DIR)/bad/deskew_reader.sv,$(BENCH_RUNS_FILES)) \
 		> $(SHORT_SKEW_DIR)/bad/files.f
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SHORT_SKEW_DIR)/bad/S81_40_-0.30_3.log
 	@$(call short_skew_bad_case,S81_40_-0.30_3,  FAIL$(short_skew_comma) exit status 1$(short_skew_comma) no BENCH PASS$(short_skew_comma) aligned$(short_skew_comma) data error$$)
 	@$(call short_skew_bad_case,S81_40_-0.30_4,no log)
+
+.PHONY: short-skew-limits short-skew-limits-table
+
+# group skews at and beyond one spacing at short overhead spacings, where the specification states its
+# known limits. the runs are measured, not judged: the table needs exactly one parsed summary line from
+# every run, and a missing or unparsed one fails it
+SHORT_SKEW_LIMITS_DIR = $(BENCH_RUNS_DIR)/short_skew_limits
+SHORT_SKEW_LIMITS_RUNS = S201_148_0_1 S201_184_0_1 S201_192_0_1 S201_196_0_1 S201_200_0_1 S201_212_0_1 \
+	S101_72_0_1 S101_108_0_1 S81_160_0_1 S81_316_0_1 S81_320_0_1 S101_400_0_1
+SHORT_SKEW_LIMITS_TABLE_DIR = $(SHORT_SKEW_LIMITS_DIR)
+
+$(SHORT_SKEW_LIMITS_DIR)/%.log:
+	timeout $(BENCH_RUNS_WALL_S) $(BENCH_RUNS_SIM) -f $(dir $@)files.f --top bellis_gmp_tb \
+		$(call short_skew_args,$(subst _, ,$(notdir $*))) > $@.tmp 2>&1; echo $$? > $(basename $@).rc; mv $@.tmp $@
+
+short-skew-limits:
+	rm -rf $(SHORT_SKEW_LIMITS_DIR) && mkdir -p $(SHORT_SKEW_LIMITS_DIR)
+	printf '%s\n' $(BENCH_RUNS_FILES) > $(SHORT_SKEW_LIMITS_DIR)/files.f
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(BENCH_RUNS_JOBS) \
+		$(foreach run,$(SHORT_SKEW_LIMITS_RUNS),$(SHORT_SKEW_LIMITS_DIR)/$(run).log)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) short-skew-limits-table
+
+short-skew-limits-table:
+	@failed=0; table=$(SHORT_SKEW_LIMITS_TABLE_DIR)/table.txt; : > $$table; \
+	for run in $(SHORT_SKEW_LIMITS_RUNS); do \
+		log=$(SHORT_SKEW_LIMITS_TABLE_DIR)/$$run.log; \
+		lines=$$(grep -sc '^short_skew: spacing [0-9]* skew [0-9.]* core periods: \(not \)\?aligned, data \(ok\|error\)$$' $$log); \
+		if [ "$$lines" != 1 ]; then echo "$$run: $${lines:-no log,} summary lines, none parsed" | tee -a $$table; failed=1; continue; fi; \
+		events=$$(grep -o 'events [01]*' $$log | sort -u | tr '\n' ' '); \
+		printf '%-16s %s; %s\n' $$run "$$(grep '^short_skew: spacing' $$log | cut -d' ' -f2-)" "$${events:-no event read}" \
+			| tee -a $$table; \
+	done; \
+	test $$failed -eq 0

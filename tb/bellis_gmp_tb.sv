@@ -1471,6 +1471,7 @@ module bellis_gmp_tb;
     localparam int PORT = 3;
     localparam int ROW  = 90;
     localparam int LEAD = 380;
+    localparam int START_LEAD = 120;
     logic [3:0][19:0] cal = make_calendar(57, seed, PORT);
     plan_t       entry = plan[plan.size() - 1];
     int          spacing = spacing_now;
@@ -1484,9 +1485,10 @@ module bellis_gmp_tb;
     cal[PORT] = 20'hFFFFF;
 
     // core reset with the new calendar, port 3 ahead of the others
-    // port 3 leads by 380 blocks, inside the tolerated skew, so that the other ports need to stop for
-    // only about 35 receive cycles. one slot block in two is a control block, so that most pairs of
-    // entries differ in their tags
+    // port 3 leads by 120 blocks, under half the overhead spacing, so that the group aligns. once it
+    // has, the lead is raised to 380 blocks, inside the tolerated skew, so that the other ports need to
+    // stop for only about 25 receive cycles later. one slot block in two is a control block, so that
+    // most pairs of entries differ in their tags
     core_quiet  = 1'b1;
     quiet_edges = 0;
     rst_core_n  = 1'b0;
@@ -1503,8 +1505,8 @@ module bellis_gmp_tb;
     entry.request = '0;
     plan.push_back(entry);
     for (int n = 0; n < 4; n++)
-      if (n != PORT && stream_index(PORT) - stream_index(n) < LEAD)
-        tx_hold[n] = (LEAD - stream_index(PORT) + stream_index(n)) / 4;
+      if (n != PORT && stream_index(PORT) - stream_index(n) < START_LEAD)
+        tx_hold[n] = (START_LEAD - stream_index(PORT) + stream_index(n)) / 4;
     wait_tx_frame(entry.first_frame + 4);
 
     // the write side starts at the first mark after the reset, so the reset ends about 30 receive
@@ -1522,6 +1524,19 @@ module bellis_gmp_tb;
     rst_core_n = 1'b1;
     settings_after_reset();
     settle(2000, 600, "full macro set-up");
+
+    // lead raised while aligned
+    // the framer waits while the reader stands, because the elastic buffer would run empty
+    restart_allowed = 1'b0;
+    framer_paused = 1'b1;
+    for (int n = 0; n < 4; n++)
+      if (n != PORT)
+        tx_hold[n] = (LEAD - START_LEAD) / 4;
+    while (tx_hold[0] + tx_hold[1] + tx_hold[2] + tx_hold[3] > 0)
+      @(posedge clk_core);
+    framer_paused = 1'b0;
+    restart_allowed = 1'b1;
+    wait_blocks(1000, "full macro lead");
 
     // lap whose macro-3 entry at row 90 has another tag than the macro-3 entry at row 89 a lap later,
     // with a round of port 3 starting after row 90 of macros 0 to 2 and before row 90 of macro 3
@@ -1553,7 +1568,9 @@ module bellis_gmp_tb;
              stored_tag(PORT, first + 512 * (lap + 1) + 4 * (ROW - 1) + 3));
 
     // other ports held mid-round
-    // the framer waits while the reader stands, because the elastic buffer would run empty
+    // the framer waits while the reader stands, because the elastic buffer would run empty. it waits
+    // only 40 cycles after the first port stops, so that the reader reaches the round start before the
+    // fill climbs to the high mark
     restart_allowed = 1'b0;
     for (int n = 0; n < 4; n++)
       if (n != PORT)
@@ -1564,6 +1581,9 @@ module bellis_gmp_tb;
         if (n != PORT && stream_index(n) >= hold_at[n])
           framer_paused = 1'b1;
     end
+    framer_paused = 1'b0;
+    core_cycles(40);
+    framer_paused = 1'b1;
 
     // port 3 held after the batch of rows 89 and 90, the others released three cycles later
     hold_at[PORT] = straddle_last + 1;

@@ -3151,6 +3151,198 @@ module bellis_gmp_tb;
     $display("short_skew: spacing %0d skew %0.2f core periods: %s, %s", spacing, largest, alignment, data);
   endtask
 
+  // head marks at short spacings
+
+  // the receive clocks run at `ppm` with their first edges `phases` ns after a common core clock edge,
+  // so that a case meets the same clock phases whether it runs alone or after another test
+  task automatic release_clocks(input real ppm, input real phases [4]);
+    set_rx_ppm(ppm);
+    rx_phase  = phases;
+    clocks_on = 1'b1;
+    rephase_time = 2.56 * $floor($realtime / 2.56) + 20.48;
+    for (int n = 0; n < 4; n++)
+      clock_rephase[n] = 1'b1;
+    #(rephase_time + 10.0 - $realtime);
+  endtask
+
+  // the first frame of port n after its current one whose frame index is `index`
+  function automatic int release_frame(input int n, input int index);
+    int frame = tx_frame[n] + 1;
+    return frame + (index - frame % 4 + 4) % 4;
+  endfunction
+
+  // waits for port n to send block `at` of `frame`
+  task automatic release_wait(input int n, input int frame, input int at);
+    while (tx_frame[n] < frame || (tx_frame[n] == frame && tx_position[n] < at))
+      @(posedge clk_rx[n]);
+  endtask
+
+  // the group must align within two overhead frames of `start`, raise no skew_alarm, and deliver
+  // checked data after its start sequence
+  task automatic release_check(input string where, input realtime start,
+                               input string reference = "every phy was ready");
+    int          aligned;
+    logic [31:0] group;
+    logic [31:0] status;
+    logic [7:0]  value;
+    realtime     limit;
+    wait_aligned(int'((start - $realtime) / core_period) + 2 * spacing_now, aligned);
+    events_read(value);
+    if (aligned != 0) begin
+      $display("%s: aligned %0.0f core periods after %s", where, ($realtime - start) / core_period, reference);
+    end else begin
+      reg_read(REG_GROUP, group);
+      reg_read(REG_PHY_STATUS, status);
+      fail($sformatf("%s: not aligned two overhead frames after %s: group_status %h, Cm %0d, phy_status %h, events %b",
+                     where, reference, group, group[16:8], status, value));
+    end
+    if (value[EV_SKEW])
+      fail($sformatf("%s: skew_alarm raised, events %b", where, value));
+    if (aligned == 0)
+      return;
+
+    // a frame whose Cm went out before the realignment carries zero words in its data positions, so
+    // the data check waits for the frame of Cm 0 that follows every realignment
+    limit = $realtime + 3 * framer_length * core_period;
+    while (cm_frame != 0 && $realtime < limit)
+      @(negedge clk_core);
+    short_data(where, 400);
+    reg_read(REG_PHY_STATUS, status);
+    if (status[19:16] != 0)
+      fail($sformatf("%s: deskew overflow seen, phy_status %h", where, status));
+  endtask
+
+  task automatic release_ready(input string where);
+    short_ready(16, where);
+    release_check(where, $realtime);
+  endtask
+
+  // the group skew must stay below half the spacing
+  task automatic release_skew(input string where);
+    real skew;
+    short_skew_largest(skew);
+    $display("%s: group skew %0.2f core periods", where, skew);
+    if (skew >= spacing_now / 2.0)
+      fail($sformatf("%s: group skew %0.2f core periods, not below half the spacing", where, skew));
+  endtask
+
+  // every reset asserted and the group brought up at `spacing` with E = `slots` and the given offsets
+  // and clocks
+  task automatic release_start(input int spacing, input int slots, input int length, input real ppm,
+                               input int offsets [4], input real phases [4], input string where);
+    release_clocks(ppm, phases);
+    tx_offset = offsets;
+    short_start(spacing, make_calendar(slots, 0, -1), length, 0, 0);
+    release_ready(where);
+  endtask
+
+  // receive reset of port n for `frames` frames from block `at` of a frame with frame index `index`
+  task automatic release_reset(input int n, input int index, input int at, input int frames, input string where);
+    int frame = release_frame(n, index);
+    events_clear();
+    restart_allowed = 1'b1;
+    release_wait(n, frame, at);
+    rst_rx_n[n] = 1'b0;
+    release_wait(n, frame + frames, at);
+    rst_rx_n[n] = 1'b1;
+    release_ready(where);
+  endtask
+
+  // phy_status still reads ready for a while after the spacing write, so the group counts as ready
+  // again only once a port has been seen searching
+  task automatic release_spacing(input int spacing, input int index, input int at, input string where);
+    int          change_frame;
+    logic [31:0] status;
+    realtime     limit;
+    events_clear();
+    restart_allowed = 1'b1;
+    release_wait(0, release_frame(0, index), at);
+    change_spacing(spacing, change_frame);
+    reg_write(REG_SPACING, 32'(spacing));
+    limit = $realtime + 4 * spacing * core_period;
+    do
+      reg_read(REG_PHY_STATUS, status);
+    while (status[7:0] == 8'hFF && $realtime < limit);
+    if (status[7:0] == 8'hFF)
+      fail($sformatf("%s: phy_status %h four frames after the spacing write", where, status));
+    release_ready(where);
+  endtask
+
+  // the phys stay ready through a change of the phy map, so the two frames count from the write.
+  // group_status still reads aligned until the realignment, which the events register shows first
+  task automatic release_map(input logic [7:0] map, input int index, input int at, input string where);
+    logic [31:0] numbers;
+    logic [31:0] data [$];
+    logic [7:0]  value;
+    realtime     start;
+    realtime     limit;
+    for (int k = 0; k < 4; k++)
+      numbers[8*k +: 8] = phy_number_sent[map[2*k +: 2]];
+    events_clear();
+    restart_allowed = 1'b1;
+    release_wait(0, release_frame(0, index), at);
+    start = $realtime;
+    tag = (tag + 1) % 256;
+    cfg_packet('{header(1, tag, REG_PHY_MAP, 2), 32'(map), numbers}, 0, data);
+    set_phy_map(map);
+    limit = start + spacing_now * core_period;
+    do
+      events_read(value);
+    while (!value[EV_REALIGN] && $realtime < limit);
+    if (!value[EV_REALIGN])
+      fail($sformatf("%s: no realignment within an overhead frame of the map write, events %b", where, value));
+    release_check(where, start, "the map write");
+  endtask
+
+  // every reset and write comes at a fixed block of a frame with a fixed frame index, so that the phys
+  // come back ready at the same point of the others' wait whatever the seed. at 201 and 101 blocks the
+  // earliest port then returns while the others hold heads two frames behind its first mark, and
+  // release 3.1's reader, which kept such a head past its phy's next mark, never aligned again
+  task automatic test_head_release();
+    int  offsets [4];
+    real phases [4];
+
+    // port 0 early by 67 blocks at 201 blocks, rx clocks at -52 ppm
+    offsets = '{0, 67, 68, 69};
+    phases  = '{1.0, 1.5, 1.5, 1.5};
+    release_start(201, 12, 477, -52.0, offsets, phases, "201 blocks, power-up");
+    release_skew("201 blocks");
+    release_reset(0, 0, 190, 3, "201 blocks, port 0 reset for 3 frames");
+    release_reset(0, 0, 190, 8, "201 blocks, port 0 reset for 8 frames");
+    release_reset(0, 0, 190, 5, "201 blocks, port 0 reset for 5 frames");
+    release_reset(0, 0, 190, 6, "201 blocks, port 0 reset for 6 frames");
+
+    // port 1 early by 28 blocks at 101 blocks
+    offsets = '{28, 0, 29, 30};
+    phases  = '{2.0, 1.0, 2.0, 2.0};
+    release_start(101, 12, 477, -52.0, offsets, phases, "101 blocks, power-up");
+    release_skew("101 blocks");
+    release_reset(1, 1, 5, 4, "101 blocks, port 1 reset for 4 frames");
+    release_reset(1, 1, 5, 7, "101 blocks, port 1 reset for 7 frames");
+    release_reset(1, 1, 5, 3, "101 blocks, port 1 reset for 3 frames");
+    release_reset(1, 1, 5, 6, "101 blocks, port 1 reset for 6 frames");
+
+    // 401 to 101 blocks with a skew of 2 blocks
+    offsets = '{0, 2, 1, 2};
+    phases  = '{1.0, 1.5, 1.0, 1.0};
+    release_start(401, 6, FULL_FRAME, 0.0, offsets, phases, "401 blocks, power-up");
+    release_spacing(101, 0, 0, "401 to 101 blocks");
+    release_skew("101 blocks after 401");
+
+    // 81 blocks with a skew of 6 blocks, receive reset of the earliest port
+    offsets = '{0, 6, 5, 6};
+    release_start(81, 4, FULL_FRAME, 0.0, offsets, phases, "81 blocks, power-up");
+    release_skew("81 blocks");
+    release_reset(0, 0, 40, 4, "81 blocks, port 0 reset for 4 frames");
+
+    // change of the phy map at 141 blocks with a skew of a third of the spacing
+    offsets = '{0, 47, 20, 36};
+    phases  = '{1.0, 1.0, 1.0, 1.0};
+    release_start(141, 12, FULL_FRAME, 0.0, offsets, phases, "141 blocks, power-up");
+    release_skew("141 blocks");
+    release_map(8'h1B, 0, 100, "141 blocks, phy map 1B");
+  endtask
+
   // overhead sampling times at the pcs ports, for the skew of the sweep
   realtime oh_sampled [4];
   real     port_skew = 0.0;
@@ -5386,12 +5578,15 @@ module bellis_gmp_tb;
         test_marks();
         bench_restart();
         test_short_spacing();
+        bench_restart();
+        test_head_release();
       end
       "realign_commit": test_realign_commit();
       "late_restart": test_late_restart();
       "overflow_held": test_overflow_held();
       "short_spacing": test_short_spacing();
       "short_skew": test_short_skew();
+      "head_release": test_head_release();
       "skew_point": test_skew_point();
       "cswitch":   test_calendar_switch();
       "rmin":      test_reset_min();

@@ -771,8 +771,8 @@ files (review of the release 3.1 change):
        frames of a 3 to 5 frame receive reset, with sets whose frame indices lay two apart and no
        ``skew_alarm``. Release 3.0 failed the same way at 100 and 172.
      - low
-     - None. Such skews are beyond half the spacing. The specification states the limit (section Known
-       limits).
+     - None. Such skews are beyond half the spacing. Since release 3.2 a skew of about one spacing or
+       more does not align at these spacings at all (specification, section Known limits).
      - open (known limit)
      - probe runs of ``+test=short_skew`` at 81 blocks
    * - 3
@@ -831,10 +831,114 @@ the sign-off tests of the testbench and 56 short-spacing runs at 81 to 841 block
 ``LANES`` = 2, marker gaps at short spacings, the run at position 288 or a restart sweep with a backlog,
 and did not examine scan or the timing of the new compare logic.
 
+.. list-table:: Faults seen at the ports after release 3.1
+   :header-rows: 1
+   :widths: 4 30 8 30 8 20
+
+   * - 
+     - failing case
+     - severity
+     - fix or reason
+     - status
+     - covered by
+   * - 1
+     - At short overhead spacings a PHY that became ready after the other three could leave the group
+       unaligned for good. A head that waited was kept when its PHY's next mark arrived, so the others
+       held heads two frames behind the returning PHY's first mark, the set was dropped whole, and the
+       same set formed at every frame. Seen: no alignment for 200,000 core cycles after a receive reset
+       of the earliest PHY at 201 blocks (67 blocks early) and at 101 blocks (28 blocks early), and
+       alignment only after about 70 frames with ``skew_alarm`` after a change of ``oh_spacing`` from 401
+       to 101 blocks at a skew of 2 blocks.
+     - high
+     - A waiting head is released as soon as its PHY's mark toggle announces a newer mark, by the row
+       test that a search applies to a mark it takes (specification, section Deskew reader). No register
+       is added.
+     - fixed
+     - ``+test=marks`` (its third part, head_release: five steps, every one fails on release 3.1's RTL
+       and passes)
+
+The change was read against the specification and probed by simulation on both RTLs (review of the
+release 3.2 change):
+
+.. list-table:: Review of the release 3.2 change
+   :header-rows: 1
+   :widths: 4 30 8 30 8 20
+
+   * - 
+     - failing case
+     - severity
+     - fix or reason
+     - status
+     - covered by
+   * - 1
+     - ``+test=lock`` hit its watchdog on the new RTL. Its full-macro step aligned the group with port 3
+       380 blocks ahead at 261 blocks, 1.46 spacings, which no longer aligns: every set paired
+       neighbouring frames and flagged ``mark_mismatch``.
+     - high
+     - In the testbench: the group aligns with port 3 120 blocks ahead, and the lead is raised to 380
+       blocks while aligned. The framer waits 40 cycles after the first port stops, so that the reader
+       reaches the round start below the fill's high mark.
+     - fixed in the testbench
+     - ``+test=lock`` and ``make full-macro`` (overwrite seen by the probe, both RTLs, seeds 1 to 3)
+   * - 2
+     - ``make short-skew-bad`` passed its bad input, a reader that takes any mark as the head, because the
+       head release then gives the older head up at the next mark.
+     - medium
+     - The bad copy also keeps a waiting head past its PHY's next mark.
+     - fixed
+     - ``make short-skew-bad`` (data error at 81 blocks, and the missing log)
+   * - 3
+     - No test of the project failed on release 3.1's RTL: ``make short-skew``, ``+test=marks`` and the
+       other sign-off tests passed on it. The review's probe reset the earliest PHY while the others lag
+       at 81 to 421 blocks: on release 3.1, 30 of 252 runs never aligned again and 12 aligned only after
+       1.3 to 1.65 spacings; on the new RTL all 252 aligned within 0.63 spacings without a timeout.
+     - medium
+     - The head_release part of ``+test=marks``. ``make short-skew`` still resets only the fully
+       equipped PHY, not the earliest.
+     - fixed (test), open (short-skew)
+     - ``+test=marks``; the review's probe runs
+   * - 4
+     - At spacings up to 421 blocks a head now always gives way to its PHY's next mark before the wait
+       ends, so a skew beyond the range no longer times out and raises no ``skew_alarm``; it shows as
+       ``mark_mismatch`` at every frame. At 421 blocks a skew of 440 raised 26 alarms before and none
+       now, and at 441 blocks 26 in both.
+     - medium
+     - None in the RTL. An alarm on a release would also fire while a returning PHY's write side waits
+       for its next mark. The interface specification and the specification state it (sections Skew and
+       Known limits).
+     - open (known limit)
+     - the review's probe runs; run limits-3.2
+   * - 5
+     - The new compare sits on the path from ``head`` through a 4:1 select of ``newest_rows`` and an 8-bit
+       subtract into ``drop_mark``, which drives ``release_row``, ``head``, ``probe`` and the wait
+       timer. The reader synthesized alone at 640 ps showed a path from ``head`` to ``wait_time`` at 3.3
+       ps of slack.
+     - medium
+     - None. The block's layout meets setup at SS with +32.5 ps (section on release 3.2 in the run
+       record). A registered compare passed the same probes in a copy.
+     - closed by run
+     - run signoff-3.2
+   * - 6
+     - The commit of the change and the documents of its day described the old wait, and gave 429 blocks
+       as the spacing from which nothing changes, where the first spacing above 421 is 441.
+     - low
+     - The documents were restated.
+     - fixed
+     - no run; the corrected text
+
+The review worked through a head taken in the toggle's cycle and one or two cycles after it, the 8-bit
+row wrap, receive, overflow and core resets with ``newest_rows`` from before, a toggle for a mark that is
+not written, a failed check that keeps heads, marker gaps and ``LANES`` = 2. It found no case in which a
+head is released wrongly. It ran the restart, realignment window, reset-together and core-reset runs, a
+change of ``oh_spacing`` at 81 to 421 blocks (16 cases, the same on both RTLs) and restarts by a change of
+the PHY map at 81, 201 and 421 blocks (141 restart points each, the same take cycle and outcome on both).
+It did not examine the full layout, scan or equivalence, ``make calendar-switch``, marker gaps at the
+specified spacing, or clocks other than 0 ppm in most short-spacing probes.
+
 Directed runs
 -------------
 
-Eight sets of runs and one more lock run go beyond the twelve sign-off runs of the testbench. They build
+Eight sets of runs, one more lock run and a set of measured runs go beyond the twelve sign-off runs of the testbench. They build
 the same testbench top with the RTL of the design description and run in four states, or from a random start of every register
 and macro word of the block. Each run prints one line per case, ``case NAME: PASS`` or ``case NAME:
 FAIL`` with its reason and figures, and a count line. A set passes only when its failing cases are
@@ -846,7 +950,7 @@ and a missing or doubled case all fail the set. A row of ``signoff/pending`` is 
 
 Each target but ``make realign-window``, ``make full-macro`` and ``make short-skew`` has an ``eco-`` twin (``make
 eco-restart-skew`` and so on) that runs the same cases on the patched copy of the sources that the
-metal-only ECO stage builds. Release 2.1 signed off through them. Releases 3.0 and 3.1 carry no patch, so
+metal-only ECO stage builds. Release 2.1 signed off through them. Releases 3.0 to 3.2 carry no patch, so
 ``make signoff`` runs the targets themselves.
 
 .. list-table:: Directed run targets
@@ -891,6 +995,11 @@ metal-only ECO stage builds. Release 2.1 signed off through them. Releases 3.0 a
        and just under half of it, two seeds each, from power-up and after a receive reset, 32 runs. It
        passes only when every run aligns and delivers its data in order; there is no pending key
      - 11 s
+   * - ``make short-skew-limits``
+     - ``+test=short_skew`` at skews from about three quarters of a spacing to four spacings at 81, 101
+       and 201 blocks, 12 runs. It measures the known limits and does not judge them; a run without a
+       parsed summary line fails it
+     - 20 s
    * - ``make calendar-switch-bad``, ``make reset-runs-bad``, ``make marker-gaps-bad``,
        ``make reset-together-bad``, ``make realign-window-bad``, ``make short-skew-bad``
      - the checks fed wrong rows and bad inputs, each of which must fail

@@ -8,12 +8,31 @@ no pins. What is seen at the ports and in the registers is given in the interfac
 function, clocking and floorplan in the Bellis-GMP specification. These notes give what the chip must
 supply, how the instances sit in it and what the hand-off views hold.
 
-Every figure names the layout or run that made it. The figures of the sections Release 3.1, Scan, Spare
-cells and Hand-off views are those of release 3.1: its routed layout (run route-3.1, the layout that
-``make flow`` builds), its views (``make views``) and the full sign-off run on it (signoff-3.1). The
+Every figure names the layout or run that made it. The figures of the sections Release 3.2, Scan, Spare
+cells and Hand-off views are those of release 3.2: its routed layout (run route-3.2, the layout that
+``make flow`` builds), its views (``make views``) and the full sign-off run on it (signoff-3.2). The
 other sections keep release 2.0's figures (run route-2.0, signoff-2.0) where they are marked so, and the
-run records "Release 3.0" and "Release 3.1" give the later releases' beside them. The pin places are those of release 1.0 (run
+run records "Release 3.0", "Release 3.1" and "Release 3.2" give the later releases' beside them. The pin places are those of release 1.0 (run
 route-release), which every later release keeps.
+
+Release 3.2
+-----------
+
+Release 3.2 is a new implementation of the block from the released floorplan, as release 3.1 was, with
+one mend of the deskew reader (run record "Release 3.2"). The mend adds no register, but its compare
+logic in the four searches grew synthesis by about 440 cells (92,686 against 92,245), half of the 900
+spare gates of the whole block, so it was built again rather than wired on spares. For the chip:
+
+* The outline, the pins with their places, layers and order, the macro places and orientation and the
+  power grid with its bumps are unchanged, as the frozen check and ``make footprint-check`` found.
+* Every view is new and replaces those of release 3.1, and the scan chains hold the same flops in a new
+  order (section Scan), so the test program needs new patterns.
+* At the specified overhead spacing the PHYs align as in release 3.1. At test spacings below 429 blocks a
+  waiting head mark gives way to its PHY's next mark, so a group skew of less than half the spacing
+  aligns at the first frame in which all four PHYs are ready, also after a receive reset of the earliest
+  PHY, a change of ``oh_spacing`` or of the PHY map. A skew of about one spacing or more no longer aligns
+  there, and flags ``mark_mismatch`` instead of ``skew_alarm`` (specification, section Known limits).
+* 96 spare flops and 900 spare gates are placed again (section Spare cells). None is in use.
 
 Release 3.1
 -----------
@@ -26,8 +45,9 @@ three mends of the RTL (run record "Release 3.1"). For the chip:
 * Every view is new and replaces those of release 3.0, and the scan chains hold new flops in a new order
   (section Scan), so the test program needs new patterns.
 * At the specified overhead spacing the PHYs align as in release 3.0. At test spacings below 221 blocks
-  the reader's wait is 40 cycles a round, and a group skew of less than half the spacing aligns, also
-  after a long receive reset, without pairing marks of different frames.
+  the reader's wait is 40 cycles a round, and a group skew of less than half the spacing aligns after a
+  long receive reset of the PHYs in step with the group, without pairing marks of different frames.
+  Release 3.2 mends the case of the earliest PHY.
 * A realignment during the mapper's per-frame arithmetic sends Cm = 0 at the next frame start, and data
   come one whole ODU frame after the group aligned again, as the interface specification states.
 * The deskew overflow bits of ``phy_status`` stay set until a core reset, so a poll no longer misses an
@@ -463,7 +483,7 @@ The block has full scan with 16 chains, stitched by location after placement. Ch
 ``scan_in[i]`` to ``scan_out[i]`` and is not inverting. No chain crosses a clock tree, and the ten reset
 synchronizer flops and the 96 spare flops are not on the chains.
 
-.. list-table:: Scan chains (run route-3.1)
+.. list-table:: Scan chains (run route-3.2)
    :header-rows: 1
 
    * - chains
@@ -471,16 +491,16 @@ synchronizer flops and the 96 spare flops are not on the chains.
      - length (flops)
    * - 0 to 7
      - ``clk_core``
-     - 1,020 (chains 0, 3 and 6: 1,021)
+     - 1,020 (chains 1, 3 and 6: 1,021)
    * - 8 and 9
      - ``clk_rx0``
-     - 1,679 and 1,677
+     - 1,678 and 1,678
    * - 10 and 11
      - ``clk_rx1``
      - 1,678 and 1,678
    * - 12 and 13
      - ``clk_rx2``
-     - 1,679 and 1,677
+     - 1,678 and 1,678
    * - 14 and 15
      - ``clk_rx3``
      - 1,678 and 1,678
@@ -495,7 +515,7 @@ block each way.
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree that the flow builds right
 after stitching and keeps out of later repair. Each leaf drives up to 24 pins of consecutive flops of one
 chain, each chain region has its own branch, the 512 clock gates have one more, and one root sits at the
-port. In route-3.1 the tree drives 22,099 pins through 1,086 buffers (21,942 in route-3.0). The placement
+port. In route-3.2, as in route-3.1, the tree drives 22,099 pins through 1,086 buffers (21,942 in route-3.0). The placement
 flow writes the chain summary (``build/flow/scan_chains.csv``) and the order of every flop on
 its chain (``build/flow/scan_chain_order.csv``) for the test program.
 
@@ -595,8 +615,8 @@ the wait or a flag of the window, as the candidates of release 2.1 did), 32 core
 reader; a fix of the packer's gearbox count or its issue limit takes up to 16. The 64 core flops cover
 one of each with room for their pipeline. A fix in a receive unit (a lock or CRC counter bit, a held
 flag) takes a few bits per PHY, which the 8 flops of each band cover. A larger change, such as the
-search of release 3.0 with about 40 new registers per PHY or the 157 registers of release 3.1's mends,
-needs a new implementation. The flops have no
+search of release 3.0 with about 40 new registers per PHY, the 157 registers of release 3.1's mends or
+the compare logic of release 3.2's, needs a new implementation. The flops have no
 reset: a fix that needs one takes it through a spare gate from the domain's synchronized reset.
 
 The spare flops are not on the scan chains. A spare flop with D tied and QN open holds nothing that a
@@ -606,10 +626,10 @@ which hold every functional register but the reset synchronizers, and not the sp
 uses a spare flop leaves it outside the chains, and its logic stays untested by scan.
 
 A change takes a spare's inputs off its tie net and wires its output in metal only. The place of every
-spare in route-3.1 (in um from the die origin, with the cluster's centre and spread for the gates and the
+spare in route-3.2 (in um from the die origin, with the cluster's centre and spread for the gates and the
 domain for the flops) is in ``doc/spare_places.csv``, which ``make spare-places`` writes from the final
 DEF, with a picture of the layout with the spares marked. Its last column gives, from an ECO's DEF where
-one has been built, what each spare computes. Release 3.1 uses none, and all 900 spare gates and 96
+one has been built, what each spare computes. Release 3.2 uses none, and all 900 spare gates and 96
 spare flops remain.
 
 The ECO stage (``make eco``) maps a register of a change onto the nearest free spare flop whose clock
@@ -617,7 +637,7 @@ pin lies on the register's own tree, and leaves that clock net as it is. A trial
 ``clk_rx0`` domain on release 3.0's layout (``make eco-trial`` at e676c5d, run record Resets together and
 the realignment window) added, moved and resized no cell, and the flop's clock arrived within 1.2 ps of
 its neighbour's at SS and FF. Its bind names gates of release 3.0's netlist, so it does not run on
-release 3.1's layout.
+the layouts of releases 3.1 and 3.2.
 
 .. image:: ../runs/img/bellis_gmp_spares.png
    :width: 300

@@ -272,17 +272,20 @@ blocks of one frame, in core periods of 640 ps, and the skew of the group is tha
 its last PHY in the frame. Alignment-marker gaps are part of it, so the skew of a group changes by up to
 20 blocks from one overhead frame to the next. Each PHY's head mark waits at most 429 core cycles for the
 others, or 40 cycles for each round of the overhead spacing where that is shorter (spacings below 221
-blocks). The wait is counted from the cycle in which the earliest PHY's mark arrived in the core, and ends
-when the reader finds the latest PHY's mark. After a reset the reader finds each mark within a cycle of
-its arrival. After a restart of the search (a realignment, a mark that waited in vain, a receive reset
-or a change of the PHY map) every PHY's search reads its backlog in order, takes only the PHY's newest
-mark and times it from its arrival, so the outcome of a frame depends on where the restart falls only as
-the end of this section states.
+blocks), and gives way to the PHY's next mark when that arrives first. The wait is counted from the cycle
+in which the earliest PHY's mark arrived in the core, and ends when the reader finds the latest PHY's
+mark. After a reset the reader finds each mark within a cycle of its arrival. After a restart of the
+search (a realignment, a mark that waited in vain, a receive reset or a change of the PHY map) every PHY's
+search reads its backlog in order, takes only the PHY's newest mark and times it from its arrival, so the
+outcome of a frame depends on where the restart falls only as the end of this section states.
 
-The outcomes below were measured at the specified overhead spacing with the specified marker gaps
-(runs restart-3.0 and restart-3.1), and at an overhead spacing of 1,001 blocks (runs sweep-3.0 and
+The outcomes below were measured at the specified overhead spacing with the specified marker gaps (runs
+restart-3.0, restart-3.1 and restart-3.2), and at an overhead spacing of 1,001 blocks (runs sweep-3.0 and
 sweep-3.1). Each frame in which the group is ready at all four overheads is one search. At an overhead
-spacing below 857 blocks, a group skew of less than half the spacing aligns.
+spacing below 857 blocks, a group skew of less than half the spacing aligns at the first frame in which
+all four PHYs are ready, also after a receive reset and after a change of ``oh_spacing`` or of the PHY
+map. At spacings below 429 blocks a skew of about one spacing or more does not align (Bellis-GMP
+specification, section Known limits).
 
 .. list-table:: Skew of the group in one frame
    :header-rows: 1
@@ -302,12 +305,14 @@ its port, the edge depending on the clock phases, before the group has aligned o
 frame. The restart drops the marks that wait, and the earliest PHY's mark, found again after that PHY's
 unread entries, is then older than the wait. The marks of that frame raise no ``skew_alarm``. Every
 earlier restart, from 40 core cycles before the latest PHY's overhead reaches its port on, kept every
-frame of 428 core periods or less (runs window-3.0 and window-3.1). A restart of a group that is
-delivering aligns at the first frame whose marks the reader has not yet passed, or at the frame after it
-in the late case above.
+frame of 428 core periods or less (runs window-3.0, window-3.1 and window-3.2). A restart of a group that
+is delivering aligns at the first frame whose marks the reader has not yet passed, or at the frame after
+it in the late case above.
 
 ``skew_alarm`` is raised only when the waiting PHY was ready for the whole wait, and a skew beyond the
-range may also raise ``mark_mismatch``.
+range may also raise ``mark_mismatch``. At spacings below 429 blocks a head gives way to its PHY's next
+mark before the wait ends, so a skew beyond the range raises no ``skew_alarm`` there and shows as
+``mark_mismatch`` at every frame.
 
 Mark entry
 ~~~~~~~~~~

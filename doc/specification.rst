@@ -171,7 +171,9 @@ cycles at 81 blocks). A mark whose timer reaches the end of the wait without the
 discarded, with every other head mark, and each search goes on from the entry after its head. The reader
 flags ``skew_alarm`` when it discards such a mark while all four PHYs were ready for the whole wait. A
 PHY that is not ready, has overflowed or is in reset discards its head mark at once and takes no mark
-while it stays so.
+while it stays so. A head mark is also discarded as soon as its PHY's toggle announces a newer mark,
+because the row counts that arrive with the toggle then lie beyond it, and the search goes on to the
+newer mark.
 
 A mark whose row is already as old as the wait when the search reads it, or that is not its PHY's newest,
 can never align. It is discarded with the entries before the head while the other PHYs go on. Marks that
@@ -395,18 +397,19 @@ mark (458.5 without the gap). The pacing stays per round, and the buffer is not 
 
 The reader measures the skew as the wait, in core cycles, between finding the first and the last head
 mark, counted from the earliest mark's age. After a reset each buffer begins with a mark, so the wait
-follows the skew at the ports within one cycle. After a restart of the search each PHY reads its backlog
-a row a cycle, passes its older marks and times its newest mark from its arrival as after a reset. The
-search gains three entries a cycle on its writer, so a fully equipped PHY's unread entries, up to the
-last round of 40, take it about a dozen cycles. A mark reaches the reader 27 or 28 core cycles after its
+follows the skew at the ports within one cycle. After a restart of the search each PHY reads its backlog a
+row a cycle, passes its older marks and times its newest mark from its arrival as after a reset. The
+search gains three entries a cycle on its writer, so a fully equipped PHY's unread entries, up to the last
+round of 40, take it about a dozen cycles. A mark reaches the reader 27 or 28 core cycles after its
 overhead reaches the port. A restart up to 11 cycles after the latest PHY's overhead reached its port
 finds that PHY's mark as it arrives, and a later one up to 13 cycles after it arrives (run window-3.0 of
-the run record Resets together and the realignment window, and run window-3.1 of the run record Release
-3.1 with the same cases lost). A restart drops the marks that the search holds, so the earliest PHY's
-mark is found again only after that PHY's own unread entries, and a restart that comes late in its wait
-loses the frame (section Known limits). At the specified spacing a mark is discarded at a wait of 429
-cycles (section Deskew reader). The wait was derived for the search of earlier releases, which found a
-mark up to five cycles late after a restart, with four periods of margin below the first overflow:
+the run record Resets together and the realignment window, and runs window-3.1 and window-3.2 of the run
+records Release 3.1 and Release 3.2 with the same cases lost). A restart drops the marks that the search
+holds, so the earliest PHY's mark is found again only after that PHY's own unread entries, and a restart
+that comes late in its wait loses the frame (section Known limits). At the specified spacing a mark is
+discarded at a wait of 429 cycles (section Deskew reader). The wait was derived for the search of earlier
+releases, which found a mark up to five cycles late after a restart, with four periods of margin below the
+first overflow:
 
     wait = 437.5 - 4 - 5 ≈ 429 core cycles
 
@@ -416,17 +419,17 @@ wait and the aim of 428 core periods (273.9 ns) are kept, and the first skew tha
 at 434.
 
 The marker gaps change the group's skew by up to 20 blocks from one overhead frame to the next, and each
-frame in which the group is ready is a search of its own. As built in releases 3.0 and 3.1, every frame
+frame in which the group is ready is a search of its own. As built in releases 3.0 to 3.2, every frame
 whose group skew is 428 core periods or less aligns at its own search, after a reset and after a restart,
 whatever the PHY map and wherever the restart falls against the marks, and no such frame raises
-``skew_alarm`` (runs restart-3.0 and restart-3.1 of the run records Release 3.0 and Release 3.1, at the
-specified overhead spacing and marker gaps). Each run holds 309 cases: a receive reset with the latest
+``skew_alarm`` (runs restart-3.0, restart-3.1 and restart-3.2 of the run records Release 3.0 to 3.2, at
+the specified overhead spacing and marker gaps). Each run holds 309 cases: a receive reset with the latest
 PHY at 20 and at 17 slots, at three clock phases and at 0 and +/-100 ppm; changes of the PHY map 10 to 50
-core periods after the earliest mark, one row before it, in the latest PHY's marker gap and twice within
-a frame; skews of 300 to 428 blocks that must align and of 440 to 600 that must not. Every case passes.
-At an overhead spacing of 1,001 blocks (runs sweep-3.0 and sweep-3.1, 896 runs each, the same outcome)
-the group aligned at once up to 429 core periods, after ``skew_alarm`` in half the runs from 430 to 433
-and never from 434, and no deskew buffer overflowed up to 456.
+core periods after the earliest mark, one row before it, in the latest PHY's marker gap and twice within a
+frame; skews of 300 to 428 blocks that must align and of 440 to 600 that must not. Every case passes. At
+an overhead spacing of 1,001 blocks (runs sweep-3.0 and sweep-3.1, 896 runs each, the same outcome) the
+group aligned at once up to 429 core periods, after ``skew_alarm`` in half the runs from 430 to 433 and
+never from 434, and no deskew buffer overflowed up to 456.
 
 Releases before 3.0 skipped the backlog after a restart, releasing rows without reading their marks. A
 restart after the earliest PHY's mark then lost that frame at any skew, and a fully equipped latest PHY's
@@ -441,17 +444,18 @@ gap and round pacing (20 entries each), the write batch, the round step and the 
 (4 each), the reader's pipeline (7), the mark (1) and the read pointers' synchronizer (9). Release 1.0
 aligned 403 core periods (257.9 ns) with a wait of 404 cycles and 78 entries of budget.
 
-Marks of different frames never pair while the group skew is shorter than the wait. Each search takes
-only its PHY's newest mark, each PHY's timer discards a mark at the end of the wait, and the reader
-compares the frame index of the four marks at alignment. The frame index counts four frames, and a mark
-four frames later arrives four spacings after its partner less the skew. The wait is at most two spacings
-less two cycles, so for any skew shorter than the wait that comes after the wait has ended. A skew longer
-than the wait cannot align, and one near four frames looks the same as a short skew the other way, since
-the frame index cannot tell them apart (section Known limits). A set can still hold marks of neighbouring
-frames, for example after a PHY's mark is lost. The reader then discards only the marks that are one
-frame behind, so the others wait for their partners instead of the set moving on by a frame and pairing
-the same way again. This also covers a reset released between the PHYs' marks of one frame, where the
-PHYs start writing one frame apart.
+Marks of different frames never pair while the group skew is shorter than the wait and than one
+overhead spacing. Each head is its PHY's newest mark, from when it is taken until the PHY's next mark is
+announced or the wait ends, and the reader compares the frame index of the four marks at alignment. At
+such a skew the four newest marks belong to one frame once the latest PHY's mark has arrived. A skew
+longer than the wait cannot align. At spacings below 429 blocks the next mark arrives within the wait, and
+a skew of about one spacing or more does not align either, because the earliest PHY's head gives way to
+its next mark before the latest PHY's mark of the same frame arrives (section Known limits). A set can
+still hold marks of neighbouring frames, for example after a PHY's mark is lost or when a PHY becomes
+ready between the PHYs' marks of one frame. The reader then discards only the marks that are one frame
+behind, so the others wait for their partners instead of the set moving on by a frame and pairing the
+same way again. This also covers a reset released between the PHYs' marks of one frame, where the PHYs
+start writing one frame apart.
 
 Elastic buffer fill
 -------------------
@@ -1051,12 +1055,15 @@ Known limits
   drops the marks that the search holds, and the search finds the earliest PHY's mark again only after
   that PHY's unread entries, by when the mark is older than the wait. Every earlier restart, from 40
   cycles before the latest PHY's overhead at its port on, kept every frame of 428 core periods or less
-  (runs window-3.0 and window-3.1, 408 to 428 blocks). The group aligns at the next frame.
-* At overhead spacings below 221 blocks the wait is two spacings less two cycles. A group skew of more
-  than two spacings can then pair marks four frames apart without an event, because the two-bit frame
-  index cannot tell such a skew from a short one the other way. A skew from one spacing up to the wait
-  can fail to align again after a receive reset, with sets whose frame indices lie two apart and
-  without ``skew_alarm``. Only a group skew of less than half the spacing is held at these spacings.
+  (runs window-3.0, window-3.1 and window-3.2, 408 to 428 blocks). The group aligns at the next frame.
+* At overhead spacings below 429 blocks a group skew of about one spacing or more does not align. The
+  earliest PHY's head gives way to its next mark before the latest PHY's mark of that frame arrives, so
+  every set pairs neighbouring frames and flags ``mark_mismatch``, without ``skew_alarm``. At 201 blocks
+  a skew of 196 core periods aligned and skews of 200 and 212 did not, and at 101 blocks 108 did not
+  (run limits-3.2). Where the deskew buffers hold four frames (spacings up to 128 blocks), a skew near
+  four spacings pairs marks four frames apart, because the two-bit frame index cannot tell them apart
+  (316 and 320 core periods at 81 blocks, 400 at 101 blocks, run limits-3.2). Only a group skew of less
+  than half the spacing is held at these spacings.
 * ``Cm_ff`` rests on the frame before last and on the fill at position 384, not at the commit. A framer
   whose frame length changes from frame to frame is followed one frame late, and the fill part absorbs
   the difference. With irregular request gaps the fill was seen to wander from 64 to 116 words.

@@ -846,16 +846,19 @@ and did not examine scan or the timing of the new compare logic.
        unaligned for good. A head that waited was kept when its PHY's next mark arrived, so the others
        held heads two frames behind the returning PHY's first mark, the set was dropped whole, and the
        same set formed at every frame. Seen: no alignment for 200,000 core cycles after a receive reset
-       of the earliest PHY at 201 blocks (67 blocks early) and at 101 blocks (28 blocks early), and
-       alignment only after about 70 frames with ``skew_alarm`` after a change of ``oh_spacing`` from 401
-       to 101 blocks at a skew of 2 blocks.
+       of the earliest PHY at 201 blocks (67 blocks early) and at 101 blocks (28 blocks early). Also
+       reported, and not reproduced by the testbench, which saw release 3.1 align at most one frame late
+       there: alignment only after about 70 frames with ``skew_alarm`` after a change of ``oh_spacing``
+       from 401 to 101 blocks at a skew of 2 blocks.
      - high
      - A waiting head is released as soon as its PHY's mark toggle announces a newer mark, by the row
        test that a search applies to a mark it takes (specification, section Deskew reader). No register
        is added.
      - fixed
-     - ``+test=marks`` (its third part, head_release: five steps, every one fails on release 3.1's RTL
-       and passes)
+     - ``+test=marks`` (its third part, head_release: the eight receive resets at 201 and 101 blocks fail
+       on release 3.1's RTL at seeds 1 to 12 and every step passes on the mend; the change of
+       ``oh_spacing``, the reset at 81 blocks and the map change pass on both, because release 3.1
+       aligned there within the two frames that the test allows)
 
 The change was read against the specification and probed by simulation on both RTLs (review of the
 release 3.2 change):

@@ -29,8 +29,8 @@ spare gates of the whole block, so it was built again rather than wired on spare
   order (section Scan), so the test program needs new patterns.
 * At the specified overhead spacing the PHYs align as in release 3.1. At test spacings below 429 blocks a
   waiting head mark gives way to its PHY's next mark, so a group skew of less than half the spacing
-  aligns at the first frame in which all four PHYs are ready, also after a receive reset of the earliest
-  PHY, a change of ``oh_spacing`` or of the PHY map. A skew of about one spacing or more no longer aligns
+  aligns within two overhead frames of all four PHYs being ready, also after a receive reset of the
+  earliest PHY, a change of ``oh_spacing`` or of the PHY map. A skew of about one spacing or more no longer aligns
   there, and flags ``mark_mismatch`` instead of ``skew_alarm`` (specification, section Known limits).
 * 96 spare flops and 900 spare gates are placed again (section Spare cells). None is in use.
 

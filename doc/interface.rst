@@ -282,10 +282,10 @@ outcome of a frame depends on where the restart falls only as the end of this se
 The outcomes below were measured at the specified overhead spacing with the specified marker gaps (runs
 restart-3.0, restart-3.1 and restart-3.2), and at an overhead spacing of 1,001 blocks (runs sweep-3.0 and
 sweep-3.1). Each frame in which the group is ready at all four overheads is one search. At an overhead
-spacing below 857 blocks, a group skew of less than half the spacing aligns at the first frame in which
-all four PHYs are ready, also after a receive reset and after a change of ``oh_spacing`` or of the PHY
-map. At spacings below 429 blocks a skew of about one spacing or more does not align (Bellis-GMP
-specification, section Known limits).
+spacing below 857 blocks, a group skew of less than half the spacing aligns within two overhead frames of
+the frame in which all four PHYs are ready, also after a receive reset and after a change of
+``oh_spacing`` or of the PHY map. At spacings below 429 blocks a skew of about one spacing or more does
+not align (Bellis-GMP specification, section Known limits).
 
 .. list-table:: Skew of the group in one frame
    :header-rows: 1

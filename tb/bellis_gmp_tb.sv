@@ -3322,6 +3322,17 @@ module bellis_gmp_tb;
     release_reset(1, 1, 5, 3, "101 blocks, port 1 reset for 3 frames");
     release_reset(1, 1, 5, 6, "101 blocks, port 1 reset for 6 frames");
 
+    // ports 2 and 3 early by 67 blocks at 201 blocks in turn, so that each port is once the earliest
+    // port that returns to heads a frame behind its first mark
+    offsets = '{67, 68, 0, 69};
+    phases  = '{1.5, 1.5, 1.0, 1.5};
+    release_start(201, 12, 477, -52.0, offsets, phases, "201 blocks, port 2 early, power-up");
+    release_reset(2, 0, 190, 3, "201 blocks, port 2 reset for 3 frames");
+    offsets = '{67, 68, 69, 0};
+    phases  = '{1.5, 1.5, 1.5, 1.0};
+    release_start(201, 12, 477, -52.0, offsets, phases, "201 blocks, port 3 early, power-up");
+    release_reset(3, 0, 190, 3, "201 blocks, port 3 reset for 3 frames");
+
     // 401 to 101 blocks with a skew of 2 blocks
     offsets = '{0, 2, 1, 2};
     phases  = '{1.0, 1.5, 1.0, 1.0};

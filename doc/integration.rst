@@ -512,11 +512,11 @@ trees, ``scan_en`` enables every clock gate and ``test_mode`` bypasses the reset
 ports, and in shift mode every functional port, are timed against ``clk_test`` with 2.0 ns outside the
 block each way.
 
-``scan_en`` reaches every scan flop and clock gate through a buffer tree that the flow builds right
-after stitching and keeps out of later repair. Each leaf drives up to 24 pins of consecutive flops of one
-chain, each chain region has its own branch, the 512 clock gates have one more, and one root sits at the
-port. In route-3.2, as in route-3.1, the tree drives 22,099 pins through 1,086 buffers (21,942 in route-3.0). The placement
-flow writes the chain summary (``build/flow/scan_chains.csv``) and the order of every flop on
+``scan_en`` reaches every scan flop and clock gate through a buffer tree that the flow builds right after
+stitching and keeps out of later repair. Each leaf drives up to 24 pins of consecutive flops of one chain,
+each chain region has its own branch, the 512 clock gates have one more, and one root sits at the port. In
+route-3.2, as in route-3.1, the tree drives 22,099 pins through 1,086 buffers (21,942 in route-3.0). The
+placement flow writes the chain summary (``build/flow/scan_chains.csv``) and the order of every flop on
 its chain (``build/flow/scan_chain_order.csv``) for the test program.
 
 Power grid, IR drop and power
@@ -685,14 +685,14 @@ inputs.
      - ``bellis_gmp.odb``, ``bellis_gmp.def``
      - copies of the final layout
 
-On the views of release 3.1 (run views-3.1, from route-3.1) every check passed. The LEF holds 1,490
+On the views of release 3.2 (run views-3.2, from route-3.2) every check passed. The LEF holds 1,490
 signal pins in the order, side and layer of its pin order file, and each model holds 1,110 setup, 1,105
-hold and 712 clock-to-output arcs, as in release 3.0. The worst setup slack at SS is 23.02 ps from the
-views against 23.00 ps from the layout's own report, and the worst hold slack at FF 14.06 ps against
-14.00 ps. Both are the flow's own timing of the layout. The configuration inputs keep 96.6 ps of setup
-at SS with the budget's port driver (68.7 ps in release 3.0) and 29.3 ps of hold at FF. The worst port
-input at FF keeps 29.3 ps of hold from the models and 19.8 ps from the netlist with the port drivers, and
-the worst output 35.6 and 44.2 ps.
+hold and 712 clock-to-output arcs, as in release 3.1. The worst setup slack at SS is 23.20 ps from the
+views against 23.30 ps from the layout's own report, and the worst hold slack at FF 13.89 ps against
+14.00 ps. Both are the flow's own timing of the layout. The configuration inputs keep 90.8 ps of setup
+at SS with the budget's port driver (96.6 ps in release 3.1) and 35.6 ps of hold at FF. The worst port
+input at FF keeps 32.7 ps of hold from the models and 25.4 ps from the netlist with the port drivers, and
+the worst output 33.9 and 42.6 ps.
 
 The views cannot express the following:
 
@@ -709,7 +709,7 @@ The views cannot express the following:
 Open items
 ----------
 
-The full sign-off run on the layout of release 3.1 (signoff-3.1) passed every check, frozen and equiv
+The full sign-off run on the layout of release 3.2 (signoff-3.2) passed every check, frozen and equiv
 among them, and the project's own scripts pass, among them the scan shift through all 16 chains on the
 final netlist. These items of the specification's function stay open in ``signoff/pending``:
 

@@ -57,6 +57,10 @@ synthesis-3.1        2026-12-25  synthesis       -12.4     -198        not run  
 route-3.1            2026-12-25  GDS             +23.0     0           +14.0    0 short   0          16,763 + 5,618
 signoff-3.1          2026-12-25  sign-off        +32.9     0           +10.6    0 short   0          16,763 + 5,618
 release-3.1          2026-12-25  release         +32.9     0           +10.6    0 short   0          16,763 + 5,618
+synthesis-3.2        2026-12-26  synthesis       -56.1     -18,067     not run  not run   not run    19,108
+route-3.2            2026-12-26  GDS             +23.3     0           +14.0    0 short   0          16,728 + 5,618
+signoff-3.2          2026-12-26  sign-off        +32.5     0           +9.6     0 short   0          16,728 + 5,618
+release-3.2          2026-12-26  release         +32.5     0           +9.6     0 short   0          16,728 + 5,618
 ===================  ==========  ==============  ========  ==========  =======  ========  =========  =========
 
 The synthesis runs are described in the first synthesis record, the placement trial in its own
@@ -134,3 +138,7 @@ route-3.1 is the layout that ``make flow`` builds from its RTL, with the flow's 
 wires, signoff-3.1 the full sign-off run on it inside ``make signoff`` from a clean checkout, and
 release-3.1 the run with the release bars on the same layout. restart-3.1, window-3.1, sweep-3.1,
 calendar-3.1, short-skew-3.1 and views-3.1 are the simulation runs and the views of that record.
+
+synthesis-3.2, route-3.2, signoff-3.2 and release-3.2 are release 3.2 (run record "Release 3.2"), in the
+same roles. restart-3.2, window-3.2, calendar-3.2, short-skew-3.2, limits-3.2 and views-3.2 are the
+simulation runs and the views of that record.

@@ -815,31 +815,34 @@ the 12,000 estimated. The outline was then refit to the measured area:
      - 66.1% to 66.3%
      - 66.00%
 
-The die is the core with a margin of 1.08 um on every side, which holds the pins. The RTL was frozen
-with the last change to the deskew reader's skew wait (section Deskew and the tolerated skew). The
-outline was then refit once more to the placed cell area of the frozen design, taps, port buffers and
-placement repair included, and that placement reached 66.00% (run: routed layout of the frozen RTL).
-The die, 159.678 x 206.820 um or 33,024 um2, is fixed from here on, and the sign-off configuration holds
-it as two goals. After the freeze an RTL change needs a reason from a report, a review or a failing test,
-recorded in runs/. Six such changes have been made. The first is the calendar switch of section
-Calendar switch (CR into the core, the pending aim and the commit for the other calendar), for the open
-item of switches larger than 3 slots and the directed switch sweep that fails them, recorded in
-the run record Calendar switch after the freeze. The second keeps the first overhead after a receive reset (section Resets),
-for the reset access cases of the reset runs, recorded in the run record Receive reset access. It was carried into the
-routed layout of release 1.0 as a functional ECO (release 1.1, run record Release 1.1: functional ECO). The third is the deskew
-change of section Deskew and the tolerated skew, recorded in the run record Tolerated skew, which was too large
-for that ECO. Release 2.0 builds the second and third from the RTL in a new synthesis, placement, clock
-tree and routing, inside the same die, pins, pin order, macro places and power grid. The fourth lets the
-deskew reader's backlog skip run on to within two rows of the writer, for finding
-1 of the review of the deskew change and the restarted searches that it fails, recorded in the run record
-Release 2.1. It was a patch in eco/ on release 2.0's RTL, carried into release 2.0's routed layout in metal
-alone on its spare cells. The fifth replaces that skip by the row search of section Deskew reader, for findings
-1 and 2 of the review of the restart fix, recorded in the run record Release 3.0. Release 3.0 builds it
-from the RTL in a new synthesis, placement, clock tree and routing, inside the same die, pins, pin order,
-macro places and power grid. The sixth mends three faults seen at the ports (the newest-mark rule and the
-wait at short spacings of section Deskew reader, the mapper's run after a realignment and the held deskew
-overflow bits), recorded in the run record Release 3.1. Its 157 new registers are more than the 96 spare flops
-reach, so release 3.1 is again a new implementation inside the same footprint.
+The die is the core with a margin of 1.08 um on every side, which holds the pins. The RTL was frozen with
+the last change to the deskew reader's skew wait (section Deskew and the tolerated skew). The outline was
+then refit once more to the placed cell area of the frozen design, taps, port buffers and placement repair
+included, and that placement reached 66.00% (run: routed layout of the frozen RTL). The die, 159.678 x
+206.820 um or 33,024 um2, is fixed from here on, and the sign-off configuration holds it as two goals.
+After the freeze an RTL change needs a reason from a report, a review or a failing test, recorded in
+runs/. Seven such changes have been made. The first is the calendar switch of section Calendar switch (CR
+into the core, the pending aim and the commit for the other calendar), for the open item of switches
+larger than 3 slots and the directed switch sweep that fails them, recorded in the run record Calendar
+switch after the freeze. The second keeps the first overhead after a receive reset (section Resets), for
+the reset access cases of the reset runs, recorded in the run record Receive reset access. It was carried
+into the routed layout of release 1.0 as a functional ECO (release 1.1, run record Release 1.1: functional
+ECO). The third is the deskew change of section Deskew and the tolerated skew, recorded in the run record
+Tolerated skew, which was too large for that ECO. Release 2.0 builds the second and third from the RTL in
+a new synthesis, placement, clock tree and routing, inside the same die, pins, pin order, macro places and
+power grid. The fourth lets the deskew reader's backlog skip run on to within two rows of the writer, for
+finding 1 of the review of the deskew change and the restarted searches that it fails, recorded in the run
+record Release 2.1. It was a patch in eco/ on release 2.0's RTL, carried into release 2.0's routed layout
+in metal alone on its spare cells. The fifth replaces that skip by the row search of section Deskew
+reader, for findings 1 and 2 of the review of the restart fix, recorded in the run record Release 3.0.
+Release 3.0 builds it from the RTL in a new synthesis, placement, clock tree and routing, inside the same
+die, pins, pin order, macro places and power grid. The sixth mends three faults seen at the ports (the
+newest-mark rule and the wait at short spacings of section Deskew reader, the mapper's run after a
+realignment and the held deskew overflow bits), recorded in the run record Release 3.1. Its 157 new
+registers are more than the 96 spare flops reach, so release 3.1 is again a new implementation inside the
+same footprint. The seventh releases a waiting head mark at its PHY's next mark (section Deskew reader),
+recorded in the run record Release 3.2. It adds no register, but its compare logic in the four searches is
+about half of the spare gates, so release 3.2 is a new implementation inside the same footprint as well.
 
 From west to east the block follows the data:
 

@@ -56,8 +56,8 @@ change of the PHY map
 ===================================  ===================================  ===============================
 
 The first version of the part tested ports 0 and 1 only. Mutant 105 of the mutants check, the compare of
-``mark_behind`` stuck at 1, which always counts one PHY as behind, survived ``make signoff`` and a ``make
-bench`` with that version. Copies of the reader that force ``mark_behind`` of port 0, 1, 2 or 3 each fail
+``mark_behind`` stuck at 1, which always counts one PHY as behind, survived ``make signoff``, whose
+testbench had no head_release part yet, and a ``make bench`` with the first version. Copies of the reader that force ``mark_behind`` of port 0, 1, 2 or 3 each fail
 a step only since the two groups with ports 2 and 3 early were added.
 
 The full-macro step of ``+test=lock`` aligned the group with port 3 380 blocks ahead at 261 blocks, 1.46

@@ -269,7 +269,13 @@ after which the sign-off command warns that gatesim and mutants slow down.
 CI run
 ------
 
-CI_TEXT
+``bash .ci/run`` on a clean clone of 54cd1d5 with an empty HOME, alone on the machine, took 52 minutes
+(``ci: 51 min`` for ``make ci``) and printed ``10 passed, 0 failed``: bench with coverage and mutants
+(mutants 29 of 30 and 20 of 20, survivor 21; the bench's runs took 58 s in all), synthesis, the layout to
+GDS, release 1.0's base, the early checks on the placed layout, frozen, placement, macros, grid, routing,
+antenna and slack on the routed layout, the floorplan and scan check, the footprint check, the bump
+sources and equivalence of the routed netlist with the RTL. The run is 16 minutes longer than release
+3.1's, most of it in the bench step (16 minutes, with the longer marks run and its mutants).
 
 Not run or not judged
 ---------------------

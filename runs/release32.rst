@@ -90,6 +90,8 @@ one port late, power-up and a receive reset of the fully equipped port)::
 
     run          release 3.2                      release 3.1
     S201_148     aligned, data ok                 aligned, data ok
+    S201_184     aligned, data ok                 aligned, data ok
+    S201_192     aligned, data ok                 aligned, data ok
     S201_196     aligned, data ok                 aligned, data ok
     S201_200     not aligned, events 00000010     aligned, data ok
     S201_212     not aligned, events 00000010     aligned, data ok

@@ -276,8 +276,9 @@ CI run
 (mutants 29 of 30 and 20 of 20, survivor 21; the bench's runs took 58 s in all), synthesis, the layout to
 GDS, release 1.0's base, the early checks on the placed layout, frozen, placement, macros, grid, routing,
 antenna and slack on the routed layout, the floorplan and scan check, the footprint check, the bump
-sources and equivalence of the routed netlist with the RTL. The run is 16 minutes longer than release
-3.1's, most of it in the bench step (16 minutes, with the longer marks run and its mutants).
+sources and equivalence of the routed netlist with the RTL. Its final DEF is equal byte for byte to
+route-3.2's. The run is 16 minutes longer than release 3.1's, most of it in the bench step (16 minutes,
+with the longer marks run and its mutants).
 
 Not run or not judged
 ---------------------
